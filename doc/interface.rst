@@ -1,0 +1,430 @@
+CRQ interface
+=============
+
+This page gives what a user of the CRQ block sees at its ports and registers: the update stream, the cell
+stream, the epoch tick, the configuration ring and the resets. It is written so that a testbench can be built
+from it alone. The block's internals are described in the specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 8 10 12 42
+
+   * - port
+     - dir
+     - width
+     - edge
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - south
+     -
+     - core clock, 1.111 ns
+   * - ``rst_n``
+     - in
+     - 1
+     - south
+     - async
+     - core reset, active low
+   * - ``upd_valid``
+     - in
+     - 1
+     - west
+     - clk
+     - an update is offered
+   * - ``upd_queue``
+     - in
+     - 14
+     - west
+     - clk
+     - queue number of the update
+   * - ``upd_depth``
+     - in
+     - 20
+     - west
+     - clk
+     - the queue's new depth
+   * - ``upd_ready``
+     - out
+     - 1
+     - west
+     - clk
+     - the block takes an update on this edge
+   * - ``epoch_tick``
+     - in
+     - 1
+     - north
+     - clk
+     - one-cycle pulse that starts a new epoch
+   * - ``cell_valid``
+     - out
+     - 1
+     - east
+     - clk
+     - a cell beat is offered
+   * - ``cell_data``
+     - out
+     - 128
+     - east
+     - clk
+     - cell beat, most significant quarter of the cell first
+   * - ``cell_last``
+     - out
+     - 1
+     - east
+     - clk
+     - the beat is the fourth of its cell
+   * - ``cell_ready``
+     - in
+     - 1
+     - east
+     - clk
+     - the receiver takes the beat on this edge
+   * - ``ring_clk``
+     - in
+     - 1
+     - north
+     -
+     - ring clock, 8 ns, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - north
+     - async
+     - ring reset, active low
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 16
+     - north
+     - ring_clk
+     - ring words from the previous node
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 16
+     - north
+     - ring_clk
+     - ring words to the next node
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1, 1
+     - south
+     - static
+     - held at 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 9, 9
+     - south
+     - clk, ring_clk
+     - scan chains 0 to 7 on ``clk``, chain 8 on ``ring_clk``
+
+All inputs are sampled on the rising edge of their clock and all outputs change just after it. A transfer on
+either stream takes place on a rising edge of ``clk`` at which both valid and ready are high.
+
+Update stream
+-------------
+
+An update carries a queue number and the queue's new depth. The source holds ``upd_valid``, ``upd_queue`` and
+``upd_depth`` until a transfer. The block may lower ``upd_ready`` in any cycle, independently of
+``upd_valid``. It does so in at most one cycle of every eight while the block runs, to give that pipeline slot to
+the sweep or to a ring access, and for the whole of a core reset and the initialisation after it. An accepted
+update is never refused later: the source can count on every transfer being processed unless a core reset
+intervenes.
+
+Each accepted update is processed in the order of acceptance. Its queue's entry holds a level (0 to 3), a profile
+(0 to 7) and a report epoch (0 to 7). The new level follows from the depth, the profile's thresholds and the old
+level, with hysteresis:
+
+* ``up`` counts the boundaries ``b`` (1 to 3) of the profile with ``depth >= UP[b]``,
+* ``down`` counts the boundaries with ``depth >= DOWN[b]``,
+* the new level is ``up`` if ``up`` is above the old level, else ``down`` if ``down`` is below the old level,
+  else the old level.
+
+If the level changes, the entry gets the new level and the current epoch, and the queue is marked in the new
+level's dirty bitmap and unmarked in the old one. An update that leaves the level alone changes nothing. The state
+write and the bitmap writes of an update accepted on edge ``A`` take place on edge ``A + 5``. Every later
+operation sees them, whatever the spacing, including updates to other queues of the same state word (eight
+consecutive queue numbers ``8k`` to ``8k + 7``).
+
+For example, with the default thresholds a queue at level 0 that gets depth 2000 moves to level 2 (2000 passes
+``UP[1]`` and ``UP[2]``). Depth 900 then keeps it at level 2, because 900 is still at or above ``DOWN[2]``. Depth
+700 takes it to level 1.
+
+Cell stream
+-----------
+
+Cells list queues whose level changed or that the sweep found stale, one level per cell. A cell is 512 bits,
+sent as four beats of 128 bits: bits 511:384 first, bits 127:0 last with ``cell_last`` high. Once ``cell_valid``
+has risen for a cell's first beat, the block keeps ``cell_valid`` high and ``cell_data`` and ``cell_last``
+unchanged until the beat is taken, and sends all four beats of that cell. Cells may follow each other with no idle
+cycle. ``cell_ready`` may be held low for any time. The block never drops or repeats a beat.
+
+.. list-table:: Cell format
+   :header-rows: 1
+   :widths: 20 80
+
+   * - bits
+     - field
+   * - 511:510
+     - level of every entry
+   * - 509:503
+     - entry count, 1 to 90
+   * - 502:489
+     - queue number of the first entry
+   * - 488:486
+     - epoch in force when the first entry was packed
+   * - 485:480
+     - cell sequence number, 0 after a core reset, one more for each cell, modulo 64
+   * - 479:0
+     - codes, from bit 479 downwards, zero after the last code
+
+Each entry after the first is coded by its delta ``d`` from the previous entry's queue number, which is at least
+1. A delta of 1 to 16 takes a 5-bit code, ``0`` followed by ``d - 1`` in four bits. Any other delta takes a 15-bit
+code, ``1`` followed by ``d - 1`` in fourteen bits. Codes are written most significant bit first. For example,
+entries 100, 101 and 140 give a header with first queue 100 and count 3, and the codes ``0 0000`` and
+``1 00000000100110``.
+
+A cell closes:
+
+* when it holds 90 entries,
+* when the next entry's code would not fit in the 480 code bits (the next entry then opens a new cell),
+* when the next entry has another level, or a queue number not above the previous one (it opens a new cell),
+* when ``IDLE_CYCLES`` consecutive edges pass with no new entry packed.
+
+The block serves the highest level that holds marks, so level 3 queues are listed ahead of lower levels, and
+within a level it goes through the queue numbers in ascending order, wrapping round at the end. A queue is marked
+in at most one level at a time, the level of its entry.
+
+Reports and marks
+-----------------
+
+A mark is what makes the block list a queue. The rules that a checker can rely on:
+
+* A level change to level ``L`` marks the queue in ``L``, and withdraws a mark that the queue has in its old level.
+* A mark that is not withdrawn is listed exactly once, in a cell of its level. Two marks of one queue in one level
+  that are both made before the first is listed may give one entry or two.
+* A withdrawn mark may still be listed once, at its old level, if the scanner had taken it up before the level
+  change was written. It is then listed in a cell whose first beat follows that write by at most the time the
+  packer and the cell port were stalled plus 200 cycles.
+* The sweep marks a queue in its current level when the queue's age, the current epoch less its report epoch
+  modulo 8, is not zero, and gives the queue the current epoch. So every queue is listed at least once in each
+  epoch that lasts longer than a sweep pass.
+* In a quiet block (all bitmaps empty, nothing in the scanner, no open cell, ``cell_ready`` high), an update
+  accepted on edge ``A`` that changes its queue's level gives a cell whose first beat is valid from edge
+  ``A + 12 + IDLE_CYCLES``: five cycles to the writes and seven more to the cell port, plus the idle time that
+  closes the cell. A testbench can take the acceptance-to-write latency from this figure.
+
+Epoch tick
+----------
+
+``epoch_tick`` is high for one ``clk`` cycle. The epoch counter (three bits) advances on the next edge, so an
+operation that reads the epoch from then on sees the new value. A tick while the core is in reset or initialising
+is ignored. Ticks should be at least a sweep pass apart (2048 sweep slots, 16,384 cycles or 18.2 us at 900 MHz).
+If a tick comes before the sweep has finished a pass since the previous tick, ``STATUS.tick_early`` is set.
+
+The sweep visits the 2048 state words, one in each slot it gets, from word 0 up, and starts again after word 2047.
+A tick in the middle of a pass changes nothing in the pass: words already visited are stale from the new epoch on
+and are marked on the next visit.
+
+Configuration ring
+------------------
+
+The ring is a chain of nodes on ``ring_clk``. Every node passes each word on with one cycle of delay. The master
+sends request frames and receives the response frames at the end of the chain. A frame is a run of words with the
+valid bit high. Request frames have four words and response frames three. Frames may follow each other without a
+gap, and a gap in the middle of a frame ends it.
+
+.. list-table:: Request frame
+   :header-rows: 1
+   :widths: 12 88
+
+   * - word
+     - bits
+   * - 0
+     - [15] 0 for a request, [14:12] command, [11:8] zero, [7:0] hop count
+   * - 1
+     - register address, or queue number in [13:0]
+   * - 2
+     - write data [31:16]
+   * - 3
+     - write data [15:0]
+
+.. list-table:: Commands
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - code
+     - command
+     - action
+   * - 0
+     - register read
+     - returns the register
+   * - 1
+     - register write
+     - writes the register
+   * - 2
+     - state read
+     - returns the queue's entry in data [7:0]: level [7:6], profile [5:3], report epoch [2:0]
+   * - 3
+     - profile write
+     - sets the queue's profile to data [2:0]
+   * - 4 to 7
+     - none
+     - answered with status 2
+
+A node takes a request frame whose hop count is zero and answers it. It passes any other request frame on with the
+hop count one lower, and passes response frames on unchanged. A frame that the node takes is not passed on, so
+``ring_out_valid`` stays low for those four cycles.
+
+.. list-table:: Response frame
+   :header-rows: 1
+   :widths: 12 88
+
+   * - word
+     - bits
+   * - 0
+     - [15] 1 for a response, [14:12] the command, [11:10] status, [9:0] zero
+   * - 1
+     - read data [31:16], zero for a write
+   * - 2
+     - read data [15:0], zero for a write
+
+Status 0 is done, 1 is not ready (the core is in reset, or a state access came during the initialisation) and 2 is
+a bad address or command. A request that is not done changes nothing.
+
+The master keeps one access outstanding on the whole ring. It sends nothing after a request until that request's
+response has come back. A node cannot hold a passing word and send a response word in the same cycle, so a frame
+that reaches this node while it sends a response is lost, and a second request to this node while it is answering
+one is dropped without a response. The node answers within 40 ``ring_clk`` cycles of taking the request's last word
+when the core runs.
+
+A state read or profile write takes a pipeline slot, so it is ordered with the updates. A state read returns the
+entry as left by every update accepted before the request's last word reached the node, and perhaps by some
+accepted later, before the response's first word leaves. With the update stream quiet the answer is exact. A profile write changes only the profile.
+Level and report epoch are read-only from the ring, so a read-modify-write of an entry by software can never undo a
+level change made between the read and the write. An update accepted after the profile write uses the new
+profile.
+
+Registers
+---------
+
+Registers are 32 bits wide, at word addresses. Unused bits read as zero and ignore writes. An address not in the
+table reads as zero with status 2, and a write to it changes nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 10 12 48
+
+   * - address
+     - name
+     - access
+     - reset
+     - bits
+   * - 0x000
+     - ``CONTROL``
+     - RW
+     - 0x1
+     - [0] ``sweep_enable``: the sweep takes its slots
+   * - 0x001
+     - ``IDLE_CYCLES``
+     - RW
+     - 64
+     - [7:0] edges with no new entry that close an open cell; 0 acts as 1
+   * - 0x002
+     - ``STATUS``
+     - RO, W1C
+     - 0
+     - [0] ``init_busy`` (read-only), [1] reserved, reads 0, [2] ``tick_early`` (write 1 to clear)
+   * - 0x003
+     - ``EPOCH``
+     - RO
+     - 0
+     - [2:0] the current epoch
+   * - 0x004
+     - ``UPDATE_COUNT``
+     - RO
+     - 0
+     - accepted updates, modulo 2^32
+   * - 0x005
+     - ``CELL_COUNT``
+     - RO
+     - 0
+     - cells whose last beat was taken, modulo 2^32
+   * - 0x006
+     - ``ENTRY_COUNT``
+     - RO
+     - 0
+     - entries packed into cells, modulo 2^32
+   * - 0x040 to 0x07F
+     - ``THRESHOLD``
+     - RW
+     - see below
+     - [19:0] threshold, at ``0x40 + 8 * profile + 2 * (b - 1) + direction`` for boundary ``b`` 1 to 3 and
+       direction 0 (``UP``) or 1 (``DOWN``); offsets 6 and 7 of each profile are bad addresses
+
+.. list-table:: Threshold defaults, every profile
+   :header-rows: 1
+
+   * - boundary
+     - ``UP``
+     - ``DOWN``
+   * - 1
+     - 1
+     - 1
+   * - 2
+     - 1024
+     - 768
+   * - 3
+     - 16384
+     - 12288
+
+Updates accepted after the first word of a threshold write's response has left the node use the new threshold.
+
+Resets
+------
+
+Each clock domain has its own reset. A reset input may be asserted at any time and asynchronously. It is released
+through a synchronizer, so its effect ends two to four cycles of its own clock after release. Both clocks run
+during reset.
+
+Core reset alone (``rst_n`` low, ``ring_rst_n`` high):
+
+* ``upd_ready`` is low from the second rising ``clk`` edge after ``rst_n`` falls, one cycle before the logic behind
+  it resets, so no update is taken on an edge that clears the input register. Updates accepted before that are
+  discarded with the state.
+* A cell whose first beat has been offered is finished first, as ``cell_ready`` allows (at most four beats), and
+  only then does the cell port go idle. The receiver never sees a cut cell. No new cell is started.
+* Registers return to their reset values, and the epoch and sequence number to zero.
+* After release the block writes every state entry to level 0, profile 0 and epoch 0 and clears every bitmap.
+  This takes 128 cycles, with ``STATUS.init_busy`` high. ``upd_ready`` rises within 140 cycles of the release.
+* The ring keeps passing frames. A request to this node is answered with status 1 while the core is in reset.
+  Register accesses are served during the initialisation, and state accesses are answered with status 1.
+* Afterwards every queue is at level 0, so the chip must program the thresholds and profiles again and replay one
+  update per queue (16,384 updates, about 21 us). A deep queue whose source has gone quiet is otherwise reported
+  empty for ever.
+
+Ring reset alone (``ring_rst_n`` low, ``rst_n`` high):
+
+* ``ring_out_valid`` is low from the second rising ``ring_clk`` edge after ``ring_rst_n`` falls until the reset
+  has ended. Words that arrive meanwhile are lost.
+* An access in progress is abandoned. The core drops it if it has not yet entered the pipeline, and otherwise lets
+  it complete (a profile write takes effect) without answering. No response frame is sent for it.
+* Updates, cells and the registers are not affected.
+* The first request after the reset is answered normally. A stale answer to the abandoned access can never
+  complete it.
+
+Both resets together (power-up):
+
+* The cell port is cleared at once, without waiting for a cell to finish, because at power-up its state is
+  unknown. ``cell_valid`` is low from the second rising ``clk`` edge after both resets are low.
+* Everything else is as for each reset alone.
+
+Scan
+----
+
+``scan_en`` and ``scan_mode`` are held low in functional mode. In scan shift both clocks run at 10 ns,
+``scan_en`` and ``scan_mode`` are high, and the chains shift from ``scan_in[i]`` to ``scan_out[i]``, inverting at
+each flop. Chains 0 to 7 are clocked by ``clk`` and chain 8 by ``ring_clk``.
