@@ -1,0 +1,271 @@
+CRQ specification
+=================
+
+CRQ, the credit-request compressor, serves one ingress slice of a deep-buffer line card. Every enqueue and dequeue
+of the slice sends it the queue's new depth. The block turns each depth into one of four request levels, remembers
+which queues changed level, and sends the fabric compact request cells that list those queues, the hungriest level
+first. A slow sweep lists every queue again once an epoch, so a request cell lost in the fabric is repaired within
+an epoch.
+
+The block is one flat level, ``crq``, in ASAP7 at 900 MHz. It holds 24 ``fakeregfile_128x64`` macros (two ports,
+128 words of 64 bits, bit write mask) and standard cells. The first revision A0 carries spare modules. The second,
+B0, changes only V1, M2 and the layers above, and is made as an ECO of the routed A0 database.
+
+What the ports and registers do is given in the interface description. This document derives the sizes, describes
+how the block is built and how it is laid out.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - item
+     - value
+     - derivation
+   * - queues (``QUEUES``)
+     - 16,384
+     - the slice's queue count; 14-bit queue numbers
+   * - update rate needed
+     - 781.25 M/s
+     - 800 Gb/s in 256-byte cells is 390.6 M cells/s, each with an enqueue and a dequeue
+   * - core clock
+     - 900 MHz (1.111 ns)
+     - seven slots in eight give 787.5 M/s, 0.8% above the need
+   * - state entry
+     - 8 bits
+     - level 2, profile 3, report epoch 3
+   * - state memory
+     - 16 macros
+     - 16,384 entries of 8 bits are 131,072 bits, eight entries to a 64-bit word, 128 words a macro
+   * - dirty bitmaps
+     - 8 macros
+     - 4 levels of 16,384 bits, two macros a level
+   * - summaries
+     - 4 x 256 flops
+     - one bit for each 64-bit bitmap word
+   * - depth
+     - 20 bits
+     - up to 1 M cells of 256 bytes in one queue
+   * - thresholds
+     - 48 x 20 bits
+     - 8 profiles, 3 boundaries, up and down
+   * - request cell
+     - 512 bits
+     - 32-bit header and 480 bits of codes
+
+``QUEUES`` sets the number of state banks (``QUEUES / 1024``) and of bitmap words. Between 12,288 and 16,384 queues
+are accepted. The first synthesis is compared with the planned size of about 50,000 cells in the section on the
+floorplan.
+
+Slot budget
+~~~~~~~~~~~
+
+One operation enters the state pipeline each cycle: an update, a sweep word, a ring access to a state entry, or
+nothing. A three-bit slot counter gives updates seven slots in eight. The eighth goes to a waiting ring access, else
+to the sweep when it is enabled, else to updates. So the update port sees 787.5 M slots per second however busy the
+sweep and the ring are. The sweep gets at least one slot in eight while the ring is quiet, so a pass over the 2048
+state words takes 16,384 cycles, 18.2 us. The chip's epoch must be longer than that.
+
+State pipeline
+--------------
+
+Queue ``q`` lives in state bank ``q[13:10]``, word ``q[9:3]``, lane ``q[2:0]``. Each lane holds level [7:6],
+profile [5:3] and report epoch [2:0].
+
+.. list-table:: Five-cycle schedule of an update accepted on edge A
+   :header-rows: 1
+   :widths: 10 12 78
+
+   * - stage
+     - edge
+     - work
+   * - P1
+     - A
+     - the input register takes the update; bank decode; read address and enable go to the bank
+   * - read
+     - A + 1
+     - the bank reads (0.22 ns in its Liberty)
+   * - P2
+     - A + 2
+     - 16-way bank select of the read word, registered; depth compared with all 48 thresholds, registered
+   * - P3
+     - A + 3
+     - forwarding, lane select, quantize with the profile that arrives, merged word built, registered
+   * - P4
+     - A + 4
+     - write word, lane mask and bitmap set and clear masks registered at the macro pins
+   * - write
+     - A + 5
+     - the state bank and the bitmap macros take the writes; the summary bit is set
+
+An operation reads its word on edge A + 1. Up to four older operations on the same word may then be unwritten,
+and the oldest of them is written on that very edge, so the read returns X in the model (and garbage in silicon).
+P3 therefore forwards whole 64-bit words. Every operation carries its merged word from P3 to the write and for two
+cycles after it, and the newest older operation on the same word replaces the read data in all eight lanes. Lane
+forwarding would not do: an update to lane 1 that follows an update to lane 0 by four cycles would keep lane 0's
+garbage and write it back.
+
+A ring profile write merges only the three profile bits into the forwarded word in P3, so it can never undo a
+level or epoch written by an update between software's read and its write.
+
+Quantizer
+~~~~~~~~~
+
+The depth is compared with the ``UP`` and ``DOWN`` thresholds of all eight profiles in P2, because the profile is
+known only after forwarding in P3. P3 selects the six comparison bits of the queue's profile and applies the
+hysteresis rule of the interface: the level rises to the count of passed ``UP`` thresholds, or falls to the count of
+passed ``DOWN`` thresholds, or stays. With ``DOWN`` at or below ``UP`` the level moves only when the depth crosses a
+band, so a queue that swings around one threshold is not listed on every update.
+
+Marks
+~~~~~
+
+An update that changes level writes its lane with the new level and the current epoch, sets the queue's bit in the
+new level's bitmap and clears it in the old level's, all on edge A + 5. The eight lanes of one state word are eight
+consecutive queues, so they share one bitmap word and one write of each level's macro serves a whole sweep word.
+The summary bit of the word is set on the same edge.
+
+Sweep and epochs
+----------------
+
+``epoch_tick`` advances a three-bit epoch. The sweep walks the 2048 state words in its slots, over and over. A lane
+whose age (current epoch less report epoch, modulo 8) is not zero is marked in its level's bitmap and gets the
+current epoch. So every queue is listed at least once in each epoch longer than a pass. The age is fixed at one
+epoch rather than programmable: a programmable age of three or more would make the metal-only overdue flag fire in
+normal operation, and above five the three-bit age would wrap.
+
+Each lane's age is a three-bit subtraction in P3, and the eight age nets are kept through synthesis. The metal-only
+revision builds a sticky overdue flag on their two upper bits ("age at least 2"), qualified by a sweep operation,
+and reports it in the reserved ``STATUS`` bit.
+
+Scanner
+-------
+
+Level 3 is the hungriest and level 0 the empty level. Level ``L``'s bitmap is macro pair ``L``, half ``q[13]``,
+word ``q[12:6]``, bit ``q[5:0]``. Each level has a pointer, a summary search for the next set word at or after it,
+one prefetched word and one held word.
+
+The level select picks the highest level whose held word or summary is not empty. It is computed a cycle ahead and
+registered, so the peel loop starts from a flop. Each cycle the peel takes the lowest set bit of the selected held
+word, sends the queue and level to the packer and clears the bit. This loop closes in one cycle. The metal-only
+revision puts a run counter and an override in front of the registered select.
+
+A word is loaded by a read, and its captured bits are then cleared in the macro by a masked write. The pipeline's
+writes take the write port first, and the scanner's clear waits in a one-word buffer per level. A mark made on a
+captured bit meanwhile is taken out of that buffer, so the clear does not erase it. A clear of an old level's bit
+also clears it in the held, prefetched or in-flight word, so a queue that left a level is not listed there.
+
+A read is never taken on the edge of a write to the same word, because the macro would return X. The pipeline's
+write is registered at the macro pins one edge early, so the scanner compares the addresses and delays its read by
+one cycle on a match.
+
+Packer and cells
+----------------
+
+The cell format is given in the interface description. The first entry goes into the header and each later one is
+coded by its delta from the previous queue number. A delta of 1 to 16 takes 5 bits and any other 15 bits. 89 short
+codes take 445 bits, so a cell of 90 entries fits in 480 bits whenever most deltas are short, and a cell of long
+codes closes at 33 entries (32 codes of 15 bits). The entry limit of 90 keeps the count within seven bits and the
+longest cell of short codes within the field.
+
+The bit offset and the close decision form one loop that closes in one cycle: the next offset is the current one
+plus 5 or 15, and the cell closes when that passes 480, when the entry count reaches 90, on a level change, on a
+queue number that does not ascend, or after ``IDLE_CYCLES`` edges with no entry. The code is placed in the 480-bit
+field by a shifter one stage after the decision.
+
+Two cell buffers let one cell fill while the other goes out as four beats. The buffer that goes out sits in the
+cell output stage, so a cell already offered survives a core reset of the packer. Back-pressure on ``cell_ready``
+stalls the output, then the packer, then the scanner. It never stalls the update port, and marks wait in the
+bitmaps meanwhile.
+
+Cell port timing
+~~~~~~~~~~~~~~~~
+
+Every port is registered at the boundary, with two exceptions. ``upd_ready`` comes from a register through at most
+one gate. ``cell_ready`` holds the output register and its beat pointer through a few gates, because a registered
+``cell_ready`` would learn of a taken beat one cycle late and either repeat or skip a beat. It has 0.55 ns after
+its 560 ps budget. A two-entry skid buffer gives the packer a registered ready.
+
+Ring and registers
+------------------
+
+The ring node runs on ``ring_clk``. It passes words on through one register stage, lowers the hop count of request
+headers, and takes request frames whose hop count is zero. A taken request is held in registers and handed to the
+core by a four-phase request and acknowledge, each through a two-flop ``crq_sync`` synchronizer. The request's
+address, command and data are held stable while the request is high and are qualified by it, so they need no
+synchronizer. The core answers a register access at once and a state access after its pipeline slot, then raises
+the acknowledge with the read data held stable. The node lowers the request, sends the response frame and waits for
+the acknowledge to fall before it takes another request.
+
+A round trip takes about two ring cycles for the request to cross, up to 14 core cycles for the slot and the
+pipeline, and two ring cycles for the acknowledge, so a response leaves five to seven ring cycles after the
+request's last word.
+
+Registers live in the core domain. They are listed in the interface description.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``clk``
+     - ``ring_clk``
+     - ``scan_en``, ``scan_mode``
+   * - ``func``
+     - 1.111 ns
+     - 8 ns, asynchronous to ``clk``
+     - 0, 0
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - 1, 1
+
+Uncertainty is 30 ps for setup and 8 ps for hold in both modes, with 5% derates on cells and nets, and 10% on the
+macros, whose only Liberty view is typical. Setup is signed off at SS (0.63 V, 100 C), hold at SS and FF.
+
+Each domain has its own reset, asserted asynchronously and released through a two-flop synchronizer whose flops
+clear asynchronously. Every other flop resets synchronously, because ASAP7's scan flops have no asynchronous reset.
+The synchronizer's output changes at any time when the reset falls, so it is followed by two plain flops, and every
+synchronous reset is taken from them. The first of them clears ``upd_ready``, one cycle before the second resets the
+logic behind it, so no update is taken on the edge that clears the input register. In ``shift`` the synchronizer
+outputs are forced inactive by ``scan_mode``.
+
+A core reset alone stops the update port, finishes a cell already offered on the cell port, returns the core to its
+defaults and then runs the initialisation: 128 cycles in which every macro word is written with zeros. The ring
+keeps passing frames and answers requests to this node with status 1 while the core is in reset, because the ring
+node sees the core reset through a synchronizer of its own. After a core reset the chip must program the thresholds
+and profiles again and replay one update per queue (16,384 updates, 21 us at seven slots in eight), since the
+initialisation leaves every queue at level 0.
+
+A ring reset alone stops the ring port and holds the request to the core low for at least two ring cycles. The
+request's address, command and data registers are left out of the ring reset and stay unchanged while the request
+is low, so the core never sees a request with changing data. The core abandons an access whose synchronized request
+falls before it answers. One not yet in the pipeline is dropped, and one already in it completes without an
+acknowledge. The node raises a new request only once the synchronized acknowledge is low, so a stale acknowledge
+can never complete it.
+
+Power-up is both resets asserted together. The cell output stage, which otherwise waits for a cell in progress,
+cannot tell a cell in progress from random power-up state, so it clears at once when the ring reset, synchronized to
+``clk``, is asserted together with the core reset.
+
+The only crossings are the ring to core handshake, the core reset into the ring domain, the ring reset into the core
+domain, and the two resets into their own domains. They are listed in the sign-off configuration.
+
+Verification
+------------
+
+A reference model in SystemVerilog holds each queue's entry, the profiles' thresholds and the marks. It applies an
+update's level change and marks at the write edge and the rules of the interface description for listing. The
+self-checking testbench drives the ports only, and its scoreboard checks every cell beat, every listed queue and
+level against the model, the invariant that a queue is marked in at most one level, that no mark is lost, and the
+final level of every queue after the scanner has drained.
+
+The testbench has at most twelve runs. The sustained workload offers an update in every slot, with the sweep
+running, ring traffic and back-pressure on ``cell_ready``. It reports ``FIGURE update_mps`` (accepted updates per
+microsecond at the signed-off period) and ``FIGURE write_latency_cycles`` and gives the activity for power. The
+other runs cover the review cases, each reset alone in mid-traffic, power-up, the ring, epochs and the sweep, and the
+cell rules.
