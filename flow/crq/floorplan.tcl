@@ -1,0 +1,412 @@
+# CRQ floorplan
+
+set script_dir [file dirname [file normalize [info script]]]
+source $script_dir/setup.tcl
+foreach library [lsort [glob $script_dir/../lib/*.tcl]] {
+  source $library
+}
+set_thread_count $::env(THREADS)
+set pnr_dir $::env(PNR_DIR)
+
+read_libraries
+read_verilog $::env(NETLIST)
+link_design $design_name
+set block [ord::get_db_block]
+set db [ord::get_db]
+set tech [$db getTech]
+
+# scan twins
+# Every plain flop becomes its scan twin before the core is sized, because
+# utilization is taken on the scan netlist. Flops with an asynchronous
+# clear have no twin and stay out of the chains.
+set scan_enable_net [[$block findBTerm $scan_enable_port] getNet]
+if {$scan_enable_net eq "NULL"} {
+  set scan_enable_net [odb::dbNet_create $block $scan_enable_port]
+  [$block findBTerm $scan_enable_port] connect $scan_enable_net
+}
+set swapped 0
+set kept {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^(.+)(_ASAP7_75t_[A-Z]+)$} $master_name -> base flavour]} {
+    continue
+  }
+  if {[dict exists $scan_twins $base]} {
+    set twin [$db findMaster [dict get $scan_twins $base]$flavour]
+    set name [$inst getName]
+    set connections {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create $block $twin $name]
+    foreach {pin net} $connections {
+      [$inst findITerm $pin] connect $net
+    }
+    [$inst findITerm SE] connect $scan_enable_net
+    incr swapped
+  } elseif {[regexp {^DFFASR} $base]} {
+    lappend kept [plain_name [$inst getName]]
+  } elseif {[regexp {^(DFF|DHL|DLL)} $base]} {
+    fail_stage "flop [plain_name [$inst getName]] ($master_name) has no scan twin"
+  }
+}
+puts "Scan: $swapped flops swapped for scan twins, [llength $kept] with asynchronous clear kept"
+foreach name $kept {
+  puts "  kept $name"
+}
+
+# outline
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[micron [$master getWidth]] * [micron [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+foreach library [$db getLibs] {
+  set site [$library findSite $site_name]
+  if {$site ne "NULL"} {
+    break
+  }
+}
+set site_width [micron [$site getWidth]]
+set row_height [micron [$site getHeight]]
+
+# Core area from utilization, die 1.3 times as wide as tall around it
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set m $core_margin
+set a $die_aspect_ratio
+set core_height [expr {(-2.0 * $m * ($a - 1.0) + sqrt(pow(2.0 * $m * ($a - 1.0), 2) + 4.0 * $a * $core_area)) / (2.0 * $a)}]
+set core_height [expr {round($core_height / $row_height) * $row_height}]
+set die_height [expr {$core_height + 2.0 * $m}]
+set core_width [expr {round(($a * $die_height - 2.0 * $m) / $site_width) * $site_width}]
+set die_width [expr {$core_width + 2.0 * $m}]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $m $m [expr {$m + $core_width}] [expr {$m + $core_height}]] -site $site_name
+source $platform_dir/openRoad/make_tracks.tcl
+
+set core [$block getCoreArea]
+set core_x0 [micron [$core xMin]]
+set core_y0 [micron [$core yMin]]
+set core_x1 [micron [$core xMax]]
+set core_y1 [micron [$core yMax]]
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+puts [format "Outline: die %.3f x %.3f um (ratio %.3f), core %.3f x %.3f um at (%.3f %.3f)" \
+  $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height $core_x0 $core_y0]
+puts [format "Outline: cells %.1f um2, macros %.1f um2, core %.1f um2, utilization %.2f%%" \
+  $cell_area $macro_area [expr {$core_width * $core_height}] \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# keep-out
+set keep_x [expr {$core_x0 + $core_width * [lindex $keep_out_centre 0]}]
+set keep_y [expr {$core_y0 + $core_height * [lindex $keep_out_centre 1]}]
+set keep_x0 [micron [dbu [expr {$keep_x - $keep_out_size / 2.0}]]]
+set keep_y0 [micron [dbu [expr {$keep_y - $keep_out_size / 2.0}]]]
+set keep_x1 [expr {$keep_x0 + $keep_out_size}]
+set keep_y1 [expr {$keep_y0 + $keep_out_size}]
+odb::dbBlockage_create $block [dbu $keep_x0] [dbu $keep_y0] [dbu $keep_x1] [dbu $keep_y1]
+foreach layer_name $keep_out_layers {
+  odb::dbObstruction_create $block [$tech findLayer $layer_name] [dbu $keep_x0] [dbu $keep_y0] [dbu $keep_x1] [dbu $keep_y1]
+}
+puts [format "Keep-out: %.3f %.3f %.3f %.3f um, placement and %s blocked" $keep_x0 $keep_y0 $keep_x1 $keep_y1 $keep_out_layers]
+
+# Rows are split around the keep-out, so that neither cells nor the
+# followpin rails enter it.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= [dbu $keep_y0] || [$box yMin] >= [dbu $keep_y1]} {
+    continue
+  }
+  set name [$row getName]
+  set row_site [$row getSite]
+  lassign [$row getOrigin] origin_x origin_y
+  set orient [$row getOrient]
+  set direction [$row getDirection]
+  set spacing [$row getSpacing]
+  set west_sites [expr {([dbu $keep_x0] - $origin_x) / $spacing}]
+  set east_first [expr {([dbu $keep_x1] - $origin_x + $spacing - 1) / $spacing}]
+  set east_sites [expr {[$row getSiteCount] - $east_first}]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block ${name}_west $row_site $origin_x $origin_y $orient $direction $west_sites $spacing
+  odb::dbRow_create $block ${name}_east $row_site [expr {$origin_x + $east_first * $spacing}] $origin_y \
+    $orient $direction $east_sites $spacing
+}
+
+# macro rows
+# Facing pairs, MY then R0, share one pin channel. The south row leaves a
+# gap for the keep-out, so it runs two pairs west of it and four east.
+set banks [find_indexed_insts $macro_master $state_bank_pattern]
+set bitmaps [find_indexed_insts $macro_master $bitmap_pattern]
+set macro_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $macro_master} {
+    incr macro_count
+  }
+}
+if {[dict size $banks] != 16 || [dict size $bitmaps] != 8 || $macro_count != 24} {
+  fail_stage "macros: found [dict size $banks] state banks and [dict size $bitmaps] bitmaps of $macro_count $macro_master"
+}
+set bank_insts [dict values $banks]
+set bitmap_insts [dict values $bitmaps]
+set north_row [concat [lrange $bank_insts 0 7] [lrange $bitmap_insts 0 3]]
+set south_west_row [lrange $bank_insts 8 11]
+set south_east_row [concat [lrange $bank_insts 12 15] [lrange $bitmap_insts 4 7]]
+
+set master [$db findMaster $macro_master]
+set macro_height [micron [$master getHeight]]
+
+# The macro is 8.36 um wide, not a whole number of sites, so each one takes
+# a slot rounded up to the site grid.
+set macro_width [expr {ceil([micron [$master getWidth]] / $site_width - 1e-6) * $site_width}]
+set g $macro_back_gap
+
+# Macro rows start on a 2.16 um grid, the least common multiple of the row
+# height and the M4 track pitch, so that every pin lands on a track.
+set macro_y_step 2.16
+set north_y [expr {floor(($core_y1 - $macro_height) / $macro_y_step) * $macro_y_step}]
+set south_y $core_y0
+
+proc channel_fit {room pairs back_gaps} {
+  set width [expr {($room - 2 * $pairs * $::macro_width - $back_gaps * $::macro_back_gap) / $pairs}]
+  set width [expr {min($::macro_channel_width, $width)}]
+  return [expr {floor($width / $::site_width + 1e-6) * $::site_width}]
+}
+
+proc place_pairs {insts x y channel gaps} {
+  set index 0
+  foreach inst $insts {
+    if {$index % 2 == 0} {
+      set orient MY
+    } else {
+      set orient R0
+    }
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+    $inst setPlacementStatus FIRM
+    if {$index % 2 == 0} {
+      set x [expr {$x + $::macro_width + $channel}]
+    } else {
+      set x [expr {$x + $::macro_width + [lindex $gaps [expr {$index / 2}]]}]
+    }
+    incr index
+  }
+}
+
+# The north row's spare width opens between the state banks and the
+# bitmaps, where the ring ports come in.
+set north_channel [channel_fit [expr {$core_width - $north_gap_min}] 6 4]
+set north_gap [expr {$core_width - 12 * $macro_width - 6 * $north_channel - 4 * $g}]
+set north_gap [expr {floor($north_gap / $site_width + 1e-6) * $site_width}]
+place_pairs $north_row $core_x0 $north_y $north_channel [list $g $g $g $north_gap $g 0]
+
+set west_room [expr {$keep_x0 - $keep_out_clearance - $core_x0}]
+set south_west_channel [channel_fit $west_room 2 1]
+place_pairs $south_west_row $core_x0 $south_y $south_west_channel [list $g 0]
+
+set east_room [expr {$core_x1 - $keep_x1 - $keep_out_clearance}]
+set south_east_channel [channel_fit $east_room 4 3]
+set east_span [expr {8 * $macro_width + 4 * $south_east_channel + 3 * $g}]
+set east_x [expr {$core_x0 + ceil(($core_x1 - $east_span - $core_x0) / $site_width - 1e-6) * $site_width}]
+place_pairs $south_east_row $east_x $south_y $south_east_channel [list $g $g $g 0]
+
+# Channels, gaps and keep-out clearance, measured on the placed macros
+set faults [macro_placement_faults $macro_master]
+set rows [dict create north {} south {}]
+foreach inst [concat $north_row $south_west_row $south_east_row] {
+  lassign [inst_box $inst] x0 y0 x1 y1
+  set side [expr {$y0 > $core_y0 + $core_height / 2 ? "north" : "south"}]
+  dict lappend rows $side [list $x0 $x1 [$inst getOrient] [plain_name [$inst getName]] $y0 $y1]
+}
+set clearance 1e9
+dict for {side macros} $rows {
+  set macros [lsort -real -index 0 $macros]
+  set previous ""
+  foreach macro $macros {
+    lassign $macro x0 x1 orient name y0 y1
+    set dx [expr {max(0.0, $keep_x0 - $x1, $x0 - $keep_x1)}]
+    set dy [expr {max(0.0, $keep_y0 - $y1, $y0 - $keep_y1)}]
+    set clearance [expr {min($clearance, hypot($dx, $dy))}]
+    if {$previous ne ""} {
+      lassign $previous px0 px1 porient pname
+      set width [expr {$x0 - $px1}]
+      if {$porient eq "MY" && $orient eq "R0"} {
+        puts [format "Macros: %s channel %.3f um between %s and %s" $side $width $pname $name]
+        if {$width < $macro_channel_min} {
+          lappend faults [format "channel of %.3f um between %s and %s" $width $pname $name]
+        }
+      } else {
+        puts [format "Macros: %s gap %.3f um between %s and %s" $side $width $pname $name]
+      }
+    }
+    set previous $macro
+  }
+}
+puts [format "Macros: keep-out clearance %.3f um" $clearance]
+if {$clearance < $keep_out_clearance} {
+  lappend faults [format "keep-out clearance %.3f um below %.1f" $clearance $keep_out_clearance]
+}
+foreach inst [concat $north_row $south_west_row $south_east_row] {
+  lassign [inst_box $inst] x0 y0 x1 y1
+  puts [format "Macro %-36s %-2s %8.3f %8.3f %8.3f %8.3f" [plain_name [$inst getName]] [$inst getOrient] $x0 $y0 $x1 $y1]
+}
+foreach fault $faults {
+  puts "Macro fault: $fault"
+}
+if {[llength $faults] > 0} {
+  fail_stage "macro placement"
+}
+
+# pins
+set south_top 0.0
+set north_bottom 1e9
+foreach inst $north_row {
+  set north_bottom [expr {min($north_bottom, [lindex [inst_box $inst] 1])}]
+}
+foreach inst [concat $south_west_row $south_east_row] {
+  set south_top [expr {max($south_top, [lindex [inst_box $inst] 3])}]
+}
+set band_centre [expr {($south_top + $north_bottom) / 2.0}]
+set band_span [expr {$north_bottom - $south_top - 2.0 * $macro_halo}]
+
+# Widest stretch of an edge that a macro row leaves free
+proc free_stretch {insts} {
+  set edges [list [list $::core_x0 $::core_x0]]
+  foreach inst $insts {
+    lassign [inst_box $inst] x0 y0 x1 y1
+    lappend edges [list $x0 $x1]
+  }
+  lappend edges [list $::core_x1 $::core_x1]
+  set edges [lsort -real -index 0 $edges]
+  set best {0 0}
+  for {set i 1} {$i < [llength $edges]} {incr i} {
+    set from [lindex $edges [expr {$i - 1}] 1]
+    set to [lindex $edges $i 0]
+    if {$to - $from > [lindex $best 1] - [lindex $best 0]} {
+      set best [list $from $to]
+    }
+  }
+  return $best
+}
+
+lassign [free_stretch $north_row] north_from north_to
+lassign [free_stretch [concat $south_west_row $south_east_row]] south_from south_to
+foreach {edge layer patterns} $pin_groups {
+  switch $edge {
+    west - east {
+      place_edge_pins $edge $layer $patterns $band_centre $band_span
+    }
+    north {
+      place_edge_pins $edge $layer $patterns [expr {($north_from + $north_to) / 2.0}] \
+        [expr {$north_to - $north_from - 2.0 * $macro_halo}]
+    }
+    south {
+      place_edge_pins $edge $layer $patterns [expr {($south_from + $south_to) / 2.0}] \
+        [expr {$south_to - $south_from - 2.0 * $macro_halo}]
+    }
+  }
+}
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[llength [$bterm getBPins]] == 0} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced] > 0} {
+  fail_stage "pins: no place for $unplaced"
+}
+
+# taps
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# power grid
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width $grid_rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $grid_rail_width -followpins
+foreach {layer width pitch offset} $grid_straps {
+  add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset
+}
+set previous M2
+foreach {layer width pitch offset} $grid_straps {
+  if {[dict exists $grid_cut_pitch $previous]} {
+    add_pdn_connect -grid core -layers [list $previous $layer] -cut_pitch [dict get $grid_cut_pitch $previous]
+  } else {
+    add_pdn_connect -grid core -layers [list $previous $layer]
+  }
+  set previous $layer
+}
+add_pdn_connect -grid core -layers {M1 M2}
+
+lassign $grid_macro_strap layer width pitch offset
+# The macro grid's halo is half the rows' halo, so that the core straps
+# still reach the last rail beside each macro.
+set grid_halo [expr {$macro_halo / 2.0}]
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_master \
+  -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
+add_pdn_stripe -grid macros -layer $layer -width $width -pitch $pitch -offset $offset
+add_pdn_connect -grid macros -layers [list M4 $layer]
+add_pdn_connect -grid macros -layers [list $layer M6]
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+set missing [unconnected_supply_pins]
+if {[llength $missing] > 0} {
+  fail_stage "supply pins left open: [lrange $missing 0 9]"
+}
+
+# Nothing of the grid may reach into the keep-out below M5
+set intrusions 0
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      set low_layer [lindex [shape_layers $wire] 0]
+      if {$low_layer ni $keep_out_layers} {
+        continue
+      }
+      if {[$wire xMin] < [dbu $keep_x1] && [$wire xMax] > [dbu $keep_x0] &&
+          [$wire yMin] < [dbu $keep_y1] && [$wire yMax] > [dbu $keep_y0]} {
+        incr intrusions
+      }
+    }
+  }
+}
+if {$intrusions > 0} {
+  fail_stage "$intrusions supply shapes below M5 in the keep-out"
+}
+
+# Feed points: the M9 straps where they cross the north and south core edges
+set feed_file [open $pnr_dir/feed_points.tsv w]
+puts $feed_file "net\tlayer\tx_um\ty_um\tedge"
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} {
+        continue
+      }
+      set x [micron [expr {([$wire xMin] + [$wire xMax]) / 2}]]
+      set half_width [micron [expr {([$wire xMax] - [$wire xMin]) / 2}]]
+      set north [expr {[micron [$wire yMax]] - $half_width}]
+      set south [expr {[micron [$wire yMin]] + $half_width}]
+      puts $feed_file [format "%s\tM9\t%.3f\t%.3f\tnorth" $net_name $x $north]
+      puts $feed_file [format "%s\tM9\t%.3f\t%.3f\tsouth" $net_name $x $south]
+      puts [format "Feed point: %s M9 x %.3f, y %.3f and %.3f" $net_name $x $north $south]
+    }
+  }
+}
+close $feed_file
+
+write_db $pnr_dir/1_floorplan.odb
+write_def $pnr_dir/1_floorplan.def

@@ -1,0 +1,102 @@
+# CRQ layout settings
+
+# design and kit
+set design_name crq
+set platform_dir $::env(PLATFORM_DIR)
+set site_name asap7sc7p5t
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach flavour {R L SL} {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+set macro_master fakeregfile_128x64
+set macro_lefs [list $platform_dir/lef/$macro_master.lef]
+set slow_libs {}
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
+                 SIMPLE_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
+    lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt]
+  }
+}
+set macro_libs [list $platform_dir/lib/NLDM/$macro_master.lib]
+set clock_gate_masters ICG*
+set tap_master TAPCELL_ASAP7_75t_R
+
+# Repair keeps to LVT and RVT, because SLVT is capped at a quarter of the cells
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_SL}
+
+# floorplan
+set core_utilization 0.48
+set die_aspect_ratio 1.3
+set core_margin 2.16
+set keep_out_size 24.0
+set keep_out_centre {0.3333333 0.3333333}
+set keep_out_layers {M1 M2 M3 M4}
+set keep_out_clearance 2.0
+
+# macro rows
+# We size a pin channel for two macros' 146 inputs with up to five hold
+# buffers each (about 130 um2, 6.5 um wide at 60% density along 33.6 um),
+# plus tracks for the pair's 420 nets. Pairs stand nearly back to back,
+# since nothing connects on that side.
+set macro_channel_width 10.8
+set macro_channel_min 2.0
+set macro_back_gap 0.54
+set macro_halo 1.08
+set north_gap_min 10.8
+set state_bank_pattern {^u_state_pipe\.g_bank\[([0-9]+)\]\.}
+set bitmap_pattern {^u_scanner\.g_bitmap\[([0-9]+)\]\.}
+
+# pins, by edge and port group
+set pin_groups {
+  west  M4 {upd_valid upd_queue[*] upd_depth[*] upd_ready}
+  east  M4 {cell_ready cell_valid cell_last cell_data[*]}
+  north M5 {epoch_tick ring_clk ring_rst_n ring_in_valid ring_in_data[*] ring_out_valid ring_out_data[*]}
+  south M5 {clk rst_n scan_en scan_mode scan_in[*] scan_out[*]}
+}
+set pin_pitch_max 0.384
+set pin_length 0.192
+
+# taps
+set tap_distance 25
+
+# power grid straps: layer, width, pitch and offset in um
+set grid_rail_width 0.018
+set grid_straps {
+  M5 0.120 5.40  0.300
+  M6 0.288 5.40  0.513
+  M7 0.544 10.80 1.000
+  M8 1.600 21.60 3.000
+  M9 1.600 21.60 3.000
+}
+set grid_macro_strap {M5 0.120 2.16 0.540}
+set grid_cut_pitch {M6 0.078 M8 0.114}
+set grid_layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
+# spare modules
+set spare_pattern {(?:^|\.)g_spare\[([0-9]+)\]\.u_spare\.}
+set spare_reach 25.0
+set spare_share_min 0.015
+# extra density around the scanner's level select and the sweep and status
+# registers, as core fractions: x, y, share of the modules
+set spare_hot_spots {
+  0.50 0.50 0.12
+  0.62 0.72 0.10
+}
+
+# placement
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.62
+
+# scan
+set scan_chains {clk 8 ring_clk 1}
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_out_buffer_master BUFx2_ASAP7_75t_R
+set sync_pattern {(^|\.)u_[^.]*sync[^.]*\.}
+set scan_twins {
+  DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3
+  DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3
+}
