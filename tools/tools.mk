@@ -115,3 +115,9 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256 $(SYNTH_DIR)/crq.v
 	@touch $@
 
 equiv: $(EQUIV_DIR)/passed
+
+# Simulator options of the netlist checks in flow/checks.mk
+# Gate netlists run with zero delays, without the cells' timing paths and checks.
+CHECK_THREADS       ?= 2
+SIM_NETLIST_OPTIONS ?= -nospecify --timescale 1ns/1ps --threads $(CHECK_THREADS)
+SIM_RTL_OPTIONS     ?= --timescale 1ns/1ps --threads $(CHECK_THREADS)
