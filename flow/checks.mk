@@ -1,0 +1,74 @@
+# Scan shift and unknown values after reset, in simulation
+
+ifndef SIM
+include tools/tools.mk
+endif
+
+BUILD        ?= build
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON       ?= python3
+
+CHECK_NETLIST  ?= $(BUILD)/pnr/final.v
+SCAN_NETLIST   ?= $(CHECK_NETLIST)
+XRESET_NETLIST ?= $(CHECK_NETLIST)
+CHECK_DIR      ?= $(BUILD)/checks
+CHECK_LIMIT_S  ?= 300
+SCAN_CHAINS    ?= clk:8 ring_clk:1
+RTL_FILES      ?= $(sort $(wildcard rtl/*.sv))
+CELL_MODELS    ?= $(PLATFORM_DIR)/verilog/stdcell
+MACRO_MODELS   ?= macros/fakeregfile_128x64.sv
+
+SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --chains $(SCAN_CHAINS) --cells $(CELL_MODELS) \
+             $(addprefix --macro ,$(MACRO_MODELS)) --bench scripts/scan_shift_tb.sv \
+             --sim '$(SIM) $(SIM_NETLIST_OPTIONS)' --limit $(CHECK_LIMIT_S)
+X_AFTER_RESET = $(PYTHON) scripts/x_after_reset.py --cells $(CELL_MODELS) $(addprefix --macro ,$(MACRO_MODELS)) \
+                --bench scripts/x_after_reset_tb.sv --limit $(CHECK_LIMIT_S)
+X_NETLIST = $(X_AFTER_RESET) --sim '$(SIM) $(SIM_NETLIST_OPTIONS)'
+X_RTL     = $(X_AFTER_RESET) --sim '$(SIM) $(SIM_RTL_OPTIONS)'
+
+.PHONY: scan-shift scan-shift-cases x-reset x-reset-rtl x-reset-cases
+
+scan-shift: $(SCAN_NETLIST)
+	$(SCAN_SHIFT) --work $(CHECK_DIR)/scan $(SCAN_NETLIST)
+
+x-reset: $(XRESET_NETLIST) x-reset-rtl
+	$(X_NETLIST) --work $(CHECK_DIR)/xreset --netlist $(XRESET_NETLIST)
+
+x-reset-rtl:
+	$(X_RTL) --work $(CHECK_DIR)/xreset_rtl --rtl $(RTL_FILES)
+
+# Bad cases
+# Each sed script makes a faulty copy of a design file, and the check must fail on it. A script
+# that changes nothing fails the target too, since it would test nothing.
+define expect_failure
+	@if cmp -s $(2) $(3); then echo "$(1): changed nothing"; exit 1; fi
+	@$(4) > $(3).log 2>&1; status=$$?; \
+	grep -E '^ *fault|^ERROR|FAIL' $(3).log | head -n 12; \
+	if [ $$status -eq 0 ]; then echo "$(1): passed, but must fail"; exit 1; fi; \
+	echo "$(1): failed as it must (exit $$status)"
+endef
+
+scan-shift-cases: $(SCAN_NETLIST)
+	@mkdir -p $(CHECK_DIR)/cases
+	@for case in tests/cases/scan/*.sed; do \
+	  test -f $$case || { echo "no bad cases in tests/cases/scan"; exit 1; }; \
+	  name=$$(basename $$case .sed); copy=$(CHECK_DIR)/cases/$$name.v; \
+	  sed -f $$case $(SCAN_NETLIST) > $$copy; \
+	  if cmp -s $(SCAN_NETLIST) $$copy; then echo "$$case: changed nothing"; exit 1; fi; \
+	  $(SCAN_SHIFT) --work $(CHECK_DIR)/cases/scan_$$name $$copy > $$copy.log 2>&1; status=$$?; \
+	  grep -E '^ *fault|FAIL' $$copy.log | head -n 12; \
+	  if [ $$status -eq 0 ]; then echo "$$case: passed, but must fail"; exit 1; fi; \
+	  echo "$$case: failed as it must (exit $$status)"; \
+	done
+
+XRESET_CASE_NETLIST = $(CHECK_DIR)/cases/cell_valid_netlist.v
+XRESET_CASE_RTL     = $(CHECK_DIR)/cases/rtl/crq_cell_out.sv
+
+x-reset-cases: $(XRESET_NETLIST)
+	@mkdir -p $(CHECK_DIR)/cases/rtl
+	sed -f tests/cases/xreset/cell_valid_netlist.sed $(XRESET_NETLIST) > $(XRESET_CASE_NETLIST)
+	$(call expect_failure,tests/cases/xreset/cell_valid_netlist.sed,$(XRESET_NETLIST),$(XRESET_CASE_NETLIST),\
+	  $(X_NETLIST) --work $(CHECK_DIR)/cases/xreset_netlist --netlist $(XRESET_CASE_NETLIST))
+	sed -f tests/cases/xreset/cell_valid_rtl.sed rtl/crq_cell_out.sv > $(XRESET_CASE_RTL)
+	$(call expect_failure,tests/cases/xreset/cell_valid_rtl.sed,rtl/crq_cell_out.sv,$(XRESET_CASE_RTL),\
+	  $(X_RTL) --work $(CHECK_DIR)/cases/xreset_rtl --rtl $(patsubst rtl/crq_cell_out.sv,$(XRESET_CASE_RTL),$(RTL_FILES)))
