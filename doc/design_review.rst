@@ -117,9 +117,11 @@ against the requirements.
        never reaches 2 and the overdue flag of B0 stays clear although the queue went unlisted for three epochs.
        B0 cannot repair this in 30 spare gates.
      - serious
-     - Open. The sweep needs to see whether the queue's mark is still pending, in the bitmap or in the scanner's
-       words, and keep the old epoch while it is.
-     - listed in the review's open items; no test yet
+     - Only the sweep writes the report epoch, and only for a queue with no pending mark. The scanner tells the
+       sweep which of a word's queues are pending (bitmap words and its own held, prefetched and in-flight words),
+       and A0 keeps "pending and age at least 2" for each lane.
+     - bench run ``test=epochs``: a level 0 queue held back by level 3 traffic keeps its report epoch over three
+       epochs (ring state reads); the metal-only revision's overdue flag test
    * - S3
      - Software reads a state entry to change the profile, an update moves the queue from level 2 to 3 and marks
        it, and software writes back level 2 with the new profile. State and mark then disagree, and a later sweep

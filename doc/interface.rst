@@ -143,7 +143,7 @@ level, with hysteresis:
 * the new level is ``up`` if ``up`` is above the old level, else ``down`` if ``down`` is below the old level,
   else the old level.
 
-If the level changes, the entry gets the new level and the current epoch, and the queue is marked in the new
+If the level changes, the entry gets the new level and keeps its report epoch, and the queue is marked in the new
 level's dirty bitmap and unmarked in the old one. An update that leaves the level alone changes nothing. The state
 write and the bitmap writes of an update accepted on edge ``A`` take place on edge ``A + 5``. Every later
 operation sees them, whatever the spacing, including updates to other queues of the same state word (eight
@@ -195,7 +195,9 @@ A cell closes:
 * when ``IDLE_CYCLES`` consecutive edges pass with no new entry packed.
 
 The block serves the highest level that holds marks, so level 3 queues are listed ahead of lower levels, and
-within a level it goes through the queue numbers in ascending order, wrapping round at the end. A queue is marked
+within a level it goes through the queue numbers in ascending order from where it last stopped, wrapping round at
+the end. After a core reset each level starts at queue 0. So marks that wait together in one level are listed in
+ascending order, with at most one wrap, and a mark made behind the level's position waits for the wrap. A queue is marked
 in at most one level at a time, the level of its entry.
 
 Reports and marks
@@ -208,9 +210,14 @@ A mark is what makes the block list a queue. The rules that a checker can rely o
   that are both made before the first is listed may give one entry or two.
 * A withdrawn mark may still be listed once, at its old level, if the scanner had taken it up before the level
   change was written. It is then listed in a cell whose first beat follows that write by at most the time the
-  packer and the cell port were stalled plus 200 cycles.
+  packer and the cell port were stalled plus ``90 * IDLE_CYCLES + 20`` cycles, since an open cell stays open while
+  entries keep coming within the idle time.
 * The sweep marks a queue in its current level when the queue's age, the current epoch less its report epoch
-  modulo 8, is not zero, and gives the queue the current epoch. So every queue is listed at least once in each
+  modulo 8, is not zero and the queue has no pending mark in that level, and gives the queue the current epoch. A
+  mark is pending from the write that makes it until the scanner takes it up to list it. A queue whose mark is
+  pending keeps its report epoch, so its age counts the epochs since the sweep last found it listed. If the
+  bitmap word is written on the edge where the sweep looks at it, the sweep takes the queue as not pending. So
+  every queue is listed at least once in each
   epoch that lasts longer than a sweep pass.
 * In a quiet block (all bitmaps empty, nothing in the scanner, no open cell, ``cell_ready`` high), an update
   accepted on edge ``A`` that changes its queue's level gives a cell whose first beat is valid from edge
@@ -220,10 +227,12 @@ A mark is what makes the block list a queue. The rules that a checker can rely o
 Epoch tick
 ----------
 
-``epoch_tick`` is high for one ``clk`` cycle. The epoch counter (three bits) advances on the next edge, so an
-operation that reads the epoch from then on sees the new value. A tick while the core is in reset or initialising
+``epoch_tick`` is high for one ``clk`` cycle. The epoch counter (three bits) advances on the next edge. An
+operation uses the epoch held when it is accepted, so a tick sampled on edge T applies to operations accepted
+from edge T + 2 on. A tick while the core is in reset or initialising
 is ignored. Ticks should be at least a sweep pass apart (2048 sweep slots, 16,384 cycles or 18.2 us at 900 MHz).
-If a tick comes before the sweep has finished a pass since the previous tick, ``STATUS.tick_early`` is set.
+If fewer than 2048 sweep words were granted since the previous tick, a tick sets ``STATUS.tick_early``. The first
+tick after a core reset never sets it.
 
 The sweep visits the 2048 state words, one in each slot it gets, from word 0 up, and starts again after word 2047.
 A tick in the middle of a pass changes nothing in the pass: words already visited are stale from the new epoch on
@@ -311,7 +320,8 @@ profile.
 Registers
 ---------
 
-Registers are 32 bits wide, at word addresses. Unused bits read as zero and ignore writes. An address not in the
+Registers are 32 bits wide, at word addresses. Unused bits read as zero and ignore writes. A write to a read-only
+register is answered with status 0 and changes nothing. An address not in the
 table reads as zero with status 2, and a write to it changes nothing.
 
 .. list-table::

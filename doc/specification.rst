@@ -95,7 +95,7 @@ profile [5:3] and report epoch [2:0].
      - forwarding, lane select, quantize with the profile that arrives, merged word built, registered
    * - P4
      - A + 4
-     - write word, lane mask and bitmap set and clear masks registered at the macro pins
+     - whole merged write word and bitmap set and clear masks registered at the macro pins
    * - write
      - A + 5
      - the state bank and the bitmap macros take the writes; the summary bit is set
@@ -122,7 +122,7 @@ band, so a queue that swings around one threshold is not listed on every update.
 Marks
 ~~~~~
 
-An update that changes level writes its lane with the new level and the current epoch, sets the queue's bit in the
+An update that changes level writes its lane with the new level, keeps its report epoch, sets the queue's bit in the
 new level's bitmap and clears it in the old level's, all on edge A + 5. The eight lanes of one state word are eight
 consecutive queues, so they share one bitmap word and one write of each level's macro serves a whole sweep word.
 The summary bit of the word is set on the same edge.
@@ -132,13 +132,27 @@ Sweep and epochs
 
 ``epoch_tick`` advances a three-bit epoch. The sweep walks the 2048 state words in its slots, over and over. A lane
 whose age (current epoch less report epoch, modulo 8) is not zero is marked in its level's bitmap and gets the
-current epoch. So every queue is listed at least once in each epoch longer than a pass. The age is fixed at one
-epoch rather than programmable: a programmable age of three or more would make the metal-only overdue flag fire in
-normal operation, and above five the three-bit age would wrap.
+current epoch, unless its mark in that level is still pending. So every queue is listed at least once in each epoch
+longer than a pass. The age is fixed at one epoch rather than programmable: a programmable age of three or more
+would make the metal-only overdue flag fire in normal operation, and above five the three-bit age would wrap.
 
-Each lane's age is a three-bit subtraction in P3, and the eight age nets are kept through synthesis. The metal-only
-revision builds a sticky overdue flag on their two upper bits ("age at least 2"), qualified by a sweep operation,
-and reports it in the reserved ``STATUS`` bit.
+The report epoch is written only by the sweep, when it marks a queue that has no pending mark. A level change keeps
+the epoch, and so does a sweep visit while the mark waits. The age then counts the epochs since the sweep last
+found the queue listed. Had the epoch been written at every mark, a level 0 queue held back by higher levels or by
+``cell_ready`` would be marked again by each sweep with the current epoch, and its age would never reach 2 however
+long it went unlisted.
+
+The sweep learns whether a mark is pending from the scanner. When a sweep word enters P1, the scanner reads the
+four levels' bitmap words of its eight queues on edge A + 1, ahead of its own reads, and adds the bits it holds in
+its held, prefetched and in-flight words of the same address. The 32 pending bits are registered on edge A + 2, and
+P3 picks each lane's bit by the lane's forwarded level. If a level's word is written on the edge of that read, the
+read would be X, so that level's bits count as not pending and the sweep marks as it would without the test. A
+mark written by an older operation between A + 2 and A + 5 is not seen either. Both cases only make the sweep mark
+a queue once more, never miss one.
+
+Each lane's age is a three-bit subtraction in P3. The eight age nets, the eight pending bits and their product
+"pending and age at least 2" are kept through synthesis. The metal-only revision ORs the eight products, qualified
+by a sweep operation, into a sticky overdue flag and reports it in the reserved ``STATUS`` bit.
 
 Scanner
 -------
@@ -196,8 +210,8 @@ headers, and takes request frames whose hop count is zero. A taken request is he
 core by a four-phase request and acknowledge, each through a two-flop ``crq_sync`` synchronizer. The request's
 address, command and data are held stable while the request is high and are qualified by it, so they need no
 synchronizer. The core answers a register access at once and a state access after its pipeline slot, then raises
-the acknowledge with the read data held stable. The node lowers the request, sends the response frame and waits for
-the acknowledge to fall before it takes another request.
+the acknowledge with the read data held stable. The node lowers the request and sends the response frame between passing frames. It may take the next request at
+once, but raises it to the core only after the acknowledge has fallen.
 
 A round trip takes about two ring cycles for the request to cross, up to 14 core cycles for the slot and the
 pipeline, and two ring cycles for the acknowledge, so a response leaves five to seven ring cycles after the
