@@ -1,0 +1,103 @@
+# Testbench runs of the CRQ block in the four-state simulator and in Verilator
+
+ifndef SIM
+include tools/tools.mk
+endif
+
+PYTHON     ?= python3
+TB_BUILD   ?= $(or $(BUILD),build)/bench
+TB_THREADS ?= 4
+TB_PERIOD  ?= 1.111
+TB_LIMIT_S ?= 300
+
+# Files and runs as design.json lists them, so that these runs are the ones sign-off makes
+tb_json  = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
+TB_RTL   := $(call tb_json,d["files"])
+TB_FILES := $(call tb_json,d["bench"]["files"])
+TB_TOP   := $(call tb_json,[d["bench"]["top"]])
+TB_MACRO_MODELS := macros/fakeregfile_128x64.sv
+
+# Kit cells that the RTL instantiates, from the kit's own models
+TB_CELL_DIR ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+TB_CELLS    ?= $(wildcard $(TB_CELL_DIR)/asap7sc7p5t_SEQ_RVT_*.v $(TB_CELL_DIR)/asap7sc7p5t_SIMPLE_RVT_*.v \
+                          $(TB_CELL_DIR)/asap7sc7p5t_INVBUF_RVT_*.v $(TB_CELL_DIR)/asap7sc7p5t_AO_RVT_*.v)
+
+# Unknown bits start as random values, as in sign-off's runs
+TB_VERILATOR_FLAGS ?= --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+                      --x-initial unique --x-assign unique -j $(TB_THREADS) --output-split-cfuncs 1000 \
+                      -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
+
+.PHONY: bench bench-verilator bench-sim bench-model bench-selftest
+
+bench: bench-model bench-verilator bench-sim
+
+$(TB_BUILD)/runs.txt: design.json
+	@mkdir -p $(@D)
+	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $@
+
+$(TB_BUILD)/files.f: design.json $(TB_CELLS)
+	@mkdir -p $(@D)
+	@printf '%s\n' $(TB_CELLS) $(TB_MACRO_MODELS) $(TB_RTL) $(TB_FILES) > $@
+
+# One binary serves every run
+$(TB_BUILD)/verilator/V$(TB_TOP): $(TB_BUILD)/files.f $(TB_RTL) $(TB_FILES) $(TB_MACRO_MODELS)
+	@mkdir -p $(@D)
+	@echo "Building the bench in Verilator, log in $(@D)/build.log"
+	@verilator $(TB_VERILATOR_FLAGS) --top-module $(TB_TOP) -Mdir $(@D) -f $< > $(@D)/build.log 2>&1 \
+	  || { tail -n 30 $(@D)/build.log; exit 1; }
+
+# A run passes when its last line of its own, past the simulator's closing report, is BENCH PASS.
+# $(1) names the simulator, $(2) is the command that takes the run's plusargs.
+define tb_runs
+	@passed=0; failed=0; mkdir -p $(TB_BUILD)/$(1); \
+	while read -r args; do \
+	  name=$$(echo "$$args" | sed -e 's/^+//' -e 's/ +/,/g'); \
+	  log=$(TB_BUILD)/$(1)/$$name.log; \
+	  start=$$(date +%s%N); \
+	  timeout $(TB_LIMIT_S) $(2) $$args +period_ns=$(TB_PERIOD) < /dev/null > $$log 2>&1; \
+	  seconds=$$(( ($$(date +%s%N) - start) / 100000000 )); \
+	  last=$$(grep -v '^- \|^\[[0-9]*\] %Fatal\|^%Error: .*Verilog \$$stop\|^Aborting' $$log | tail -n 1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|^%Error\|^ERROR' $$log; then \
+	    passed=$$((passed + 1)); printf 'pass  %-28s %4d.%d s  %s\n' "$$name" $$((seconds / 10)) $$((seconds % 10)) "$$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
+	  else \
+	    failed=$$((failed + 1)); printf 'FAIL  %-28s %4d.%d s  %s\n' "$$name" $$((seconds / 10)) $$((seconds % 10)) "$$log"; \
+	    grep -m 5 '^ERROR\|BENCH FAIL' $$log | sed 's/^/      /'; \
+	  fi; \
+	done < $(TB_BUILD)/runs.txt; \
+	echo "$(1): $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+endef
+
+bench-verilator: $(TB_BUILD)/verilator/V$(TB_TOP) $(TB_BUILD)/runs.txt
+	$(call tb_runs,verilator,$< +verilator+seed+1 +verilator+rand+reset+2)
+
+# The four-state simulator compiles and runs at once, from unknown values. Its own options, such as
+# a thread count, come in TB_SIM_FLAGS.
+TB_SIM_FLAGS ?=
+
+bench-sim: $(TB_BUILD)/files.f $(TB_BUILD)/runs.txt
+	$(call tb_runs,sim,$(SIM) $(TB_SIM_FLAGS) --top-module $(TB_TOP) --timescale 1ns/1ps -f $(TB_BUILD)/files.f)
+
+# The model against the examples of the interface document, alone, before any RTL
+TB_MODEL_CASES ?= tests/cases/model_examples.txt
+
+bench-model:
+	@mkdir -p $(TB_BUILD)/model
+	@$(SIM) $(TB_SIM_FLAGS) --top-module crq_model_check --timescale 1ns/1ps model/crq_model_pkg.sv model/crq_model_check.sv \
+	  +cases=$(TB_MODEL_CASES) > $(TB_BUILD)/model/check.log 2>&1; status=$$?; \
+	  tail -n 3 $(TB_BUILD)/model/check.log; \
+	  test $$status -eq 0 && grep -qx 'MODEL PASS' $(TB_BUILD)/model/check.log
+
+# Each check must fail on a bad input: wrong model examples, and a design that cuts a cell
+bench-selftest: $(TB_BUILD)/runs.txt
+	@mkdir -p $(TB_BUILD)/selftest
+	@if $(MAKE) -f tb/bench.mk --no-print-directory bench-model TB_MODEL_CASES=tests/cases/model_examples_bad.txt \
+	    > $(TB_BUILD)/selftest/model.log 2>&1; then \
+	  echo "FAIL  the model check passed on wrong examples"; exit 1; \
+	else echo "pass  the model check fails on wrong examples"; fi
+	@$(SIM) $(TB_SIM_FLAGS) --top-module $(TB_TOP) --timescale 1ns/1ps tests/cases/crq_cut_cell.sv $(TB_FILES) \
+	  +test=workload +seed=1 +period_ns=$(TB_PERIOD) > $(TB_BUILD)/selftest/cut_cell.log 2>&1; \
+	if grep -q 'BENCH FAIL' $(TB_BUILD)/selftest/cut_cell.log \
+	   && grep -q 'cell stopped after beat' $(TB_BUILD)/selftest/cut_cell.log; then \
+	  echo "pass  the bench fails on a design that cuts a cell"; \
+	else echo "FAIL  the bench passed a design that cuts a cell"; exit 1; fi

@@ -1,0 +1,1404 @@
+// CRQ top-level testbench; +test=NAME chooses the run and +seed=N its random choices
+module crq_tb;
+
+  import crq_model_pkg::*;
+  import crq_tb_pkg::*;
+  import crq_scoreboard_pkg::*;
+
+  // clocks
+  real period_ns;
+  real clk_high_ns;
+  real clk_low_ns;
+  localparam real RING_PERIOD_NS = 8.0;
+
+  logic clk;
+  logic ring_clk;
+  logic rst_n;
+  logic ring_rst_n;
+
+  // design ports
+  logic         upd_valid;
+  logic [13:0]  upd_queue;
+  logic [19:0]  upd_depth;
+  logic         upd_ready;
+  logic         epoch_tick;
+  logic         cell_valid;
+  logic [127:0] cell_data;
+  logic         cell_last;
+  logic         cell_ready;
+  logic         ring_in_valid;
+  logic [15:0]  ring_in_data;
+  logic         ring_out_valid;
+  logic [15:0]  ring_out_data;
+  logic         scan_en;
+  logic         scan_mode;
+  logic [8:0]   scan_in;
+  logic [8:0]   scan_out;
+
+  string test;
+  int seed;
+  longint watchdog_cycles;
+  crq_random rng;
+  logic [1:0] planned [QUEUES];
+  int latencies [$];
+  real update_mps;
+  real sustained_ns [2];
+
+  crq dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .upd_valid      (upd_valid),
+    .upd_queue      (upd_queue),
+    .upd_depth      (upd_depth),
+    .upd_ready      (upd_ready),
+    .epoch_tick     (epoch_tick),
+    .cell_valid     (cell_valid),
+    .cell_data      (cell_data),
+    .cell_last      (cell_last),
+    .cell_ready     (cell_ready),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  crq_update_driver u_upd (
+    .clk       (clk),
+    .upd_ready (upd_ready),
+    .upd_valid (upd_valid),
+    .upd_queue (upd_queue),
+    .upd_depth (upd_depth)
+  );
+
+  crq_cell_sink u_sink (
+    .clk        (clk),
+    .cell_valid (cell_valid),
+    .cell_ready (cell_ready)
+  );
+
+  crq_ring_master u_ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  crq_port_monitor u_monitor (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .ring_rst_n (ring_rst_n),
+    .upd_valid  (upd_valid),
+    .upd_queue  (upd_queue),
+    .upd_depth  (upd_depth),
+    .upd_ready  (upd_ready),
+    .epoch_tick (epoch_tick),
+    .cell_valid (cell_valid),
+    .cell_data  (cell_data),
+    .cell_last  (cell_last),
+    .cell_ready (cell_ready)
+  );
+
+  // Clocks: the core period comes last on the command line, the ring runs at 8 ns with its own phase
+  initial begin
+    sb = new();
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.111;
+    clk_high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    clk_low_ns = period_ns - clk_high_ns;
+    clk = 0;
+    forever begin
+      #(clk_low_ns) clk = 1;
+      #(clk_high_ns) clk = 0;
+    end
+  end
+
+  initial begin
+    ring_clk = 0;
+    #(0.37);
+    forever begin
+      #(RING_PERIOD_NS / 2.0) ring_clk = 1;
+      #(RING_PERIOD_NS / 2.0) ring_clk = 0;
+    end
+  end
+
+  // Inputs start known, both resets low
+  initial begin
+    rst_n = 0;
+    ring_rst_n = 0;
+    epoch_tick = 0;
+    scan_en = 0;
+    scan_mode = 0;
+    scan_in = 0;
+  end
+
+  always @(posedge clk) begin
+    if (sb.now > watchdog_cycles) begin
+      $display("BENCH FAIL: watchdog after %0d cycles in test %s", sb.now, test);
+      $fatal(1, "watchdog");
+    end
+    if (sb.errors > sb.error_limit) begin
+      $display("BENCH FAIL: %0d errors, stopped early", sb.errors);
+      $fatal(1, "too many errors");
+    end
+  end
+
+  // common steps
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_for_ready();
+    int waited;
+    waited = 0;
+    while (!u_monitor.running && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!u_monitor.running) sb.error("upd_ready did not rise after reset");
+    while (!u_ring.ready_to_send()) @(posedge ring_clk);
+  endtask
+
+  task automatic power_up();
+    cycles(40);
+    #(0.3);
+    ring_rst_n = 1;
+    cycles(3);
+    #(0.2);
+    rst_n = 1;
+    wait_for_ready();
+  endtask
+
+  // Core reset pulse, asserted and released off the clock edge
+  task automatic core_reset(int length, real offset);
+    @(posedge clk);
+    #(offset);
+    rst_n = 0;
+    sb.note($sformatf("core reset for %0d cycles", length));
+    cycles(length);
+    #(offset / 2.0);
+    rst_n = 1;
+  endtask
+
+  task automatic ring_reset(int length);
+    @(posedge ring_clk);
+    #(2.7);
+    ring_rst_n = 0;
+    sb.note($sformatf("ring reset for %0d ring cycles", length));
+    repeat (length) @(posedge ring_clk);
+    #(3.1);
+    ring_rst_n = 1;
+  endtask
+
+  task automatic tick();
+    @(posedge clk);
+    sb.note("epoch tick");
+    #(0.1) epoch_tick = 1;
+    @(posedge clk);
+    #(0.1) epoch_tick = 0;
+    @(posedge clk);
+  endtask
+
+  // A depth that takes a queue of profile p from one level to another
+  function automatic logic [19:0] depth_to(int p, logic [1:0] from, logic [1:0] to);
+    logic [19:0] candidates [$];
+    logic [19:0] up [3];
+    logic [19:0] down [3];
+    for (int b = 0; b < 3; b++) begin
+      up[b] = sb.model.up[p][b];
+      down[b] = sb.model.down[p][b];
+      candidates.push_back(up[b]);
+      candidates.push_back(down[b]);
+      candidates.push_back(up[b] - 1);
+      candidates.push_back(down[b] - 1);
+      candidates.push_back(up[b] + 1);
+    end
+    candidates.push_back(0);
+    candidates.push_back(20'hFFFFF);
+    foreach (candidates[i]) begin
+      if (next_level(candidates[i], from, up, down) == to) return candidates[i];
+    end
+    sb.error($sformatf("no depth takes profile %0d from level %0d to %0d", p, from, to));
+    return 0;
+  endfunction
+
+  function automatic void sync_plan();
+    for (int q = 0; q < QUEUES; q++) planned[q] = sb.model.level[q];
+  endfunction
+
+  // Queue an update that moves q to the given level, after gap idle cycles
+  function automatic void plan(int q, logic [1:0] target, int gap = 0);
+    u_upd.push(q, depth_to(sb.model.profile[q], planned[q], target), gap);
+    planned[q] = target;
+  endfunction
+
+  function automatic logic [1:0] other_level(int q);
+    return 2'((int'(planned[q]) + rng.range(1, 3)) % 4);
+  endfunction
+
+  task automatic wait_driver_idle();
+    while (u_upd.busy() || u_upd.holding) @(posedge clk);
+  endtask
+
+  task automatic wait_cell_idle(int quiet);
+    int idle;
+    idle = 0;
+    while (idle < quiet) begin
+      @(posedge clk);
+      if (cell_valid === 1'b1 || u_monitor.cell_open) idle = 0;
+      else idle++;
+    end
+  endtask
+
+  task automatic wait_marks_listed(int limit);
+    int waited;
+    waited = 0;
+    while (sb.model.pending_total != 0 && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (sb.model.pending_total != 0) begin
+      sb.error($sformatf("%0d marks still not listed after %0d cycles", sb.model.pending_total, limit));
+    end
+  endtask
+
+  function automatic int idle_setting();
+    return sb.model.idle_cycles == 0 ? 1 : int'(sb.model.idle_cycles);
+  endfunction
+
+  task automatic wait_quiet();
+    wait_driver_idle();
+    u_sink.pattern = READY_ALWAYS;
+    wait_marks_listed(40000);
+    wait_cell_idle(idle_setting() + 30);
+  endtask
+
+  // A quiet block: one level change, then its cell. Returns the cycles beyond the port and idle time.
+  task automatic quiet_latency(int q, output int latency);
+    int waited;
+    cell_t c;
+    wait_quiet();
+    sync_plan();
+    sb.cell_log.delete();
+    sb.keep_cells = 1;
+    plan(q, other_level(q));
+    waited = 0;
+    while (sb.cell_log.size() == 0 && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    sb.keep_cells = 0;
+    latency = -1;
+    if (sb.cell_log.size() == 0) begin
+      sb.error($sformatf("no cell for queue %0d in a quiet block", q));
+      return;
+    end
+    c = sb.cell_log[0];
+    if (c.count != 1 || c.queues[0] != q || c.level != planned[q]) begin
+      sb.error($sformatf("quiet block cell has %0d entries from queue %0d at level %0d, expected queue %0d at %0d",
+                         c.count, c.queues[0], c.level, q, planned[q]));
+    end
+    if (sb.last_change_queue != q) sb.error("the quiet update did not change its level");
+    latency = int'(c.first_beat - sb.last_change_accept) - PORT_LATENCY - idle_setting();
+    sb.note($sformatf("quiet block: accepted %0d, first beat %0d, idle %0d, write latency %0d",
+                      sb.last_change_accept, c.first_beat, idle_setting(), latency));
+    latencies.push_back(latency);
+  endtask
+
+  task automatic set_profile(int q, int p);
+    u_upd.locked[q] = 1;
+    while (u_upd.holds_locked()) @(posedge clk);
+    u_ring.profile_write(q, p);
+    u_upd.locked[q] = 0;
+    if (p != 0) u_upd.profiled.push_back(q);
+  endtask
+
+  task automatic set_threshold(int p, int boundary, int direction, logic [19:0] value);
+    u_upd.profile_locked[p] = 1;
+    while (u_upd.holds_locked()) @(posedge clk);
+    u_ring.reg_write(threshold_address(p, boundary, direction), 32'(value));
+    u_upd.profile_locked[p] = 0;
+  endtask
+
+  // Thresholds of one profile, ascending, with down below up
+  task automatic program_profile(int p, int scale);
+    logic [19:0] up_value;
+    for (int b = 1; b <= 3; b++) begin
+      up_value = 20'(scale * b * b + rng.range(0, scale / 2));
+      set_threshold(p, b, 0, up_value);
+      set_threshold(p, b, 1, up_value - 20'(rng.range(0, scale / 2)));
+    end
+  endtask
+
+  // One random ring access of any kind, with its check
+  task automatic random_ring_access(bit writes);
+    logic [31:0] value;
+    int q;
+    case (rng.range(0, writes ? 9 : 5))
+      0: u_ring.reg_read(16'(rng.range(0, 6)), value);
+      1: u_ring.reg_read(threshold_address(rng.range(0, 7), rng.range(1, 3), rng.range(0, 1)), value);
+      2, 3: begin
+        q = int'(u_upd.upd_queue);
+        u_ring.state_read(rng.chance(50) ? q : rng.range(0, QUEUES - 1), value);
+      end
+      4: u_ring.reg_read(REG_UPDATE_COUNT, value);
+      5: u_ring.reg_read(REG_STATUS, value);
+      6, 7: set_profile(rng.range(0, QUEUES - 1), rng.range(0, 7));
+      8: set_threshold(rng.range(1, 7), rng.range(1, 3), 0, 20'(rng.range(1, 20000)));
+      default: u_ring.reg_write(REG_IDLE_CYCLES, 32'(rng.range(1, 80)));
+    endcase
+  endtask
+
+  // Final listing and register checks
+  task automatic drain();
+    logic [31:0] value;
+    int waited;
+    int expected;
+    int expected_note;
+    wait_for_ready();
+    u_upd.random_stream = 0;
+    wait_driver_idle();
+    u_sink.pattern = READY_ALWAYS;
+    if (!sb.model.sweep_enable || sb.model.register_either.exists(REG_CONTROL)) u_ring.reg_write(REG_CONTROL, 1);
+    wait_marks_listed(40000);
+    wait_cell_idle(idle_setting() + 40);
+
+    // every stale queue is listed at its level once the tick has gone round
+    tick();
+    sb.drain_begin(sb.now);
+    waited = 0;
+    expected = sb.drain_missing;
+    expected_note = expected * 3 / 4;
+    while (sb.drain_missing > 0 && waited < SWEEP_PASS_SLOTS * 10 + 6000) begin
+      @(posedge clk);
+      waited++;
+      if (sb.drain_missing <= expected_note) begin
+        sb.note($sformatf("final pass: %0d of %0d queues still to list after %0d cycles", sb.drain_missing, expected, waited));
+        expected_note -= expected / 4;
+      end
+    end
+    wait_cell_idle(idle_setting() + 40);
+    sb.drain_report();
+    sb.check_no_pending();
+    sb.note($sformatf("final pass listed every queue in %0d cycles", waited));
+
+    u_ring.reg_read(REG_UPDATE_COUNT, value);
+    u_ring.reg_read(REG_CELL_COUNT, value);
+    u_ring.reg_read(REG_ENTRY_COUNT, value);
+    u_ring.reg_read(REG_EPOCH, value);
+    u_ring.reg_read(REG_STATUS, value);
+    u_ring.reg_read(REG_CONTROL, value);
+    for (int i = 0; i < 6; i++) u_ring.state_read(rng.range(0, QUEUES - 1), value);
+  endtask
+
+  task automatic finish_run();
+    $display("SUMMARY test %s: %0d updates, %0d cells, %0d entries, %0d ring accesses, %0d cycles, %0d errors",
+             test, u_monitor.transfers, sb.cells, sb.entries, u_ring.accesses, sb.now, sb.errors);
+    if (sb.errors == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL: %0d errors", sb.errors);
+      $fatal(1, "bench failed");
+    end
+  endtask
+
+  // sustained workload
+
+  task automatic test_workload();
+    int latency;
+    longint start;
+    longint stop;
+    longint taken;
+    bit ring_running;
+
+    for (int i = 0; i < 3; i++) begin
+      quiet_latency(rng.range(0, QUEUES - 1), latency);
+    end
+
+    u_sink.pattern = READY_RANDOM;
+    u_sink.percent = 92;
+    u_upd.random_stream = 1;
+    u_upd.rate_percent = 100;
+    u_upd.near_percent = 12;
+    start = sb.now;
+    taken = u_monitor.transfers;
+    ring_running = 1;
+    fork
+      begin
+        for (int p = 1; p < PROFILES; p++) program_profile(p, 200 * p);
+        while (ring_running) random_ring_access(1);
+      end
+      begin
+        cycles(9000);
+        tick();
+        cycles(11000);
+        ring_running = 0;
+      end
+    join
+    stop = sb.now;
+    u_upd.random_stream = 0;
+    update_mps = real'(u_monitor.transfers - taken) / (real'(stop - start) * period_ns / 1000.0);
+    sustained_ns[0] = real'(start) * period_ns;
+    sustained_ns[1] = real'(stop) * period_ns;
+    sb.note($sformatf("%0d updates in %0d cycles", u_monitor.transfers - taken, stop - start));
+
+    drain();
+    for (int i = 0; i < 2; i++) begin
+      quiet_latency(rng.range(0, QUEUES - 1), latency);
+    end
+    foreach (latencies[i]) begin
+      if (latencies[i] != latencies[0]) sb.error($sformatf("write latency %0d differs from %0d", latencies[i], latencies[0]));
+    end
+    latency = 0;
+    foreach (latencies[i]) if (latencies[i] > latency) latency = latencies[i];
+    if (update_mps < 780.0) sb.error($sformatf("sustained update rate %.1f M/s", update_mps));
+    if (latency > WRITE_LATENCY) sb.error($sformatf("write latency %0d cycles", latency));
+    $display("FIGURE update_mps %.1f", update_mps);
+    $display("FIGURE write_latency_cycles %0d", latency);
+    $display("FIGURE sustained_start_ns %.0f", sustained_ns[0]);
+    $display("FIGURE sustained_end_ns %.0f", sustained_ns[1]);
+  endtask
+
+  // operations that meet on one state word or one bitmap word
+
+  task automatic sweep_walk(int length);
+    longint ready;
+    longint elapsed;
+    int word;
+    int offset;
+    int q;
+    ready = sb.model.ready_time;
+    sync_plan();
+    fork
+      tick();
+    join_none
+    for (int i = 0; i < length; i++) begin
+      while (u_upd.directed.size() < 2) begin
+        elapsed = sb.now - ready;
+        offset = int'((elapsed / 64) % 7) - 3;
+        word = int'((elapsed / 8 + offset + STATE_WORDS) % STATE_WORDS);
+        q = word * 8 + rng.range(0, 7);
+        plan(q, other_level(q));
+      end
+      @(posedge clk);
+    end
+    wait_driver_idle();
+  endtask
+
+  task automatic same_word_spacings();
+    int words [2];
+    int a;
+    int b;
+    int first;
+    int spacing;
+    bit covered [6];
+    logic [31:0] value;
+
+    for (int p = 1; p <= 3; p++) program_profile(p, 150 * p + 100);
+    for (int i = 0; i < 2; i++) begin
+      words[i] = rng.range(0, STATE_WORDS - 1);
+      for (int lane = 0; lane < 8; lane++) if (lane % 4 != 0) set_profile(words[i] * 8 + lane, lane % 4);
+    end
+    wait_driver_idle();
+    sync_plan();
+    for (int s = 0; s < 6; s++) covered[s] = 0;
+
+    for (int s = 1; s <= 5; s++) begin
+      for (int rep = 0; rep < 4; rep++) begin
+        // two lanes of one word
+        a = rng.range(0, 7);
+        b = (a + rng.range(1, 7)) % 8;
+        first = u_upd.accepted_at.size();
+        plan(words[rep % 2] * 8 + a, other_level(words[rep % 2] * 8 + a));
+        plan(words[rep % 2] * 8 + b, other_level(words[rep % 2] * 8 + b), s - 1);
+        wait_driver_idle();
+        spacing = int'(u_upd.accepted_at[first + 1] - u_upd.accepted_at[first]);
+        if (spacing >= 1 && spacing <= 5) covered[spacing] = 1;
+        cycles(8);
+
+        // one lane twice: the second result depends on the first
+        a = words[rep % 2] * 8 + rng.range(0, 7);
+        u_upd.push(a, depth_to(sb.model.profile[a], planned[a], 2'd2));
+        u_upd.push(a, sb.model.down[sb.model.profile[a]][1], s - 1);
+        planned[a] = next_level(sb.model.down[sb.model.profile[a]][1], 2'd2,
+                                sb.model.up[sb.model.profile[a]], sb.model.down[sb.model.profile[a]]);
+        wait_driver_idle();
+        cycles(8);
+      end
+    end
+
+    // a burst over every lane
+    for (int rep = 0; rep < 3; rep++) begin
+      for (int lane = 0; lane < 8; lane++) plan(words[rep % 2] * 8 + lane, other_level(words[rep % 2] * 8 + lane));
+      wait_driver_idle();
+      cycles(6);
+    end
+
+    for (int s = 1; s <= 5; s++) begin
+      if (!covered[s]) sb.error($sformatf("updates to one word at spacing %0d never happened", s));
+    end
+    cycles(20);
+    for (int i = 0; i < 2; i++) begin
+      for (int lane = 0; lane < 8; lane++) u_ring.state_read(words[i] * 8 + lane, value);
+    end
+  endtask
+
+  // Marks that land in the bitmap word the scanner is loading, at each offset
+  task automatic scanner_load_offsets();
+    int base;
+    int first;
+    int second;
+    sync_plan();
+    for (int offset = 0; offset < 16; offset++) begin
+      for (int variant = 0; variant < 3; variant++) begin
+        base = rng.range(0, QUEUES / 64 - 1) * 64;
+        first = base + rng.range(0, 63);
+        second = base + ((first - base + rng.range(1, 63)) % 64);
+        case (variant)
+          0: begin
+            plan(first, 2'd3);
+            plan(second, 2'd3, offset);
+          end
+          1: begin
+            plan(second, 2'd3);
+            plan(first, 2'd3);
+            plan(second, 2'd1, offset);
+          end
+          default: begin
+            plan(second, 2'd3);
+            plan(first, 2'd3);
+            plan(second, 2'd2, offset);
+            plan(second, 2'd3);
+          end
+        endcase
+        wait_driver_idle();
+        cycles(30);
+      end
+    end
+  endtask
+
+  task automatic test_hazards();
+    sweep_walk(4000);
+    same_word_spacings();
+    scanner_load_offsets();
+    // epoch 1 lasts beyond a second visit of every word, so a lost sweep write shows as a second listing
+    u_upd.random_stream = 1;
+    u_upd.rate_percent = 30;
+    while (sb.now - sb.model.last_tick_time < SWEEP_PASS_SLOTS * 13) @(posedge clk);
+    u_upd.random_stream = 0;
+  endtask
+
+  // back-pressure patterns on the cell stream
+
+  task automatic test_stalls();
+    u_ring.reg_write(REG_IDLE_CYCLES, 3);
+    u_upd.random_stream = 1;
+    u_upd.rate_percent = 70;
+    u_upd.queue_low = 0;
+    u_upd.queue_high = 4095;
+
+    u_sink.pattern = READY_ALTERNATE;
+    cycles(2500);
+    u_sink.pattern = READY_RANDOM;
+    u_sink.percent = 50;
+    cycles(2000);
+    u_sink.percent = 15;
+    cycles(2000);
+    u_sink.pattern = READY_HOLD_LOW;
+    cycles(1500);
+    u_sink.pattern = READY_ALWAYS;
+    cycles(500);
+    u_sink.pattern = READY_BURSTS;
+    u_sink.stall_low = 20;
+    u_sink.stall_high = 600;
+    cycles(3000);
+    u_ring.reg_write(REG_IDLE_CYCLES, 0);
+    u_sink.pattern = READY_RANDOM;
+    u_sink.percent = 80;
+    u_upd.queue_high = QUEUES - 1;
+    cycles(2000);
+    u_upd.random_stream = 0;
+    u_ring.reg_write(REG_IDLE_CYCLES, 64);
+  endtask
+
+  // registers, frames and the read-modify-write race
+
+  task automatic test_ring();
+    logic [31:0] value;
+    logic [15:0] words [$];
+    access_t result;
+    logic [15:0] bad [] = '{16'h007, 16'h008, 16'h03F, 16'h046, 16'h047, 16'h04E, 16'h07F, 16'h080,
+                            16'h0C0, 16'h140, 16'h1040, 16'h8001, 16'hFFFF};
+    int q;
+    int p;
+
+    // reset values
+    for (int a = 0; a <= 6; a++) u_ring.reg_read(16'(a), value);
+    for (int profile_index = 0; profile_index < PROFILES; profile_index++) begin
+      for (int b = 1; b <= 3; b++) begin
+        for (int d = 0; d < 2; d++) u_ring.reg_read(threshold_address(profile_index, b, d), value);
+      end
+    end
+
+    // background traffic on the upper half while we work on the lower half
+    u_upd.random_stream = 1;
+    u_upd.rate_percent = 40;
+    u_upd.queue_low = QUEUES / 2;
+    u_upd.queue_high = QUEUES - 1;
+
+    // bad addresses and commands
+    foreach (bad[i]) u_ring.reg_read(bad[i], value);
+    u_ring.reg_write(16'h046, 32'hFFFF_FFFF);
+    u_ring.reg_write(16'h080, 32'h0000_1234);
+    u_ring.reg_write(16'h1001, 32'h0000_0005);
+    u_ring.reg_read(16'h044, value);
+    u_ring.reg_read(16'h045, value);
+    u_ring.reg_read(REG_IDLE_CYCLES, value);
+    for (int c = 4; c < 8; c++) u_ring.bad_command(3'(c));
+
+    // widths of the writable registers
+    u_ring.reg_write(REG_IDLE_CYCLES, 32'hFFFF_FF05);
+    u_ring.reg_read(REG_IDLE_CYCLES, value);
+    u_ring.reg_write(REG_IDLE_CYCLES, 32'h0000_0000);
+    u_ring.reg_read(REG_IDLE_CYCLES, value);
+    u_ring.reg_write(REG_IDLE_CYCLES, 64);
+    u_ring.reg_write(REG_CONTROL, 32'hFFFF_FFFE);
+    u_ring.reg_read(REG_CONTROL, value);
+    u_ring.reg_write(REG_CONTROL, 32'h0000_0001);
+    u_ring.reg_read(REG_CONTROL, value);
+    set_threshold(6, 3, 1, 20'hFFFFF);
+    u_ring.reg_write(threshold_address(6, 3, 0), 32'hFFFF_FFFF);
+    u_ring.reg_read(threshold_address(6, 3, 0), value);
+    u_ring.reg_read(threshold_address(6, 3, 1), value);
+    for (int i = 0; i < 10; i++) begin
+      p = rng.range(1, 7);
+      set_threshold(p, rng.range(1, 3), rng.range(0, 1), 20'(rng.next()));
+      u_ring.reg_read(threshold_address(p, rng.range(1, 3), rng.range(0, 1)), value);
+    end
+    // every threshold of every profile, written and read back
+    for (int p2 = 0; p2 < PROFILES; p2++) program_profile(p2, 120 * p2 + 60);
+    for (int p2 = 0; p2 < PROFILES; p2++) begin
+      for (int b = 1; b <= 3; b++) begin
+        for (int d = 0; d < 2; d++) u_ring.reg_read(threshold_address(p2, b, d), value);
+      end
+    end
+
+    // read-only registers ignore writes
+    u_ring.reg_write(REG_EPOCH, 32'h0000_0005);
+    u_ring.reg_read(REG_EPOCH, value);
+    u_ring.reg_write(REG_UPDATE_COUNT, 32'h0000_0000);
+    u_ring.reg_read(REG_UPDATE_COUNT, value);
+    u_ring.reg_write(REG_CELL_COUNT, 32'h1234_5678);
+    u_ring.reg_read(REG_CELL_COUNT, value);
+    u_ring.reg_write(REG_ENTRY_COUNT, 32'hFFFF_FFFF);
+    u_ring.reg_read(REG_ENTRY_COUNT, value);
+
+    // tick_early, set by two ticks with the sweep off, cleared by writing 1
+    u_ring.reg_write(REG_CONTROL, 0);
+    tick();
+    cycles(100);
+    tick();
+    u_ring.reg_read(REG_STATUS, value);
+    u_ring.reg_write(REG_STATUS, 32'hFFFF_FFFB);
+    u_ring.reg_read(REG_STATUS, value);
+    u_ring.reg_write(REG_STATUS, 32'h0000_0004);
+    u_ring.reg_read(REG_STATUS, value);
+    u_ring.reg_write(REG_CONTROL, 1);
+
+    // a new threshold and a new profile change what later updates do
+    wait_driver_idle();
+    sync_plan();
+    q = rng.range(0, QUEUES / 2 - 1);
+    set_threshold(0, 2, 0, 20'd500);
+    u_upd.push(q, 20'd600);
+    wait_driver_idle();
+    cycles(10);
+    u_ring.state_read(q, value);
+    set_threshold(0, 2, 0, 20'd1024);
+    q = rng.range(0, QUEUES / 2 - 1);
+    set_profile(q, 5);
+    u_upd.push(q, sb.model.up[5][0] - 1);
+    u_upd.push(q, sb.model.up[5][1]);
+    wait_driver_idle();
+    cycles(10);
+    u_ring.state_read(q, value);
+
+    // software reads an entry, an update changes the level, software writes the profile back
+    for (int i = 0; i < 6; i++) begin
+      q = rng.range(0, QUEUES / 2 - 1);
+      sync_plan();
+      u_ring.state_read(q, value);
+      plan(q, other_level(q), i);
+      if (i % 2 == 0) wait_driver_idle();
+      u_ring.profile_write(q, {24'b0, value[7:3], 3'(rng.range(0, 7))});
+      wait_driver_idle();
+      u_ring.state_read(q, value);
+    end
+
+    // frames for further nodes, responses passing through, and frames back to back
+    u_ring.access(CMD_REG_READ, 16'h0001, 0, 8'd1, result);
+    u_ring.access(CMD_STATE_READ, 16'h0123, 32'hDEAD_BEEF, 8'd255, result);
+    words = '{16'hA400, 16'h1234, 16'h5678};
+    u_ring.frames(words, 0, 0, result);
+    words = '{16'h0002, 16'h0003, 16'h0000, 16'h0000};
+    u_ring.request_words(CMD_REG_READ, REG_IDLE_CYCLES, 0, 8'd0, words);
+    u_ring.frames(words, 1, CMD_REG_READ, result);
+    if (!result.answered || result.data != 32'(sb.model.idle_cycles)) begin
+      sb.error($sformatf("read after a passing frame gave %h", result.data));
+    end
+    if (u_ring.forwarded_words < 15) sb.error($sformatf("only %0d words were passed on", u_ring.forwarded_words));
+
+    // a second request while the node is busy is dropped without a response
+    for (int gap = 0; gap < 3; gap++) begin
+      words.delete();
+      u_ring.request_words(CMD_REG_WRITE, REG_IDLE_CYCLES, 32'(70 + gap), 8'd0, words);
+      u_ring.request_words(CMD_REG_READ, REG_EPOCH, 0, 8'd0, words);
+      u_ring.frames(words, 1, CMD_REG_WRITE, result, 4, gap);
+      if (result.answered && result.status == STATUS_DONE) sb.model.register_write(REG_IDLE_CYCLES, 32'(70 + gap), sb.now);
+      u_ring.reg_read(REG_IDLE_CYCLES, value);
+    end
+    u_ring.reg_write(REG_IDLE_CYCLES, 64);
+    u_upd.random_stream = 0;
+  endtask
+
+  // ring reset in the middle of each kind of access, then a write and a read at once
+
+  task automatic test_ring_reset();
+    logic [31:0] value;
+    access_t result;
+    int q;
+    int kind;
+    int delay;
+
+    u_upd.random_stream = 1;
+    u_upd.rate_percent = 50;
+    u_upd.queue_low = 0;
+    u_upd.queue_high = QUEUES / 2 - 1;
+    u_sink.pattern = READY_RANDOM;
+    u_sink.percent = 85;
+
+    for (int trial = 0; trial < 16; trial++) begin
+      kind = trial % 4;
+      delay = (trial / 4) * 7 + rng.range(0, 6);
+      q = rng.range(QUEUES / 2, QUEUES - 1);
+      fork
+        begin
+          case (kind)
+            0: u_ring.reg_read(REG_UPDATE_COUNT, value);
+            1: u_ring.reg_write(REG_IDLE_CYCLES, 32'(rng.range(2, 100)));
+            2: u_ring.state_read(q, value);
+            default: u_ring.profile_write(q, 32'(rng.range(0, 7)));
+          endcase
+        end
+        begin
+          repeat (delay) @(posedge ring_clk);
+          ring_reset(rng.range(2, 6));
+        end
+      join
+      u_ring.reg_write(REG_IDLE_CYCLES, 32'(rng.range(2, 100)));
+      u_ring.reg_read(REG_IDLE_CYCLES, value);
+      u_ring.profile_write(q, 32'(rng.range(0, 7)));
+      u_ring.state_read(q, value);
+      u_ring.reg_read(REG_UPDATE_COUNT, value);
+    end
+    u_ring.reg_write(REG_IDLE_CYCLES, 64);
+    u_upd.random_stream = 0;
+  endtask
+
+  // core reset at each beat of a cell, in mid-traffic, and accesses right after
+
+  task automatic test_core_reset();
+    logic [31:0] value;
+    int q;
+    int waited;
+
+    for (int beat = 0; beat < 4; beat++) begin
+      wait_quiet();
+      sync_plan();
+      u_ring.reg_write(REG_IDLE_CYCLES, 8);
+      u_sink.count_beats(beat);
+      // one cell in flight and more waiting behind it
+      for (int i = 0; i < 3; i++) begin
+        q = rng.range(0, QUEUES - 1);
+        plan(q, other_level(q));
+        wait_driver_idle();
+        cycles(30);
+      end
+      waited = 0;
+      while (!(u_monitor.offered && u_monitor.beat == beat) && waited < 500) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (waited >= 500) sb.error($sformatf("could not hold beat %0d of a cell", beat));
+      fork
+        core_reset(30 + beat * 10, 0.25 + 0.2 * beat);
+        begin
+          cycles(5 + beat * 4);
+          u_sink.pattern = READY_RANDOM;
+          u_sink.percent = 40;
+          u_ring.reg_read(REG_CONTROL, value);
+        end
+      join
+      tick();
+      u_sink.pattern = READY_ALWAYS;
+      u_ring.reg_read(REG_STATUS, value);
+      u_ring.state_read(rng.range(0, QUEUES - 1), value);
+      wait_for_ready();
+      u_ring.reg_read(REG_EPOCH, value);
+    end
+
+    // the last beat of a cell taken on the first, second or third edge of a reset, with the next
+    // cell waiting behind it, which must then stay in its buffer
+    for (int edge_index = 1; edge_index <= 3; edge_index++) begin
+      wait_quiet();
+      sync_plan();
+      u_ring.reg_write(REG_IDLE_CYCLES, 4);
+      u_sink.count_beats(3);
+      for (int i = 0; i < 3; i++) begin
+        q = rng.range(0, QUEUES - 1);
+        plan(q, other_level(q));
+        wait_driver_idle();
+        cycles(20);
+      end
+      waited = 0;
+      while (!(u_monitor.offered && u_monitor.beat == 3) && waited < 500) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (waited >= 500) sb.error("could not hold the last beat of a cell");
+      // the sink raises cell_ready after the edge in edge_index cycles, the reset falls after the next one
+      @(posedge clk);
+      #(0.2);
+      u_sink.take_count = u_sink.taken + 1;
+      u_sink.pattern = READY_HOLD_LOW;
+      fork
+        begin
+          cycles(edge_index - 1);
+          #(0.2);
+          u_sink.pattern = READY_COUNT;
+        end
+        core_reset(20, 0.25);
+      join
+      u_sink.pattern = READY_ALWAYS;
+      wait_for_ready();
+    end
+
+    // mid-traffic resets of different lengths and phases, every update slot offered
+    u_upd.random_stream = 1;
+    u_upd.rate_percent = 100;
+    u_sink.pattern = READY_RANDOM;
+    u_sink.percent = 90;
+    for (int trial = 0; trial < 4; trial++) begin
+      cycles(rng.range(300, 900));
+      fork
+        core_reset(trial == 0 ? 2 : rng.range(3, 40), 0.1 + 0.25 * trial);
+        begin
+          cycles(1);
+          u_ring.reg_read(REG_UPDATE_COUNT, value);
+        end
+      join
+      cycles(2);
+      u_ring.reg_read(REG_IDLE_CYCLES, value);
+      u_ring.state_read(rng.range(0, QUEUES - 1), value);
+      while (!u_monitor.running) @(posedge clk);
+      u_ring.state_read(int'(u_upd.upd_queue), value);
+      u_ring.reg_read(REG_UPDATE_COUNT, value);
+    end
+    u_upd.random_stream = 0;
+  endtask
+
+  // after a core reset the chip programs the block again and replays one update per queue
+
+  task automatic test_replay();
+    logic [19:0] depth [QUEUES];
+    logic [2:0] profile [QUEUES];
+    logic [19:0] thresholds [PROFILES][3][2];
+    int levels [4];
+
+    for (int p = 1; p < PROFILES; p++) program_profile(p, 180 * p);
+    for (int i = 0; i < 24; i++) set_profile(rng.range(0, QUEUES - 1), rng.range(1, 7));
+    u_upd.random_stream = 1;
+    u_upd.rate_percent = 100;
+    cycles(4000);
+
+    // what the chip keeps of its queues
+    u_upd.random_stream = 0;
+    wait_driver_idle();
+    for (int q = 0; q < QUEUES; q++) begin
+      depth[q] = sb.model.last_depth[q];
+      profile[q] = sb.model.profile[q];
+    end
+    for (int p = 0; p < PROFILES; p++) begin
+      for (int b = 0; b < 3; b++) begin
+        thresholds[p][b][0] = sb.model.up[p][b];
+        thresholds[p][b][1] = sb.model.down[p][b];
+      end
+    end
+
+    // the reset comes in mid-traffic, so the updates before it are lost with the state
+    u_upd.random_stream = 1;
+    cycles(200);
+    core_reset(25, 0.4);
+    u_upd.random_stream = 0;
+    wait_for_ready();
+    wait_driver_idle();
+
+    for (int p = 0; p < PROFILES; p++) begin
+      for (int b = 1; b <= 3; b++) begin
+        for (int d = 0; d < 2; d++) begin
+          if (thresholds[p][b - 1][d] != sb.model.threshold(p, b, d)) set_threshold(p, b, d, thresholds[p][b - 1][d]);
+        end
+      end
+    end
+    for (int q = 0; q < QUEUES; q++) if (profile[q] != 0) set_profile(q, profile[q]);
+    sb.note("replay of one update per queue");
+    for (int q = 0; q < QUEUES; q++) begin
+      u_upd.push(q, depth[q]);
+      if (u_upd.directed.size() > 8) @(posedge clk);
+      while (u_upd.directed.size() > 8) @(posedge clk);
+    end
+    wait_driver_idle();
+    wait_marks_listed(40000);
+    for (int l = 0; l < 4; l++) levels[l] = 0;
+    for (int q = 0; q < QUEUES; q++) begin
+      levels[sb.model.level[q]]++;
+      if (sb.model.level[q] != next_level(depth[q], 2'd0, sb.model.up[profile[q]], sb.model.down[profile[q]])) begin
+        sb.error($sformatf("queue %0d replayed to level %0d", q, sb.model.level[q]));
+      end
+    end
+    sb.note($sformatf("after the replay: %0d, %0d, %0d and %0d queues at levels 0 to 3",
+                      levels[0], levels[1], levels[2], levels[3]));
+  endtask
+
+  // epochs and the sweep
+
+  task automatic test_epochs();
+    logic [31:0] value;
+    longint cells_before;
+    longint enabled;
+
+    // a stream that keeps every slot busy without changing a level, so the sweep gets one slot in eight
+    u_upd.random_stream = 1;
+    u_upd.rate_percent = 100;
+    u_upd.zero_depth = 1;
+
+    // Right after the reset every queue goes stale, and the sweep lists them from word 0 up; the
+    // scoreboard holds each of these listings to the slots the sweep can have had.
+    tick();
+    cycles(2000);
+
+    u_ring.reg_write(REG_CONTROL, 0);
+    wait_cell_idle(idle_setting() + 30);
+    tick();
+    cells_before = sb.cells;
+    cycles(1500);
+    if (sb.cells != cells_before) sb.error("cells came with the sweep off and nothing marked");
+    tick();
+    u_ring.reg_read(REG_STATUS, value);
+    u_ring.reg_write(REG_STATUS, 4);
+    u_ring.reg_read(REG_STATUS, value);
+    u_ring.reg_read(REG_EPOCH, value);
+
+    u_ring.reg_write(REG_CONTROL, 1);
+    enabled = sb.now;
+    cycles(4000);
+    tick();
+    u_ring.reg_read(REG_STATUS, value);
+    u_ring.reg_read(REG_EPOCH, value);
+
+    // the words visited before the tick are stale again and come round on their next visit
+    sb.drain_begin(enabled);
+    while (sb.drain_missing > 0 && sb.now - enabled < SWEEP_PASS_SLOTS * 20 + 4000) @(posedge clk);
+    sb.drain_report();
+    sb.note($sformatf("every stale queue listed %0d cycles after the sweep was enabled", sb.now - enabled));
+    u_ring.reg_read(REG_STATUS, value);
+    u_upd.random_stream = 0;
+    u_upd.zero_depth = 0;
+  endtask
+
+  // cell rules
+
+  // Hold cell_ready low and fill every cell buffer, so that the scanner stops behind them. The
+  // fillers are marks at level 0, which every later mark overtakes.
+  task automatic stall_scanner();
+    int fillers [$];
+    int q;
+    wait_quiet();
+    sync_plan();
+    while (fillers.size() < 8) begin
+      q = rng.range(QUEUES - 2048, QUEUES - 1);
+      if (planned[q] == 0) begin
+        plan(q, 2'd1);
+        fillers.push_back(q);
+      end
+    end
+    wait_quiet();
+    u_sink.pattern = READY_HOLD_LOW;
+    u_ring.reg_write(REG_IDLE_CYCLES, 1);
+    foreach (fillers[i]) begin
+      plan(fillers[i], 2'd0);
+      wait_driver_idle();
+      cycles(12);
+    end
+    u_ring.reg_write(REG_IDLE_CYCLES, 64);
+    sync_plan();
+    sb.cell_log.delete();
+    sb.keep_cells = 1;
+  endtask
+
+  task automatic release_scanner();
+    wait_driver_idle();
+    cycles(20);
+    u_sink.pattern = READY_ALWAYS;
+    wait_marks_listed(3000);
+    wait_cell_idle(100);
+    sb.keep_cells = 0;
+  endtask
+
+  // The cells of one level whose entries fall in [low, high], in the order they came
+  function automatic void cells_in(logic [1:0] level, int low, int high, ref cell_t found [$]);
+    found.delete();
+    foreach (sb.cell_log[i]) begin
+      if (sb.cell_log[i].level == level && sb.cell_log[i].queues[0] >= low && sb.cell_log[i].queues[0] <= high) begin
+        found.push_back(sb.cell_log[i]);
+      end
+    end
+  endfunction
+
+  function automatic void expect_counts(string name, cell_t found [$], int counts [$]);
+    string seen;
+    bit same;
+    seen = "";
+    foreach (found[i]) seen = {seen, $sformatf(" %0d", found[i].count)};
+    same = found.size() == counts.size();
+    foreach (counts[i]) if (same && found[i].count != counts[i]) same = 0;
+    if (!same) sb.error($sformatf("%s: cells of%s entries", name, seen));
+  endfunction
+
+  // The first 64-aligned start at or after base whose queues are all at level 0
+  function automatic int free_region(int base, int length);
+    bit clear;
+    for (int start = base; start + length < QUEUES - 2048; start += 64) begin
+      clear = 1;
+      for (int q = start; q < start + length && clear; q++) if (planned[q] != 0) clear = 0;
+      if (clear) return start;
+    end
+    sb.error($sformatf("no queues at level 0 from %0d", base));
+    return base;
+  endfunction
+
+  // Cell sizes that the close rules give for one ascending run of one level packed without a pause,
+  // and the code bits each cell uses
+  function automatic void pack_counts(int queues [$], ref int counts [$], ref int bits [$]);
+    int count;
+    int used;
+    int length;
+    counts.delete();
+    bits.delete();
+    count = 0;
+    used = 0;
+    foreach (queues[i]) begin
+      if (count == 0) begin
+        count = 1;
+        continue;
+      end
+      length = code_length(queues[i] - queues[i - 1]);
+      if (count == CELL_ENTRIES || used + length > CODE_BITS) begin
+        counts.push_back(count);
+        bits.push_back(used);
+        count = 1;
+        used = 0;
+      end else begin
+        count++;
+        used += length;
+      end
+    end
+    counts.push_back(count);
+    bits.push_back(used);
+  endfunction
+
+  // One run of level 2 marks at the given offsets from a free base, written while the scanner is
+  // stalled. Three decoy marks in the words below go first, so that the level's held and
+  // prefetched words are taken when the run is written and the scanner finds the run whole.
+  task automatic packed_run(string name, int offsets [$], ref int bits [$]);
+    int run [$];
+    int counts [$];
+    int base;
+    cell_t found [$];
+    int length;
+    int start;
+    sync_plan();
+    length = offsets[$] + 1 + 3 * 64;
+    start = free_region(rng.range(0, 60) * 64, length);
+    if (sb.last_at_level[2] >= start && sb.last_at_level[2] < start + length) begin
+      start = free_region(sb.last_at_level[2] + 64 - sb.last_at_level[2] % 64, length);
+    end
+    base = start + 3 * 64;
+    stall_scanner();
+    for (int i = 3; i >= 1; i--) begin
+      run.push_back(base - 64 * i);
+      plan(base - 64 * i, 2'd2, 10);
+    end
+    wait_driver_idle();
+    cycles(10);
+    foreach (offsets[i]) begin
+      run.push_back(base + offsets[i]);
+      plan(base + offsets[i], 2'd2);
+    end
+    release_scanner();
+    pack_counts(run, counts, bits);
+    cells_in(2'd2, run[0], run[$], found);
+    expect_counts(name, found, counts);
+  endtask
+
+  // The first of count bitmap words, all at level 0
+  function automatic int free_words(int count);
+    return free_region(64, count * 64) / 64;
+  endfunction
+
+  // A bitmap word w, w % 32 == phase, with words w - 4 to w all at level 0
+  function automatic int order_region(int phase);
+    bit clear;
+    for (int word = 32 + phase; word + 1 < (QUEUES - 2048) / 64; word += 32) begin
+      clear = 1;
+      for (int q = (word - 4) * 64; q < (word + 1) * 64 && clear; q++) if (planned[q] != 0) clear = 0;
+      if (clear) return word;
+    end
+    sb.error("no free words for the order test");
+    return 32 + phase;
+  endfunction
+
+  task automatic test_cells();
+    int latency;
+    int base;
+    int q;
+    int last;
+    int y;
+    int z;
+    logic [7:0] idle_values [] = '{8'd0, 8'd1, 8'd5, 8'd64, 8'd255};
+    cell_t found [$];
+    int counts [$];
+    int levels_order [$];
+    int run [$];
+    int bits [$];
+    int word;
+
+    // marks spread over many words, written in random order behind three decoys in the lowest
+    // words, come out in one ascending run; level 3 has just listed a queue in the middle
+    for (int trial = 0; trial < 2; trial++) begin
+      sync_plan();
+      word = free_words(40);
+      plan((word + 20) * 64 + 33, 2'd3);
+      wait_quiet();
+      stall_scanner();
+      for (int i = 0; i < 3; i++) plan((word + i) * 64 + 1, 2'd2, 10);
+      wait_driver_idle();
+      cycles(10);
+      run.delete();
+      for (int i = 3; i < 40; i += 1 + trial) run.push_back((word + i) * 64 + rng.range(0, 63));
+      run.shuffle();
+      foreach (run[i]) plan(run[i], 2'd2);
+      release_scanner();
+      levels_order.delete();
+      foreach (sb.cell_log[i]) begin
+        if (sb.cell_log[i].level == 2) foreach (sb.cell_log[i].queues[k]) levels_order.push_back(sb.cell_log[i].queues[k]);
+      end
+      for (int i = 1; i < levels_order.size(); i++) begin
+        if (levels_order[i] <= levels_order[i - 1]) begin
+          sb.error($sformatf("level 2 listed queue %0d after %0d, though every mark was there before the scanner went on",
+                             levels_order[i], levels_order[i - 1]));
+          break;
+        end
+      end
+      if (levels_order.size() != run.size() + 3) sb.error($sformatf("%0d of %0d spread marks listed", levels_order.size(), run.size() + 3));
+    end
+
+    // idle close at several settings: first beat at acceptance + 12 + IDLE_CYCLES
+    foreach (idle_values[i]) begin
+      u_ring.reg_write(REG_IDLE_CYCLES, 32'(idle_values[i]));
+      quiet_latency(rng.range(0, QUEUES - 1), latency);
+      if (latency != WRITE_LATENCY) sb.error($sformatf("IDLE_CYCLES %0d: first beat %0d cycles late", idle_values[i], latency - WRITE_LATENCY));
+    end
+
+    // two entries closer than the idle time share a cell, farther apart they do not
+    for (int i = 0; i < 2; i++) begin
+      u_ring.reg_write(REG_IDLE_CYCLES, i == 0 ? 12 : 40);
+      for (int apart = 0; apart < 2; apart++) begin
+        wait_quiet();
+        sync_plan();
+        sb.cell_log.delete();
+        sb.keep_cells = 1;
+        base = free_region(rng.range(0, (QUEUES - 2048) / 64 - 2) * 64, 6);
+        plan(base, 2'd2);
+        plan(base + 5, 2'd2, apart ? idle_setting() + 6 : idle_setting() - 4);
+        wait_quiet();
+        sb.keep_cells = 0;
+        cells_in(2'd2, base, base + 5, found);
+        counts = apart ? '{1, 1} : '{2};
+        expect_counts($sformatf("two entries %0s the idle time of %0d", apart ? "beyond" : "within", idle_setting()),
+                      found, counts);
+      end
+    end
+
+    // 95 neighbours: 90 in the first cell
+    run.delete();
+    for (int i = 0; i < 95; i++) run.push_back(i);
+    packed_run("95 neighbours", run, bits);
+    if (bits[0] > CODE_BITS || bits.size() < 2) sb.error("the neighbours do not fill 90 entries");
+
+    // 28 long codes and 3 short ones after the decoys fill the 480 bits, the next short code does not fit
+    run.delete();
+    run.push_back(0);
+    for (int i = 1; i <= 28; i++) run.push_back(i * 17);
+    for (int i = 1; i <= 4; i++) run.push_back(28 * 17 + i);
+    packed_run("480 code bits exactly", run, bits);
+    if (bits[0] != CODE_BITS) sb.error($sformatf("the exact fill uses %0d bits", bits[0]));
+
+    // 28 long codes and one short leave 10 bits: the next long code opens a new cell
+    run.delete();
+    run.push_back(0);
+    for (int i = 1; i <= 28; i++) run.push_back(i * 17);
+    run.push_back(28 * 17 + 1);
+    run.push_back(28 * 17 + 18);
+    run.push_back(28 * 17 + 19);
+    packed_run("10 bits left for a long code", run, bits);
+    if (bits[0] != CODE_BITS - 10) sb.error($sformatf("the long code test leaves %0d bits", CODE_BITS - bits[0]));
+
+    // levels: every level 3 entry first, then level 2, then level 1, and no cell mixes them
+    stall_scanner();
+    base = free_region(12000 + rng.range(0, 10) * 64, 300);
+    for (int i = 0; i < 5; i++) plan(base + i, 2'd3);
+    for (int i = 0; i < 5; i++) plan(base + 100 + i, 2'd1);
+    for (int i = 0; i < 5; i++) plan(base + 200 + i, 2'd2);
+    release_scanner();
+    levels_order.delete();
+    foreach (sb.cell_log[i]) begin
+      if (sb.cell_log[i].queues[0] >= base && sb.cell_log[i].queues[0] < base + 300) begin
+        foreach (sb.cell_log[i].queues[k]) levels_order.push_back(sb.cell_log[i].level);
+      end
+    end
+    foreach (levels_order[i]) begin
+      if (levels_order.size() != 15 || (i > 0 && levels_order[i] > levels_order[i - 1])) begin
+        sb.error($sformatf("levels came in the order %p", levels_order));
+        break;
+      end
+    end
+
+    // order within a level: upwards from the word after the last one loaded, then round to the
+    // lower words. Three marks in the words just below y go first and keep the scanner's words
+    // taken while y and z are written; level 3 lists far away first, so that each level must
+    // keep its own pointer.
+    for (int trial = 0; trial < 2; trial++) begin
+      sync_plan();
+      word = order_region(trial == 0 ? 6 : 22);
+      plan(free_region((word + 40) % ((QUEUES - 2048) / 64 - 2) * 64, 1), 2'd3);
+      wait_quiet();
+      stall_scanner();
+      y = word * 64 + 5;
+      z = (word - 4) * 64 + 9;
+      for (int i = 3; i >= 1; i--) plan((word - i) * 64 + 20, 2'd2, 10);
+      wait_driver_idle();
+      cycles(10);
+      plan(y, 2'd2);
+      plan(z, 2'd2);
+      release_scanner();
+      found.delete();
+      foreach (sb.cell_log[i]) if (sb.cell_log[i].level == 2) found.push_back(sb.cell_log[i]);
+      if (found.size() != 2 || found[0].count != 4 || found[0].queues[3] != y || found[1].queues[0] != z) begin
+        sb.error($sformatf("queues %0d and %0d after three below %0d came in %0d cells, the first of %0d entries",
+                           y, z, y, found.size(), found.size() > 0 ? found[0].count : 0));
+      end
+    end
+
+    // level 3 overtakes a long backlog of level 1
+    stall_scanner();
+    base = free_region(rng.range(0, 3) * 1024, 600);
+    for (int i = 0; i < 600; i++) plan(base + i, 2'd1);
+    for (int i = 0; i < 6; i++) plan(12000 + i * 3, 2'd3);
+    release_scanner();
+    last = 0;
+    foreach (sb.cell_log[i]) begin
+      if (sb.cell_log[i].level == 3) break;
+      if (sb.cell_log[i].level == 1) last += sb.cell_log[i].count;
+    end
+    if (last > 4 * CELL_ENTRIES) sb.error($sformatf("%0d level 1 entries went out ahead of level 3", last));
+  endtask
+
+  // everything at once, at random
+
+  task automatic test_random();
+    logic [31:0] value;
+    longint stop;
+    bit ring_running;
+    u_upd.random_stream = 1;
+    u_sink.pattern = READY_RANDOM;
+    stop = sb.now + 14000;
+    ring_running = 1;
+    fork
+      while (sb.now < stop) begin
+        u_upd.rate_percent = rng.range(20, 100);
+        u_upd.near_percent = rng.range(0, 40);
+        u_sink.pattern = rng.chance(20) ? READY_BURSTS : READY_RANDOM;
+        u_sink.percent = rng.range(30, 100);
+        cycles(rng.range(500, 2500));
+        if (rng.chance(30) && u_monitor.running && sb.now - sb.model.ready_time > 20) tick();
+      end
+      while (sb.now < stop) begin
+        if (rng.chance(4)) begin
+          fork
+            random_ring_access(0);
+            begin
+              repeat (rng.range(0, 20)) @(posedge ring_clk);
+              ring_reset(rng.range(2, 5));
+            end
+          join
+        end else begin
+          random_ring_access(1);
+        end
+      end
+      begin
+        cycles(rng.range(3000, 9000));
+        core_reset(rng.range(2, 30), 0.3);
+        wait_for_ready();
+      end
+    join
+    u_upd.random_stream = 0;
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    watchdog_cycles = 150000;
+    @(posedge clk);
+    rng = new(seed);
+    u_upd.seed(seed * 3 + 1);
+    u_sink.seed(seed * 5 + 2);
+    power_up();
+
+    case (test)
+      "workload": test_workload();
+      "hazards": test_hazards();
+      "stalls": test_stalls();
+      "ring": test_ring();
+      "ring_reset": test_ring_reset();
+      "core_reset": test_core_reset();
+      "replay": test_replay();
+      "epochs": test_epochs();
+      "cells": test_cells();
+      "random": test_random();
+      default: sb.error($sformatf("no test named %s", test));
+    endcase
+
+    if (test != "workload") drain();
+    finish_run();
+  end
+
+endmodule
