@@ -220,19 +220,33 @@ foreach net [$block getNets] {
       }
     }
   }
+  # A wire may cross the keep-out with both ends outside, so each segment between two points is tested.
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire
     set points [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]
+    set last {}
     while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
       set layer [$decoder getLayer]
-      if {$opcode in $points && $layer ne "NULL" && [$layer getName] in $target_keep_out_layers} {
-        lassign [$decoder getPoint] x y
-        if {[overlaps [list [micron $x] [micron $y] [micron $x] [micron $y]] $keep_out]} {
+      if {$opcode ni $points} {
+        set last {}
+        continue
+      }
+      lassign [$decoder getPoint] x y
+      set point [list [micron $x] [micron $y]]
+      if {$last eq {}} {
+        set last $point
+      }
+      if {$layer ne "NULL" && [$layer getName] in $target_keep_out_layers} {
+        lassign $last x0 y0
+        lassign $point x1 y1
+        set segment [list [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]
+        if {[overlaps $segment $keep_out]} {
           lappend faults "[$net getName] wire on [$layer getName]"
         }
       }
+      set last $point
     }
   }
 }
@@ -345,7 +359,7 @@ set spare_cells 0
 set instance_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master getName] eq $tap_master} {
+  if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP} || [$master getName] eq $tap_master} {
     continue
   }
   incr instance_count
@@ -611,11 +625,29 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
+  # A via down to a cell pin starts on M1 and is allowed. A wire is two points in a row on one layer, and a
+  # patch is a rectangle.
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
+  set points 0
   while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
     set layer [$decoder getLayer]
-    if {$layer ne "NULL" && [$layer getRoutingLevel] > 0
+    if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT]} {
+      set points 0
+      continue
+    }
+    if {$opcode in [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]} {
+      set points 1
+      continue
+    }
+    set shape 0
+    if {$opcode in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+      incr points
+      set shape [expr {$points >= 2}]
+    } elseif {$opcode == $::odb::dbWireDecoder_RECT} {
+      set shape 1
+    }
+    if {$shape && $layer ne "NULL" && [$layer getRoutingLevel] > 0
         && ([$layer getRoutingLevel] < $lowest_level || [$layer getRoutingLevel] > $highest_level)} {
       lappend faults "[$net getName] on [$layer getName]"
       break
