@@ -5,25 +5,52 @@ THREADS      ?= 8
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 NETLIST      ?= $(BUILD)/synth/crq.v
 SDC          ?= constraints/crq_func.sdc
+SHIFT_SDC    ?= constraints/crq_shift.sdc
 PNR_DIR       = $(BUILD)/pnr
 
 OPENROAD ?= openroad -no_init -no_splash -exit
 PYTHON   ?= python3
 
 FLOW_LIBRARY := $(sort $(wildcard flow/lib/*.tcl))
+
+# Options of the tree builder that only the router takes come from the tool
+# layer, and the clock stage appends them to its command
+CTS_OPTIONS ?=
+
 PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(abspath $(PNR_DIR)) THREADS=$(THREADS) \
-          NETLIST=$(abspath $(NETLIST)) SDC=$(abspath $(SDC))
+          NETLIST=$(abspath $(NETLIST)) SDC=$(abspath $(SDC)) SHIFT_SDC=$(abspath $(SHIFT_SDC)) \
+          CTS_OPTIONS='$(CTS_OPTIONS)'
 
 STAGE_INPUTS_1_floorplan = $(NETLIST) flow/crq/setup.tcl flow/crq/floorplan.tcl $(FLOW_LIBRARY)
 STAGE_INPUTS_3_place     = $(PNR_DIR)/1_floorplan.odb $(SDC) $(wildcard $(dir $(SDC))*.sdc) flow/crq/setup.tcl \
                            flow/crq/place.tcl $(FLOW_LIBRARY)
+STAGE_INPUTS_4_cts       = $(PNR_DIR)/3_place.odb $(SDC) $(wildcard $(dir $(SDC))*.sdc) flow/crq/setup.tcl \
+                           flow/crq/clock.tcl scripts/clock_report.tcl $(FLOW_LIBRARY)
+STAGE_SETTINGS_4_cts     = $(if $(CTS_OPTIONS), $(CTS_OPTIONS))
+STAGE_INPUTS_5_route     = $(PNR_DIR)/4_cts.odb $(SDC) $(wildcard $(dir $(SDC))*.sdc) flow/crq/setup.tcl \
+                           flow/crq/route.tcl $(FLOW_LIBRARY)
+STAGE_INPUTS_5_1_eco     = $(PNR_DIR)/5_route.odb $(SDC) $(wildcard $(dir $(SDC))*.sdc) flow/crq/setup.tcl \
+                           flow/crq/eco.tcl $(FLOW_LIBRARY)
+STAGE_INPUTS_6_final     = $(PNR_DIR)/5_1_eco.odb $(SDC) $(wildcard $(dir $(SDC))*.sdc) flow/crq/setup.tcl \
+                           flow/crq/finish.tcl scripts/clock_report.tcl $(FLOW_LIBRARY)
 
-.PHONY: floorplan place check-floorplan check-floorplan-cases layout-picture FORCE
+.PHONY: floorplan place cts route eco final gds check-floorplan check-floorplan-cases check-final slvt-share clock-report-cases \
+        merge-gds-cases \
+        layout-picture routed-picture FORCE
 
 FORCE:
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 place: $(PNR_DIR)/3_place.odb
+cts: $(PNR_DIR)/4_cts.odb
+route: $(PNR_DIR)/5_route.odb
+eco: $(PNR_DIR)/5_1_eco.odb
+final: $(PNR_DIR)/6_final.odb
+gds: $(BUILD)/final/crq.gds
+
+# Files that a stage writes beside its database
+$(PNR_DIR)/placed.def $(PNR_DIR)/placed.v: $(PNR_DIR)/3_place.odb ;
+$(PNR_DIR)/final.def $(PNR_DIR)/final.v: $(PNR_DIR)/6_final.odb ;
 
 # A stage reruns when the content of its inputs or its command changes, not
 # their dates. Each keeps a sum of them that is rewritten only when it differs.
@@ -32,11 +59,15 @@ $(PNR_DIR)/%.sum: FORCE
 	@for input in $(STAGE_INPUTS_$*); do \
 	  test -f $$input || { echo "$*: missing input $$input"; exit 1; }; \
 	done
-	@{ sha1sum $(STAGE_INPUTS_$*); echo '$(PNR) $(THREADS) $(PLATFORM_DIR)'; } > $@.new
+	@{ sha1sum $(STAGE_INPUTS_$*); echo '$(PNR) $(THREADS) $(PLATFORM_DIR)$(STAGE_SETTINGS_$*)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(PNR_DIR)/1_floorplan.sum: $(NETLIST)
 $(PNR_DIR)/3_place.sum: $(PNR_DIR)/1_floorplan.odb
+$(PNR_DIR)/4_cts.sum: $(PNR_DIR)/3_place.odb
+$(PNR_DIR)/5_route.sum: $(PNR_DIR)/4_cts.odb
+$(PNR_DIR)/5_1_eco.sum: $(PNR_DIR)/5_route.odb
+$(PNR_DIR)/6_final.sum: $(PNR_DIR)/5_1_eco.odb
 
 # run_stage: script, log name
 define run_stage
@@ -44,7 +75,7 @@ define run_stage
 	@echo "$(notdir $@): $(1), log in $(PNR_DIR)/$(2).log"
 	@start=$$(date +%s); \
 	$(PNR_ENV) $(PNR) $(1) > $(PNR_DIR)/$(2).log 2>&1; status=$$?; \
-	grep -E '^(Scan|Outline|Keep-out|Macros|Pins|Spares|Feed point|worst slack|tns|STAGE FAILED|Error)' $(PNR_DIR)/$(2).log; \
+	grep -E '^(Scan|Outline|Keep-out|Macros|Macro clock|Pins|Spares|Port buffers|Feed point|Clock|Timing|Cells|Routing|Antennas|Fill|FAIL|ECO|worst slack|tns|STAGE FAILED|Error)' $(PNR_DIR)/$(2).log; \
 	echo "$(notdir $@): exit $$status after $$(( $$(date +%s) - start )) s"; \
 	test $$status -eq 0 -a -f $@
 endef
@@ -55,12 +86,33 @@ $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/1_floorplan.sum
 $(PNR_DIR)/3_place.odb: $(PNR_DIR)/3_place.sum
 	$(call run_stage,flow/crq/place.tcl,3_place)
 
+$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/4_cts.sum
+	$(call run_stage,flow/crq/clock.tcl,4_cts)
+
+$(PNR_DIR)/5_route.odb: $(PNR_DIR)/5_route.sum
+	$(call run_stage,flow/crq/route.tcl,5_route)
+
+$(PNR_DIR)/5_1_eco.odb: $(PNR_DIR)/5_1_eco.sum
+	$(call run_stage,flow/crq/eco.tcl,5_1_eco)
+
+$(PNR_DIR)/6_final.odb: $(PNR_DIR)/6_final.sum
+	$(call run_stage,flow/crq/finish.tcl,6_final)
+
 # floorplan and scan targets
 CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) CHECK_SETTINGS=flow/crq/setup.tcl
 
 check-floorplan: $(PNR_DIR)/3_place.odb
 	$(CHECK_ENV) CHECK_FLOORPLAN_DEF=$(PNR_DIR)/1_floorplan.def CHECK_PLACED_DEF=$(PNR_DIR)/placed.def \
 	  $(OPENROAD) scripts/check_floorplan.tcl
+
+# The same targets held on the routed block
+check-final: $(PNR_DIR)/6_final.odb
+	$(CHECK_ENV) CHECK_FLOORPLAN_DEF=$(PNR_DIR)/1_floorplan.def CHECK_PLACED_DEF=$(PNR_DIR)/final.def \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+
+# SLVT share of the routed block's cells
+slvt-share: $(PNR_DIR)/6_final.odb
+	$(PYTHON) scripts/count_cells.py $(PNR_DIR)/final.v --top crq --max-slvt $(MAX_SLVT_PCT) -o $(PNR_DIR)/final_cells.txt
 
 # Each bad case must fail the check
 check-floorplan-cases:
@@ -73,6 +125,42 @@ check-floorplan-cases:
 	  PLATFORM_DIR=$(PLATFORM_DIR) CHECK_SETTINGS=$$settings CHECK_FLOORPLAN_DEF=$$floorplan \
 	    CHECK_PLACED_DEF=$${case}placed.def $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/check_case.log 2>&1; \
 	  status=$$?; grep -E '^(FAIL|check_floorplan)' $(BUILD)/check_case.log; \
+	  if [ $$status -eq 0 ]; then echo "$$case: passed, but must fail"; exit 1; fi; \
+	  echo "$$case: failed as it must (exit $$status)"; \
+	done
+
+# GDS of the final DEF, with the kit's cells as instances and the register
+# files as empty black boxes
+KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),$(PYTHON))
+
+$(BUILD)/final/crq.gds: $(PNR_DIR)/6_final.odb scripts/merge_gds.py
+	@mkdir -p $(@D)
+	PLATFORM_DIR=$(PLATFORM_DIR) $(KLAYOUT_PYTHON) scripts/merge_gds.py $(PNR_DIR)/final.def $@ \
+	  > $(BUILD)/final/merge_gds.log 2>&1 || { tail -n 20 $(BUILD)/final/merge_gds.log; rm -f $@; exit 1; }
+	@grep '^GDS' $(BUILD)/final/merge_gds.log
+
+routed-picture: $(PNR_DIR)/6_final.odb
+	@mkdir -p doc/images
+	PLATFORM_DIR=$(PLATFORM_DIR) $(KLAYOUT_PYTHON) scripts/routed_picture.py $(PNR_DIR)/final.def doc/images/crq_routed.png
+
+# Each bad case must fail the clock report
+clock-report-cases:
+	@mkdir -p $(BUILD)
+	@for case in tests/cases/clock_report/*/; do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) CHECK_SETTINGS=$${case}setup.tcl CLOCK_REPORT_DESIGN=$${case}design.def \
+	    CLOCK_REPORT_SDC=$${case}clocks.sdc $(PNR) scripts/clock_report.tcl > $(BUILD)/clock_case.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|STAGE FAILED|Clock)' $(BUILD)/clock_case.log; \
+	  if [ $$status -eq 0 ]; then echo "$$case: passed, but must fail"; exit 1; fi; \
+	  echo "$$case: failed as it must (exit $$status)"; \
+	done
+
+# Each bad case must fail the GDS merge
+merge-gds-cases:
+	@mkdir -p $(BUILD)
+	@for case in tests/cases/merge_gds/*/; do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(KLAYOUT_PYTHON) scripts/merge_gds.py $${case}design.def $(BUILD)/merge_case.gds \
+	    > $(BUILD)/merge_case.log 2>&1; \
+	  status=$$?; grep -E '^(merge_gds|GDS)' $(BUILD)/merge_case.log; \
 	  if [ $$status -eq 0 ]; then echo "$$case: passed, but must fail"; exit 1; fi; \
 	  echo "$$case: failed as it must (exit $$status)"; \
 	done

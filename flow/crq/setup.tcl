@@ -100,3 +100,44 @@ set scan_twins {
   DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3
   DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3
 }
+
+# corners
+# The register file has one typical view, which serves both corners
+set corners {slow fast}
+set fast_libs [string map {_SS_ _FF_} $slow_libs]
+set rcx_rules $platform_dir/rcx_patterns.rules
+
+# clock trees, times in ps
+set clock_wire_layer M5
+set signal_wire_layer M3
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_skew_limit 60
+set clock_slew_limit 60
+set macro_clock_gate_master ICGx4_ASAP7_75t_L
+set scan_enable_max_fanout 64
+set port_buffer_master BUFx2_ASAP7_75t_R
+
+# repair after the tree, in ps
+set setup_margin 10
+set hold_margin 8
+
+# ECO on extracted parasitics, in ps
+set eco_setup_margin 5
+set eco_hold_margin 5
+
+# routing
+# M4 and M6 carry the central band's east-west buses between the state pipeline, the scanner and the
+# packer. At about a quarter of their tracks in use the detailed router needs little reserve there, and
+# a larger one left single gcell edges over capacity in the band.
+set route_layer_adjustments {M2 0.35 M3 0.25 M4 0.15 M5 0.2 M6 0.1 M7 0.2}
+set macro_pin_cover_depth 0.1
+
+# finish
+# Each Vt has its own fill, since a gap takes the implant of its neighbours
+set filler_masters {}
+foreach flavour {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_masters ${cell}_ASAP7_75t_$flavour
+  }
+}
