@@ -3,18 +3,50 @@
 BUILD   ?= build
 THREADS ?= 8
 PYTHON  ?= python3
+SIGNOFF ?= signoff
 
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 MACRO_MODELS := macros/fakeregfile_128x64.sv
 
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: all synth floorplan place early check-floorplan equiv bench ci clean
+.PHONY: all early function ci signoff own-checks clean
 
-all: place
+all: gds
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/checks.mk
+include tb/bench.mk
+
+# Sign-off
+# Each partial run gets its own folder, since a run empties the folder it writes.
+function:
+	$(SIGNOFF) run signoff/crq.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+
+early: $(PNR_DIR)/3_place.odb
+	$(SIGNOFF) run signoff/crq.toml --early $(PNR_DIR)/placed.def --out $(BUILD)/signoff/early
+
+# Our own checks of the routed block
+own-checks: check-floorplan check-floorplan-cases check-final slvt-share scan-shift scan-shift-cases \
+            x-reset x-reset-cases
+
+signoff: gds own-checks
+	$(SIGNOFF) run signoff/crq.toml
+
+# The test command of CI: the bench, the flow through placement and its checks
+CI_STEPS ?= function place equiv early check-floorplan check-floorplan-cases
+
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	test -z "$$failures" || echo "failed:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf $(BUILD)/*
