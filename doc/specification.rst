@@ -142,9 +142,12 @@ found the queue listed. Had the epoch been written at every mark, a level 0 queu
 ``cell_ready`` would be marked again by each sweep with the current epoch, and its age would never reach 2 however
 long it went unlisted.
 
-The sweep learns whether a mark is pending from the scanner. When a sweep word enters P1, the scanner reads the
-four levels' bitmap words of its eight queues on edge A + 1, ahead of its own reads, and adds the bits it holds in
-its held, prefetched and in-flight words of the same address. The 32 pending bits are registered on edge A + 2, and
+The sweep learns whether a mark is pending from the scanner. When a sweep word enters P1, the scanner reads, on
+edge A + 1, the bitmap word of the sweep's eight queues in each level whose summary bit for that word is set, and
+adds the bits it holds in its held, prefetched and in-flight words of the same address. A level whose summary bit
+is clear has nothing pending in the macro, so its read port stays with the scanner, and the quiet-block latency of
+the interface holds whatever the sweep does. The summary bit is looked up a cycle ahead for the sweep's next word,
+since the sweep visits words in order. The 32 pending bits are registered on edge A + 2, and
 P3 picks each lane's bit by the lane's forwarded level. If a level's word is written on the edge of that read, the
 read would be X, so that level's bits count as not pending and the sweep marks as it would without the test. A
 mark written by an older operation between A + 2 and A + 5 is not seen either. Both cases only make the sweep mark
@@ -283,3 +286,138 @@ running, ring traffic and back-pressure on ``cell_ready``. It reports ``FIGURE u
 microsecond at the signed-off period) and ``FIGURE write_latency_cycles`` and gives the activity for power. The
 other runs cover the review cases, each reset alone in mid-traffic, power-up, the ring, epochs and the sweep, and the
 cell rules.
+
+Size
+----
+
+The first synthesis of the full design gave 29,702 cells: 5,340 flops, 562 clock gates, 24 macros, 5,904
+inverters and buffers, 16,770 other gates, 1,100 spare cells and 2 ties. ``QUEUES`` is already at its largest
+accepted value, 16,384, so the design is kept as it is. After scan insertion, the clock trees, hold repair, port
+buffers and taps, the routed block holds about 41,100 standard cells and 5,180 um2 of them, so the planned size
+of about 50,000 cells as placed is corrected to about 41,000. Most of the difference lies in the hold buffers, which
+the plan expected at 3,000 to 6,500 and which came to a few hundred once the macros' clock pins were balanced
+with the registers. The sign-off limit on cells is unchanged.
+
+Floorplan
+---------
+
+The die is a rectangle 1.3 times as wide as tall, with a 2.16 um margin round the core. Utilization is the
+standard-cell area of the scan netlist at the floorplan, spares included, plus the macro area, over the core area.
+With 4,478 um2 of cells and 6,741 um2 of macros at 48%, the core is 175.1 x 133.7 um and the die 179.4 x 138.0 um,
+smaller than the plan's estimate of 182 x 140 um from 5,500 um2 of cells.
+
+.. image:: images/crq_routed.png
+   :width: 60%
+
+The keep-out is 24 x 24 um, centred a third of the core width from the west edge and a third of its height from
+the south edge, at x 48.5 to 72.5 um and y 34.7 to 58.7 um. It is a placement blockage and a routing blockage on M1
+to M4. Its lower edge lies 1.0 um below the top of the south macro row, so the south row leaves a gap under it.
+
+Data flows west to east. The macros stand in two rows along the north and south edges, in facing pairs, the west
+macro of a pair mirrored (MY) and the east one in R0, so that the pair's pins face one channel. Their pins are on
+M4 along one side only, so they keep R0 or MY. The north row holds the state banks 0 to 7 and then the bitmap
+macros 0 to 3. In the south row the banks 8 to 11 stand west of the gap and the banks 12 to 15 and the bitmap
+macros 4 to 7 east of it.
+
+.. list-table:: Channels, measured by the floorplan script after every resize
+   :header-rows: 1
+
+   * - place
+     - width
+   * - north pair channels
+     - 10.27 um
+   * - south pairs west of the keep-out
+     - 5.14 um
+   * - south pairs east of the keep-out
+     - 8.54 um
+   * - keep-out to the nearest macro
+     - 2.00 um
+   * - gap in the north row, under the ring pins
+     - 10.92 um
+
+A pair's channel carries the pair's 420 nets out of the macros and the buffers in front of their inputs. We aimed at
+10.8 um, room for two macros' 146 inputs with up to five hold buffers each, and the south-west pairs get only 5.14
+um because the keep-out's position leaves no more. The floorplan script measures the clearance to the keep-out and
+every channel by query and fails below 2 um. The central band between the rows holds the ingress and state
+pipeline in the west, the summaries and scanner in the middle and the packer and cell port in the east. The ring
+node and the registers sit under the north-edge gap.
+
+Pins are on M4 on the west and east edges and on M5 on the north and south edges, placed by script in the groups of
+the port table: updates west, cells east, the ring and the epoch tick north, clocks, resets and scan south.
+
+Power grid
+----------
+
+M1 rails with M2 over them follow the rows. Straps run on M5 to M7, and M8 and M9 carry power alone. M5 straps
+cross the macros at a 2.16 um pitch and join their M4 power pins. The supplies enter on the M9 straps where they
+cross the north and south edges, eight points for each net on each edge, and sign-off feeds the grid there.
+
+.. list-table:: Straps, width and pitch for each net
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width
+     - pitch
+   * - M5
+     - vertical
+     - 0.12 um
+     - 5.4 um (2.16 um over the macros)
+   * - M6
+     - horizontal
+     - 0.288 um
+     - 5.4 um
+   * - M7
+     - vertical
+     - 0.544 um
+     - 10.8 um
+   * - M8
+     - horizontal
+     - 1.6 um
+     - 21.6 um
+   * - M9
+     - vertical
+     - 1.6 um
+     - 21.6 um
+
+The straps are sized from the power that sign-off applies. Sign-off adds 1.0 mW to each macro's Liberty power, and
+the Liberty charges 1.345 pJ on every edge of each macro clock pin. With every macro clock gated by its port's
+enable, the sustained workload draws 45.5 mW at TT, of which 36.4 mW is in the macros (24 mW of it the added
+figure), so each rail carries about 65 mA. Ungated, the macros alone would draw about 143 mW, three times as much.
+The limit is 2% of 0.7 V, 14 mV on each rail.
+
+The current flows north and south to the fed edges. In that direction the vertical straps of one net have a sheet
+resistance of 2.8 ohm a square in the central band (M9 0.401, M7 0.401 and M5 0.463 ohm a square at the widths and
+pitches above) and 2.3 over the macro rows, where the M5 straps are denser. Taking each half of the die from its
+edge to the middle, the macro rows draw 26 mA over their 35 um and the central band 6.5 mA over its 32 um, which gives
+about 12.5 mV at the middle of a 175 um wide die. That is within the limit with the macros gated, and about three
+times over it without. Sign-off measured 5.0 mV (0.71%), lower than this estimate because current also spreads
+sideways on M6 and M8.
+
+Scan and clock tree
+-------------------
+
+Every flop but the eight of the reset synchronizers becomes a scan flop after synthesis. The flow stitches eight
+chains on ``clk`` of 678 or 679 flops and one on ``ring_clk`` of 105, by placement, with no lockup latch, and no
+chain ends on a synchronizer's first stage. Clock gates come from the ``crq_clock_gate`` wrapper or from synthesis,
+and every one has its test enable on ``scan_en``, which gets a buffer tree of its own.
+
+The register files' clock gates are sized up before the tree, because the smallest gate took 175 ps at SS to drive a
+macro clock pin. The tree builder then balances the macro pins behind their gates with the registers, so the macros
+see the registers' latency without being taken off the tree, and the hold buffers at the macro pins stay few.
+Insertion delay and skew are measured by the flow's own report after every clock and final stage.
+
+Spares and the metal-only revision
+----------------------------------
+
+A spare module (``crq_spare``) holds two NAND2, two NOR2, two inverters, a two-input mux built from AO22 with its
+select inverter, an XOR2 and two scan flops. The 100 modules make 3.1% of the logic instances. 77 stand on a 10 x 8
+grid over the core and 23 more around the scanner's level select and the sweep and status registers. No logic cell
+is farther than 11.7 um from a spare cell, against the limit of 25 um. Their inputs are tied through routed nets on
+M2 and above, so that B0 changes no M1, and their flops hang on clock leaves that no clock gate drives and sit in
+the scan chains.
+
+B0 changes only V1, M2 and the layers above, and moves no A0 cell. Signals in A0 route on M2 to M7. ECO 1 adds a
+four-bit run counter and an override in front of the registered level select. ECO 2 ORs the eight kept "pending
+and age at least 2" nets, qualified by a sweep operation, into a sticky flag on a spare flop with its set and clear,
+and shows it in the reserved status bit. Each uses at most 30 spare gates and is proved equal to the patched RTL.

@@ -185,6 +185,10 @@ module crq (
   logic [2:0]                 mark_group;
   logic [3:0][7:0]            mark_set;
   logic [3:0][7:0]            mark_clear;
+  logic                       probe_valid;
+  logic [7:0]                 probe_word;
+  logic [2:0]                 probe_group;
+  logic [3:0][7:0]            sweep_pending;
 
   crq_state_pipe u_state_pipe (
     .clk              (clk),
@@ -202,6 +206,10 @@ module crq (
     .thresholds       (thresholds),
     .init_active      (init_active),
     .init_address     (init_address),
+    .sweep_pending    (sweep_pending),
+    .probe_valid      (probe_valid),
+    .probe_word       (probe_word),
+    .probe_group      (probe_group),
     .state_done       (state_done),
     .state_entry      (state_entry),
     .mark_valid       (mark_valid),
@@ -218,20 +226,24 @@ module crq (
   logic        entry_ready;
 
   crq_scanner u_scanner (
-    .clk          (clk),
-    .reset_core   (reset_core),
-    .scan_en      (scan_en),
-    .init_active  (init_active),
-    .init_address (init_address),
-    .mark_valid   (mark_valid),
-    .mark_word    (mark_word),
-    .mark_group   (mark_group),
-    .mark_set     (mark_set),
-    .mark_clear   (mark_clear),
-    .entry_valid  (entry_valid),
-    .entry_queue  (entry_queue),
-    .entry_level  (entry_level),
-    .entry_ready  (entry_ready)
+    .clk           (clk),
+    .reset_core    (reset_core),
+    .scan_en       (scan_en),
+    .init_active   (init_active),
+    .init_address  (init_address),
+    .mark_valid    (mark_valid),
+    .mark_word     (mark_word),
+    .mark_group    (mark_group),
+    .mark_set      (mark_set),
+    .mark_clear    (mark_clear),
+    .probe_valid   (probe_valid),
+    .probe_word    (probe_word),
+    .probe_group   (probe_group),
+    .sweep_pending (sweep_pending),
+    .entry_valid   (entry_valid),
+    .entry_queue   (entry_queue),
+    .entry_level   (entry_level),
+    .entry_ready   (entry_ready)
   );
 
   // Packer

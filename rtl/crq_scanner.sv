@@ -2,7 +2,8 @@
 // the next marked word at or after its pointer, reads that word into a prefetch or
 // held register, and clears the captured bits in the macro from a one-word clear
 // buffer. Each cycle the peel takes the lowest set bit of the held word of the
-// registered level select and hands the queue and level to the packer.
+// registered level select and hands the queue and level to the packer. A sweep
+// word's probe gets back the marks still pending for its eight queues.
 module crq_scanner (
   input  logic            clk,
   input  logic            reset_core,
@@ -14,6 +15,10 @@ module crq_scanner (
   input  logic [2:0]      mark_group,
   input  logic [3:0][7:0] mark_set,
   input  logic [3:0][7:0] mark_clear,
+  input  logic            probe_valid,
+  input  logic [7:0]      probe_word,
+  input  logic [2:0]      probe_group,
+  output logic [3:0][7:0] sweep_pending,
   output logic            entry_valid,
   output logic [13:0]     entry_queue,
   output logic [1:0]      entry_level,
@@ -110,6 +115,10 @@ module crq_scanner (
   logic [3:0]        summary_set;
   logic [3:0][7:0]   summary_clear_word;
 
+  logic [3:0]        probe_marked;
+  logic [3:0]        probe_live;
+  logic [3:0]        probe_read;
+
   logic [1:0]        level_select;
   logic              level_select_valid;
   logic [1:0]        level_select_next;
@@ -151,6 +160,7 @@ module crq_scanner (
     localparam logic HALF = 1'(k % 2);
 
     logic mark_hit;
+    logic probe_here;
 
     // The pipeline's marks take the write port first, the scanner's clear waits.
     assign mark_hit = mark_valid && mark_word[7] == HALF
@@ -177,8 +187,10 @@ module crq_scanner (
       end
     end
 
-    assign read_enable[k] = read_issue[LEVEL] && search_word[LEVEL][7] == HALF;
-    assign read_address[k] = search_word[LEVEL][6:0];
+    // The sweep's probe takes the read port first, and a level read of the same word shares it.
+    assign probe_here = probe_read[LEVEL] && probe_word[7] == HALF;
+    assign read_enable[k] = probe_here || (read_issue[LEVEL] && search_word[LEVEL][7] == HALF);
+    assign read_address[k] = probe_here ? probe_word[6:0] : search_word[LEVEL][6:0];
 
     crq_regfile u_bitmap (
       .clk           (clk),
@@ -195,6 +207,11 @@ module crq_scanner (
     // The macro returns X for a read of a word written on the same edge.
     assert property (@(posedge clk) disable iff (reset_core !== 1'b0)
       !(read_enable[k] && write_enable[k] && read_address[k] == write_address[k]));
+
+    // A shared read is of one word.
+    assert property (@(posedge clk) disable iff (reset_core !== 1'b0)
+      probe_here && read_issue[LEVEL] && search_word[LEVEL][7] == HALF
+      |-> search_word[LEVEL][6:0] == probe_word[6:0]);
   end
 
   // Room for a peeled entry
@@ -208,6 +225,7 @@ module crq_scanner (
     logic [2:0]   read_macro;
     logic         read_request;
     logic         read_conflict;
+    logic         probe_conflict;
     logic [63:0]  held_clear;
     logic [63:0]  held_live;
     logic [63:0]  held_rest;
@@ -240,7 +258,9 @@ module crq_scanner (
                           && !prefetch_valid[level] && (!clear_valid[level] || clear_granted[level]);
     assign read_conflict = write_enable[read_macro]
                            && write_address[read_macro] == search_word[level][6:0];
-    assign read_issue[level] = read_request && !read_conflict;
+    assign probe_conflict = probe_marked[level] && probe_word[7] == search_word[level][7]
+                            && probe_word[6:0] != search_word[level][6:0];
+    assign read_issue[level] = read_request && !read_conflict && !probe_conflict;
     assign clear_granted[level] = clear_grant[2*level] || clear_grant[2*level+1];
 
     // Withdrawn marks removed
@@ -340,6 +360,75 @@ module crq_scanner (
     // One read in flight, into free buffers
     assert property (@(posedge clk) disable iff (reset_core !== 1'b0)
       inflight[level] |-> !prefetch_valid[level] && !clear_valid[level]);
+  end
+
+  // Pending probe of a sweep word
+  // We skip the read of a word whose summary bit is clear, since it holds only bits its level has captured,
+  // and leave the port to the level's own read, so the sweep never delays a quiet block's cell. The bit is
+  // looked up a cycle ahead for the sweep's next word, and a probe of any other word counts as marked.
+  logic [10:0] ahead_word;
+  logic [3:0]  ahead_marked;
+  logic        ahead_hit;
+  logic [3:0]  pending_live;
+  logic [3:0]  pending_read;
+  logic [7:0]  pending_word;
+  logic [2:0]  pending_group;
+
+  always_ff @(posedge clk) begin
+    if (reset_core) begin
+      ahead_word <= 11'd0;
+    end else if (probe_valid) begin
+      ahead_word <= {probe_word, probe_group} + 11'd1;
+    end
+  end
+
+  assign ahead_hit = {probe_word, probe_group} == ahead_word;
+
+  for (genvar level = 0; level < 4; level++) begin : g_probe
+    logic [2:0]  probe_macro;
+    logic        probe_write_hit;
+    logic [63:0] probe_bits;
+
+    // A word written on the probe edge would read as X, so its level counts as not pending.
+    assign probe_macro = {2'(level), probe_word[7]};
+    assign probe_write_hit = write_enable[probe_macro] && write_address[probe_macro] == probe_word[6:0];
+
+    // The lookup misses only a clear on the next edge, which makes the probe read a word it could skip.
+    always_ff @(posedge clk) begin
+      ahead_marked[level] <= summary[level][ahead_word[10:3]]
+                             || (summary_set[level] && mark_word == ahead_word[10:3]);
+    end
+
+    assign probe_marked[level] = probe_valid && !init_active && (!ahead_hit || ahead_marked[level]);
+    assign probe_live[level] = probe_valid && !init_active && !probe_write_hit;
+    assign probe_read[level] = probe_marked[level] && !probe_write_hit;
+
+    // Bits read, held and prefetched
+    assign probe_bits = ({64{pending_read[level]}} & read_data[2*level + int'(pending_word[7])])
+                        | ({64{held_word[level] == pending_word}} & held_bits[level])
+                        | ({64{prefetch_valid[level] && prefetch_word[level] == pending_word}}
+                           & prefetch_bits[level]);
+
+    always_ff @(posedge clk) begin
+      if (reset_core) begin
+        pending_live[level] <= 1'b0;
+        pending_read[level] <= 1'b0;
+        sweep_pending[level] <= 8'd0;
+      end else begin
+        pending_live[level] <= probe_live[level];
+        pending_read[level] <= probe_read[level];
+        sweep_pending[level] <= {8{pending_live[level]}} & probe_bits[8*pending_group +: 8];
+      end
+    end
+
+    // A level read in flight on the probed word is the probe's own read.
+    assert property (@(posedge clk) disable iff (reset_core !== 1'b0)
+      pending_live[level] && inflight[level] && inflight_word[level] == pending_word |-> pending_read[level]);
+  end
+
+  always_ff @(posedge clk) begin
+    pending_word <= probe_word;
+    pending_group <= probe_group;
   end
 
   // Level select, a cycle ahead

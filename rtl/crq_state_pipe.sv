@@ -20,6 +20,10 @@ module crq_state_pipe (
   input  logic [7:0][2:0][1:0][19:0] thresholds,
   input  logic                       init_active,
   input  logic [6:0]                 init_address,
+  input  logic [3:0][7:0]            sweep_pending,
+  output logic                       probe_valid,
+  output logic [7:0]                 probe_word,
+  output logic [2:0]                 probe_group,
   output logic                       state_done,
   output logic [7:0]                 state_entry,
   output logic                       mark_valid,
@@ -56,6 +60,12 @@ module crq_state_pipe (
   assign bank_write_enable = p4_bank_write | {16{init_active}};
   assign bank_write_address = init_active ? init_address : p4_word[6:0];
   assign bank_write_data = init_active ? 64'd0 : p4_lanes;
+
+  // Pending probe of a sweep word
+  // The scanner reads the word's bitmaps on the bank read edge and returns the pending bits with P2.
+  assign probe_valid = op_sweep;
+  assign probe_word = op_word[10:3];
+  assign probe_group = op_word[2:0];
 
   // Read stage
   logic        rd_update;
@@ -174,7 +184,10 @@ module crq_state_pipe (
   logic [7:0]      lane_entry;
   logic [7:0][7:0] merged_lanes;
   logic [7:0]      lane_stale;
+  logic [7:0]      lane_sweep_mark;
   (* keep *) logic [7:0][2:0] lane_age;
+  (* keep *) logic [7:0]      lane_pending;
+  (* keep *) logic [7:0]      lane_overdue;
 
   assign forward_word = ({64{p2_forward[0]}} & p3_lanes)
                       | ({64{p2_forward[1]}} & p4_lanes)
@@ -197,15 +210,19 @@ module crq_state_pipe (
   assign profile_change = p2_profile_write && p2_profile != entry[5:3];
 
   // Lane ages of the sweep
+  // A stale lane whose mark still waits in its level keeps its epoch, so its age runs on until it is listed.
   for (genvar l = 0; l < 8; l++) begin : g_age
     assign lane_age[l] = p2_epoch - forward_lanes[l][2:0];
+    assign lane_pending[l] = sweep_pending[forward_lanes[l][7:6]][l];
+    assign lane_overdue[l] = lane_pending[l] && lane_age[l] >= 3'd2;
     assign lane_stale[l] = p2_sweep && lane_age[l] != 3'd0;
+    assign lane_sweep_mark[l] = lane_stale[l] && !lane_pending[l];
   end
 
   always_comb begin
     lane_entry = entry;
     if (level_change) begin
-      lane_entry = {new_level, entry[5:3], p2_epoch};
+      lane_entry = {new_level, entry[5:0]};
     end else if (p2_profile_write) begin
       lane_entry = {entry[7:6], p2_profile, entry[2:0]};
     end
@@ -213,7 +230,7 @@ module crq_state_pipe (
 
   always_comb begin
     for (int l = 0; l < 8; l++) begin
-      if (p2_sweep) begin
+      if (lane_sweep_mark[l]) begin
         merged_lanes[l] = {forward_lanes[l][7:3], p2_epoch};
       end else if (p2_lane == 3'(l)) begin
         merged_lanes[l] = lane_entry;
@@ -226,7 +243,7 @@ module crq_state_pipe (
   // P3
   logic        p3_write;
   logic        p3_level_change;
-  logic [7:0]  p3_stale;
+  logic [7:0]  p3_sweep_mark;
   logic        p3_state_done;
   logic [15:0] p3_bank_select;
   logic [2:0]  p3_lane;
@@ -239,13 +256,13 @@ module crq_state_pipe (
       p3_valid <= 1'b0;
       p3_write <= 1'b0;
       p3_level_change <= 1'b0;
-      p3_stale <= 8'd0;
+      p3_sweep_mark <= 8'd0;
       p3_state_done <= 1'b0;
     end else begin
       p3_valid <= p2_valid;
-      p3_write <= level_change || profile_change || lane_stale != 8'd0;
+      p3_write <= level_change || profile_change || lane_sweep_mark != 8'd0;
       p3_level_change <= level_change;
-      p3_stale <= lane_stale;
+      p3_sweep_mark <= lane_sweep_mark;
       p3_state_done <= p2_state_read || p2_profile_write;
     end
   end
@@ -272,7 +289,7 @@ module crq_state_pipe (
     end else begin
       p4_valid <= p3_valid;
       p4_bank_write <= {16{p3_write}} & p3_bank_select;
-      mark_valid <= p3_level_change || p3_stale != 8'd0;
+      mark_valid <= p3_level_change || p3_sweep_mark != 8'd0;
     end
   end
 
@@ -284,7 +301,7 @@ module crq_state_pipe (
     for (int level = 0; level < 4; level++) begin
       for (int l = 0; l < 8; l++) begin
         mark_set[level][l] <= (p3_level_change && p3_new_level == 2'(level) && p3_lane == 3'(l))
-                           || (p3_stale[l] && p3_lanes[l][7:6] == 2'(level));
+                           || (p3_sweep_mark[l] && p3_lanes[l][7:6] == 2'(level));
         mark_clear[level][l] <= p3_level_change && p3_old_level == 2'(level) && p3_lane == 3'(l);
       end
     end
