@@ -64,4 +64,4 @@ while not layers.at_end():
     layers.next()
 
 view.zoom_fit()
-view.save_image(picture, 900, 700)
+view.save_image(picture, 640, 500)

@@ -335,7 +335,7 @@ def cell_library(cell_dir, work):
 
 
 def run_simulation(command, work, files, top, plusargs, log, limit):
-    file_list = Path(work) / f"{top}.f"
+    file_list = (Path(work) / f"{top}.f").resolve()
     file_list.write_text("\n".join(str(Path(f).resolve()) for f in files) + "\n")
     arguments = shlex.split(command) + ["--top-module", top, "-f", str(file_list)] + plusargs
     started = time.time()
