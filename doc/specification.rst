@@ -291,27 +291,29 @@ Size
 ----
 
 The first synthesis of the full design gave 29,702 cells: 5,340 flops, 562 clock gates, 24 macros, 5,904
-inverters and buffers, 16,770 other gates, 1,100 spare cells and 2 ties. ``QUEUES`` is already at its largest
-accepted value, 16,384, so the design is kept as it is. After scan insertion, the clock trees, hold repair, port
-buffers and taps, the routed block holds about 41,100 standard cells and 5,180 um2 of them, so the planned size
-of about 50,000 cells as placed is corrected to about 41,000. Most of the difference lies in the hold buffers, which
-the plan expected at 3,000 to 6,500 and which came to a few hundred once the macros' clock pins were balanced
-with the registers. The sign-off limit on cells is unchanged.
+inverters and buffers, 16,770 other gates, 1,100 spare cells and 2 ties. The sweep's pending test (review row S2)
+then brought it to 31,409: 5,406 flops, 564 clock gates, 24 macros, 6,038 inverters and buffers, 18,275 other
+gates, 1,100 spare cells and 2 ties. ``QUEUES`` is already at its largest accepted value, 16,384, so the design is
+kept as it is. After scan insertion, the clock trees, hold repair, port buffers, tie cells and taps, the routed
+block holds 43,063 standard cells and 5,439 um2 of them, so the planned size of about 50,000 cells as placed is
+corrected to about 43,000. Most of the difference lies in the hold buffers, which the plan expected at 3,000 to
+6,500 and which came to a few hundred once the macros' clock pins were balanced with the registers. The sign-off
+limit on cells is unchanged.
 
 Floorplan
 ---------
 
 The die is a rectangle 1.3 times as wide as tall, with a 2.16 um margin round the core. Utilization is the
 standard-cell area of the scan netlist at the floorplan, spares included, plus the macro area, over the core area.
-With 4,478 um2 of cells and 6,741 um2 of macros at 48%, the core is 175.1 x 133.7 um and the die 179.4 x 138.0 um,
+With 4,708 um2 of cells and 6,741 um2 of macros at 48%, the core is 176.8 x 135.0 um and the die 181.1 x 139.3 um,
 smaller than the plan's estimate of 182 x 140 um from 5,500 um2 of cells.
 
 .. image:: images/crq_routed.png
    :width: 60%
 
 The keep-out is 24 x 24 um, centred a third of the core width from the west edge and a third of its height from
-the south edge, at x 48.5 to 72.5 um and y 34.7 to 58.7 um. It is a placement blockage and a routing blockage on M1
-to M4. Its lower edge lies 1.0 um below the top of the south macro row, so the south row leaves a gap under it.
+the south edge, at x 49.1 to 73.1 um and y 35.2 to 59.2 um. It is a placement blockage and a routing blockage on M1
+to M4. Its lower edge lies 0.6 um below the top of the south macro row, so the south row leaves a gap under it.
 
 Data flows west to east. The macros stand in two rows along the north and south edges, in facing pairs, the west
 macro of a pair mirrored (MY) and the east one in R0, so that the pair's pins face one channel. Their pins are on
@@ -325,18 +327,18 @@ macros 4 to 7 east of it.
    * - place
      - width
    * - north pair channels
-     - 10.27 um
+     - 10.54 um
    * - south pairs west of the keep-out
-     - 5.14 um
+     - 5.46 um
    * - south pairs east of the keep-out
-     - 8.54 um
+     - 8.81 um
    * - keep-out to the nearest macro
-     - 2.00 um
+     - 2.01 um
    * - gap in the north row, under the ring pins
-     - 10.92 um
+     - 11.03 um
 
 A pair's channel carries the pair's 420 nets out of the macros and the buffers in front of their inputs. We aimed at
-10.8 um, room for two macros' 146 inputs with up to five hold buffers each, and the south-west pairs get only 5.14
+10.8 um, room for two macros' 146 inputs with up to five hold buffers each, and the south-west pairs get only 5.46
 um because the keep-out's position leaves no more. The floorplan script measures the clearance to the keep-out and
 every channel by query and fails below 2 um. The central band between the rows holds the ingress and state
 pipeline in the west, the summaries and scanner in the middle and the packer and cell port in the east. The ring
@@ -398,7 +400,7 @@ Scan and clock tree
 -------------------
 
 Every flop but the eight of the reset synchronizers becomes a scan flop after synthesis. The flow stitches eight
-chains on ``clk`` of 678 or 679 flops and one on ``ring_clk`` of 105, by placement, with no lockup latch, and no
+chains on ``clk`` of 686 or 687 flops and one on ``ring_clk`` of 105, by placement, with no lockup latch, and no
 chain ends on a synchronizer's first stage. Clock gates come from the ``crq_clock_gate`` wrapper or from synthesis,
 and every one has its test enable on ``scan_en``, which gets a buffer tree of its own.
 
@@ -411,7 +413,7 @@ Spares and the metal-only revision
 ----------------------------------
 
 A spare module (``crq_spare``) holds two NAND2, two NOR2, two inverters, a two-input mux built from AO22 with its
-select inverter, an XOR2 and two scan flops. The 100 modules make 3.1% of the logic instances. 77 stand on a 10 x 8
+select inverter, an XOR2 and two scan flops. The 100 modules make 2.9% of the logic instances. 77 stand on a 10 x 8
 grid over the core and 23 more around the scanner's level select and the sweep and status registers. No logic cell
 is farther than 11.7 um from a spare cell, against the limit of 25 um. Their inputs are tied through routed nets on
 M2 and above, so that B0 changes no M1, and their flops hang on clock leaves that no clock gate drives and sit in

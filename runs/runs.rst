@@ -1,0 +1,165 @@
+Runs
+====
+
+Every layout run that reached a stage, with its figures. Slack in ps, setup at SS and hold the worse of SS and FF,
+from estimates up to global routing and from extracted parasitics after it. Area and cells are standard cells
+without fill, taps included. Runs before commit 4bdb720 used the RTL as it stood before its first commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 10 12 8 6 11 7 6 8 8 15
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area um2
+     - cells
+     - record
+   * - p-1
+     - before 4bdb720
+     - placement
+     - +64.2
+     - 0
+     -
+     -
+     -
+     - 4,478 at floorplan
+     - 29,695 synth
+     - :doc:`placement`
+   * - cts-1
+     - before 4bdb720
+     - cts
+     - +0.7
+     - 0
+     - +8.0
+     -
+     -
+     - 5,531.8
+     - 44,328
+     - :doc:`clock-tree`
+   * - cts-2
+     - before 4bdb720
+     - cts
+     - +48.5
+     - 0
+     - +8.3
+     -
+     -
+     - 5,194.7
+     - 40,422
+     - :doc:`clock-tree`
+   * - cts-6
+     - before 4bdb720
+     - cts
+     - +39.0
+     - 0
+     - +8.1
+     -
+     -
+     - 5,172.6
+     - 40,569
+     - :doc:`clock-tree`
+   * - route-1
+     - before 4bdb720
+     - route, failed
+     - +13.9
+     - 0
+     - +2.4
+     - 1
+     - 2,368
+     - 5,172.6
+     - 40,569
+     - :doc:`pin-access`
+   * - route-2
+     - before 4bdb720
+     - route
+     - +15.7
+     - 0
+     - +1.9
+     - 1
+     - 0
+     - 5,172.6
+     - 40,569
+     - :doc:`pin-access`
+   * - route-3
+     - before 4bdb720
+     - route
+     - +16.3
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 5,172.6
+     - 40,569
+     - :doc:`global-route`
+   * - eco-1
+     - before 4bdb720
+     - eco, failed
+     - +24.5
+     - 0
+     - -0.8
+     -
+     -
+     -
+     -
+     - :doc:`hold-eco`
+   * - eco-2
+     - before 4bdb720
+     - final
+     - +24.2
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 5,195.3
+     - 40,877
+     - :doc:`hold-eco`
+   * - full-3
+     - before 4bdb720
+     - gds
+     - +19.9
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 5,207.0
+     - 41,157
+     - :doc:`hold-eco`
+   * - route-4
+     - 4bdb720
+     - route, failed
+     - 
+     - 
+     - 
+     - 1
+     -
+     - 5,139.3
+     - 40,571
+     - :doc:`global-route`
+   * - so-trial
+     - 6bf85d4
+     - gds, sign-off
+     - +31.9
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 5,178.8
+     - 41,095
+     - :doc:`signoff`
+   * - a0-1
+     - bd326d7
+     - gds
+     - +23.1
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 5,439.0
+     - 43,063
+     - :doc:`signoff`
