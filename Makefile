@@ -12,7 +12,7 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 .PHONY: all early function ci signoff own-checks clean
 
-all: gds
+all: gds views
 
 include tools/tools.mk
 include flow/flow.mk

@@ -168,3 +168,91 @@ merge-gds-cases:
 layout-picture: $(PNR_DIR)/3_place.odb
 	@mkdir -p doc/images
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/layout_picture.py $(PNR_DIR)/placed.def doc/images/crq_placed.png
+
+# Hand-off views
+# LEF, netlist and SPEF come from one session, and each corner's timing model from a session of its
+# own. The models are written from a copy of the constraints without set_driving_cell, since the model
+# would count the port's driving cell into every arc. The SDC files go out as the flow reads them.
+VIEWS_DIR        = $(BUILD)/views
+VIEWS_WORK       = $(BUILD)/views_work
+VIEWS_CORNERS   ?= SS TT FF
+VIEWS_SLOW      ?= SS
+VIEWS_FAST      ?= FF
+VIEWS_CLOCKS    ?= clk ring_clk
+VIEWS_SDC_FILES  = $(notdir $(wildcard $(dir $(SDC))*.sdc))
+VIEWS_FILES      = $(addprefix $(VIEWS_DIR)/,crq.lef crq.v crq.spef $(foreach corner,$(VIEWS_CORNERS),crq_$(corner).lib) \
+                     $(VIEWS_SDC_FILES))
+VIEWS_CHECKS     = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/times_$(corner).txt)
+
+VIEWS_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(abspath $(PNR_DIR)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
+            THREADS=$(THREADS)
+
+# views_check_env: corner, LEF, Liberty, times written
+views_check_env = VIEWS_CORNER=$(1) VIEWS_LEF=$(abspath $(2)) VIEWS_LIBERTY=$(abspath $(3)) \
+  VIEWS_TIMES=$(abspath $(4)) VIEWS_NETLIST=$(abspath $(VIEWS_DIR)/crq.v) VIEWS_CLOCKS='$(VIEWS_CLOCKS)' \
+  VIEWS_SLOW_TIMES=$(if $(filter $(VIEWS_SLOW),$(1)),,$(abspath $(VIEWS_WORK)/times_$(VIEWS_SLOW).txt))
+
+.PHONY: views views-cases
+
+views: $(VIEWS_FILES) $(VIEWS_CHECKS)
+	@wc -c $(VIEWS_FILES)
+
+# run_views: step, log name, settings, tool
+define run_views
+	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
+	@rm -f $@
+	@echo "$(notdir $@): log in $(VIEWS_WORK)/$(2).log"
+	@$(VIEWS_ENV) VIEWS_STEP=$(1) $(3) $(4) flow/crq/views.tcl > $(VIEWS_WORK)/$(2).log 2>&1; status=$$?; \
+	grep -E '^(Views|worst slack|FAIL|STAGE FAILED|Error|\[ERROR)' $(VIEWS_WORK)/$(2).log; \
+	test $$status -eq 0 -a -f $@
+endef
+
+$(VIEWS_DIR)/crq.lef $(VIEWS_DIR)/crq.v $(VIEWS_DIR)/crq.spef &: $(PNR_DIR)/6_final.odb flow/crq/views.tcl \
+                                                                flow/crq/setup.tcl
+	$(call run_views,layout,layout,,$(PNR))
+
+$(VIEWS_WORK)/sdc/%.sdc: $(dir $(SDC))%.sdc
+	@mkdir -p $(@D)
+	sed '/^[[:space:]]*set_driving_cell[[:space:]]/d' $< > $@
+	@if grep -n set_driving_cell $@; then echo "$@: set_driving_cell left after filtering"; rm -f $@; exit 1; fi
+
+$(VIEWS_DIR)/crq_%.lib: $(PNR_DIR)/6_final.odb $(VIEWS_DIR)/crq.spef $(addprefix $(VIEWS_WORK)/sdc/,$(VIEWS_SDC_FILES)) \
+                        flow/crq/views.tcl flow/crq/setup.tcl
+	$(call run_views,model,model_$*,VIEWS_CORNER=$* VIEWS_SDC=$(abspath $(VIEWS_WORK)/sdc/$(notdir $(SDC))),$(PNR))
+
+$(VIEWS_DIR)/%.sdc: $(dir $(SDC))%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Each corner's check writes its outputs' clock-to-output and its minimum period, and the faster
+# corners are held below the slow one
+$(VIEWS_WORK)/times_%.txt: $(VIEWS_DIR)/crq_%.lib $(VIEWS_DIR)/crq.lef $(VIEWS_DIR)/crq.v flow/crq/views.tcl
+	$(call run_views,check,check_$*,$(call views_check_env,$*,$(VIEWS_DIR)/crq.lef,$<,$@),$(OPENROAD))
+
+$(filter-out %_$(VIEWS_SLOW).txt,$(VIEWS_CHECKS)): $(VIEWS_WORK)/times_$(VIEWS_SLOW).txt
+
+# Bad cases
+# Each sed script makes a faulty copy of one view, and the fast corner's check must fail on it.
+# views_case: case name, view that the script edits, view that the copy stands for
+views_case_lef = $(if $(filter %.lef,$(2)),$(VIEWS_WORK)/cases/$(1)/$(2),$(VIEWS_DIR)/crq.lef)
+views_case_lib = $(if $(filter %.lib,$(2)),$(VIEWS_WORK)/cases/$(1)/$(2),$(VIEWS_DIR)/crq_$(VIEWS_FAST).lib)
+views_case_env = $(call views_check_env,$(VIEWS_FAST),$(call views_case_lef,$(1),$(2)),$(call views_case_lib,$(1),$(2)),\
+                   $(VIEWS_WORK)/cases/$(1)/times.txt)
+
+define views_case
+	@mkdir -p $(VIEWS_WORK)/cases/$(1)
+	@sed -f tests/cases/views/$(1).sed $(VIEWS_DIR)/$(2) > $(VIEWS_WORK)/cases/$(1)/$(3)
+	@if cmp -s $(VIEWS_DIR)/$(2) $(VIEWS_WORK)/cases/$(1)/$(3); then echo "$(1): changed nothing"; exit 1; fi
+	@$(VIEWS_ENV) VIEWS_STEP=check $(call views_case_env,$(1),$(3)) $(OPENROAD) flow/crq/views.tcl \
+	  > $(VIEWS_WORK)/cases/$(1)/check.log 2>&1; status=$$?; \
+	grep -E '^(FAIL|STAGE FAILED)' $(VIEWS_WORK)/cases/$(1)/check.log | head -n 12; \
+	if [ $$status -eq 0 ]; then echo "tests/cases/views/$(1).sed: passed, but must fail"; exit 1; fi; \
+	echo "tests/cases/views/$(1).sed: failed as it must (exit $$status)"
+endef
+
+views-cases: $(VIEWS_FILES) $(VIEWS_WORK)/times_$(VIEWS_SLOW).txt
+	$(call views_case,lef_no_ground,crq.lef,crq.lef)
+	$(call views_case,lef_missing_port,crq.lef,crq.lef)
+	$(call views_case,lib_renamed_port,crq_$(VIEWS_FAST).lib,crq_$(VIEWS_FAST).lib)
+	$(call views_case,lib_no_clk_arcs,crq_$(VIEWS_FAST).lib,crq_$(VIEWS_FAST).lib)
+	$(call views_case,slow_model_as_fast,crq_$(VIEWS_SLOW).lib,crq_$(VIEWS_FAST).lib)

@@ -1,0 +1,2 @@
+# The abstract loses its ground pin
+/^  PIN VSS$/,/^  END VSS$/d

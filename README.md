@@ -50,6 +50,7 @@ the ASAP7 platform under `$FLOW_HOME`. `build/` holds every result and may be a 
 | `make own-checks` | floorplan, scan shift, X-after-reset and SLVT checks of the routed block, each with its bad case |
 | `make signoff` | rebuilds to GDS from a clean checkout, runs the own checks and the whole sign-off |
 | `make bench` | the testbench runs in the simulator and in Verilator |
+| `make views` | hand-off views: LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC, each checked on reading back |
 
 ## Layout of the repository
 
