@@ -370,8 +370,6 @@ package crq_model_pkg;
       if (!pending[q]) pending_total++;
       pending[q] = 1;
       level[q] = new_level;
-      report_epochs[q] = epochs_between(accepted, written);
-      report_time[q] = written;
 
       slot = history_count[q] % HISTORY;
       if (history_count[q] >= HISTORY) level_before_history[q] = history_level[q][slot];
@@ -517,12 +515,9 @@ package crq_model_pkg;
         return $sformatf("state read of queue %0d gave profile %0d, expected %0d", q, read_profile, profile[q]);
       end
 
-      // After a whole sweep pass since the last tick every entry holds the current epoch.
-      if (full_pass_since_tick(request)) begin
-        epochs = epochs_between(last_tick_time + 3, response);
-      end else begin
-        epochs = report_epochs[q] | epochs_between(report_time[q] < request ? report_time[q] : request, response);
-      end
+      // Only the sweep writes the report epoch, and it skips a queue whose mark is still waiting, so a
+      // whole pass since the tick does not make the epoch current.
+      epochs = report_epochs[q] | epochs_between(report_time[q] < request ? report_time[q] : request, response);
       if (!epochs[read_epoch]) begin
         return $sformatf("state read of queue %0d gave report epoch %0d, expected one of %b", q, read_epoch, epochs);
       end

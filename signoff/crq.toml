@@ -21,10 +21,6 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
 model = ["macros/fakeregfile_128x64.sv"]
 
-[[mutants.keep]]
-module = "crq_spare"
-reason = "spare cells with no function until the metal-only revision"
-
 # activity for power: the sustained part of the workload run
 [power]
 from_ns = "sustained_start_ns"

@@ -88,8 +88,12 @@ bench-model:
 	  tail -n 3 $(TB_BUILD)/model/check.log; \
 	  test $$status -eq 0 && grep -qx 'MODEL PASS' $(TB_BUILD)/model/check.log
 
-# Each check must fail on a bad input: wrong model examples, and a design that cuts a cell
-bench-selftest: $(TB_BUILD)/runs.txt
+# Each check must fail on a bad input: wrong model examples, a design that cuts a cell, and the
+# bench cases. A case patches one RTL file, and its first line names the file, the run and the
+# message that the failing run must print.
+TB_CASES ?= $(wildcard tests/cases/bench/*.sed)
+
+bench-selftest: $(TB_BUILD)/runs.txt $(TB_BUILD)/files.f
 	@mkdir -p $(TB_BUILD)/selftest
 	@if $(MAKE) -f tb/bench.mk --no-print-directory bench-model TB_MODEL_CASES=tests/cases/model_examples_bad.txt \
 	    > $(TB_BUILD)/selftest/model.log 2>&1; then \
@@ -101,3 +105,19 @@ bench-selftest: $(TB_BUILD)/runs.txt
 	   && grep -q 'cell stopped after beat' $(TB_BUILD)/selftest/cut_cell.log; then \
 	  echo "pass  the bench fails on a design that cuts a cell"; \
 	else echo "FAIL  the bench passed a design that cuts a cell"; exit 1; fi
+	@for case in $(TB_CASES); do \
+	  name=$$(basename $$case .sed); dir=$(TB_BUILD)/selftest/$$name; mkdir -p $$dir; \
+	  target=$$(sed -n '1s/^# \([^:]*\): .*/\1/p' $$case); \
+	  args=$$(sed -n '1s/^# [^:]*: \(.*\) must fail with .*/\1/p' $$case); \
+	  expect=$$(sed -n '1s/.* must fail with "\(.*\)"$$/\1/p' $$case); \
+	  patched=$$dir/$$(basename $$target); \
+	  sed -f $$case $$target > $$patched; \
+	  if [ -z "$$target" ] || [ -z "$$args" ] || [ -z "$$expect" ] || cmp -s $$patched $$target; then \
+	    echo "FAIL  $$case does not apply to $$target"; exit 1; fi; \
+	  sed "s#^$$target\$$#$$patched#" $(TB_BUILD)/files.f > $$dir/files.f; \
+	  $(SIM) $(TB_SIM_FLAGS) --top-module $(TB_TOP) --timescale 1ns/1ps -f $$dir/files.f $$args \
+	    +period_ns=$(TB_PERIOD) > $$dir/run.log 2>&1; \
+	  if grep -q 'BENCH FAIL' $$dir/run.log && grep -q "$$expect" $$dir/run.log; then \
+	    echo "pass  the bench fails on $$name: $$expect"; \
+	  else echo "FAIL  the bench did not fail on $$name as expected, see $$dir/run.log"; exit 1; fi; \
+	done

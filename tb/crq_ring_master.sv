@@ -31,8 +31,11 @@ module crq_ring_master
   int input_length;
   bit input_taken;
   bit input_response;
+  bit input_lost;
+  bit predicted_header;
   longint taken_edge;
   longint forwarded_words;
+  int lost_frames;
 
   // response of the access in progress
   bit expect_response;
@@ -56,7 +59,10 @@ module crq_ring_master
     input_length = 4;
     input_taken = 0;
     input_response = 0;
+    input_lost = 0;
+    predicted_header = 0;
     forwarded_words = 0;
+    lost_frames = 0;
     expect_response = 0;
     response_ready = 0;
     abandoned = 0;
@@ -91,6 +97,14 @@ module crq_ring_master
       if ($isunknown(ring_out_valid)) sb.error("ring_out_valid is unknown");
       if (release_edges <= 2 && ring_out_valid !== 1'b0) sb.error("ring_out_valid high as the ring reset ends");
 
+      // A passing frame whose header meets the first word of the response is lost
+      if (predicted_valid && predicted_header && expect_response && response_words.size() == 0
+          && ring_out_valid === 1'b1 && ring_out_data !== predicted_data) begin
+        predicted_valid = 0;
+        input_lost = 1;
+        lost_frames++;
+      end
+
       // output against the word passed on and the response expected
       if (predicted_valid) begin
         if (ring_out_valid !== 1'b1 || ring_out_data !== predicted_data) begin
@@ -119,19 +133,24 @@ module crq_ring_master
 
       // the node takes a request with hop count zero and passes on anything else
       predicted_valid = 0;
+      predicted_header = 0;
       if (ring_in_valid === 1'b1) begin
         if (!input_previous || input_index == input_length - 1) begin
           input_index = 0;
           input_response = ring_in_data[15];
           input_length = ring_in_data[15] ? 3 : 4;
           input_taken = !ring_in_data[15] && ring_in_data[7:0] == 8'd0;
+          // a frame that reaches the node while it sends the response is lost
+          input_lost = expect_response && response_words.size() != 0;
+          if (input_lost && !input_taken) lost_frames++;
         end else begin
           input_index++;
         end
         if (input_taken) begin
           if (input_index == 3) taken_edge = edges;
-        end else begin
+        end else if (!input_lost) begin
           predicted_valid = 1;
+          predicted_header = input_index == 0;
           predicted_data = ring_in_data;
           if (input_index == 0 && !input_response) predicted_data[7:0] = ring_in_data[7:0] - 8'd1;
         end

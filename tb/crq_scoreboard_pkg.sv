@@ -48,6 +48,10 @@ package crq_scoreboard_pkg;
 
     int last_at_level [LEVELS];
 
+    // level 0 entries in the order they came, while a sweep pass lists every queue
+    bit record_order;
+    int sweep_order [$];
+
     // acceptances of updates that change the level, for latency
     longint last_change_accept;
     int last_change_queue;
@@ -66,6 +70,7 @@ package crq_scoreboard_pkg;
       show_cells = $test$plusargs("show_cells");
       cells_in_reset = 0;
       draining = 0;
+      record_order = 0;
     endfunction
 
     function void error(string text);
@@ -180,6 +185,9 @@ package crq_scoreboard_pkg;
           error($sformatf("queue %0d listed by the sweep %0d free slots after the reset, before the sweep can reach its word",
                           c.queues[i], slots_at_first));
         end
+        if (record_order && !before_reset && first_beat > drain_start && c.level == 0) begin
+          sweep_order.push_back(c.queues[i]);
+        end
         if (draining && !before_reset && !drain_seen[c.queues[i]] && first_beat > drain_start
             && c.level == model.level[c.queues[i]]) begin
           drain_seen[c.queues[i]] = 1;
@@ -227,6 +235,27 @@ package crq_scoreboard_pkg;
         end
       end
       draining = 0;
+    endfunction
+
+    function void check_sweep_order();
+      bit seen [QUEUES];
+      int wraps;
+      wraps = 0;
+      foreach (sweep_order[i]) begin
+        if (seen[sweep_order[i]]) begin
+          error($sformatf("queue %0d listed twice in one sweep pass", sweep_order[i]));
+          break;
+        end
+        seen[sweep_order[i]] = 1;
+        if (i > 0 && sweep_order[i] < sweep_order[i - 1]) begin
+          wraps++;
+          if (wraps == 2) error($sformatf("the sweep pass listed queue %0d after %0d, a second wrap",
+                                          sweep_order[i], sweep_order[i - 1]));
+        end
+      end
+      if (sweep_order.size() != QUEUES) error($sformatf("the sweep pass listed %0d queues", sweep_order.size()));
+      record_order = 0;
+      sweep_order.delete();
     endfunction
 
     // Marks that are still owed at the end

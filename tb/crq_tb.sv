@@ -281,11 +281,16 @@ module crq_tb;
   endtask
 
   // A quiet block: one level change, then its cell. Returns the cycles beyond the port and idle time.
-  task automatic quiet_latency(int q, output int latency);
+  // A phase from 0 to 7 puts the update that many cycles after a slot that upd_ready refuses.
+  task automatic quiet_latency(int q, output int latency, input int phase = -1);
     int waited;
     cell_t c;
     wait_quiet();
     sync_plan();
+    if (phase >= 0) begin
+      do @(posedge clk); while (upd_ready !== 1'b0);
+      cycles(phase);
+    end
     sb.cell_log.delete();
     sb.keep_cells = 1;
     plan(q, other_level(q));
@@ -635,6 +640,8 @@ module crq_tb;
     logic [31:0] value;
     logic [15:0] words [$];
     access_t result;
+    int lost;
+    int count;
     logic [15:0] bad [] = '{16'h007, 16'h008, 16'h03F, 16'h046, 16'h047, 16'h04E, 16'h07F, 16'h080,
                             16'h0C0, 16'h140, 16'h1040, 16'h8001, 16'hFFFF};
     int q;
@@ -766,6 +773,28 @@ module crq_tb;
       u_ring.reg_read(REG_IDLE_CYCLES, value);
     end
     u_ring.reg_write(REG_IDLE_CYCLES, 64);
+
+    // The master breaks its one-access rule here: frames for the next nodes follow a request, after a
+    // pause of zero to three cycles, back to back. The response must wait for the end of a frame and
+    // take the place of the frame that starts there.
+    for (int gap = 0; gap < 4; gap++) begin
+      count = 4 + 3 * gap;
+      lost = u_ring.lost_frames;
+      words.delete();
+      u_ring.request_words(CMD_REG_READ, REG_IDLE_CYCLES, 0, 8'd0, words);
+      for (int i = 0; i < count; i++) begin
+        if (i % 3 == 2) words = {words, 16'hA000 | 16'(i), 16'(rng.next()), 16'(rng.next())};
+        else u_ring.request_words(CMD_STATE_READ, 16'(rng.next()), rng.next(), 8'(rng.range(1, 200)), words);
+      end
+      u_ring.frames(words, 1, CMD_REG_READ, result, 4, gap);
+      if (!result.answered || result.status != STATUS_DONE || result.data != 32'(sb.model.idle_cycles)) begin
+        sb.error($sformatf("read behind %0d passing frames gave status %0d and %h", count, result.status, result.data));
+      end
+      if (u_ring.lost_frames - lost != 1) begin
+        sb.error($sformatf("%0d of %0d frames behind a request were lost, expected one", u_ring.lost_frames - lost, count));
+      end
+      sb.note($sformatf("read behind %0d frames answered after %0d ring cycles", count, u_ring.response_edge - u_ring.taken_edge));
+    end
     u_upd.random_stream = 0;
   endtask
 
@@ -991,9 +1020,14 @@ module crq_tb;
     u_upd.zero_depth = 1;
 
     // Right after the reset every queue goes stale, and the sweep lists them from word 0 up; the
-    // scoreboard holds each of these listings to the slots the sweep can have had.
+    // scoreboard holds each of these listings to the slots the sweep can have had. The scanner
+    // keeps pace with the sweep, so the listing is every queue once, ascending with one wrap.
     tick();
-    cycles(2000);
+    sb.drain_begin(sb.now);
+    sb.record_order = 1;
+    while (sb.drain_missing > 0 && sb.now - sb.drain_start < SWEEP_PASS_SLOTS * 10) @(posedge clk);
+    sb.drain_report();
+    sb.check_sweep_order();
 
     u_ring.reg_write(REG_CONTROL, 0);
     wait_cell_idle(idle_setting() + 30);
@@ -1022,6 +1056,68 @@ module crq_tb;
     u_ring.reg_read(REG_STATUS, value);
     u_upd.random_stream = 0;
     u_upd.zero_depth = 0;
+
+    held_back_epoch();
+  endtask
+
+  // A level 0 queue whose mark waits behind a held cell port keeps its report epoch over three
+  // ticks a sweep pass apart, and so do the queues that the sweep marked in the first of them.
+  // Once listed, it takes the current epoch at the next visit.
+  task automatic held_back_epoch();
+    logic [31:0] value;
+    int q;
+    int other;
+    logic [2:0] kept;
+    logic [2:0] marked;
+    longint released;
+    bit listed;
+
+    stall_scanner();
+    sync_plan();
+    q = free_region(rng.range(8, 100) * 64, 64) + rng.range(0, 63);
+    other = free_region(rng.range(110, 200) * 64, 64) + rng.range(0, 63);
+    u_ring.state_read(q, value);
+    kept = value[2:0];
+    plan(q, 2'd1);
+    plan(q, 2'd0, 20);
+    wait_driver_idle();
+
+    for (int round = 0; round < 3; round++) begin
+      tick();
+      cycles(SWEEP_PASS_SLOTS * 8 + 400);
+      u_ring.state_read(q, value);
+      if (value[7:6] != 2'd0 || value[2:0] != kept) begin
+        sb.error($sformatf("held queue %0d read %h after %0d ticks, expected level 0 and report epoch %0d",
+                           q, value[7:0], round + 1, kept));
+      end
+      u_ring.state_read(other, value);
+      if (round == 0) marked = 3'(sb.model.epoch_now());
+      if (value[2:0] != marked) begin
+        sb.error($sformatf("queue %0d marked by the sweep read report epoch %0d after %0d ticks, expected %0d",
+                           other, value[2:0], round + 1, marked));
+      end
+    end
+
+    u_sink.pattern = READY_ALWAYS;
+    released = sb.now;
+    listed = 0;
+    while (!listed && sb.now - released < QUEUES * 2) begin
+      @(posedge clk);
+      foreach (sb.cell_log[i]) begin
+        if (sb.cell_log[i].level == 0 && sb.cell_log[i].first_beat >= released) begin
+          foreach (sb.cell_log[i].queues[k]) if (sb.cell_log[i].queues[k] == q) listed = 1;
+        end
+      end
+      sb.cell_log.delete();
+    end
+    sb.keep_cells = 0;
+    if (!listed) sb.error($sformatf("held queue %0d was not listed after cell_ready returned", q));
+    cycles(SWEEP_PASS_SLOTS * 8 + 400);
+    u_ring.state_read(q, value);
+    if (value[2:0] != 3'(sb.model.epoch_now())) begin
+      sb.error($sformatf("queue %0d read report epoch %0d a sweep pass after it was listed, expected %0d",
+                         q, value[2:0], sb.model.epoch_now()));
+    end
   endtask
 
   // cell rules
@@ -1190,35 +1286,59 @@ module crq_tb;
     int run [$];
     int bits [$];
     int word;
+    int decoys [$];
+    logic [1:0] level;
+    logic [1:0] spread_levels [] = '{2'd2, 2'd2, 2'd3, 2'd1, 2'd0};
 
-    // marks spread over many words, written in random order behind three decoys in the lowest
-    // words, come out in one ascending run; level 3 has just listed a queue in the middle
-    for (int trial = 0; trial < 2; trial++) begin
+    // marks spread over many words of one level, written in random order behind three decoys in the
+    // lowest words, come out in one ascending run; level 3 has just listed a queue in the middle
+    foreach (spread_levels[trial]) begin
+      level = spread_levels[trial];
       sync_plan();
       word = free_words(40);
-      plan((word + 20) * 64 + 33, 2'd3);
+      run.delete();
+      decoys.delete();
+      for (int i = 0; i < 3; i++) decoys.push_back((word + i) * 64 + 1);
+      for (int i = 3; i < 40; i += trial == 1 ? 2 : 1) run.push_back((word + i) * 64 + rng.range(0, 63));
+      if (level == 0) begin
+        foreach (decoys[i]) plan(decoys[i], 2'd1);
+        foreach (run[i]) plan(run[i], 2'd1);
+      end
+      if (level != 3) plan((word + 20) * 64 + 33, 2'd3);
       wait_quiet();
       stall_scanner();
-      for (int i = 0; i < 3; i++) plan((word + i) * 64 + 1, 2'd2, 10);
+      foreach (decoys[i]) plan(decoys[i], level, 10);
       wait_driver_idle();
       cycles(10);
-      run.delete();
-      for (int i = 3; i < 40; i += 1 + trial) run.push_back((word + i) * 64 + rng.range(0, 63));
       run.shuffle();
-      foreach (run[i]) plan(run[i], 2'd2);
+      foreach (run[i]) plan(run[i], level);
       release_scanner();
       levels_order.delete();
       foreach (sb.cell_log[i]) begin
-        if (sb.cell_log[i].level == 2) foreach (sb.cell_log[i].queues[k]) levels_order.push_back(sb.cell_log[i].queues[k]);
+        if (sb.cell_log[i].level == level) begin
+          foreach (sb.cell_log[i].queues[k]) begin
+            if (sb.cell_log[i].queues[k] >= word * 64 && sb.cell_log[i].queues[k] < (word + 40) * 64) begin
+              levels_order.push_back(sb.cell_log[i].queues[k]);
+            end
+          end
+        end
       end
       for (int i = 1; i < levels_order.size(); i++) begin
         if (levels_order[i] <= levels_order[i - 1]) begin
-          sb.error($sformatf("level 2 listed queue %0d after %0d, though every mark was there before the scanner went on",
-                             levels_order[i], levels_order[i - 1]));
+          sb.error($sformatf("level %0d listed queue %0d after %0d, though every mark was there before the scanner went on",
+                             level, levels_order[i], levels_order[i - 1]));
           break;
         end
       end
-      if (levels_order.size() != run.size() + 3) sb.error($sformatf("%0d of %0d spread marks listed", levels_order.size(), run.size() + 3));
+      if (levels_order.size() != run.size() + 3) begin
+        sb.error($sformatf("%0d of %0d spread marks listed at level %0d", levels_order.size(), run.size() + 3, level));
+      end
+
+      // back to level 0, so that the later tests find room
+      foreach (decoys[i]) plan(decoys[i], 2'd0);
+      foreach (run[i]) plan(run[i], 2'd0);
+      if (level != 3) plan((word + 20) * 64 + 33, 2'd0);
+      wait_driver_idle();
     end
 
     // idle close at several settings: first beat at acceptance + 12 + IDLE_CYCLES
@@ -1330,6 +1450,197 @@ module crq_tb;
       if (sb.cell_log[i].level == 1) last += sb.cell_log[i].count;
     end
     if (last > 4 * CELL_ENTRIES) sb.error($sformatf("%0d level 1 entries went out ahead of level 3", last));
+
+    reset_positions();
+    for (int longs = 0; longs < 4; longs++) full_cells_held(longs);
+    latency_phases();
+    every_word_order(2'd2);
+    every_word_order(2'd3);
+  endtask
+
+  // Marks in every bitmap word of one level, waiting together, come out from that level's own
+  // position round to it, while the other high level stands near queue 0. The filler words at the
+  // top are left out.
+  task automatic every_word_order(logic [1:0] level);
+    int low;
+    int high;
+    int start;
+    int q;
+    int decoys [$];
+    int ahead [$];
+    int behind [$];
+    int expected [$];
+    int order [$];
+    sync_plan();
+    low = free_region(rng.range(2, 20) * 64, 64) + rng.range(0, 63);
+    high = free_region(rng.range(120, 170) * 64, 64) + rng.range(0, 63);
+    plan(low, 2'(5 - level));
+    plan(high, level);
+    wait_quiet();
+    start = high / 64 + 1;
+    stall_scanner();
+    for (int w = start; w < start + 3; w++) begin
+      decoys.push_back(w * 64 + rng.range(0, 63));
+      plan(decoys[$], level, 10);
+    end
+    wait_driver_idle();
+    cycles(10);
+    for (int w = 0; w < (QUEUES - 2048) / 64; w++) begin
+      if (w >= start && w < start + 3) continue;
+      q = -1;
+      for (int k = rng.range(0, 63), n = 0; n < 64 && q < 0; k = (k + 1) % 64, n++) begin
+        if (planned[w * 64 + k] == 0) q = w * 64 + k;
+      end
+      if (q < 0) continue;
+      if (w < start) behind.push_back(q);
+      else ahead.push_back(q);
+    end
+    expected = {decoys, ahead, behind};
+    ahead.shuffle();
+    behind.shuffle();
+    foreach (ahead[i]) plan(ahead[i], level);
+    foreach (behind[i]) plan(behind[i], level);
+    release_scanner();
+    foreach (sb.cell_log[i]) begin
+      if (sb.cell_log[i].level == level) foreach (sb.cell_log[i].queues[k]) order.push_back(sb.cell_log[i].queues[k]);
+    end
+    foreach (expected[i]) begin
+      if (i >= order.size() || order[i] != expected[i]) begin
+        sb.error($sformatf("level %0d from word %0d: entry %0d is queue %0d, expected %0d (level %0d at word %0d)",
+                           level, start, i, i < order.size() ? order[i] : -1, expected[i], 5 - level, low / 64));
+        break;
+      end
+    end
+
+    // back to level 0
+    foreach (expected[i]) plan(expected[i], 2'd0);
+    plan(low, 2'd0);
+    plan(high, 2'd0);
+    wait_quiet();
+  endtask
+
+  // In a quiet block a cell comes a fixed time after its update, whatever the update's phase against
+  // the sweep's slot. Since the core reset the sweep has taken one slot in eight from word 0, as no
+  // state access came, so we wait until it is in the upper half of the queues and mark queues there.
+  function automatic int sweep_word();
+    return int'(((sb.now - sb.model.ready_time) / 8) % STATE_WORDS);
+  endfunction
+
+  task automatic latency_phases();
+    int latency;
+    u_ring.reg_write(REG_IDLE_CYCLES, 4);
+    while (sweep_word() < 1100 || sweep_word() > 1700) @(posedge clk);
+    for (int phase = 0; phase < 8; phase++) begin
+      quiet_latency(rng.range(QUEUES / 2, QUEUES - 2048 - 1), latency, phase);
+      if (latency != WRITE_LATENCY) begin
+        sb.error($sformatf("quiet block cell %0d cycles late for an update %0d cycles after the sweep's slot",
+                           latency - WRITE_LATENCY, phase));
+      end
+    end
+    if (sweep_word() < 1100) sb.error("the sweep left the upper half before every phase was tried");
+    u_ring.reg_write(REG_IDLE_CYCLES, 64);
+  endtask
+
+  // A cell that closes at 90 entries while the cell port still holds the cell before it waits in the
+  // packer with its last code placed. Long codes early in that cell move the last code's bit offset.
+  task automatic full_cells_held(int longs);
+    int run [$];
+    int counts [$];
+    int bits [$];
+    cell_t found [$];
+    int start;
+    int base;
+    int q;
+    int waited;
+    logic [1:0] level;
+    level = 2'(1 + longs % 3);
+    sync_plan();
+    start = free_region(rng.range(0, 60) * 64, 3 * 64 + 3 * CELL_ENTRIES + 20 * longs);
+    base = start + 3 * 64;
+    stall_scanner();
+    for (int i = 3; i >= 1; i--) begin
+      run.push_back(base - 64 * i);
+      plan(base - 64 * i, level, 10);
+    end
+    wait_driver_idle();
+    cycles(10);
+    q = base;
+    for (int i = 3; i < 3 * CELL_ENTRIES; i++) begin
+      run.push_back(q);
+      plan(q, level);
+      q += (i >= CELL_ENTRIES + 8 && i < CELL_ENTRIES + 8 + longs) ? 20 : 1;
+    end
+    wait_driver_idle();
+    cycles(20);
+
+    // the fillers go, the run's first cell is offered and held, and the second closes behind it
+    u_sink.pattern = READY_ALWAYS;
+    waited = 0;
+    while (!(cell_valid === 1'b1 && cell_data[127:126] === level && u_monitor.beat == 0) && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 2000) sb.error($sformatf("no cell of level %0d came to hold", level));
+    u_sink.pattern = READY_HOLD_LOW;
+    cycles(2 * CELL_ENTRIES);
+    release_scanner();
+    pack_counts(run, counts, bits);
+    cells_in(level, run[0], run[$], found);
+    expect_counts($sformatf("full cells behind a held cell, %0d long codes", longs), found, counts);
+    foreach (run[i]) plan(run[i], 2'd0);
+    wait_quiet();
+  endtask
+
+  // After a core reset every level starts again at queue 0. We first move each level's position to
+  // the middle. After the reset a mark below the middle, one above it and a second one in the lower
+  // word come on consecutive edges, so that the level's first load may see both words.
+  task automatic reset_positions();
+    int middle;
+    int low [4];
+    int high [4];
+    int second [4];
+    cell_t found [$];
+    wait_quiet();
+    sync_plan();
+    middle = free_region(120 * 64, 64);
+    if (middle > 140 * 64) sb.error($sformatf("no free word near the middle, first at queue %0d", middle));
+    for (int l = 1; l < 4; l++) plan(middle + l, 2'(l));
+    plan(middle + 8, 2'd1);
+    wait_quiet();
+    plan(middle + 8, 2'd0);
+    wait_quiet();
+    core_reset(20, 0.3);
+    wait_for_ready();
+    sync_plan();
+    for (int l = 0; l < 4; l++) begin
+      low[l] = rng.range(1, 100) * 64 + rng.range(0, 31);
+      second[l] = low[l] + rng.range(1, 32);
+      high[l] = (middle / 64 + rng.range(2, 80)) * 64 + rng.range(0, 63);
+    end
+    sb.keep_cells = 1;
+    for (int l = 3; l >= 0; l--) begin
+      // level 0 marks come from level 1, after level 1 has had its turn
+      if (l == 0) begin
+        plan(low[0], 2'd1);
+        plan(second[0], 2'd1);
+        plan(high[0], 2'd1);
+      end
+      wait_quiet();
+      sb.cell_log.delete();
+      // upd_ready refuses one slot in eight, and the seven after it take updates on every edge
+      do @(posedge clk); while (upd_ready !== 1'b0);
+      plan(low[l], 2'(l));
+      plan(high[l], 2'(l));
+      plan(second[l], 2'(l));
+      wait_quiet();
+      found.delete();
+      foreach (sb.cell_log[i]) if (sb.cell_log[i].level == l) found.push_back(sb.cell_log[i]);
+      if (found.size() == 0 || found[0].queues[0] != low[l]) begin
+        sb.error($sformatf("level %0d listed queue %0d first after a core reset, though %0d was marked first and lower",
+                           l, found.size() == 0 ? -1 : found[0].queues[0], low[l]));
+      end
+    end
+    sb.keep_cells = 0;
   endtask
 
   // everything at once, at random
@@ -1376,7 +1687,7 @@ module crq_tb;
   initial begin
     if (!$value$plusargs("test=%s", test)) test = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    watchdog_cycles = 150000;
+    watchdog_cycles = test == "epochs" ? 250000 : 150000;
     @(posedge clk);
     rng = new(seed);
     u_upd.seed(seed * 3 + 1);
