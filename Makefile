@@ -22,7 +22,7 @@ include tb/bench.mk
 # Sign-off
 # Each partial run gets its own folder, since a run empties the folder it writes.
 function:
-	$(SIGNOFF) run signoff/crq.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	$(SIGNOFF) run signoff/crq.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 early: $(PNR_DIR)/3_place.odb
 	$(SIGNOFF) run signoff/crq.toml --early $(PNR_DIR)/placed.def --out $(BUILD)/signoff/early
