@@ -384,8 +384,8 @@ cross the north and south edges, eight points for each net on each edge, and sig
 
 The straps are sized from the power that sign-off applies. Sign-off adds 1.0 mW to each macro's Liberty power, and
 the Liberty charges 1.345 pJ on every edge of each macro clock pin. With every macro clock gated by its port's
-enable, the sustained workload draws 45.5 mW at TT, of which 36.4 mW is in the macros (24 mW of it the added
-figure), so each rail carries about 65 mA. Ungated, the macros alone would draw about 143 mW, three times as much.
+enable, the sustained workload draws 46.5 mW at TT, of which 37.0 mW is in the macros (24 mW of it the added
+figure), so each rail carries about 66 mA. Ungated, the macros alone would draw about 143 mW, three times as much.
 The limit is 2% of 0.7 V, 14 mV on each rail.
 
 The current flows north and south to the fed edges. In that direction the vertical straps of one net have a sheet
@@ -393,7 +393,7 @@ resistance of 2.8 ohm a square in the central band (M9 0.401, M7 0.401 and M5 0.
 pitches above) and 2.3 over the macro rows, where the M5 straps are denser. Taking each half of the die from its
 edge to the middle, the macro rows draw 26 mA over their 35 um and the central band 6.5 mA over its 32 um, which gives
 about 12.5 mV at the middle of a 175 um wide die. That is within the limit with the macros gated, and about three
-times over it without. Sign-off measured 5.0 mV (0.71%), lower than this estimate because current also spreads
+times over it without. Sign-off measured 5.7 mV (0.82%), lower than this estimate because current also spreads
 sideways on M6 and M8.
 
 Scan and clock tree

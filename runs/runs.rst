@@ -163,3 +163,14 @@ without fill, taps included. Runs before commit 4bdb720 used the RTL as it stood
      - 5,439.0
      - 43,063
      - :doc:`signoff`
+   * - so-a0-1
+     - bd326d7
+     - sign-off
+     - +33.5
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 5,288.2
+     - 37,892 placed
+     - :doc:`signoff`

@@ -64,3 +64,14 @@ scheme = "qualified"
 from = ["u_regs.core_read_data", "u_regs.core_status"]
 modes = ["func"]
 reason = "held by the core from before the acknowledge rises until the request falls"
+
+# outline at RTL freeze, from 48% starting utilization of the frozen RTL
+[[goal]]
+figure = "die_width_um"
+min = 181.115
+max = 181.117
+
+[[goal]]
+figure = "die_height_um"
+min = 139.319
+max = 139.321

@@ -15,30 +15,57 @@ edges, the keep-out (red) a third of the way in from the west and south, logic i
 
 ## Targets and results
 
-Figures name the run that made them (the runs table in `runs/runs.rst`) and the commit of the design.
+The whole sign-off passes on A0 (run so-a0-1, SIGNOFF PASS, 28 checks passed). Figures name the run that made
+them (the run table in `runs/runs.rst`) and the commit of the design.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps uncertainty | 1.111 ns, setup slack >= 0 | +23.1 ps (flow, extracted) | a0-1, bd326d7 |
-| hold at SS and FF, 8 ps uncertainty | >= 0 | +12.0 ps (FF), +27.5 ps (SS) | a0-1, bd326d7 |
-| sustained update rate | >= 780 M/s | 787.5 M/s (bench) | bench, 389a2e5 |
-| update to state and dirty write | <= 5 cycles | 5 cycles (bench) | bench, 389a2e5 |
+| core clock at SS, 5% OCV, 30 ps uncertainty | 1.111 ns, setup slack >= 0 | +33.5 ps | so-a0-1, bd326d7 |
+| hold at SS and FF, 8 ps uncertainty, both modes | >= 0 | +12.3 ps (FF), +26.5 ps (SS) | so-a0-1, bd326d7 |
+| port budgets from the mean clock arrival | 450, 560 ps; ring 3.2 ns | met; port skew 7.9 ps | so-a0-1, bd326d7 |
+| sustained update rate | >= 780 M/s | 787.5 M/s | so-a0-1, bd326d7 |
+| update to state and dirty write | <= 5 cycles | 5 cycles | so-a0-1, bd326d7 |
 | SLVT share | <= 25% of cells | 0.2% | a0-1, bd326d7 |
 | starting utilization, spares included | 48% | 47.97% | a0-1, bd326d7 |
 | outline | 1.3 : 1 | die 181.1 x 139.3 um, core 176.8 x 135.0 um | a0-1, bd326d7 |
 | keep-out, 24 x 24 um at a third in | no cell, no M1 to M4 shape, 2 um clear | empty, 2.01 um clear | a0-1, bd326d7 |
-| spare modules | >= 1.5% of instances, <= 25 um away | 2.90%, 11.7 um | a0-1, bd326d7 |
-| static IR drop at 1.0 mW a macro | <= 2% a rail | 0.71% (5.0 mV) | so-trial, 6bf85d4 |
+| signal layers | M2 to M7 | M2 to M7, no M1 wire | a0-1, bd326d7 |
+| spare modules | >= 1.5% of instances, <= 25 um away | 2.90%, 11.7 um, flops on ungated leaves | a0-1, bd326d7 |
+| static IR drop at 1.0 mW a macro | <= 2% a rail | 0.82% (5.7 mV), at 46.5 mW | so-a0-1, bd326d7 |
+| DRC, LVS, routing | clean | clean, 0 router violations | so-a0-1, bd326d7 |
 | scan | 8 chains on clk, 1 on ring_clk | 686 or 687 flops, 105 flops; flush and pattern pass | a0-1, bd326d7 |
 | no unknown control output after each reset | four-state simulation | pass, RTL and routed netlist | a0-1, bd326d7 |
-| planned size | about 50,000 cells as placed | 31,409 after synthesis, 43,063 routed; corrected to about 43,000 | a0-1, bd326d7 |
+| coverage | 90% of lines and branches | 98.3%, 97.7% | so-a0-1, bd326d7 |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | so-a0-1, bd326d7 |
+| planned size | about 50,000 cells as placed | 31,385 standard cells after synthesis, 43,063 routed; corrected to about 43,000 | a0-1, bd326d7 |
 
-The sign-off command `signoff` is the project's sign-off. Its last whole run and the open items are in
-`runs/signoff.rst`; only SIGNOFF PASS is signed off, and the block is not signed off yet.
+The sign-off report and what it left out or estimated are in `runs/signoff.rst`. Paths that touch the register
+files and their power rest on the macro's typical-only view and are estimates. Open: the metal-only revision B0
+(its two ECOs, its sign-off configuration and the mask comparison) is not built yet, and so are its tests of
+review rows R6 and S2.
+
+## RTL freeze
+
+The RTL is frozen at commit bd326d7, the RTL that passed the whole sign-off in run so-a0-1. Later RTL changes
+need a reason from a report, a review or a failing test, and CI runs coverage from here on.
+
+| class | cells after synthesis |
+|---|---|
+| flops | 5,406 |
+| clock gates | 564 |
+| macros | 24 |
+| inverters and buffers | 6,038 |
+| other combinational | 18,275 |
+| spare cells | 1,100 |
+| ties | 2 |
+| total, macros included | 31,409 |
+
+The outline from 48% starting utilization is a die of 181.116 x 139.320 um and a core of 176.796 x 135.000 um,
+and the sign-off configuration holds the die to it.
 
 ## Building
 
-The build needs the machine's sign-off command, the four tools named in `tools/README.rst` (synthesis, place and
+The build needs the sign-off command `signoff`, the four tools named in `tools/README.rst` (synthesis, place and
 route, simulation, equivalence), OpenROAD, KLayout with its Python module, Verilator, Python 3 and GNU make, and
 the ASAP7 platform under `$FLOW_HOME`. `build/` holds every result and may be a link to a cache folder.
 
