@@ -16,7 +16,7 @@ edges, the keep-out (red) a third of the way in from the west and south, logic i
 ## Targets and results
 
 The whole sign-off passes on A0 (run so-a0-1, SIGNOFF PASS, 28 checks passed). Figures name the run that made
-them (the run table in `runs/runs.rst`) and the commit of the design.
+them (the run table in `runs/`) and the commit of the design.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -39,7 +39,7 @@ them (the run table in `runs/runs.rst`) and the commit of the design.
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | so-a0-1, bd326d7 |
 | planned size | about 50,000 cells as placed | 31,385 standard cells after synthesis, 43,063 routed; corrected to about 43,000 | a0-1, bd326d7 |
 
-The sign-off report and what it left out or estimated are in `runs/signoff.rst`. Paths that touch the register
+The sign-off run's report and what it left out or estimated are in its record, Sign-off of A0, in `runs/`. Paths that touch the register
 files and their power rest on the macro's typical-only view and are estimates. Open: the metal-only revision B0
 (its two ECOs, its sign-off configuration and the mask comparison) is not built yet, and so are its tests of
 review rows R6 and S2.
@@ -65,7 +65,7 @@ and the sign-off configuration holds the die to it.
 
 ## Building
 
-The build needs the sign-off command `signoff`, the four tools named in `tools/README.rst` (synthesis, place and
+The build needs the sign-off command `signoff`, the four tools named in the tool notes in `tools/` (synthesis, place and
 route, simulation, equivalence), OpenROAD, KLayout with its Python module, Verilator, Python 3 and GNU make, and
 the ASAP7 platform under `$FLOW_HOME`. `build/` holds every result and may be a link to a cache folder.
 
@@ -88,7 +88,7 @@ the ASAP7 platform under `$FLOW_HOME`. `build/` holds every result and may be a 
 | `model/`, `tb/` | reference model and self-checking testbench |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | the layout flow: settings, floorplan, placement, clock, routing, ECO and finishing scripts |
-| `scripts/` | own checks and helpers |
+| `scripts/` | own checks and the small programs the flow calls |
 | `tools/` | everything that names the tools, with their versions |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, design review |
