@@ -174,3 +174,14 @@ without fill, taps included. Runs before commit 4bdb720 used the RTL as it stood
      - 5,288.2
      - 37,892 placed
      - :doc:`signoff`
+   * - rel-1
+     - 4963338
+     - clean rebuild, sign-off
+     - +33.5
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 5,288.2
+     - 37,892 placed
+     - :doc:`signoff`

@@ -79,3 +79,11 @@ The own checks on the same layout, each seen to fail on its bad input: the floor
 routed block (14 of 14 items), the scan shift through all nine chains (flush and random pattern, no error), the
 four-state simulation after power-up, core and ring resets (no unknown control output, RTL and routed netlist),
 and the SLVT share (0.2%).
+
+Rebuild from a clean checkout
+-----------------------------
+
+Run rel-1: ``make signoff`` in a fresh clone of commit 4963338 with an empty build folder, 8 threads. It rebuilt
+synthesis, the layout to GDS, the own checks with their bad cases and the whole sign-off in 29 minutes, and ended in
+SIGNOFF PASS with 29 checks passed. The record check compared its 19 figures with ``runs/signoff.csv`` and found
+them equal to so-a0-1's, so the flow repeats exactly at a fixed thread count.

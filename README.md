@@ -15,7 +15,8 @@ edges, the keep-out (red) a third of the way in from the west and south, logic i
 
 ## Targets and results
 
-The whole sign-off passes on A0 (run so-a0-1, SIGNOFF PASS, 28 checks passed). Figures name the run that made
+The whole sign-off passes on A0 (run so-a0-1, SIGNOFF PASS, 28 checks passed), and `make signoff` from a clean
+checkout repeats it with the same figures (run rel-1, 29 checks passed, the record included). Figures name the run that made
 them (the run table in `runs/`) and the commit of the design.
 
 | target | specification | measured | run, commit |
