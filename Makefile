@@ -28,7 +28,8 @@ early: $(PNR_DIR)/3_place.odb
 	$(SIGNOFF) run signoff/crq.toml --early $(PNR_DIR)/placed.def --out $(BUILD)/signoff/early
 
 # Our own checks of the routed block
-own-checks: check-floorplan check-floorplan-cases check-final slvt-share scan-shift scan-shift-cases \
+own-checks: check-floorplan check-floorplan-cases check-final slvt-share feed-check feed-check-cases \
+            scan-shift scan-shift-cases \
             x-reset x-reset-cases
 
 signoff: gds own-checks

@@ -352,7 +352,11 @@ Power grid
 
 M1 rails with M2 over them follow the rows. Straps run on M5 to M7, and M8 and M9 carry power alone. M5 straps
 cross the macros at a 2.16 um pitch and join their M4 power pins. The supplies enter on the M9 straps where they
-cross the north and south edges, eight points for each net on each edge, and sign-off feeds the grid there.
+cross the north and south core edges: 32 straps of ``VDD`` and 33 of ``VSS``, each fed at both ends, so 64 and 66
+feed points. The block's M9 pins are those ends only, a 1.6 um square at each end of each strap, so the abstract
+shows the chip where it may connect, and sign-off feeds the grid at exactly those points (``power.sources``, written
+from the floorplan's list by ``scripts/feed_sources.py``). A connection elsewhere on the straps would only lower the
+drop.
 
 .. list-table:: Straps, width and pitch for each net
    :header-rows: 1
@@ -372,15 +376,15 @@ cross the north and south edges, eight points for each net on each edge, and sig
    * - M7
      - vertical
      - 0.544 um
-     - 10.8 um
+     - 10.8 um, each pair under an M9 pair of the same nets
    * - M8
      - horizontal
      - 1.6 um
-     - 21.6 um
+     - 5.4 um
    * - M9
      - vertical
      - 1.6 um
-     - 21.6 um
+     - 5.4 um
 
 The straps are sized from the power that sign-off applies. Sign-off adds 1.0 mW to each macro's Liberty power, and
 the Liberty charges 1.345 pJ on every edge of each macro clock pin. With every macro clock gated by its port's
@@ -388,13 +392,14 @@ enable, the sustained workload draws 46.5 mW at TT, of which 37.0 mW is in the m
 figure), so each rail carries about 66 mA. Ungated, the macros alone would draw about 143 mW, three times as much.
 The limit is 2% of 0.7 V, 14 mV on each rail.
 
-The current flows north and south to the fed edges. In that direction the vertical straps of one net have a sheet
-resistance of 2.8 ohm a square in the central band (M9 0.401, M7 0.401 and M5 0.463 ohm a square at the widths and
-pitches above) and 2.3 over the macro rows, where the M5 straps are denser. Taking each half of the die from its
-edge to the middle, the macro rows draw 26 mA over their 35 um and the central band 6.5 mA over its 32 um, which gives
-about 12.5 mV at the middle of a 175 um wide die. That is within the limit with the macros gated, and about three
-times over it without. Sign-off measured 5.7 mV (0.82%), lower than this estimate because current also spreads
-sideways on M6 and M8.
+The current flows north and south to the fed edges, so the vertical straps set the drop. At the widths and pitches
+above, one net's vertical straps have a sheet resistance of 1.10 ohm a square (M9 1.35, M7 7.96 and M5 20.8 ohm a
+square, with sign-off's 0.40 ohm a square on M9). For a load spread evenly over the core and fed from both edges,
+the drop at the middle is ``I * R * H / (8 * W)``, 7 mV for 66 mA, a height of 135 um and a width of 177 um. The
+first grid had M8 and M9 straps at a 21.6 um pitch, 2.79 ohm a square and eight feed points a net on each edge,
+and measured 24.6 mV on ``VDD`` when fed there, with the worst drop in the packer's corner east of the last ``VDD``
+strap. Its M8 straps also stopped short of the east edge. The present grid measured 6.9 mV (0.98%) on ``VDD`` and
+6.8 mV on ``VSS``. The run record on IR drop has both drop maps.
 
 Scan and clock tree
 -------------------

@@ -72,3 +72,27 @@ x-reset-cases: $(XRESET_NETLIST)
 	sed -f tests/cases/xreset/cell_valid_rtl.sed rtl/crq_cell_out.sv > $(XRESET_CASE_RTL)
 	$(call expect_failure,tests/cases/xreset/cell_valid_rtl.sed,rtl/crq_cell_out.sv,$(XRESET_CASE_RTL),\
 	  $(X_RTL) --work $(CHECK_DIR)/cases/xreset_rtl --rtl $(patsubst rtl/crq_cell_out.sv,$(XRESET_CASE_RTL),$(RTL_FILES)))
+
+# Power feed
+# The sign-off configuration's feed points must be the ones that the floorplan wrote.
+FEED_POINTS ?= $(BUILD)/pnr/feed_points.tsv
+FEED_CONFIG ?= signoff/crq_feed.toml
+
+.PHONY: feed-check feed-check-cases
+
+feed-check: $(FEED_POINTS)
+	@mkdir -p $(CHECK_DIR)/feed
+	$(PYTHON) scripts/feed_sources.py $(FEED_POINTS) -o $(CHECK_DIR)/feed/crq_feed.toml
+	@if cmp -s $(CHECK_DIR)/feed/crq_feed.toml $(FEED_CONFIG); then echo "$(FEED_CONFIG) matches the floorplan"; \
+	else diff $(FEED_CONFIG) $(CHECK_DIR)/feed/crq_feed.toml | head -n 10; \
+	  echo "$(FEED_CONFIG) differs from the floorplan: run scripts/feed_sources.py and commit it"; exit 1; fi
+
+feed-check-cases:
+	@mkdir -p $(CHECK_DIR)/feed
+	@if $(PYTHON) scripts/feed_sources.py tests/cases/feed/one_edge.tsv -o $(CHECK_DIR)/feed/one_edge.toml; then \
+	  echo "tests/cases/feed/one_edge.tsv: passed, but must fail"; exit 1; \
+	else echo "tests/cases/feed/one_edge.tsv: failed as it must"; fi
+	@sed 's/6\.360/6.361/' $(FEED_CONFIG) > $(CHECK_DIR)/feed/moved.toml
+	@if $(MAKE) --no-print-directory feed-check FEED_CONFIG=$(CHECK_DIR)/feed/moved.toml > $(CHECK_DIR)/feed/moved.log 2>&1; then \
+	  echo "a moved feed point passed, but must fail"; exit 1; \
+	else echo "a moved feed point fails as it must"; fi

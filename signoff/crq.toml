@@ -1,5 +1,5 @@
 # CRQ sign-off, revision A0
-include = "signoff/crq.limits.toml"
+include = ["signoff/crq.limits.toml", "signoff/crq_feed.toml"]
 design = "design.json"
 
 [files]

@@ -335,16 +335,24 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $grid_rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $grid_rail_width -followpins
-foreach {layer width pitch offset} $grid_straps {
-  add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset
+foreach {layer width pitch offset spacing} $grid_straps {
+  if {$spacing eq "-"} {
+    add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset
+  } else {
+    add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset -spacing $spacing
+  }
 }
 set previous M2
-foreach {layer width pitch offset} $grid_straps {
+foreach {layer width pitch offset spacing} $grid_straps {
+  set connect_options {}
   if {[dict exists $grid_cut_pitch $previous]} {
-    add_pdn_connect -grid core -layers [list $previous $layer] -cut_pitch [dict get $grid_cut_pitch $previous]
-  } else {
-    add_pdn_connect -grid core -layers [list $previous $layer]
+    lappend connect_options -cut_pitch [dict get $grid_cut_pitch $previous]
   }
+  if {[dict exists $grid_cut_array $previous]} {
+    lassign [dict get $grid_cut_array $previous] rows columns
+    lappend connect_options -max_rows $rows -max_columns $columns
+  }
+  add_pdn_connect -grid core -layers [list $previous $layer] {*}$connect_options
   set previous $layer
 }
 add_pdn_connect -grid core -layers {M1 M2}
@@ -388,22 +396,36 @@ if {$intrusions > 0} {
 }
 
 # Feed points: the M9 straps where they cross the north and south core edges
+# Each M9 pin keeps only a square at each end of its strap, so the abstract shows the chip where it may connect,
+# the same points that sign-off feeds.
 set feed_file [open $pnr_dir/feed_points.tsv w]
 puts $feed_file "net\tlayer\tx_um\ty_um\tedge"
+set m9 [$tech findLayer M9]
 foreach net_name {VDD VSS} {
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach wire [$swire getWires] {
-      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} {
-        continue
+  foreach bterm [[$block findNet $net_name] getBTerms] {
+    set straps {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] ne "M9"} {
+          fail_stage "supply pin of $net_name on [[$box getTechLayer] getName]"
+        }
+        lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
-      set x [micron [expr {([$wire xMin] + [$wire xMax]) / 2}]]
-      set half_width [micron [expr {([$wire xMax] - [$wire xMin]) / 2}]]
-      set north [expr {[micron [$wire yMax]] - $half_width}]
-      set south [expr {[micron [$wire yMin]] + $half_width}]
-      puts $feed_file [format "%s\tM9\t%.3f\t%.3f\tnorth" $net_name $x $north]
-      puts $feed_file [format "%s\tM9\t%.3f\t%.3f\tsouth" $net_name $x $south]
-      puts [format "Feed point: %s M9 x %.3f, y %.3f and %.3f" $net_name $x $north $south]
+      odb::dbBPin_destroy $bpin
     }
+    foreach strap [lsort -integer -index 0 $straps] {
+      lassign $strap x0 y0 x1 y1
+      set width [expr {$x1 - $x0}]
+      foreach {edge low high} [list south $y0 [expr {$y0 + $width}] north [expr {$y1 - $width}] $y1] {
+        set feed [odb::dbBPin_create $bterm]
+        odb::dbBox_create $feed $m9 $x0 $low $x1 $high
+        $feed setPlacementStatus FIRM
+        set x [micron [expr {($x0 + $x1) / 2}]]
+        set y [micron [expr {($low + $high) / 2}]]
+        puts $feed_file [format "%s\tM9\t%.3f\t%.3f\t%s" $net_name $x $y $edge]
+      }
+    }
+    puts "Feed points: [llength $straps] M9 straps of $net_name, fed at both ends"
   }
 }
 close $feed_file

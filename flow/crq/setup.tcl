@@ -60,17 +60,19 @@ set pin_length 0.192
 # taps
 set tap_distance 25
 
-# power grid straps: layer, width, pitch and offset in um
+# power grid straps: layer, width, pitch, offset and spacing between the two nets in um ("-": half the pitch)
+# Each M7 pair lies under an M9 pair of the same nets, so the feed reaches M7 through one stacked crossing.
 set grid_rail_width 0.018
 set grid_straps {
-  M5 0.120 5.40  0.300
-  M6 0.288 5.40  0.513
-  M7 0.544 10.80 1.000
-  M8 1.600 21.60 3.000
-  M9 1.600 21.60 3.000
+  M5 0.120 5.40  0.300 -
+  M6 0.288 5.40  0.513 -
+  M7 0.544 10.80 1.500 2.156
+  M8 1.600 5.40  1.500 -
+  M9 1.600 5.40  1.500 -
 }
 set grid_macro_strap {M5 0.120 2.16 0.540}
 set grid_cut_pitch {M6 0.078 M8 0.114}
+set grid_cut_array {M8 {4 4}}
 set grid_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 
 # spare modules
