@@ -54,7 +54,8 @@
       "+test=epochs +seed=8",
       "+test=cells +seed=9",
       "+test=random +seed=10",
-      "+test=random +seed=11"
+      "+test=random +seed=11",
+      "+test=probe_delay +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

@@ -110,6 +110,11 @@ garbage and write it back.
 A ring profile write merges only the three profile bits into the forwarded word in P3, so it can never undo a
 level or epoch written by an update between software's read and its write.
 
+A state word is written by exactly these operations: an update that changes its queue's level, a ring profile write
+that changes the profile, a sweep word in which at least one lane is marked, and initialization. An update that
+keeps its level, a ring read, a profile write of the same profile and a sweep word with no lane marked write
+nothing, so the bank is free of writes in those slots.
+
 Quantizer
 ~~~~~~~~~
 

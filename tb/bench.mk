@@ -17,6 +17,13 @@ TB_FILES := $(call tb_json,d["bench"]["files"])
 TB_TOP   := $(call tb_json,[d["bench"]["top"]])
 TB_MACRO_MODELS := macros/fakeregfile_128x64.sv
 
+# Checks on nets inside the design. Sign-off's bench may not reach into the design, so only the
+# builds here add them, and the runs that need them are listed here rather than in design.json
+# (several runs are separated by semicolons).
+TB_PROBE_FILES ?= tb/crq_probes.sv
+TB_DEFINES     ?= +define+CRQ_PROBES
+TB_OWN_RUNS    ?= +test=starve +seed=12
+
 # Kit cells that the RTL instantiates, from the kit's own models
 TB_CELL_DIR ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 TB_CELLS    ?= $(wildcard $(TB_CELL_DIR)/asap7sc7p5t_SEQ_RVT_*.v $(TB_CELL_DIR)/asap7sc7p5t_SIMPLE_RVT_*.v \
@@ -31,16 +38,19 @@ TB_VERILATOR_FLAGS ?= --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint
 
 bench: bench-model bench-verilator bench-sim
 
-$(TB_BUILD)/runs.txt: design.json
+$(TB_BUILD)/runs.txt: design.json tb/bench.mk
 	@mkdir -p $(@D)
-	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $@
+	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"] \
+	  + [run.strip() for run in "$(TB_OWN_RUNS)".split(";") if run.strip()]))' > $@
 
-$(TB_BUILD)/files.f: design.json $(TB_CELLS)
+# Rewritten only when its text changes, so that an edit here does not rebuild the bench
+$(TB_BUILD)/files.f: design.json $(TB_CELLS) tb/bench.mk
 	@mkdir -p $(@D)
-	@printf '%s\n' $(TB_CELLS) $(TB_MACRO_MODELS) $(TB_RTL) $(TB_FILES) > $@
+	@printf '%s\n' $(TB_DEFINES) $(TB_CELLS) $(TB_MACRO_MODELS) $(TB_RTL) $(TB_FILES) $(TB_PROBE_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 # One binary serves every run
-$(TB_BUILD)/verilator/V$(TB_TOP): $(TB_BUILD)/files.f $(TB_RTL) $(TB_FILES) $(TB_MACRO_MODELS)
+$(TB_BUILD)/verilator/V$(TB_TOP): $(TB_BUILD)/files.f $(TB_RTL) $(TB_FILES) $(TB_PROBE_FILES) $(TB_MACRO_MODELS)
 	@mkdir -p $(@D)
 	@echo "Building the bench in Verilator, log in $(@D)/build.log"
 	@verilator $(TB_VERILATOR_FLAGS) --top-module $(TB_TOP) -Mdir $(@D) -f $< > $(@D)/build.log 2>&1 \

@@ -13,6 +13,17 @@ package crq_scoreboard_pkg;
     longint last_beat;
   } cell_t;
 
+  // A state write that an accepted update owes, or does not
+  typedef struct {
+    longint edge_due;
+    longint accepted;
+    int queue;
+    bit change;
+    bit certain;
+  } state_write_t;
+
+  localparam int BITMAP_WORDS = QUEUES / 64;
+
   class crq_scoreboard;
 
     crq_model model;
@@ -56,6 +67,22 @@ package crq_scoreboard_pkg;
     longint last_change_accept;
     int last_change_queue;
 
+    // state writes owed by accepted updates, oldest first
+    state_write_t writes_due [$];
+
+    // Edge on which each queue's last level change is written, and the level it marks. A bitmap word
+    // (q[13:6]) can hold marks of a level only while one of its queues is at that level, so we count
+    // them.
+    longint mark_written [QUEUES];
+    logic [1:0] mark_level [QUEUES];
+    int level_queues [LEVELS][BITMAP_WORDS];
+    int level_words [LEVELS];
+
+    // From a level change's write to the first beat of the cell that lists it, by level
+    bit time_cells;
+    int cell_wait_max [LEVELS];
+    longint cell_timed [QUEUES];
+
     function new();
       model = new();
       now = 0;
@@ -71,6 +98,24 @@ package crq_scoreboard_pkg;
       cells_in_reset = 0;
       draining = 0;
       record_order = 0;
+      time_cells = 0;
+      clear_levels();
+    endfunction
+
+    function void start_cell_times();
+      time_cells = 1;
+      for (int l = 0; l < LEVELS; l++) cell_wait_max[l] = 0;
+      for (int q = 0; q < QUEUES; q++) cell_timed[q] = -1;
+    endfunction
+
+    // Every queue at level 0 with no mark, as after a core reset
+    function void clear_levels();
+      writes_due.delete();
+      for (int q = 0; q < QUEUES; q++) mark_written[q] = -1;
+      for (int l = 0; l < LEVELS; l++) begin
+        for (int w = 0; w < BITMAP_WORDS; w++) level_queues[l][w] = l == 0 ? 64 : 0;
+        level_words[l] = l == 0 ? BITMAP_WORDS : 0;
+      end
     endfunction
 
     function void error(string text);
@@ -90,14 +135,46 @@ package crq_scoreboard_pkg;
       free_slots = 0;
       next_sequence = 0;
       cells_in_reset = 0;
+      clear_levels();
     endfunction
 
     // an update taken on this edge
     function void accept(int q, logic [19:0] depth);
-      if (model.update(q, depth, now, stall_total)) begin
+      state_write_t write;
+      logic [1:0] old_level;
+      int word;
+      write.certain = level_certain(q);
+      old_level = model.level[q];
+      write.change = model.update(q, depth, now, stall_total);
+      write.edge_due = now + WRITE_LATENCY;
+      write.accepted = now;
+      write.queue = q;
+      writes_due.push_back(write);
+      if (write.change) begin
         last_change_accept = now;
         last_change_queue = q;
+        mark_written[q] = now + WRITE_LATENCY;
+        mark_level[q] = model.level[q];
+        word = q / 64;
+        level_queues[old_level][word]--;
+        if (level_queues[old_level][word] == 0) level_words[old_level]--;
+        level_queues[model.level[q]][word]++;
+        if (level_queues[model.level[q]][word] == 1) level_words[model.level[q]]++;
       end
+    endfunction
+
+    // The model knows the outcome of an update only while the queue's profile and that profile's
+    // thresholds are known exactly.
+    function bit level_certain(int q);
+      int p;
+      if (model.profile_uncertain[q]) return 0;
+      p = model.profile[q];
+      for (int b = 1; b <= 3; b++) begin
+        for (int d = 0; d < 2; d++) begin
+          if (model.register_either.exists(threshold_address(p, b, d))) return 0;
+        end
+      end
+      return 1;
     endfunction
 
     function void tick();
@@ -187,6 +264,13 @@ package crq_scoreboard_pkg;
         end
         if (record_order && !before_reset && first_beat > drain_start && c.level == 0) begin
           sweep_order.push_back(c.queues[i]);
+        end
+        if (time_cells && !before_reset && mark_written[c.queues[i]] >= 0 && mark_written[c.queues[i]] <= first_beat
+            && mark_level[c.queues[i]] == c.level && cell_timed[c.queues[i]] != mark_written[c.queues[i]]) begin
+          cell_timed[c.queues[i]] = mark_written[c.queues[i]];
+          if (first_beat - mark_written[c.queues[i]] > cell_wait_max[c.level]) begin
+            cell_wait_max[c.level] = int'(first_beat - mark_written[c.queues[i]]);
+          end
         end
         if (draining && !before_reset && !drain_seen[c.queues[i]] && first_beat > drain_start
             && c.level == model.level[c.queues[i]]) begin

@@ -106,6 +106,20 @@ module crq_tb;
     .cell_ready (cell_ready)
   );
 
+`ifdef CRQ_PROBES
+  crq_probes u_probes (.clk(clk));
+`endif
+
+  // Slots refused to updates since the last core reset, counted in mid-cycle for the coming edge.
+  // While the ring makes no state access and no clear waits, each of them is the sweep's, so the
+  // count is then the number of the sweep's next word.
+  longint refused_slots;
+
+  always @(negedge clk) begin
+    if (rst_n !== 1'b1) refused_slots = 0;
+    else if (u_monitor.running && upd_ready === 1'b0) refused_slots++;
+  end
+
   // Clocks: the core period comes last on the command line, the ring runs at 8 ns with its own phase
   initial begin
     sb = new();
@@ -283,17 +297,22 @@ module crq_tb;
   // A quiet block: one level change, then its cell. Returns the cycles beyond the port and idle time.
   // A phase from 0 to 7 puts the update that many cycles after a slot that upd_ready refuses.
   task automatic quiet_latency(int q, output int latency, input int phase = -1);
-    int waited;
-    cell_t c;
     wait_quiet();
     sync_plan();
     if (phase >= 0) begin
       do @(posedge clk); while (upd_ready !== 1'b0);
       cycles(phase);
     end
+    quiet_cell(q, other_level(q), latency);
+  endtask
+
+  // One level change in a quiet block and its cell
+  task automatic quiet_cell(int q, logic [1:0] target, output int latency);
+    int waited;
+    cell_t c;
     sb.cell_log.delete();
     sb.keep_cells = 1;
-    plan(q, other_level(q));
+    plan(q, target);
     waited = 0;
     while (sb.cell_log.size() == 0 && waited < 400) begin
       @(posedge clk);
@@ -404,6 +423,10 @@ module crq_tb;
   endtask
 
   task automatic finish_run();
+`ifdef CRQ_PROBES
+    sb.note($sformatf("%0d state writes of updates checked", u_probes.state_writes_checked));
+    if (u_monitor.transfers > 0 && u_probes.state_writes_checked == 0) sb.error("no state write of an update was checked");
+`endif
     $display("SUMMARY test %s: %0d updates, %0d cells, %0d entries, %0d ring accesses, %0d cycles, %0d errors",
              test, u_monitor.transfers, sb.cells, sb.entries, u_ring.accesses, sb.now, sb.errors);
     if (sb.errors == 0) begin
@@ -1643,6 +1666,141 @@ module crq_tb;
     sb.keep_cells = 0;
   endtask
 
+  // starvation of the scanner's clears
+
+  // Every update moves a queue of four bitmap words in the upper half between levels 3 and 2, so it
+  // writes the same two bitmap macros. The sweep marks those macros too while it passes these words
+  // after a tick, since the queues at level 3 have been listed and are stale again, and lane 0 of
+  // each state word waits at level 2, listed, for the first visit. Level 3 is the highest level, so
+  // its marks are under the listing bound, and level 2's only wait.
+  localparam int STARVE_WORDS = 4;
+  localparam int STARVE_CYCLES = 44000;
+  localparam int TICK_SPACING = 22000;
+
+  task automatic test_starve();
+    int base;
+    int busy [$];
+    int q;
+    longint start;
+    longint accepted;
+
+    sync_plan();
+    base = QUEUES / 2 + rng.range(0, QUEUES / 128 - STARVE_WORDS) * 64;
+    for (int i = 0; i < STARVE_WORDS * 64; i++) begin
+      q = base + i;
+      if (q % 8 == 0) begin
+        plan(q, 2'd2);
+      end else begin
+        busy.push_back(q);
+        plan(q, rng.chance(50) ? 2'd3 : 2'd2);
+      end
+      while (u_upd.directed.size() > 8) @(posedge clk);
+    end
+    wait_quiet();
+    sb.note($sformatf("sustained level changes between levels 3 and 2 in queues %0d to %0d", base, base + STARVE_WORDS * 64 - 1));
+
+`ifdef CRQ_PROBES
+    u_probes.start(3, 2, 1'b1);
+`else
+    sb.error("the starve run measures inside the design, which only a build with CRQ_PROBES can do");
+`endif
+    sb.start_cell_times();
+    start = sb.now;
+    accepted = u_monitor.transfers;
+    fork
+      for (int k = 0; k * TICK_SPACING < STARVE_CYCLES - TICK_SPACING / 2; k++) begin
+        while (sb.now < start + k * TICK_SPACING) @(posedge clk);
+        tick();
+      end
+      while (sb.now < start + STARVE_CYCLES) begin
+        while (u_upd.directed.size() < 2) begin
+          q = busy[rng.range(0, busy.size() - 1)];
+          plan(q, planned[q] == 2'd3 ? 2'd2 : 2'd3);
+        end
+        @(posedge clk);
+      end
+    join
+    sb.note($sformatf("%0d updates in %0d cycles, each a level change", u_monitor.transfers - accepted, sb.now - start));
+    drain();
+
+`ifdef CRQ_PROBES
+    u_probes.stop();
+    sb.note($sformatf("the sweep marked level 3 in %0d slots and level 2 in %0d slots of the upper half",
+                      u_probes.sweep_marks[3], u_probes.sweep_marks[2]));
+    for (int l = 3; l >= 2; l--) begin
+      sb.note($sformatf("%0d clears of level %0d, the longest %0d cycles after its capture", u_probes.clears[l], l,
+                        u_probes.clear_wait_max[l]));
+    end
+    sb.note($sformatf("%0d level 3 marks listed, with at most %0d words holding level 3 queues, so within %0d cycles",
+                      u_probes.top_listings, u_probes.top_words_max, u_probes.listing_bound()));
+    $display("FIGURE clear_wait_max_cycles %0d", u_probes.clear_wait_all());
+    $display("FIGURE listing_wait_max_cycles %0d", u_probes.listing_wait_max);
+    $display("FIGURE lower_listing_wait_max_cycles %0d", u_probes.lower_wait_max);
+`endif
+    $display("FIGURE cell_wait_max_cycles %0d", sb.cell_wait_max[3]);
+    $display("FIGURE lower_cell_wait_max_cycles %0d", sb.cell_wait_max[2]);
+  endtask
+
+  // the sweep's probe of a word that a level is loading
+
+  // The sweep's probe of the very word that a level is about to read shares the read, so a quiet
+  // block's cell keeps its latency. Each trial marks a queue of the bitmap word that the sweep
+  // visits next, at each phase of the sweep's slot.
+  task automatic test_probe_delay();
+    int spare [BITMAP_WORDS];
+    int latency;
+    int next_word;
+    int word;
+    int q;
+    logic [1:0] targets [] = '{2'd0, 2'd1, 2'd2, 2'd3};
+    longint shared;
+
+    u_ring.reg_write(REG_IDLE_CYCLES, 4);
+
+    // a level 1 queue in every bitmap word, for the marks at level 0
+    sync_plan();
+    for (int w = 0; w < BITMAP_WORDS; w++) begin
+      spare[w] = w * 64 + rng.range(0, 63);
+      plan(spare[w], 2'd1);
+      while (u_upd.directed.size() > 8) @(posedge clk);
+    end
+
+    foreach (targets[t]) begin
+`ifdef CRQ_PROBES
+      shared = u_probes.shared_reads[targets[t]];
+`endif
+      for (int phase = 0; phase < 8; phase++) begin
+        wait_quiet();
+        sync_plan();
+        // the sweep's last word and its next two share a bitmap word
+        do @(posedge clk); while (upd_ready !== 1'b0 || refused_slots % 8 < 1 || refused_slots % 8 > 5);
+        cycles(phase);
+        next_word = int'(refused_slots % STATE_WORDS);
+        word = next_word / 8;
+        q = spare[word];
+        if (targets[t] != 0) begin
+          q = word * 64 + rng.range(0, 63);
+          for (int k = 0; k < 64 && planned[q] != 0; k++) q = word * 64 + (q + 1) % 64;
+        end
+        if (planned[q] != (targets[t] == 0 ? 2'd1 : 2'd0)) begin
+          sb.error($sformatf("no queue in bitmap word %0d can move to level %0d", word, targets[t]));
+          continue;
+        end
+        quiet_cell(q, targets[t], latency);
+        if (latency != WRITE_LATENCY) begin
+          sb.error($sformatf("quiet block cell %0d cycles late for a level %0d mark in the word the sweep probes (word %0d, %0d cycles after the sweep's slot)",
+                             latency - WRITE_LATENCY, targets[t], next_word, phase));
+        end
+      end
+`ifdef CRQ_PROBES
+      if (u_probes.shared_reads[targets[t]] == shared) begin
+        sb.error($sformatf("the sweep never probed the word that level %0d was reading", targets[t]));
+      end
+`endif
+    end
+    u_ring.reg_write(REG_IDLE_CYCLES, 64);
+  endtask
+
   // everything at once, at random
 
   task automatic test_random();
@@ -1687,7 +1845,7 @@ module crq_tb;
   initial begin
     if (!$value$plusargs("test=%s", test)) test = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    watchdog_cycles = test == "epochs" ? 250000 : 150000;
+    watchdog_cycles = test == "epochs" || test == "starve" ? 250000 : 150000;
     @(posedge clk);
     rng = new(seed);
     u_upd.seed(seed * 3 + 1);
@@ -1705,10 +1863,12 @@ module crq_tb;
       "epochs": test_epochs();
       "cells": test_cells();
       "random": test_random();
+      "starve": test_starve();
+      "probe_delay": test_probe_delay();
       default: sb.error($sformatf("no test named %s", test));
     endcase
 
-    if (test != "workload") drain();
+    if (test != "workload" && test != "starve") drain();
     finish_run();
   end
 
