@@ -130,7 +130,7 @@ Update stream
 An update carries a queue number and the queue's new depth. The source holds ``upd_valid``, ``upd_queue`` and
 ``upd_depth`` until a transfer. The block may lower ``upd_ready`` in any cycle, independently of
 ``upd_valid``. It does so in at most one cycle of every eight while the block runs, to give that pipeline slot to
-the sweep or to a ring access, and for the whole of a core reset and the initialisation after it. An accepted
+the sweep, to a ring access or to a relief slot of the scanner, and for the whole of a core reset and the initialisation after it. An accepted
 update is never refused later: the source can count on every transfer being processed unless a core reset
 intervenes.
 
@@ -230,7 +230,9 @@ Epoch tick
 ``epoch_tick`` is high for one ``clk`` cycle. The epoch counter (three bits) advances on the next edge. An
 operation uses the epoch held when it is accepted, so a tick sampled on edge T applies to operations accepted
 from edge T + 2 on. A tick while the core is in reset or initialising
-is ignored. Ticks should be at least a sweep pass apart (2048 sweep slots, 16,384 cycles or 18.2 us at 900 MHz).
+is ignored. Ticks should be at least a sweep pass apart: 2048 sweep slots, normally 16,384 cycles (18.2 us at
+900 MHz), and up to 21,846 cycles (24.3 us) when the scanner takes relief slots under a sustained stream of level
+changes between two levels of one half.
 If fewer than 2048 sweep words were granted since the previous tick, a tick sets ``STATUS.tick_early``. The first
 tick after a core reset never sets it.
 

@@ -63,10 +63,16 @@ Slot budget
 ~~~~~~~~~~~
 
 One operation enters the state pipeline each cycle: an update, a sweep word, a ring access to a state entry, or
-nothing. A three-bit slot counter gives updates seven slots in eight. The eighth goes to a waiting ring access, else
-to the sweep when it is enabled, else to updates. So the update port sees 787.5 M slots per second however busy the
-sweep and the ring are. The sweep gets at least one slot in eight while the ring is quiet, so a pass over the 2048
-state words takes 16,384 cycles, 18.2 us. The chip's epoch must be longer than that.
+nothing. A slot counter gives updates seven slots in eight. The eighth goes to a waiting ring access, else to a
+relief slot when the scanner asks for one (see Scanner), else to the sweep when it is enabled, else to updates. So
+the update port sees 787.5 M slots per second however busy the sweep, the ring and the scanner are. The sweep gets
+every eighth slot while the ring is quiet and no clear waits, so a pass over the 2048 state words normally takes
+16,384 cycles, 18.2 us.
+
+A relief slot is granted only in the last eighth slot of each 32-cycle frame, so it takes at most one eighth slot in
+four. Under the worst update pattern (see Scanner) a pass then takes up to 21,846 cycles, 24.3 us. The chip's epoch
+must be longer than a pass, and ``STATUS.tick_early`` counts sweep words, not cycles, so it reports a short epoch
+in either case.
 
 State pipeline
 --------------
@@ -178,6 +184,24 @@ A word is loaded by a read, and its captured bits are then cleared in the macro 
 writes take the write port first, and the scanner's clear waits in a one-word buffer per level. A mark made on a
 captured bit meanwhile is taken out of that buffer, so the clear does not erase it. A clear of an old level's bit
 also clears it in the held, prefetched or in-flight word, so a queue that left a level is not listed there.
+
+The next read of a level waits until its clear is written. If every update moves a queue of one half between the
+same two levels, and the sweep marks the same macros in its slots, both macros are written in every cycle and
+their levels' clears could wait for ever, so those levels would stop being listed. We therefore count each clear's
+waiting cycles. Once a clear has waited eight cycles the scanner asks the arbiter for relief, and the arbiter leaves
+the next eighth slot that ends a 32-cycle frame empty, unless a ring access takes it. Neither an empty slot nor a
+ring access writes a bitmap, so five cycles later every waiting clear is written. The bounds that follow, with
+``cell_ready`` held high, are checked by the starvation bench run:
+
+* A clear is written at most 46 cycles after the edge on which its word's read data is captured.
+* While level ``L`` is the highest level that holds marks, the scanner reads a word of level ``L`` at least every
+  80 cycles, so a mark in level ``L`` is handed to the packer within ``80 * (W + 1)`` cycles of its write, where
+  ``W`` is the largest number of bitmap words of level ``L`` that hold marks during the wait (at most 256). The
+  cell that lists it starts at most ``90 * IDLE_CYCLES + 20`` cycles later.
+
+A lower level waits until every higher level is empty, so its marks have no bound of their own in this revision.
+In normal traffic a clear almost never waits eight cycles, because an update writes only two of the eight macros,
+and the sweep keeps its slots.
 
 A read is never taken on the edge of a write to the same word, because the macro would return X. The pipeline's
 write is registered at the macro pins one edge early, so the scanner compares the addresses and delays its read by

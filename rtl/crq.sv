@@ -25,6 +25,10 @@ module crq (
 
   localparam int SPARE_COUNT = 100;
 
+  // Spare flop pins, by spare module
+  logic [1:0] spare_flop_d  [SPARE_COUNT];
+  logic [1:0] spare_flop_qn [SPARE_COUNT];
+
   // Scan chains are stitched after placement
   assign scan_out = 9'd0;
 
@@ -114,6 +118,7 @@ module crq (
   logic        sweep_request;
   logic [10:0] sweep_address;
   logic        sweep_grant;
+  logic        clear_relief;
   logic        tick_early;
   logic        tick_early_clear;
 
@@ -160,6 +165,7 @@ module crq (
     .sweep_request       (sweep_request),
     .sweep_address       (sweep_address),
     .sweep_grant         (sweep_grant),
+    .clear_relief        (clear_relief),
     .state_request       (state_request),
     .state_profile_write (state_profile_write),
     .state_queue         (state_queue),
@@ -225,6 +231,9 @@ module crq (
   logic [1:0]  entry_level;
   logic        entry_ready;
 
+  // Spare flops that a change of the scanner takes, none in A0
+  localparam logic [SPARE_COUNT-1:0] SCANNER_SPARES = '0;
+
   crq_scanner u_scanner (
     .clk           (clk),
     .reset_core    (reset_core),
@@ -240,6 +249,7 @@ module crq (
     .probe_word    (probe_word),
     .probe_group   (probe_group),
     .sweep_pending (sweep_pending),
+    .clear_relief  (clear_relief),
     .entry_valid   (entry_valid),
     .entry_queue   (entry_queue),
     .entry_level   (entry_level),
@@ -312,6 +322,9 @@ module crq (
     .core_read_data     (core_read_data)
   );
 
+  // Spare flops that a change of the registers takes, none in A0
+  localparam logic [SPARE_COUNT-1:0] REGS_SPARES = '0;
+
   crq_regs u_regs (
     .clk                 (clk),
     .reset_core          (reset_core),
@@ -344,7 +357,9 @@ module crq (
   );
 
   // Spare modules for the metal-only revision
-  // Inputs are tied low and outputs left open until an ECO connects them.
+  // Inputs are tied low and outputs left open until an ECO connects them. A change that needs a register takes a
+  // spare flop by module index, so that the register keeps the spare flop's name.
+
   for (genvar i = 0; i < SPARE_COUNT; i++) begin : g_spare
     crq_spare u_spare (
       .clk        (clk),
@@ -358,14 +373,18 @@ module crq (
       .mux_select (1'b0),
       .xor_a      (1'b0),
       .xor_b      (1'b0),
-      .flop_d     (2'b00),
+      .flop_d     (spare_flop_d[i]),
       .nand_y     (),
       .nor_y      (),
       .inv_y      (),
       .mux_y      (),
       .xor_y      (),
-      .flop_qn    ()
+      .flop_qn    (spare_flop_qn[i])
     );
+
+    if (!SCANNER_SPARES[i] && !REGS_SPARES[i]) begin : g_tie
+      assign spare_flop_d[i] = 2'b00;
+    end
   end
 
 endmodule

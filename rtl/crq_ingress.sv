@@ -1,7 +1,7 @@
 // Update input register and pipeline slot arbiter.
-// A three-bit slot counter leaves seven slots in eight to the update stream. The eighth goes to a waiting ring
-// state access, else to the sweep, else to updates, and its owner is decided one cycle ahead so that upd_ready
-// leaves a flop.
+// A slot counter leaves seven slots in eight to the update stream. The eighth goes to a waiting ring state
+// access, else to a relief slot for the scanner's clears, else to the sweep, else to updates, and its owner is
+// decided one cycle ahead so that upd_ready leaves a flop.
 module crq_ingress (
   input  logic        clk,
   input  logic        reset_early,
@@ -15,6 +15,7 @@ module crq_ingress (
   input  logic        sweep_request,
   input  logic [10:0] sweep_address,
   output logic        sweep_grant,
+  input  logic        clear_relief,
   input  logic        state_request,
   input  logic        state_profile_write,
   input  logic [13:0] state_queue,
@@ -32,22 +33,25 @@ module crq_ingress (
 );
 
   // Slot owner, one cycle ahead
-  logic [2:0] slot;
+  // Relief may take only the last eighth slot of a 32-cycle frame, so the sweep keeps three in four.
+  logic [4:0] slot;
   logic       next_service;
+  logic       next_relief;
   logic       service_ring;
   logic       service_sweep;
 
-  assign next_service = slot == 3'd6;
+  assign next_service = slot[2:0] == 3'd6;
+  assign next_relief = slot[4:3] == 2'd3 && clear_relief;
 
   always_ff @(posedge clk) begin
     if (reset_core) begin
-      slot <= 3'd0;
+      slot <= 5'd0;
       service_ring <= 1'b0;
       service_sweep <= 1'b0;
     end else begin
-      slot <= slot + 3'd1;
+      slot <= slot + 5'd1;
       service_ring <= next_service && state_request;
-      service_sweep <= next_service && !state_request && sweep_request;
+      service_sweep <= next_service && !state_request && !next_relief && sweep_request;
     end
   end
 
@@ -56,7 +60,7 @@ module crq_ingress (
     if (reset_early) begin
       upd_ready <= 1'b0;
     end else begin
-      upd_ready <= !init_active && !(next_service && (state_request || sweep_request));
+      upd_ready <= !init_active && !(next_service && (state_request || next_relief || sweep_request));
     end
   end
 
@@ -116,6 +120,6 @@ module crq_ingress (
 
   a_update_share: assert property (
     @(posedge clk) disable iff (reset_core !== 1'b0)
-    !upd_ready && slot != 3'd7 |-> init_active || $past(init_active));
+    !upd_ready && slot[2:0] != 3'd7 |-> init_active || $past(init_active));
 
 endmodule

@@ -72,7 +72,7 @@ module crq_regs (
   end
 
   // Address decode
-  logic        register_read;
+  (* keep *) logic register_read;
   logic        register_write_command;
   logic        state_access;
   logic        threshold_hit;
@@ -220,12 +220,18 @@ module crq_regs (
   assign state_profile = access_data[2:0];
 
   // Register writes
-  logic register_write;
+  (* keep *) logic register_write;
   logic threshold_write;
 
-  assign register_write = access_state == ACCESS_START && request_sync && !reset_core && register_write_command;
+  // The metal-only revision builds the overdue flag's read and clear on these nets, so they are kept by name.
+  (* keep *) logic access_live;
+  (* keep *) logic status_selected;
+
+  assign access_live = access_state == ACCESS_START && request_sync && !reset_core;
+  assign status_selected = access_address == 16'h0002;
+  assign register_write = access_live && register_write_command;
   assign threshold_write = register_write && threshold_hit;
-  assign tick_early_clear = register_write && access_address == 16'h0002 && access_data[2];
+  assign tick_early_clear = register_write && status_selected && access_data[2];
 
   always_ff @(posedge clk) begin
     if (reset_core) begin

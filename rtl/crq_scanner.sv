@@ -19,6 +19,7 @@ module crq_scanner (
   input  logic [7:0]      probe_word,
   input  logic [2:0]      probe_group,
   output logic [3:0][7:0] sweep_pending,
+  output logic            clear_relief,
   output logic            entry_valid,
   output logic [13:0]     entry_queue,
   output logic [1:0]      entry_level,
@@ -104,11 +105,16 @@ module crq_scanner (
   logic              clear_valid [4];
   logic [7:0]        clear_word [4];
   logic [63:0]       clear_bits [4];
+  logic [2:0]        clear_wait [4];
 
   logic [3:0]        read_issue;
   logic [3:0]        clear_granted;
-  logic [3:0]        pending;
+  logic [3:0]        clear_stuck;
   logic [3:0]        peel;
+
+  // The metal-only revision's run counter and level override are built on these nets, so they are kept by name.
+  (* keep *) logic [3:0] pending;
+  (* keep *) logic       peel_any;
   logic [63:0]       peel_bit [4];
 
   logic [3:0][255:0] summary;
@@ -298,6 +304,7 @@ module crq_scanner (
         prefetch_valid[level] <= 1'b0;
         held_bits[level] <= '0;
         clear_valid[level] <= 1'b0;
+        clear_wait[level] <= 3'd0;
       end else begin
         search_valid[level] <= first_any[8];
         inflight[level] <= read_issue[level];
@@ -322,8 +329,16 @@ module crq_scanner (
         end else if (clear_granted[level]) begin
           clear_valid[level] <= 1'b0;
         end
+
+        if (!clear_valid[level] || clear_granted[level]) begin
+          clear_wait[level] <= 3'd0;
+        end else if (clear_wait[level] != 3'd7) begin
+          clear_wait[level] <= clear_wait[level] + 3'd1;
+        end
       end
     end
+
+    assign clear_stuck[level] = clear_valid[level] && !clear_granted[level] && clear_wait[level] == 3'd7;
 
     // Word registers without reset
     always_ff @(posedge clk) begin
@@ -360,6 +375,15 @@ module crq_scanner (
     // One read in flight, into free buffers
     assert property (@(posedge clk) disable iff (reset_core !== 1'b0)
       inflight[level] |-> !prefetch_valid[level] && !clear_valid[level]);
+  end
+
+  // A clear that has waited eight cycles asks the arbiter for a slot without marks.
+  always_ff @(posedge clk) begin
+    if (reset_core) begin
+      clear_relief <= 1'b0;
+    end else begin
+      clear_relief <= |clear_stuck;
+    end
   end
 
   // Pending probe of a sweep word
@@ -431,6 +455,8 @@ module crq_scanner (
     pending_group <= probe_group;
   end
 
+  assign peel_any = peel != 4'd0;
+
   // Level select, a cycle ahead
   always_comb begin
     level_select_next = 2'd0;
@@ -451,7 +477,7 @@ module crq_scanner (
       level_select <= level_select_next;
       level_select_valid <= level_select_valid_next;
 
-      if (peel != 4'd0) begin
+      if (peel_any) begin
         entry_valid <= 1'b1;
       end else if (entry_ready) begin
         entry_valid <= 1'b0;
@@ -461,7 +487,7 @@ module crq_scanner (
 
   // Peeled queue to the packer
   always_ff @(posedge clk) begin
-    if (peel != 4'd0) begin
+    if (peel_any) begin
       entry_queue <= {held_word[level_select], one_hot_index(peel_bit[level_select])};
       entry_level <= level_select;
     end
