@@ -36,7 +36,7 @@ STAGE_INPUTS_6_final     = $(PNR_DIR)/5_1_eco.odb $(SDC) $(wildcard $(dir $(SDC)
 
 .PHONY: floorplan place cts route eco final gds check-floorplan check-floorplan-cases check-final slvt-share clock-report-cases \
         merge-gds-cases \
-        layout-picture routed-picture FORCE
+        layout-picture routed-picture path-report FORCE
 
 FORCE:
 
@@ -170,89 +170,198 @@ layout-picture: $(PNR_DIR)/3_place.odb
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/layout_picture.py $(PNR_DIR)/placed.def doc/images/crq_placed.png
 
 # Hand-off views
-# LEF, netlist and SPEF come from one session, and each corner's timing model from a session of its
-# own. The models are written from a copy of the constraints without set_driving_cell, since the model
-# would count the port's driving cell into every arc. The SDC files go out as the flow reads them.
-VIEWS_DIR        = $(BUILD)/views
-VIEWS_WORK       = $(BUILD)/views_work
+# make views writes the views of the routed database in PNR_DIR into VIEWS_DIR: the abstract crq.lef,
+# the netlist crq.v without fill, crq.spef, crq.gds, a timing model crq_<mode>_<corner>.lib for the func
+# and shift modes at SS, TT and FF, and a standalone crq_<mode>.sdc for each mode. Each view is read
+# back, and make views-cases hands bad copies of them to the same checks.
+#
+# The database is taken as it stands and never rebuilt here, so a layout made elsewhere (a snapshot or
+# the other revision) keeps its state. In the flow's own folder, make final comes first.
+# Each model comes from a session of its own, from a copy of the constraints without set_driving_cell,
+# since the model would count the port's driving cell into every arc.
+VIEWS_DIR       ?= $(BUILD)/views
+VIEWS_WORK      ?= $(VIEWS_DIR)_work
+VIEWS_DATABASE   = $(PNR_DIR)/6_final.odb
+VIEWS_MODES     ?= func shift
 VIEWS_CORNERS   ?= SS TT FF
 VIEWS_SLOW      ?= SS
 VIEWS_FAST      ?= FF
 VIEWS_CLOCKS    ?= clk ring_clk
+VIEWS_SDC_func   = $(SDC)
+VIEWS_SDC_shift  = $(SHIFT_SDC)
+
+# Inputs that must have setup and hold arcs in each mode's models
+VIEWS_TIMED_INPUTS_func  ?= upd_valid upd_queue upd_depth epoch_tick cell_ready ring_in_valid ring_in_data
+VIEWS_TIMED_INPUTS_shift ?= $(VIEWS_TIMED_INPUTS_func) scan_in
+
 VIEWS_SDC_FILES  = $(notdir $(wildcard $(dir $(SDC))*.sdc))
-VIEWS_FILES      = $(addprefix $(VIEWS_DIR)/,crq.lef crq.v crq.spef $(foreach corner,$(VIEWS_CORNERS),crq_$(corner).lib) \
-                     $(VIEWS_SDC_FILES))
-VIEWS_CHECKS     = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/times_$(corner).txt)
+VIEWS_MODELS     = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(mode)_$(corner)))
+VIEWS_FILES      = $(addprefix $(VIEWS_DIR)/,crq.lef crq.v crq.spef crq.gds $(addsuffix .lib,$(addprefix crq_,$(VIEWS_MODELS))) \
+                     $(addsuffix .sdc,$(addprefix crq_,$(VIEWS_MODES))))
+VIEWS_CHECKS     = $(addsuffix .txt,$(addprefix $(VIEWS_WORK)/times_,$(VIEWS_MODELS)) \
+                     $(addprefix $(VIEWS_WORK)/sdc_,$(VIEWS_MODES))) $(VIEWS_WORK)/gds.txt
+VIEWS_REFERENCES = $(addsuffix .txt,$(addprefix $(VIEWS_WORK)/reference_,$(VIEWS_MODES)))
 
 VIEWS_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(abspath $(PNR_DIR)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
             THREADS=$(THREADS)
 
-# views_check_env: corner, LEF, Liberty, times written
-views_check_env = VIEWS_CORNER=$(1) VIEWS_LEF=$(abspath $(2)) VIEWS_LIBERTY=$(abspath $(3)) \
-  VIEWS_TIMES=$(abspath $(4)) VIEWS_NETLIST=$(abspath $(VIEWS_DIR)/crq.v) VIEWS_CLOCKS='$(VIEWS_CLOCKS)' \
-  VIEWS_SLOW_TIMES=$(if $(filter $(VIEWS_SLOW),$(1)),,$(abspath $(VIEWS_WORK)/times_$(VIEWS_SLOW).txt))
+# Mode and corner of a model's stem, such as shift_TT
+views_mode   = $(word 1,$(subst _, ,$(1)))
+views_corner = $(word 2,$(subst _, ,$(1)))
+
+# views_check_env: mode, corner, LEF, Liberty, times written
+views_check_env = VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_LEF=$(abspath $(3)) VIEWS_LIBERTY=$(abspath $(4)) \
+  VIEWS_TIMES=$(abspath $(5)) VIEWS_NETLIST=$(abspath $(VIEWS_DIR)/crq.v) VIEWS_CLOCKS='$(VIEWS_CLOCKS)' \
+  VIEWS_TIMED_INPUTS='$(VIEWS_TIMED_INPUTS_$(1))' \
+  VIEWS_SLOW_TIMES=$(if $(filter $(VIEWS_SLOW),$(2)),,$(abspath $(VIEWS_WORK)/times_$(1)_$(VIEWS_SLOW).txt))
+
+# views_sdc_env: mode, SDC, summary written
+views_sdc_env = VIEWS_MODE=$(1) VIEWS_SDC_FILE=$(abspath $(2)) VIEWS_SUMMARY=$(abspath $(3)) \
+  VIEWS_NETLIST=$(abspath $(VIEWS_DIR)/crq.v) VIEWS_REFERENCE=$(abspath $(VIEWS_WORK)/reference_$(1).txt)
 
 .PHONY: views views-cases
 
-views: $(VIEWS_FILES) $(VIEWS_CHECKS)
+views: $(VIEWS_FILES) $(VIEWS_REFERENCES) $(VIEWS_CHECKS)
 	@wc -c $(VIEWS_FILES)
 
-# run_views: step, log name, settings, tool
+# run_views: step, log name, settings
 define run_views
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
 	@rm -f $@
 	@echo "$(notdir $@): log in $(VIEWS_WORK)/$(2).log"
-	@$(VIEWS_ENV) VIEWS_STEP=$(1) $(3) $(4) flow/crq/views.tcl > $(VIEWS_WORK)/$(2).log 2>&1; status=$$?; \
+	@$(VIEWS_ENV) VIEWS_STEP=$(1) $(3) $(PNR) flow/crq/views.tcl > $(VIEWS_WORK)/$(2).log 2>&1; status=$$?; \
 	grep -E '^(Views|worst slack|FAIL|STAGE FAILED|Error|\[ERROR)' $(VIEWS_WORK)/$(2).log; \
 	test $$status -eq 0 -a -f $@
 endef
 
-$(VIEWS_DIR)/crq.lef $(VIEWS_DIR)/crq.v $(VIEWS_DIR)/crq.spef &: $(PNR_DIR)/6_final.odb flow/crq/views.tcl \
+# The views follow the content of the database and its DEF
+$(VIEWS_WORK)/database.sha1: FORCE
+	@mkdir -p $(@D)
+	@for file in $(VIEWS_DATABASE) $(PNR_DIR)/final.def; do \
+	  test -f $$file || { echo "views: no $$file, so there is no routed database to hand off"; exit 1; }; \
+	done
+	@sha1sum $(VIEWS_DATABASE) $(PNR_DIR)/final.def > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(VIEWS_DIR)/crq.lef $(VIEWS_DIR)/crq.v $(VIEWS_DIR)/crq.spef &: $(VIEWS_WORK)/database.sha1 flow/crq/views.tcl \
                                                                 flow/crq/setup.tcl
-	$(call run_views,layout,layout,,$(PNR))
+	$(call run_views,layout,layout,)
 
 $(VIEWS_WORK)/sdc/%.sdc: $(dir $(SDC))%.sdc
 	@mkdir -p $(@D)
 	sed '/^[[:space:]]*set_driving_cell[[:space:]]/d' $< > $@
 	@if grep -n set_driving_cell $@; then echo "$@: set_driving_cell left after filtering"; rm -f $@; exit 1; fi
 
-$(VIEWS_DIR)/crq_%.lib: $(PNR_DIR)/6_final.odb $(VIEWS_DIR)/crq.spef $(addprefix $(VIEWS_WORK)/sdc/,$(VIEWS_SDC_FILES)) \
-                        flow/crq/views.tcl flow/crq/setup.tcl
-	$(call run_views,model,model_$*,VIEWS_CORNER=$* VIEWS_SDC=$(abspath $(VIEWS_WORK)/sdc/$(notdir $(SDC))),$(PNR))
+# The constraints take their port budgets from the sign-off helper, which is an input as well
+VIEWS_SDC_HELPER = $(wildcard $(SIGNOFF_DIR)/sdc.tcl)
 
-$(VIEWS_DIR)/%.sdc: $(dir $(SDC))%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+$(VIEWS_DIR)/crq_%.lib: $(VIEWS_WORK)/database.sha1 $(VIEWS_DIR)/crq.spef \
+                        $(addprefix $(VIEWS_WORK)/sdc/,$(VIEWS_SDC_FILES)) $(VIEWS_SDC_HELPER) flow/crq/views.tcl \
+                        flow/crq/setup.tcl
+	$(call run_views,model,model_$*,VIEWS_MODE=$(call views_mode,$*) VIEWS_CORNER=$(call views_corner,$*) \
+	  VIEWS_SDC=$(abspath $(VIEWS_WORK)/sdc/$(notdir $(VIEWS_SDC_$(call views_mode,$*)))))
 
-# Each corner's check writes its outputs' clock-to-output and its minimum period, and the faster
-# corners are held below the slow one
+# Standalone constraints, written back by the timer from the flow's own, and the clocks, endpoints
+# and slacks that the flow's constraints give
+$(VIEWS_DIR)/crq_%.sdc $(VIEWS_WORK)/reference_%.txt: $(VIEWS_WORK)/database.sha1 $(wildcard $(dir $(SDC))*.sdc) \
+                                                      $(VIEWS_SDC_HELPER) flow/crq/views.tcl flow/crq/setup.tcl
+	$(call run_views,sdc,sdc_$*,VIEWS_MODE=$* VIEWS_SDC=$(abspath $(VIEWS_SDC_$*)) \
+	  VIEWS_REFERENCE=$(abspath $(VIEWS_WORK)/reference_$*.txt))
+
+# The GDS is merged by the flow's script from this database's DEF, since the flow's own GDS in
+# BUILD may belong to another layout
+$(VIEWS_DIR)/crq.gds: $(VIEWS_WORK)/database.sha1 scripts/merge_gds.py
+	@mkdir -p $(@D) $(VIEWS_WORK)
+	@echo "$(notdir $@): log in $(VIEWS_WORK)/merge_gds.log"
+	@PLATFORM_DIR=$(PLATFORM_DIR) $(KLAYOUT_PYTHON) scripts/merge_gds.py $(PNR_DIR)/final.def $@ \
+	  > $(VIEWS_WORK)/merge_gds.log 2>&1 || { tail -n 20 $(VIEWS_WORK)/merge_gds.log; rm -f $@; exit 1; }
+	@grep '^GDS' $(VIEWS_WORK)/merge_gds.log
+
+# Each model's check writes its outputs' clock-to-output and its minimum period, and the faster
+# corners of a mode are held below its slow one
 $(VIEWS_WORK)/times_%.txt: $(VIEWS_DIR)/crq_%.lib $(VIEWS_DIR)/crq.lef $(VIEWS_DIR)/crq.v flow/crq/views.tcl
-	$(call run_views,check,check_$*,$(call views_check_env,$*,$(VIEWS_DIR)/crq.lef,$<,$@),$(OPENROAD))
+	$(call run_views,check,check_$*,$(call views_check_env,$(call views_mode,$*),$(call views_corner,$*),\
+	  $(VIEWS_DIR)/crq.lef,$<,$@))
 
-$(filter-out %_$(VIEWS_SLOW).txt,$(VIEWS_CHECKS)): $(VIEWS_WORK)/times_$(VIEWS_SLOW).txt
+$(foreach mode,$(VIEWS_MODES),\
+  $(eval $(addsuffix .txt,$(addprefix $(VIEWS_WORK)/times_$(mode)_,$(filter-out $(VIEWS_SLOW),$(VIEWS_CORNERS)))): \
+           $(VIEWS_WORK)/times_$(mode)_$(VIEWS_SLOW).txt))
+
+$(VIEWS_WORK)/sdc_%.txt: $(VIEWS_DIR)/crq_%.sdc $(VIEWS_WORK)/reference_%.txt $(VIEWS_DIR)/crq.v flow/crq/views.tcl
+	$(call run_views,sdc_check,sdc_check_$*,$(call views_sdc_env,$*,$<,$@))
+
+$(VIEWS_WORK)/gds.txt: $(VIEWS_DIR)/crq.gds $(VIEWS_DIR)/crq.lef scripts/check_gds_view.py
+	$(KLAYOUT_PYTHON) scripts/check_gds_view.py $(VIEWS_DIR)/crq.gds $(VIEWS_DIR)/crq.lef -o $@
 
 # Bad cases
-# Each sed script makes a faulty copy of one view, and the fast corner's check must fail on it.
-# views_case: case name, view that the script edits, view that the copy stands for
-views_case_lef = $(if $(filter %.lef,$(2)),$(VIEWS_WORK)/cases/$(1)/$(2),$(VIEWS_DIR)/crq.lef)
-views_case_lib = $(if $(filter %.lib,$(2)),$(VIEWS_WORK)/cases/$(1)/$(2),$(VIEWS_DIR)/crq_$(VIEWS_FAST).lib)
-views_case_env = $(call views_check_env,$(VIEWS_FAST),$(call views_case_lef,$(1),$(2)),$(call views_case_lib,$(1),$(2)),\
-                   $(VIEWS_WORK)/cases/$(1)/times.txt)
-
+# Each sed script makes a faulty copy of one view, and the check of the view that the copy stands
+# for must fail on it with the text that the script's "Fails with" line gives.
+# views_case: case name, view that the script edits, view that the copy stands for, check command
 define views_case
 	@mkdir -p $(VIEWS_WORK)/cases/$(1)
 	@sed -f tests/cases/views/$(1).sed $(VIEWS_DIR)/$(2) > $(VIEWS_WORK)/cases/$(1)/$(3)
 	@if cmp -s $(VIEWS_DIR)/$(2) $(VIEWS_WORK)/cases/$(1)/$(3); then echo "$(1): changed nothing"; exit 1; fi
-	@$(VIEWS_ENV) VIEWS_STEP=check $(call views_case_env,$(1),$(3)) $(OPENROAD) flow/crq/views.tcl \
-	  > $(VIEWS_WORK)/cases/$(1)/check.log 2>&1; status=$$?; \
-	grep -E '^(FAIL|STAGE FAILED)' $(VIEWS_WORK)/cases/$(1)/check.log | head -n 12; \
+	@expected=$$(sed -n 's/^# Fails with: //p' tests/cases/views/$(1).sed); \
+	test -n "$$expected" || { echo "tests/cases/views/$(1).sed: no 'Fails with' line"; exit 1; }; \
+	$(4) > $(VIEWS_WORK)/cases/$(1)/check.log 2>&1; status=$$?; \
+	grep -E '^(FAIL|STAGE FAILED|check_gds_view)' $(VIEWS_WORK)/cases/$(1)/check.log | head -n 12; \
 	if [ $$status -eq 0 ]; then echo "tests/cases/views/$(1).sed: passed, but must fail"; exit 1; fi; \
+	if ! grep -qF "$$expected" $(VIEWS_WORK)/cases/$(1)/check.log; then \
+	  echo "tests/cases/views/$(1).sed: failed (exit $$status), but without '$$expected'"; exit 1; fi; \
 	echo "tests/cases/views/$(1).sed: failed as it must (exit $$status)"
 endef
 
-views-cases: $(VIEWS_FILES) $(VIEWS_WORK)/times_$(VIEWS_SLOW).txt
-	$(call views_case,lef_no_ground,crq.lef,crq.lef)
-	$(call views_case,lef_missing_port,crq.lef,crq.lef)
-	$(call views_case,lib_renamed_port,crq_$(VIEWS_FAST).lib,crq_$(VIEWS_FAST).lib)
-	$(call views_case,lib_no_clk_arcs,crq_$(VIEWS_FAST).lib,crq_$(VIEWS_FAST).lib)
-	$(call views_case,slow_model_as_fast,crq_$(VIEWS_SLOW).lib,crq_$(VIEWS_FAST).lib)
+# Checks of a case's copy: case name, copy's name; models also take the mode and corner it stands for
+views_case_lef = $(if $(filter %.lef,$(2)),$(VIEWS_WORK)/cases/$(1)/$(2),$(VIEWS_DIR)/crq.lef)
+views_case_lib = $(if $(filter %.lib,$(2)),$(VIEWS_WORK)/cases/$(1)/$(2),$(VIEWS_DIR)/crq_$(3)_$(4).lib)
+views_model_case = $(VIEWS_ENV) VIEWS_STEP=check $(call views_check_env,$(3),$(4),$(call views_case_lef,$(1),$(2)),\
+                     $(call views_case_lib,$(1),$(2),$(3),$(4)),$(VIEWS_WORK)/cases/$(1)/times.txt) \
+                     $(PNR) flow/crq/views.tcl
+views_sdc_case   = $(VIEWS_ENV) VIEWS_STEP=sdc_check \
+                     $(call views_sdc_env,$(3),$(VIEWS_WORK)/cases/$(1)/$(2),$(VIEWS_WORK)/cases/$(1)/summary.txt) \
+                     $(PNR) flow/crq/views.tcl
+views_gds_case   = $(KLAYOUT_PYTHON) scripts/check_gds_view.py $(VIEWS_DIR)/crq.gds $(VIEWS_WORK)/cases/$(1)/$(2) \
+                     -o $(VIEWS_WORK)/cases/$(1)/gds.txt
+
+views-cases: $(VIEWS_FILES) $(VIEWS_REFERENCES) $(VIEWS_CHECKS)
+	$(call views_case,lef_no_ground,crq.lef,crq.lef,$(call views_model_case,lef_no_ground,crq.lef,func,$(VIEWS_FAST)))
+	$(call views_case,lef_missing_port,crq.lef,crq.lef,$(call views_model_case,lef_missing_port,crq.lef,func,$(VIEWS_FAST)))
+	$(call views_case,lef_keep_out_blocked,crq.lef,crq.lef,$(call views_model_case,lef_keep_out_blocked,crq.lef,func,$(VIEWS_FAST)))
+	$(call views_case,lef_supply_pin_blocked,crq.lef,crq.lef,$(call views_model_case,lef_supply_pin_blocked,crq.lef,func,$(VIEWS_FAST)))
+	$(call views_case,lib_renamed_port,crq_func_$(VIEWS_FAST).lib,crq_func_$(VIEWS_FAST).lib,\
+	  $(call views_model_case,lib_renamed_port,crq_func_$(VIEWS_FAST).lib,func,$(VIEWS_FAST)))
+	$(call views_case,lib_no_clk_arcs,crq_func_$(VIEWS_FAST).lib,crq_func_$(VIEWS_FAST).lib,\
+	  $(call views_model_case,lib_no_clk_arcs,crq_func_$(VIEWS_FAST).lib,func,$(VIEWS_FAST)))
+	$(call views_case,slow_model_as_fast,crq_func_$(VIEWS_SLOW).lib,crq_func_$(VIEWS_FAST).lib,\
+	  $(call views_model_case,slow_model_as_fast,crq_func_$(VIEWS_FAST).lib,func,$(VIEWS_FAST)))
+	$(call views_case,shift_slow_model_as_fast,crq_shift_$(VIEWS_SLOW).lib,crq_shift_$(VIEWS_FAST).lib,\
+	  $(call views_model_case,shift_slow_model_as_fast,crq_shift_$(VIEWS_FAST).lib,shift,$(VIEWS_FAST)))
+	$(call views_case,func_model_as_shift,crq_func_$(VIEWS_FAST).lib,crq_shift_$(VIEWS_FAST).lib,\
+	  $(call views_model_case,func_model_as_shift,crq_shift_$(VIEWS_FAST).lib,shift,$(VIEWS_FAST)))
+	$(call views_case,lib_library_name,crq_shift_$(VIEWS_FAST).lib,crq_shift_$(VIEWS_FAST).lib,\
+	  $(call views_model_case,lib_library_name,crq_shift_$(VIEWS_FAST).lib,shift,$(VIEWS_FAST)))
+	$(call views_case,sdc_source,crq_func.sdc,crq_func.sdc,$(call views_sdc_case,sdc_source,crq_func.sdc,func))
+	$(call views_case,sdc_variable,crq_func.sdc,crq_func.sdc,$(call views_sdc_case,sdc_variable,crq_func.sdc,func))
+	$(call views_case,sdc_helper,crq_func.sdc,crq_func.sdc,$(call views_sdc_case,sdc_helper,crq_func.sdc,func))
+	$(call views_case,sdc_path,crq_shift.sdc,crq_shift.sdc,$(call views_sdc_case,sdc_path,crq_shift.sdc,shift))
+	$(call views_case,sdc_unmatched_pin,crq_func.sdc,crq_func.sdc,\
+	  $(call views_sdc_case,sdc_unmatched_pin,crq_func.sdc,func))
+	$(call views_case,sdc_unmatched_port,crq_func.sdc,crq_func.sdc,\
+	  $(call views_sdc_case,sdc_unmatched_port,crq_func.sdc,func))
+	$(call views_case,sdc_clock_period,crq_func.sdc,crq_func.sdc,\
+	  $(call views_sdc_case,sdc_clock_period,crq_func.sdc,func))
+	$(call views_case,sdc_lost_outputs,crq_shift.sdc,crq_shift.sdc,\
+	  $(call views_sdc_case,sdc_lost_outputs,crq_shift.sdc,shift))
+	$(call views_case,sdc_lost_derate,crq_func.sdc,crq_func.sdc,$(call views_sdc_case,sdc_lost_derate,crq_func.sdc,func))
+	$(call views_case,gds_lef_size,crq.lef,crq.lef,$(call views_gds_case,gds_lef_size,crq.lef))
+	$(call views_case,gds_lef_renamed_pin,crq.lef,crq.lef,$(call views_gds_case,gds_lef_renamed_pin,crq.lef))
+
+# Worst paths by group on the final database, for the run records
+path-report: $(PNR_DIR)/6_final.odb
+	@for mode in func shift; do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) CHECK_SETTINGS=flow/crq/setup.tcl PATH_REPORT_DB=$(PNR_DIR)/6_final.odb \
+	    PATH_REPORT_SPEF=$(PNR_DIR)/final.spef PATH_REPORT_SDC=$(dir $(SDC))crq_$$mode.sdc PATH_REPORT_MODE=$$mode \
+	    $(PNR) scripts/path_report.tcl > $(PNR_DIR)/paths_$$mode.log 2>&1 || { tail -n 5 $(PNR_DIR)/paths_$$mode.log; exit 1; }; \
+	  if grep -q '^FAIL' $(PNR_DIR)/paths_$$mode.log; then grep '^FAIL' $(PNR_DIR)/paths_$$mode.log; exit 1; fi; \
+	  grep -E '^(Paths|  )' $(PNR_DIR)/paths_$$mode.log; \
+	done

@@ -95,7 +95,34 @@ foreach clock [get_clocks *] {
   if {$cells == 0} {
     lappend faults "$name has no clock tree"
   }
+  # Leaf groups: registers behind a clock gate, free registers, and the spare flops, which hang on free leaves
+  set groups [dict create]
+  foreach pin $registers {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[string match {g_spare*} [plain_name [$inst getName]]]} {
+      dict lappend groups "spare flops" $pin
+    } elseif {[clock_path_is_gated [$inst findITerm [get_name [$pin port]]]]} {
+      dict lappend groups "gated registers" $pin
+    } else {
+      dict lappend groups "free registers" $pin
+    }
+  }
+
   foreach corner $corners {
+    dict for {group pins} $groups {
+      set group_latencies {}
+      foreach pin $pins {
+        set latency [pin_latency $pin $name $corner]
+        if {$latency ne ""} {
+          lappend group_latencies $latency
+        }
+      }
+      if {[llength $group_latencies] > 0} {
+        lassign [summary $group_latencies] group_low group_mean group_high
+        puts [format "Clock %s %s: %s, %d, %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" $name $corner $group \
+          [llength $pins] $group_low $group_high $group_mean [expr {$group_high - $group_low}]]
+      }
+    }
     set latencies {}
     foreach pin $registers {
       set latency [pin_latency $pin $name $corner]

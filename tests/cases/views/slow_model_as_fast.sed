@@ -1,2 +1,3 @@
 # The slow model stands as the fast one, as when both corners were loaded while it was written
-s/^library (crq_SS)/library (crq_FF)/
+# Fails with: times at FF are not below the slow corner's
+s/^library (crq_func_SS)/library (crq_func_FF)/
