@@ -12,11 +12,14 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 .PHONY: all early function ci signoff own-checks clean
 
-all: gds views
+all: gds b0-gds
+	@$(MAKE) --no-print-directory views
+	@$(MAKE) --no-print-directory b0-views
 
 include tools/tools.mk
 include flow/flow.mk
 include flow/checks.mk
+include flow/b0.mk
 include tb/bench.mk
 
 # Sign-off
@@ -32,8 +35,9 @@ own-checks: check-floorplan check-floorplan-cases check-final slvt-share feed-ch
             scan-shift scan-shift-cases \
             x-reset x-reset-cases
 
-signoff: gds own-checks
+signoff: gds own-checks b0-synth b0-gds b0-checks
 	$(SIGNOFF) run signoff/crq.toml
+	$(SIGNOFF) run signoff/crq_b0.toml
 
 # The test command of CI: the bench, the flow through placement and its checks
 CI_STEPS ?= function place equiv early check-floorplan check-floorplan-cases
