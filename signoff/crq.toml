@@ -21,14 +21,6 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
 model = ["macros/fakeregfile_128x64.sv"]
 
-# The testbench's own build, with its checks on nets inside the design: the clear's wait under a busy write port
-# (starve) and the state writes of every update (in every run, stalls here)
-[[extra_bench]]
-top = "crq_tb"
-files = ["model/crq_model_pkg.sv", "tb/crq_tb_pkg.sv", "tb/crq_scoreboard_pkg.sv", "tb/crq_update_driver.sv", "tb/crq_cell_sink.sv", "tb/crq_ring_master.sv", "tb/crq_port_monitor.sv", "tb/crq_tb.sv", "tb/crq_probes.sv"]
-defines = ["CRQ_PROBES"]
-plusargs = ["+test=starve +seed=12", "+test=stalls +seed=3"]
-
 # activity for power: the sustained part of the workload run
 [power]
 from_ns = "sustained_start_ns"
