@@ -8,7 +8,7 @@ B0_RTL      = $(addprefix $(B0_SOURCE)/,$(RTL_FILES))
 B0_NETLIST  = $(B0_BUILD)/synth/crq.v
 
 .PHONY: b0-rtl b0-synth b0-eco b0-gds b0-spares b0-spares-cases b0-masks b0-masks-cases b0-views b0-own-checks \
-        b0-checks
+        b0-checks b0-own-checks-cases
 
 b0-rtl: $(B0_SOURCE)/applied.txt
 b0-synth: $(B0_NETLIST)
@@ -97,8 +97,22 @@ b0-masks-cases: $(BUILD)/final/crq.gds
 b0-views: $(B0_PNR_DIR)/6_final.odb $(B0_BUILD)/final/crq.gds
 	@$(MAKE) --no-print-directory views PNR_DIR=$(B0_PNR_DIR) VIEWS_DIR=$(B0_BUILD)/views
 
+# The scripts run directly, since the A0 targets would take B0's RTL for A0's synthesis
 b0-own-checks: $(B0_PNR_DIR)/final.v $(B0_SOURCE)/applied.txt
-	@$(MAKE) --no-print-directory scan-shift x-reset CHECK_NETLIST=$(B0_PNR_DIR)/final.v CHECK_DIR=$(B0_BUILD)/checks \
-	  RTL_FILES='$(B0_RTL)'
+	$(SCAN_SHIFT) --work $(B0_BUILD)/checks/scan $(B0_PNR_DIR)/final.v
+	$(X_NETLIST) --work $(B0_BUILD)/checks/xreset --netlist $(B0_PNR_DIR)/final.v
+	$(X_RTL) --work $(B0_BUILD)/checks/xreset_rtl --rtl $(B0_RTL)
 
-b0-checks: b0-spares b0-spares-cases b0-masks b0-masks-cases b0-own-checks
+b0-checks: b0-spares b0-spares-cases b0-masks b0-masks-cases b0-own-checks b0-own-checks-cases
+
+# Each bad case of the B0 scan structure must fail the scan check
+b0-own-checks-cases: $(B0_PNR_DIR)/final.v
+	@mkdir -p $(B0_BUILD)/checks/cases
+	@for case in tests/cases/scan_b0/*.sed; do \
+	  name=$$(basename $$case .sed); copy=$(B0_BUILD)/checks/cases/$$name.v; \
+	  sed -f $$case $(B0_PNR_DIR)/final.v > $$copy; \
+	  if cmp -s $$copy $(B0_PNR_DIR)/final.v; then echo "$$case: changed nothing"; exit 1; fi; \
+	  if $(SCAN_SHIFT) --work $(B0_BUILD)/checks/cases/scan_$$name $$copy > $$copy.log 2>&1; then \
+	    echo "$$case: passed, but must fail"; exit 1; \
+	  else echo "$$case: failed as it must ($$(grep -m 1 'fault:' $$copy.log | sed 's/^ *//'))"; fi; \
+	done

@@ -176,9 +176,10 @@ def pin_directions(cell_files, macro_files):
 # Tracing
 
 class Tracer:
-    def __init__(self, netlist, directions):
+    def __init__(self, netlist, directions, scan_enable="scan_en"):
         self.netlist = netlist
         self.directions = directions
+        self.scan_enable = scan_enable
 
     def pins_of(self, name, direction):
         return self.directions.get(base_cell(self.netlist.instances[name][0]), {}).get(direction, set())
@@ -228,9 +229,40 @@ class Tracer:
                 inversions += 1
             elif through_clock_gates and is_clock_gate(cell) and "CLK" in pins:
                 net = pins["CLK"]
+            elif self.shift_gate(cell, pins) is not None:
+                # A metal-only change may gate a scan input or enable with the scan enable, which is
+                # transparent in shift: an AND that passes the other input, or an OR that is then high.
+                passed = self.shift_gate(cell, pins)
+                if passed == "high":
+                    return "port", self.scan_enable, inversions
+                net = passed
             else:
                 return "logic", f"{name} ({cell})", inversions
         return "loop", net, inversions
+
+    def is_low(self, net):
+        kind, name, inversions = self.source(net)
+        if kind == "constant":
+            return (name in ("1'b0", "1'h0", "0")) != (inversions % 2 == 1)
+        return kind == "logic" and base_cell(name.split(" (")[-1]).startswith("TIELO") and inversions % 2 == 0
+
+    def is_enable(self, net):
+        kind, name, inversions = self.source(net)
+        return kind == "port" and name == self.scan_enable and inversions % 2 == 0
+
+    def shift_gate(self, cell, pins):
+        """For an AO22 wired as AND or OR with the scan enable: the net it passes in shift, or "high"."""
+        if not base_cell(cell).startswith("AO22") or not {"A1", "A2", "B1", "B2"} <= pins.keys():
+            return None
+        a1, a2, b1, b2 = (pins[pin] for pin in ("A1", "A2", "B1", "B2"))
+        if self.is_low(b1) and self.is_low(b2):
+            if self.is_enable(a2):
+                return a1
+            if self.is_enable(a1):
+                return a2
+        if a1 == a2 and b1 == b2 and (self.is_enable(a1) or self.is_enable(b1)):
+            return "high"
+        return None
 
 
 def trace_chains(netlist, tracer, chain_count, scan_in, scan_out, scan_enable):
@@ -376,7 +408,7 @@ def main():
     try:
         cell_files, library = cell_library(args.cells, work)
         netlist = Netlist(args.netlist, args.top)
-        tracer = Tracer(netlist, pin_directions(cell_files, args.macro))
+        tracer = Tracer(netlist, pin_directions(cell_files, args.macro), "scan_en")
         chains, parities, faults = trace_chains(netlist, tracer, len(expected_clocks), "scan_in", "scan_out",
                                                 "scan_en")
     except (NetlistError, OSError, ValueError, IndexError) as error:
