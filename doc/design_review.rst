@@ -1,10 +1,11 @@
 CRQ design review
 =================
 
-The plan was reviewed before the RTL was written, by engineers who had no part in it and who worked concrete cases
-through it. Each row below is a fault shown with such a case, the fix now in the specification, and the test or
-run that covers it. Rows R1 to R12 come from the first review and S1 to S6 from a second reading of the plan
-against the requirements.
+Before the RTL was written, concrete cases were worked through the plan to break it, from the requirements and the
+plan alone. Each row below is a fault shown with such a case, the fix now in the specification, and the test or
+run that covers it. Rows R1 to R12 come from the first pass over the plan and S1 to S6 from a second reading of the
+plan against the requirements. Rows T1 to T6 come from reading the first signed-off A0, and B1 to B11 from the
+same kind of pass over the specification of revision B0, made before its RTL patch was written.
 
 .. list-table::
    :header-rows: 1
@@ -161,6 +162,115 @@ against the requirements.
        response is lost, and a second request during an access is dropped without a response.
      - the interface description; bench run ``ring``: a request dropped while the node is busy, and frames for
        other nodes right behind a request
+
+   * - T1
+     - The floorplan made every M9 strap a pin over its whole length and sign-off had no sources, so it fed each
+       strap along all of it and measured 0.82%. Fed at the specified edge points, the grid dropped 24.6 mV
+       (3.5%) on ``VDD``.
+     - serious
+     - M8 and M9 straps at a 5.4 um pitch, M7 pairs under M9 pairs, M9 pins cut to the strap ends, and the feed
+       points written into the sign-off configuration from the floorplan
+     - run ir-1 and the final A0 run; ``make feed-check`` and its bad cases
+   * - T2
+     - Every update moves a queue of one half between two levels and the sweep marks the same macros, so both
+       bitmap macros are written in every cycle. The scanner's clear of those levels waits for ever, and the
+       levels stop being listed.
+     - serious
+     - A clear that has waited eight cycles asks for a relief slot, the last eighth slot of a 32-cycle frame, which
+       writes no bitmap. A clear waits at most 46 cycles.
+     - bench run ``starve`` (failed on the RTL without relief)
+   * - T3
+     - A one-cycle delay of level 0's read when the sweep probes any other word of the same half survived the
+       mutation run: no run checked the listing cycle.
+     - minor
+     - none needed in the design
+     - bench run ``probe_delay``, with a cycle-exact check of the listing
+   * - T4
+     - The state write enable held on survived the mutation run: the specification did not say which operations
+       write a state word, and an unneeded write puts back the same word.
+     - minor
+     - The specification lists the operations that write a state word.
+     - a cycle-exact check in every bench run that bank ``q[13:10]`` is written on edge A + 5 exactly when the
+       update changes its level
+   * - T5
+     - The records gave slack totals but no paths and no clock figures by group, so nothing showed what limits
+       the block.
+     - minor
+     - The sign-off record quotes the worst paths of each mode, and the clock-tree record gives latency and skew
+       by group.
+     - the final A0 run
+   * - T6
+     - This table said who had reviewed the plan, which no table of the project should.
+     - minor
+     - It says what was done.
+     - none
+   * - B1
+     - A queue changes level just before the sweep's visit in two epochs in a row. It is pending at both visits,
+       its report epoch is not renewed, and the overdue flag sets although its level changes listed it.
+     - minor
+     - Kept as the rule: the flag reports what the sweep sees. The specification's section on ECO 2 states the
+       case, and that a mark written on the edge of the pending read delays detection by one visit.
+     - bench run ``b0_overdue``
+   * - B2
+     - With ticks one pass apart, the sweep's own marks (up to one a cycle) fill the scanner, and level 0 can go
+       unlisted for two epochs in normal operation.
+     - minor
+     - The flag is specified for ticks at least two passes apart.
+     - the specification's section on ECO 2
+   * - B3
+     - A level 0 entry in the cycle after the forced select leaves the count at 15 for one more cycle, so level 0
+       is forced twice, or the scanner idles a cycle.
+     - minor
+     - The counter now works on registered copies of the peel and of level 0's work and forces from a count of 13.
+       The specification states that level 0 gets one entry, or two, and that a stale copy can cost one idle
+       cycle.
+     - bench run ``b0_run``
+   * - B4
+     - Under back-pressure the override can move the select to level 0 during a stall, so the order of entries
+       differs from the order without the stall, against what the first text said.
+     - minor
+     - The claim is gone. The specification says the first entry after a stall may be from level 0.
+     - bench run ``b0_run`` with ``cell_ready`` stalls
+   * - B5
+     - The list of nets kept in A0 missed the reset, the select register's pins, the sweep qualifier, write data
+       bit 1 and the ``STATUS`` read bit.
+     - serious
+     - Registers keep their names, so their pins need no kept net. The kept nets are listed, and A0 keeps
+       ``register_write``, ``register_read``, ``access_live`` and ``status_selected``.
+     - the ECO script finds every net by name and stops on a missing one; ``rtl`` and ``equiv`` of B0
+   * - B6
+     - As first written, ECO 1 needed 33 gates, and the override added a gate on the select's critical path.
+     - serious
+     - The counter clears to 0 with no saturation, works on registered inputs, and the override enters the
+       select flops through their scan multiplexer. ECO 1 uses 24 spare gates and six flops, ECO 2 17 and two.
+     - ``make b0-spares`` and the B0 sign-off's timing
+   * - B7
+     - The listing bound of the highest level did not allow for the forced turns of level 0 in B0.
+     - minor
+     - The specification adds the wait of each forced turn.
+     - bench run ``starve`` in B0 mode (levels 3 and 2, so level 0 has no work)
+   * - B8
+     - The interface gave no set condition of the flag and counted the run of 15 where a testbench cannot see it.
+     - serious
+     - The interface gives the flag's condition with an example, and says where a testbench counts the run.
+     - bench runs ``b0_run`` and ``b0_overdue``
+   * - B9
+     - A ring reset during a write 1 to ``STATUS`` leaves unsaid whether the write took effect.
+     - minor
+     - The interface says that a write the core has taken keeps its effect, so software reads the register again.
+     - bench run ``ring_reset``
+   * - B10
+     - "As it stands on the edge" and "the edge after it passes P3" could each be read two ways, and which of
+       reset and set wins was not said.
+     - minor
+     - Edges are named (A + 3, A + 4), a read returns the value before the edge that takes it, and reset wins.
+     - bench run ``b0_overdue``
+   * - B11
+     - The run counter's clear value and threshold had to be consistent with the one-cycle look-ahead of the
+       select, or a run of 16 passes.
+     - serious
+     - Worked through for consecutive peels and a pause: at most 15 in a row.
+     - bench run ``b0_run``
 
 Checked and found to hold: the throughput of 787.5 M updates per second against 781.25 M needed, the five-cycle
 bound, the code space (89 short codes in 445 bits, deltas of 16, 17 and 16,383), the port budgets against a

@@ -223,6 +223,15 @@ A mark is what makes the block list a queue. The rules that a checker can rely o
   accepted on edge ``A`` that changes its queue's level gives a cell whose first beat is valid from edge
   ``A + 12 + IDLE_CYCLES``: five cycles to the writes and seven more to the cell port, plus the idle time that
   closes the cell. A testbench can take the acceptance-to-write latency from this figure.
+* After a core reset each level is scanned from its lowest queue up. So marks of one level that are all written
+  before the scanner takes the first of them up are listed in ascending order, and go into one cell when they fit
+  in one.
+* Levels are listed hungriest first. In A0 a level is listed only while no higher level has work. In B0, while
+  level 0 has work, the scanner hands the packer at most 15 entries in a row from levels 1 to 3 before it takes
+  one from level 0 (the specification's section on ECO 1 gives the cycle rule). Level 0 has work from the edge
+  that writes its first mark into the bitmap until the scanner has taken up its last one. Because entries wait in
+  the packer and the cell buffers, a testbench counts the run at the scanner's output, or at the cell port from
+  marks written while ``cell_ready`` is high and the packer is empty.
 
 Epoch tick
 ----------
@@ -237,6 +246,7 @@ If fewer than 2048 sweep words were granted since the previous tick, a tick sets
 tick after a core reset never sets it.
 
 The sweep visits the 2048 state words, one in each slot it gets, from word 0 up, and starts again after word 2047.
+A core reset starts it again from word 0.
 A tick in the middle of a pass changes nothing in the pass: words already visited are stale from the new epoch on
 and are marked on the next visit.
 
@@ -349,7 +359,8 @@ table reads as zero with status 2, and a write to it changes nothing.
      - ``STATUS``
      - RO, W1C
      - 0
-     - [0] ``init_busy`` (read-only), [1] reserved, reads 0, [2] ``tick_early`` (write 1 to clear)
+     - [0] ``init_busy`` (read-only), [1] ``overdue`` in B0 (write 1 to clear), reserved and 0 in A0,
+       [2] ``tick_early`` (write 1 to clear)
    * - 0x003
      - ``EPOCH``
      - RO
@@ -423,7 +434,9 @@ Ring reset alone (``ring_rst_n`` low, ``rst_n`` high):
 * ``ring_out_valid`` is low from the second rising ``ring_clk`` edge after ``ring_rst_n`` falls until the reset
   has ended. Words that arrive meanwhile are lost.
 * An access in progress is abandoned. The core drops it if it has not yet entered the pipeline, and otherwise lets
-  it complete (a profile write takes effect) without answering. No response frame is sent for it.
+  it complete (a profile write takes effect) without answering. No response frame is sent for it. A register write
+  that the core has already taken, a write 1 to clear of ``STATUS`` included, keeps its effect, so software must
+  read the register again after a ring reset to know whether the write took effect.
 * Updates, cells and the registers are not affected.
 * The first request after the reset is answered normally. A stale answer to the abandoned access can never
   complete it.
@@ -440,3 +453,17 @@ Scan
 ``scan_en`` and ``scan_mode`` are held low in functional mode. In scan shift both clocks run at 10 ns,
 ``scan_en`` and ``scan_mode`` are high, and the chains shift from ``scan_in[i]`` to ``scan_out[i]``, inverting at
 each flop. Chains 0 to 7 are clocked by ``clk`` and chain 8 by ``ring_clk``.
+
+Revision B0
+-----------
+
+B0 keeps every port, pin and timing of A0. It changes two behaviours:
+
+* The listing rule of level 0 above (at most 15 entries from higher levels in a row while level 0 has work).
+* ``STATUS[1]`` is the sticky ``overdue`` flag. It is set when the sweep visits a queue whose mark in its current
+  level is still pending and whose age (current epoch less report epoch, modulo 8) is at least 2, four edges
+  after the sweep word's slot. Writing 1 to ``STATUS[1]`` clears it. A set on the edge of the clear wins, a core
+  reset clears it, and a ring reset leaves it. A read returns the flag as it stood before the core took the read.
+  For example, with ticks two passes apart, a queue marked while ``cell_ready`` stays low for two whole epochs
+  sets the flag at the sweep's first visit after the second tick. A block that drains between ticks never sets
+  it.

@@ -173,7 +173,9 @@ Scanner
 
 Level 3 is the hungriest and level 0 the empty level. Level ``L``'s bitmap is macro pair ``L``, half ``q[13]``,
 word ``q[12:6]``, bit ``q[5:0]``. Each level has a pointer, a summary search for the next set word at or after it,
-one prefetched word and one held word.
+one prefetched word and one held word. A core reset sets every pointer to word 0, so after a reset each level lists
+its marks from its lowest word up, and marks of one level that are all made before the scanner reaches them come
+out in one ascending run.
 
 The level select picks the highest level whose held word or summary is not empty. It is computed a cycle ahead and
 registered, so the peel loop starts from a flop. Each cycle the peel takes the lowest set bit of the selected held
@@ -453,7 +455,93 @@ is farther than 11.7 um from a spare cell, against the limit of 25 um. Their inp
 M2 and above, so that B0 changes no M1, and their flops hang on clock leaves that no clock gate drives and sit in
 the scan chains.
 
-B0 changes only V1, M2 and the layers above, and moves no A0 cell. Signals in A0 route on M2 to M7. ECO 1 adds a
-four-bit run counter and an override in front of the registered level select. ECO 2 ORs the eight kept "pending
-and age at least 2" nets, qualified by a sweep operation, into a sticky flag on a spare flop with its set and clear,
-and shows it in the reserved status bit. Each uses at most 30 spare gates and is proved equal to the patched RTL.
+B0 changes only V1, M2 and the layers above, and moves no A0 cell. Signals in A0 route on M2 to M7. Each of the two
+changes below is written as a patch of the A0 RTL, uses at most 30 spare gates (the NAND2, NOR2, inverters, AO22
+and XOR2 of the spare modules, counted one each, with spare flops counted apart) and is proved equal to the patched
+RTL. The patch names the spare flops that hold each new register, so the equivalence check pairs them by name.
+Registers keep their names through synthesis, so the changes reach any register's pins by its name. A0 keeps the
+other nets that the changes connect to:
+
+.. list-table:: Nets kept in A0 for B0
+   :header-rows: 1
+   :widths: 34 66
+
+   * - net
+     - meaning
+   * - ``u_scanner.pending[3:0]``
+     - the level has work: a held or prefetched word with marks, a read in flight or a marked summary word
+   * - ``u_scanner.peel_any``
+     - the peel hands an entry to the packer in this cycle
+   * - ``u_state_pipe.lane_overdue[7:0]``
+     - lane pending and age at least 2, valid in the cycle before edge A + 3
+   * - ``u_regs.access_live``, ``u_regs.register_write``, ``u_regs.register_read``, ``u_regs.status_selected``
+     - a ring access in its first core cycle, a register write, a register read, the ``STATUS`` address
+
+Revision B0
+-----------
+
+ECO 1, the level 0 run counter
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In A0 the scanner always drains the highest level first, so under steady traffic in levels 1 to 3 the queues that
+fell to level 0 are listed late, and the credit that they release lags. B0 adds a four-bit run counter in front of
+the registered level select. The counter works on registered copies of the peel and of level 0's work, because both
+are settled only late in the cycle of the peel loop: ``peel_seen`` is ``peel_any`` one cycle later and
+``level0_seen`` is ``pending[0]`` one cycle later. The level of the entry that ``peel_seen`` stands for is then in
+the scanner's ``entry_level`` register. On each ``clk`` edge the counter
+
+* clears to 0 during a core reset, when ``level0_seen`` is low, and when ``peel_seen`` is high with ``entry_level``
+  at 0,
+* else counts up by one when ``peel_seen`` is high.
+
+While ``level0_seen`` is high and the counter stands at 13 or more, the level select register loads level 0 on the
+next edge. The counter runs two cycles behind the peel, and the select is computed one cycle ahead, so a run of
+consecutive entries from higher levels ends after the 15th: the 13th brings the count to 13 two cycles later, and
+the two entries peeled meanwhile make 15. The next entry is then from level 0. If the peel pauses within those
+cycles, level 0 comes sooner. The counter never passes 15, since the select stays on level 0 from the count of 13
+until level 0 takes an entry.
+
+The forced select waits for level 0's held word. If level 0's marks are only in its summary or in a read in flight,
+the scanner takes nothing until the word arrives, at most four cycles plus any wait of the read for its clear (see
+Scanner). The entry from level 0 clears the counter two cycles later, so level 0 gets one entry, or two if its held
+word has a second mark. If level 0 loses its work meanwhile (its marks withdrawn by level changes), the stale
+``level0_seen`` can force one cycle on level 0 in which nothing is taken. Under back-pressure on ``cell_ready`` the
+peel stops and the counter holds, but the override can still move the select to level 0 during the stall, so the
+first entry after the stall may be from level 0.
+
+A level 0 entry goes into a cell of its own level, so the forced change closes the open cell of the higher level as
+any level change does. While level 0 has work, each forced turn of level 0 can add the wait above to the listing
+bound of the highest level given in the Scanner section.
+
+The counter, ``peel_seen`` and ``level0_seen`` take six spare flops, which hold their values inverted, since the
+spare flops have only a QN output. The override enters the select register through its scan multiplexer, so that
+the select path itself gains no gate: in mission mode ``scan_en`` is low, the override raises the flop's SE, and its
+SI is gated low. In shift the scan enable and scan input pass as in A0.
+
+ECO 2, the overdue flag
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A queue is two epochs overdue when the sweep visits it while its mark is still pending and its age is at least 2. In
+A0 nothing reports this. B0 ORs the eight ``lane_overdue`` nets of a sweep word in P3 and registers the result,
+qualified by the sweep operation, on edge A + 3 (``overdue_seen``). The flag, on a spare flop, reads as
+``STATUS[1]`` (``overdue``), which A0 reserves and reads as 0. On each ``clk`` edge the flag
+
+* clears during a core reset, whatever else happens on that edge,
+* else sets when ``overdue_seen`` is high, so it is set on edge A + 4 of the sweep word,
+* else clears when a ring write to ``STATUS`` with data bit 1 at 1 is taken (the edge of ``register_write``),
+* else holds.
+
+A set and a clear on the same edge leave the flag set, so an overdue queue found then is not lost. A ring reset
+leaves the flag, since it lives in the core domain. A read of ``STATUS`` returns the flag as it stood before the
+edge on which the core takes the read into its response register.
+
+The flag means what the sweep sees, and three cases follow from the report epoch rule of the sweep. A queue whose
+level changes just before the sweep's visit in two epochs in a row is pending at both visits, so its report epoch
+is not renewed and the flag sets, although the level changes themselves listed the queue. A queue whose bitmap word
+is written on the edge of the sweep's pending read counts as not pending and is marked with the current epoch, so
+its overdue state is seen one visit later. And with ticks only one pass apart, the sweep's own marks (up to eight a
+word, one word in eight cycles) can fill the scanner, so that level 0 goes unlisted for two epochs in normal
+operation. The flag is meant for ticks at least two passes apart.
+
+The flag takes two spare flops (``overdue`` and ``overdue_seen``), both holding their values inverted. Its read
+joins the ``STATUS`` read data bit ahead of the response register.

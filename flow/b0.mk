@@ -8,7 +8,7 @@ B0_RTL      = $(addprefix $(B0_SOURCE)/,$(RTL_FILES))
 B0_NETLIST  = $(B0_BUILD)/synth/crq.v
 
 .PHONY: b0-rtl b0-synth b0-eco b0-gds b0-spares b0-spares-cases b0-masks b0-masks-cases b0-views b0-own-checks \
-        b0-checks b0-own-checks-cases
+        b0-checks b0-own-checks-cases b0-picture
 
 b0-rtl: $(B0_SOURCE)/applied.txt
 b0-synth: $(B0_NETLIST)
@@ -116,3 +116,9 @@ b0-own-checks-cases: $(B0_PNR_DIR)/final.v
 	    echo "$$case: passed, but must fail"; exit 1; \
 	  else echo "$$case: failed as it must ($$(grep -m 1 'fault:' $$copy.log | sed 's/^ *//'))"; fi; \
 	done
+
+# Picture of B0's changed nets over the register files, for its ECO record
+b0-picture: $(B0_PNR_DIR)/final.def
+	@mkdir -p runs/images
+	$(PYTHON) scripts/eco_picture.py $(PNR_DIR)/final.def $(B0_PNR_DIR)/final.def --macro-size 8.36 33.6 \
+	  -o runs/images/b0_eco_nets.png

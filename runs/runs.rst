@@ -185,3 +185,47 @@ without fill, taps included. Runs before commit 4bdb720 used the RTL as it stood
      - 5,288.2
      - 37,892 placed
      - :doc:`signoff`
+   * - ir-1
+     - f9c1668
+     - sign-off, power and IR only
+     - +33.5
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 5,288.2
+     - 37,892 placed
+     - :doc:`ir-drop`
+   * - a0-2
+     - 744897d
+     - gds
+     - +33.9
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 5,463.5
+     - 43,345
+     - :doc:`signoff`
+   * - so-a0-2
+     - 744897d
+     - sign-off, mutants not run
+     - +47.1
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 5,312.7
+     - 38,174 placed
+     - :doc:`signoff`
+   * - b0-1
+     - 744897d with eco/
+     - metal-only ECO to gds
+     - +22.4
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 5,463.5
+     - 43,345
+     - :doc:`eco-b0`

@@ -1,0 +1,245 @@
+CRQ integration notes
+=====================
+
+CRQ is one flat hard block, ``crq``, in ASAP7. Its die is 181.116 x 139.320 um with the core at (2.160, 2.160) um,
+176.796 x 135.000 um. Updates come in on the west edge and request cells leave on the east, the configuration ring
+and the epoch tick enter on the north edge, and the core clock, its reset and scan on the south. What the ports
+and registers do is given in the CRQ interface.
+
+Coordinates are in um from the die's lower left corner, with the block in R0. Measured figures name their run,
+which is the layout of run a0-2 for A0 and run b0-1 for B0.
+
+Signal pins
+-----------
+
+Each signal pin is a shape 0.024 um wide that reaches 0.192 um in from the die edge. The pins of an edge form one
+row in the order given below, with bit 0 of each bus at the low end. West and east pins face the central
+band between the macro rows. The north pins sit in the gap of the north macro row, between state bank 7 and
+bitmap macro 0, and the south pins sit in the gap that the south row leaves below the keep-out.
+
+.. table:: Signal pins in the layout of run a0-2, centres in um
+
+   =====  =====  ====  ====================  =====  ===========================================================
+   edge   layer  pins  span                  pitch  ports, from the low end
+   =====  =====  ====  ====================  =====  ===========================================================
+   west   M4     36    y 61.932 to 75.372    0.384  ``upd_valid``, ``upd_queue[0:13]``, ``upd_depth[0:19]``,
+                                                    ``upd_ready``
+   east   M4     131   y 43.692 to 93.612    0.384  ``cell_ready``, ``cell_valid``, ``cell_last``,
+                                                    ``cell_data[0:127]``
+   north  M5     37    x 114.924 to 121.836  0.192  ``epoch_tick``, ``ring_clk``, ``ring_rst_n``,
+                                                    ``ring_in_valid``, ``ring_in_data[0:15]``,
+                                                    ``ring_out_valid``, ``ring_out_data[0:15]``
+   south  M5     22    x 57.084 to 65.148    0.384  ``clk``, ``rst_n``, ``scan_en``, ``scan_mode``,
+                                                    ``scan_in[0:8]``, ``scan_out[0:8]``
+   =====  =====  ====  ====================  =====  ===========================================================
+
+Signals inside the block use M2 to M7. M8 and M9 carry only the power grid.
+
+Power pins
+----------
+
+The block has one supply pair, ``VDD`` and ``VSS`` at 0.7 V. Its supply pins are on M9 only, and only where the M9
+straps end at the north and south core edges: a 1.6 x 1.6 um square at each end of each strap. The straps between
+the ends are drawn in the layout but are not part of the pin, so the abstract shows the chip where it may connect.
+
+.. table:: Supply pins in the layout of run a0-2, centres in um
+
+   =======  ======  =======  ================  =====  ===============================
+   net      straps  squares  x of first, last  pitch  y of the squares
+   =======  ======  =======  ================  =====  ===============================
+   ``VDD``  32      64       6.360, 173.760    5.4    2.951 (south), 136.369 (north)
+   ``VSS``  33      66       3.660, 176.460    5.4    2.951 (south), 136.369 (north)
+   =======  ======  =======  ================  =====  ===============================
+
+The chip must feed the block at every one of these squares on both edges. The grid was sized, and is checked in
+sign-off, with ideal supplies at exactly these points, so a connection elsewhere on the straps only lowers the drop
+and cannot make up for a square left open.
+
+The limit is a static drop of 2% of 0.7 V, 14 mV on each rail, measured from the feed points to the cells on the
+sustained workload at TT with 1.0 mW added to each register file. Each rail then carries about 66 mA (CRQ
+specification, Power grid). The block's own check takes the whole 14 mV with ideal supplies at its feed
+points. In a chip the drop of the chip's own grid up to the squares adds to the block's, and the project's
+requirements share the limit out between the levels. With the figures below, the chip's grid may lose at most
+7.1 mV on ``VDD`` and 7.2 mV on ``VSS`` up to the squares if the total is to stay within 14 mV.
+
+.. table:: Static drop of the block at its feed points
+
+   =======  ==============  =====
+   rail     drop            run
+   =======  ==============  =====
+   ``VDD``  6.9 mV (0.98%)  so-a0-2
+   ``VSS``  6.8 mV (0.97%)  so-a0-2
+   =======  ==============  =====
+
+Clocks
+------
+
+``clk`` (1.111 ns) and ``ring_clk`` (8 ns) are asynchronous to each other, and every crossing between them goes
+through a synchronizer in the block, so the chip may take them from unrelated sources. Each port drives its own
+tree, and the register files' clock pins are balanced with the registers. In scan shift both clocks run at 10 ns.
+
+The flow's clock report after the final stage, on extracted parasitics, gives the insertion delay that the block
+presents at each clock port. The slow corner is SS (0.63 V, 100 C) and the fast corner FF. The flow does not
+report TT.
+
+.. table:: Clock insertion delay and skew at the registers, the layout of run a0-2, in ps
+
+   ============  ======  ===============  =====  =====
+   clock         corner  insertion delay  mean   skew
+   ============  ======  ===============  =====  =====
+   ``clk``       SS      230.3 to 253.4   243.6  23.1
+   ``clk``       FF      132.3 to 153.2   142.6  20.9
+   ``ring_clk``  SS      132.7 to 138.8   134.5  6.2
+   ``ring_clk``  FF      76.4 to 82.9     79.5   6.5
+   ============  ======  ===============  =====  =====
+
+Port budgets count from the mean clock arrival at the block's registers, not from the clock port. The constraints
+take the register nearest the mean as the reference of every input and output delay. So a chip register that
+exchanges data with ``upd_*`` or ``cell_*`` should see its clock edge when the block's registers see theirs,
+about 244 ps after the edge at the ``clk`` pin at SS. The chip's tree then drives the block's clock pin about one
+insertion delay ahead of its own leaves nearby.
+
+Port budgets
+------------
+
+A budget is the part of the period that lies outside the block. For an input it runs from the clock edge at the
+block's registers until the signal reaches the pin, and for an output from the pin to the capturing edge. The
+block meets the rest. Minimum delays are 0 ps throughout, so a signal may change right at the edge as the
+registers see it. The constraints drive every input with a ``BUFx2_ASAP7_75t_R`` and load every output with 5 fF,
+with 30 ps of setup and 8 ps of hold uncertainty and 5% derates (10% on the register files).
+
+.. table:: Budgets in the func mode, in ps
+
+   ============  =====  ======  ===================================================================
+   clock         input  output  ports
+   ============  =====  ======  ===================================================================
+   ``clk``       450    450     ``upd_valid``, ``upd_queue``, ``upd_depth`` in, ``upd_ready`` out
+   ``clk``       450            ``epoch_tick``
+   ``clk``       560    560     ``cell_ready`` in, ``cell_valid``, ``cell_data``, ``cell_last`` out
+   ``ring_clk``  3200   3200    ``ring_in_valid``, ``ring_in_data`` in, ``ring_out_valid``,
+                                ``ring_out_data`` out
+   ============  =====  ======  ===================================================================
+
+The two reset inputs are bounded by 1111 ps to their synchronizers with no hold check. ``scan_en``,
+``scan_mode`` and ``scan_in`` are held at 0, and ``scan_out`` is bounded by 1111 ps.
+
+Every port is registered at the boundary, with two exceptions. ``upd_ready`` comes from a register through at most
+one gate. ``cell_ready`` reaches the cell port's output register and beat pointer through a few gates, because a
+registered ready would learn of a taken beat a cycle late. The 560 ps budget leaves those gates 0.55 ns, so the
+chip should drive ``cell_ready`` from a register close to the east edge.
+
+In the shift mode both clocks run at 10 ns, ``scan_en`` and ``scan_mode`` are held at 1, and every other port has
+2500 ps on each side. The core ports, ``rst_n`` and chains 0 to 7 are timed on ``clk``, and the ring ports,
+``ring_rst_n`` and chain 8 on ``ring_clk``.
+
+Power-up and resets
+-------------------
+
+Each clock domain has its own active-low reset, asserted asynchronously and released through a synchronizer, so
+its effect ends two to four cycles of its own clock after release. Both clocks must run during a reset. Power-up
+is both resets asserted together:
+
+#. Start ``clk`` and ``ring_clk``, and assert ``rst_n`` and ``ring_rst_n`` together. The cell port clears at once
+   and ``cell_valid`` is low from the second rising ``clk`` edge.
+#. Release both resets. The core then clears every state entry and bitmap in 128 cycles, with
+   ``STATUS.init_busy`` high, and ``upd_ready`` rises within 140 cycles of the release of ``rst_n``.
+#. Program the thresholds, profiles and other registers over the ring where the defaults do not suit. Register
+   accesses are served during the initialisation, and state accesses are answered with status 1 until it ends.
+#. Start the updates and the epoch ticks. Ticks must lie at least a sweep pass apart (CRQ interface, Epoch tick).
+
+A core reset alone stops the update port, finishes a cell already offered and then runs the same initialisation.
+Afterwards every queue is at level 0, so the chip must program the block again and replay one update per queue
+(16,384 updates, about 21 us). A ring reset alone stops the ring port and abandons an access in progress without
+a response, while updates, cells and registers go on. The CRQ interface, section Resets, gives every case in
+full.
+
+Configuration ring
+------------------
+
+The ring is a daisy chain on ``ring_clk``. The chip connects ``ring_out_valid`` and ``ring_out_data`` of each
+node to ``ring_in_valid`` and ``ring_in_data`` of the next, and the master sends request frames into the first
+node and receives the responses from the last. Each node passes a word on after one cycle and lowers the hop
+count of request headers, and takes a request whose hop count is zero. So the master addresses CRQ with the number
+of nodes in front of it as the hop count. The master keeps one access outstanding on the whole ring, because a
+node cannot pass a word and send a response word in the same cycle. CRQ answers within 40 ``ring_clk`` cycles
+of a request's last word while the core runs. The frame formats, commands and status codes are given in the CRQ
+interface, section Configuration ring.
+
+Scan
+----
+
+``scan_en`` and ``scan_mode`` are held low in functional operation. In shift both clocks run at 10 ns and both
+pins are high, and each chain shifts from ``scan_in[i]`` to ``scan_out[i]``. Every scan flop passes its inverted
+output on, so a chain with an odd number of flops delivers its input inverted. No chain crosses between the
+clocks, so the chains carry no lockup latch and the tester may skew the two shift clocks freely. The eight flops
+of the reset synchronizers clear asynchronously and stay out of the chains, and ``scan_mode`` holds their outputs
+inactive during shift. Every clock gate takes its test enable from ``scan_en``.
+
+.. table:: Scan chains, stitched after placement in the layout of run a0-2
+
+   ==========  ============  =============
+   chains      clock         flops in each
+   ==========  ============  =============
+   0, 2, 4, 6  ``clk``       688
+   1, 3, 5, 7  ``clk``       689
+   8           ``ring_clk``  105
+   ==========  ============  =============
+
+So chains 1, 3, 5, 7 and 8 deliver their input inverted, and chains 0, 2, 4 and 6 deliver it as it went in. In the
+same layout ``scan_en`` reaches 6,181 pins through a tree of 440 buffers, and hold in shift has 11.9 ps of slack at
+FF. Shift is the only test mode that the constraints time, and no capture mode is constrained.
+
+Keep-out
+--------
+
+The chip's process and thermal monitor goes into a 24 x 24 um keep-out, a third of the way in from the west and a
+third up from the south. The box spans x 49.092 to 73.092 um and y 35.160 to 59.160 um in the layout of run a0-2,
+and the nearest register file stands 2.014 um away. The block places no cell there, splits its rows around it so
+that no rail enters, and has no shape of its own on M1 to M4 inside it. Its wires and grid straps on M5 and above
+may pass over the box.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of a routed database into ``build/views`` and reads each one back. For A0 it takes
+the database in ``build/pnr``. For B0 it runs with ``PNR_DIR=build/b0/pnr`` and a ``VIEWS_DIR`` of its own.
+
+=====================================  ======================================================================
+file                                   content
+=====================================  ======================================================================
+``crq.lef``                            abstract with the outline, the 226 signal pins and the supply squares
+``crq_<mode>_<corner>.lib``            timing models of the func and shift modes at SS, TT and FF, six in all
+``crq.v``                              routed netlist without fill cells
+``crq.spef``                           parasitics of the routed block
+``crq.gds``                            layout, merged from the routed DEF
+``crq_func.sdc``, ``crq_shift.sdc``    standalone constraints of each mode, with every value resolved
+=====================================  ======================================================================
+
+The views have these limits:
+
+* The models are extracted from the block's own timing. They hold setup and hold checks at the inputs and
+  clock-to-output arcs, with the clock insertion delay inside each arc, but no power.
+* One extraction serves every corner, since the platform gives one set of RC rules.
+* The register files have a typical timing view only, so every path through them is an estimate at SS and FF.
+* The register files are black boxes in ``crq.gds``, so the chip's merge must add their layout.
+* The standalone constraints refer each port budget to a register inside the netlist. They serve flat timing with
+  ``crq.v`` and ``crq.spef``, not the timing models.
+* The abstract blocks M1 to M7 over the whole outline, except the keep-out on M1 to M4, where the chip's monitor
+  goes. On M8 and M9 it blocks only the block's straps, so the supply squares at the strap ends stay free for
+  the chip's connections. No chip signal crosses the block, which keeps its extracted parasitics valid.
+
+Revision B0
+-----------
+
+B0 is a metal-only revision made on the routed A0 database. It changes no port and no pin: the pin section of the
+DEF of run b0-1 is the same as that of run a0-2, outline and supply squares included. Every A0 cell and the clock
+tree stay in place, the scan chains are not stitched again, and the same constraints apply. The two changes take
+24 and 17 spare gates and six and two spare flops in run b0-1. At the ports and registers:
+
+* ``STATUS[1]`` becomes the sticky ``overdue`` flag, cleared by writing 1. A0 reads it as 0.
+* While level 0 has work, the scanner takes at most 15 entries in a row from levels 1 to 3 before it takes one
+  from level 0. A0 lists a level only while no higher level has work.
+
+The CRQ interface, section Revision B0, gives both rules. The B0 views are made the same way and differ from A0's
+only by the changed logic inside. Setup slack at SS in the func mode is 22.4 ps in run b0-1 against 33.9 ps in the
+layout of run a0-2, and hold at FF is 12.6 ps against 12.5 ps.
