@@ -35,9 +35,12 @@ own-checks: check-floorplan check-floorplan-cases check-final slvt-share feed-ch
             scan-shift scan-shift-cases \
             x-reset x-reset-cases
 
+# SIGNOFF_FLAGS=--release applies the release bars to both runs
+SIGNOFF_FLAGS ?=
+
 signoff: gds own-checks b0-synth b0-gds b0-checks
-	$(SIGNOFF) run signoff/crq.toml
-	$(SIGNOFF) run signoff/crq_b0.toml
+	$(SIGNOFF) run signoff/crq.toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/crq_b0.toml $(SIGNOFF_FLAGS)
 
 # The test command of CI: the bench, the flow through placement and its checks
 CI_STEPS ?= function place equiv early check-floorplan check-floorplan-cases

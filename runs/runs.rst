@@ -209,7 +209,7 @@ without fill, taps included. Runs before commit 4bdb720 used the RTL as it stood
      - :doc:`signoff`
    * - so-a0-2
      - 744897d
-     - sign-off, mutants not run
+     - sign-off, mutants not run (the extra bench did not build)
      - +47.1
      - 0
      - +11.5
@@ -229,3 +229,14 @@ without fill, taps included. Runs before commit 4bdb720 used the RTL as it stood
      - 5,463.5
      - 43,345
      - :doc:`eco-b0`
+   * - so-a0-3
+     - ecf09db (layout of 744897d)
+     - sign-off, recorded
+     - +47.1
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 5,312.7
+     - 38,174 placed
+     - :doc:`signoff`

@@ -3,16 +3,16 @@ crq,bench_sustained_end_ns,23029
 crq,bench_sustained_start_ns,784
 crq,bench_update_mps,787.5
 crq,bench_write_latency_cycles,5
-crq,cell_area_um2,5288.2
+crq,cell_area_um2,5312.7
 crq,core_area_um2,23867.5
 crq,die_area_um2,25233.1
 crq,excepted_endpoints,325
 crq,exceptions,14
-crq,hold_slack_ns,0.01225
+crq,hold_slack_ns,0.011487
 crq,max_delays_ns,11.111
 crq,period_ns,1.111
-crq,power_mw,46.4736
-crq,setup_slack_ns,0.033522
-crq,synth_cells,31385
-crq,timed_endpoints,28301
-crq,wire_length_um,357292
+crq,power_mw,46.4888
+crq,setup_slack_ns,0.047094
+crq,synth_cells,31621
+crq,timed_endpoints,28369
+crq,wire_length_um,364494

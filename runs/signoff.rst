@@ -1,5 +1,104 @@
-Sign-off of A0
-==============
+Sign-off
+========
+
+Final A0
+--------
+
+Run so-a0-3: the whole sign-off, ``signoff run signoff/crq.toml --record``, on the layout of run a0-2 (RTL and flow of
+commit 744897d, unchanged since) in a clean checkout of commit ecf09db. It ended in SIGNOFF PASS with 28 checks
+passed and wrote the figures to ``runs/signoff.csv``. The IR drop is judged at the 64 and 66 feed points of
+``signoff/crq_feed.toml``.
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  goals        8 of 8 items passed
+   SIGNOFF PASS crq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: Figures of so-a0-3
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, worst of both modes (func at SS)
+     - +47.1 ps
+   * - hold slack, worst (func and shift at FF)
+     - +11.5 ps
+   * - clock latency, skew, port skew, clock-pin slew at SS
+     - 242.5 ps, 22.0 ps, 8.6 ps, 30.6 ps
+   * - power on the sustained workload at TT
+     - 46.5 mW, 37.0 mW of it in the macros
+   * - static IR drop at the feed points, VDD and VSS
+     - 0.98% (6.89 mV), 0.97% (6.81 mV)
+   * - update rate, write latency
+     - 787.5 M/s, 5 cycles
+   * - coverage
+     - 98.3% of lines, 97.7% of branches
+   * - mutants
+     - 28 of 30 over all modules, 19 of 20 in control logic
+   * - cells after synthesis, placed instances, utilization
+     - 31,621, 38,174, 51.1%
+
+Worst paths, from sign-off's timing reports of the run (depth counts the cells on the data path, units are the
+modules whose cells it crosses):
+
+.. code-block:: text
+
+   func setup at SS
+     +47.1 ps  depth 32  u_state_pipe,u_scanner  u_state_pipe.mark_word[2] -> u_scanner.held_bits[1][17]
+     +48.2 ps  depth 32  u_state_pipe,u_scanner  u_state_pipe.mark_word[2] -> u_scanner.held_bits[1][22]
+     +48.3 ps  depth 32  u_state_pipe,u_scanner  u_state_pipe.mark_word[2] -> u_scanner.held_bits[1][42]
+     +48.6 ps  depth 32  u_state_pipe,u_scanner  u_state_pipe.mark_word[2] -> u_scanner.held_bits[1][16]
+     +49.2 ps  depth 32  u_state_pipe,u_scanner  u_state_pipe.mark_word[2] -> u_scanner.held_bits[1][3]
+   func hold at FF
+     +11.5 ps  depth  6  u_ring                  ring_in_data[9] -> u_ring.ring_address[9]
+     +11.8 ps  depth  6  u_ring                  ring_in_data[4] -> u_ring.ring_address[4]
+     +12.1 ps  depth  8  g_spare,u_state_pipe    g_spare[3].u_spare.g_pair[1].u_flop -> u_state_pipe.p5_lanes[2]
+     +12.2 ps  depth  6  u_ring                  ring_in_data[3] -> u_ring.ring_write_data[19]
+     +12.2 ps  depth  6  u_ring                  ring_in_data[6] -> u_ring.ring_address[6]
+   shift setup at SS
+     +6722.5 ps  depth 16  u_ring                ring_in_data[1] -> clockgate$_322
+   shift hold at FF
+     +11.5 ps  depth  6  u_ring                  ring_in_data[9] -> u_ring.ring_address[9]
+
+The named loops and pins, from ``make path-report`` (the flow's timer on the same database and its own
+extraction, without sign-off's 10% derate on the register files):
+
+.. code-block:: text
+
+   peel loop, held word to held word        +157.4 ps  depth 20  u_scanner.held_bits[1][0] -> held_bits[1][17]
+   packer offset and close loop             +644.7 ps  depth 10  u_packer.offset[0] -> u_packer.offset[8]
+   16-way state read, bank to P2            +436.9 ps  depth  4  g_bank[15] rdata_out[41] -> p2_read_word[41]
+   macro write pins                         +293.7 ps  depth 13  u_state_pipe.mark_set[15] -> g_bitmap[3] wmask_in[60]
+   registered level select                  +58.0 ps   depth 25  u_state_pipe.mark_valid -> u_scanner.level_select_valid
+
+What limits the block is the scanner's refill: a mark or clear written by the state pipeline in P4
+(``mark_word``, ``mark_set``) is taken out of the prefetched and captured words in the same cycle, and the result
+goes through the refill choice into the held word and the level select. The peel loop itself has 157 ps to spare.
+If the clock rose by 10% (1.010 ns, 101 ps less), these paths would fail first by about 50 ps. We would change
+first the withdrawal of marks from the captured word: register ``mark_word`` compared against the held, prefetched
+and in-flight word addresses one stage earlier, in P3, so the refill sees a ready match bit instead of an 8-bit
+compare, which takes about 8 of the 32 levels. Next would come hold at the ring's inputs (+11.5 ps), set by the ring
+budget of 3.2 ns and not by the clock.
+
+The three mutants that survive, with the reason each stays: the state write enable held on writes back an
+unchanged word in every slot, which no port shows; the testbench's own build kills it at the register-file
+wrapper (``make bench``), which sign-off's bench may not reach. Bit 7 of the sweep address inverted at its
+register's output also feeds the hold path of that register, so the bit toggles in every cycle without a grant;
+grants come only in the eighth slot of the slot counter, which resets with the sweep, so the bit is right at every
+grant and no output changes (an induction proof on a copy of the arbiter and both sweep versions found the outputs
+equal, and this proof is not kept in the project). The pointer's reset condition stuck at 0 lets a pending read set
+the pointer only on the first edge of a core reset; ``search_valid`` is cleared on that edge, so the second edge
+writes 0, and a core reset always lasts at least two edges. The checks of the ``epochs`` and ``cells`` runs catch
+the neighbouring faults (the sweep or a pointer restarting at word 1 after a reset).
+
+Earlier runs
+------------
 
 Run so-a0-1: the whole sign-off, ``signoff run signoff/crq.toml --record``, on the layout of run a0-1 (RTL and
 flow of commit bd326d7) with the testbench of commit 6b0213d. It ended in SIGNOFF PASS and wrote the figures to
