@@ -37,6 +37,7 @@
       "tb/crq_cell_sink.sv",
       "tb/crq_ring_master.sv",
       "tb/crq_port_monitor.sv",
+      "tb/crq_order_checks.sv",
       "tb/crq_tb.sv"
     ],
     "inc": [],

@@ -222,7 +222,7 @@ same kind of pass over the specification of revision B0, made before its RTL pat
        is forced twice, or the scanner idles a cycle.
      - minor
      - The counter now works on registered copies of the peel and of level 0's work and forces from a count of 13.
-       The specification states that level 0 gets one entry, or two, and that a stale copy can cost one idle
+       The specification states that level 0 gets one to three entries a turn, and that a stale copy can cost one idle
        cycle.
      - bench run ``b0_run``
    * - B4

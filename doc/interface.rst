@@ -228,10 +228,12 @@ A mark is what makes the block list a queue. The rules that a checker can rely o
   in one.
 * Levels are listed hungriest first. In A0 a level is listed only while no higher level has work. In B0, while
   level 0 has work, the scanner hands the packer at most 15 entries in a row from levels 1 to 3 before it takes
-  one from level 0 (the specification's section on ECO 1 gives the cycle rule). Level 0 has work from the edge
-  that writes its first mark into the bitmap until the scanner has taken up its last one. Because entries wait in
-  the packer and the cell buffers, a testbench counts the run at the scanner's output, or at the cell port from
-  marks written while ``cell_ready`` is high and the packer is empty.
+  one from level 0 (the specification's section on ECO 1 gives the cycle rule), and level 0 then takes one to
+  three entries. The run is counted on the edges where the scanner takes each entry up. Level 0 has work from the
+  edge that writes its first mark into the bitmap until the scanner has taken up its last one, or until level
+  changes withdraw its last mark. Because entries wait in the packer and the cell buffers, an entry taken up just
+  before level 0's first mark is written can reach the packer after it, so a testbench counts the run at the
+  scanner's output, or at the cell port from marks written while ``cell_ready`` is high and the packer is empty.
 
 Epoch tick
 ----------
@@ -435,8 +437,9 @@ Ring reset alone (``ring_rst_n`` low, ``rst_n`` high):
   has ended. Words that arrive meanwhile are lost.
 * An access in progress is abandoned. The core drops it if it has not yet entered the pipeline, and otherwise lets
   it complete (a profile write takes effect) without answering. No response frame is sent for it. A register write
-  that the core has already taken, a write 1 to clear of ``STATUS`` included, keeps its effect, so software must
-  read the register again after a ring reset to know whether the write took effect.
+  that the core has taken, a write 1 to clear of ``STATUS`` included, keeps its effect. The core may take such a
+  write up to a few ``clk`` cycles after ``ring_rst_n`` rises, so software must read the register again after a
+  ring reset to know whether the write took effect.
 * Updates, cells and the registers are not affected.
 * The first request after the reset is answered normally. A stale answer to the abandoned access can never
   complete it.
@@ -465,5 +468,5 @@ B0 keeps every port, pin and timing of A0. It changes two behaviours:
   after the sweep word's slot. Writing 1 to ``STATUS[1]`` clears it. A set on the edge of the clear wins, a core
   reset clears it, and a ring reset leaves it. A read returns the flag as it stood before the core took the read.
   For example, with ticks two passes apart, a queue marked while ``cell_ready`` stays low for two whole epochs
-  sets the flag at the sweep's first visit after the second tick. A block that drains between ticks never sets
-  it.
+  sets the flag at the sweep's first visit after the second tick. A queue that is listed between the sweep's
+  visits, and whose level does not change just before them, never sets it.

@@ -503,8 +503,8 @@ until level 0 takes an entry.
 
 The forced select waits for level 0's held word. If level 0's marks are only in its summary or in a read in flight,
 the scanner takes nothing until the word arrives, at most four cycles plus any wait of the read for its clear (see
-Scanner). The entry from level 0 clears the counter two cycles later, so level 0 gets one entry, or two if its held
-word has a second mark. If level 0 loses its work meanwhile (its marks withdrawn by level changes), the stale
+Scanner). The entry from level 0 clears the counter two cycles later, and the override acts until then, so level
+0 gets one to three entries in a turn, as many as its held word has marks. If level 0 loses its work meanwhile (its marks withdrawn by level changes), the stale
 ``level0_seen`` can force one cycle on level 0 in which nothing is taken. Under back-pressure on ``cell_ready`` the
 peel stops and the counter holds, but the override can still move the select to level 0 during the stall, so the
 first entry after the stall may be from level 0.

@@ -69,6 +69,53 @@ module crq_model_check;
     end
   endtask
 
+  // b0run pass|fail ENTRY ..., the entries in the order listed, each LEVEL@EDGE for a mark written on EDGE,
+  // LEVEL@EDGExCOUNT for COUNT marks written on consecutive edges, or LEVEL@? for a mark not known
+  task automatic run_case(string text);
+    crq_model model;
+    string words [$];
+    string word;
+    string expected;
+    string fault;
+    int level;
+    int written;
+    int count;
+    int at;
+    int times;
+    model = new();
+    model.revision_b0 = 1;
+    word = "";
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == " ") begin
+        if (word != "") words.push_back(word);
+        word = "";
+      end else begin
+        word = {word, string'(text[i])};
+      end
+    end
+    expected = words[1];
+    fault = "";
+    for (int i = 2; i < words.size() && fault == ""; i++) begin
+      level = words[i].substr(0, 0).atoi();
+      at = 2;
+      written = -1;
+      count = 1;
+      if (words[i][at] != "?") written = words[i].substr(at, words[i].len() - 1).atoi();
+      for (int k = at; k < words[i].len(); k++) begin
+        if (words[i][k] == "x") count = words[i].substr(k + 1, words[i].len() - 1).atoi();
+      end
+      times = 0;
+      while (times < count && fault == "") begin
+        fault = model.level0_listing(1000 + i, 2'(level), written < 0 ? -1 : written + times);
+        times++;
+      end
+    end
+    if ((fault == "") != (expected == "pass")) begin
+      $display("FAIL %s gives %s", text, fault == "" ? "pass" : fault);
+      failures++;
+    end
+  endtask
+
   // marks: one level change is listed once, a second listing with no new mark is refused
   task automatic mark_rules();
     crq_model model;
@@ -109,6 +156,7 @@ module crq_model_check;
         "level": level_case(line);
         "codes": codes_case(line);
         "address": address_case(line);
+        "b0run": run_case(line);
         default: begin
           $display("FAIL unknown line: %s", line);
           failures++;

@@ -42,6 +42,14 @@ package crq_model_pkg;
   // Possible values of a register bit that depends on internal timing
   typedef enum byte {FLAG_CLEAR, FLAG_SET, FLAG_EITHER} flag_t;
 
+  // How the model explained a listed entry
+  typedef enum byte {LISTED_CHANGE, LISTED_WITHDRAWN, LISTED_SWEEP} listed_t;
+
+  // Revision B0: entries from levels 1 to 3 in a row while level 0 has work, and the count from which the
+  // run counter forces level 0
+  localparam int LEVEL0_RUN_LIMIT = 15;
+  localparam int LEVEL0_FORCED_FROM = 13;
+
   function automatic logic [15:0] threshold_address(int profile, int boundary, int direction);
     return REG_THRESHOLD + 16'(8 * profile + 2 * (boundary - 1) + direction);
   endfunction
@@ -122,7 +130,10 @@ package crq_model_pkg;
     // marks
     bit pending [QUEUES];
     bit listed_by_sweep;
-    localparam int SLOTS = 3;
+    listed_t listed_kind;
+
+    // A queue can change level four times inside one withdrawal window, so each keeps six allowances.
+    localparam int SLOTS = 6;
     bit allow_valid [QUEUES][SLOTS];
     bit allow_open [QUEUES][SLOTS];
     logic [1:0] allow_level [QUEUES][SLOTS];
@@ -165,7 +176,22 @@ package crq_model_pkg;
     longint cells_completed;
     longint entries_completed;
 
+    // Revision B0. The overdue flag can set only at a sweep visit that finds a queue aged 2 or more,
+    // which we cannot see, so from the second tick after a core reset it may set at any time.
+    bit revision_b0;
+    flag_t overdue;
+    int ticks_since_reset;
+
+    // Edges that wrote the marks of the entries from levels 1 to 3 listed since the last level 0 entry,
+    // -1 where the mark is not known
+    longint run_written [$];
+    bit level0_last;
+    longint short_turn_written;
+    int short_turn_queue;
+    int short_turn_after;
+
     function new();
+      revision_b0 = 0;
       reset(0);
       in_reset = 0;
       released = 1;
@@ -200,6 +226,11 @@ package crq_model_pkg;
       idle_cycles = 8'd64;
       tick_early = FLAG_CLEAR;
       ticked_since_reset = 0;
+      overdue = FLAG_CLEAR;
+      ticks_since_reset = 0;
+      run_written.delete();
+      level0_last = 0;
+      short_turn_written = -1;
       register_either.delete();
       epoch_change_time.delete();
       epoch_value.delete();
@@ -306,6 +337,7 @@ package crq_model_pkg;
       if (enabled == 0 && ticked_since_reset) tick_early = FLAG_SET;
       else if (!full_pass_since_tick(now) && tick_early == FLAG_CLEAR) tick_early = FLAG_EITHER;
       ticked_since_reset = 1;
+      ticks_since_reset++;
       last_tick_time = now;
       epoch_change_time.push_back(now + 1);
       epoch_value.push_back((epoch_value[$] + 1) % 8);
@@ -386,6 +418,7 @@ package crq_model_pkg;
 
       // a level change mark not yet listed
       if (at_level == level[q] && pending[q]) begin
+        listed_kind = LISTED_CHANGE;
         pending[q] = 0;
         pending_total--;
         for (int s = 0; s < SLOTS; s++) begin
@@ -402,6 +435,7 @@ package crq_model_pkg;
         if (allow_valid[q][s] && allow_level[q][s] == at_level) begin
           if (allowance_holds(q, s, first_beat, stall_at_beat)) begin
             allow_valid[q][s] = 0;
+            listed_kind = LISTED_WITHDRAWN;
             return "";
           end
         end
@@ -414,6 +448,7 @@ package crq_model_pkg;
           report_epochs[q] = visits;
           report_time[q] = first_beat;
           listed_by_sweep = 1;
+          listed_kind = LISTED_SWEEP;
           return "";
         end
         return $sformatf("queue %0d listed again at level %0d with no new mark (report epochs %b since %0d, epoch %0d)",
@@ -433,6 +468,52 @@ package crq_model_pkg;
           end
         end
       end
+    endfunction
+
+    // A mark withdrawn from this level may still be listed, so a listing at the level need not be the last mark
+    function bit withdrawn_in(int q, logic [1:0] at_level);
+      for (int s = 0; s < SLOTS; s++) if (allow_valid[q][s] && allow_level[q][s] == at_level) return 1;
+      return 0;
+    endfunction
+
+    // B0: while level 0 has work, the block lists at most 15 entries from levels 1 to 3 in a row. Cells
+    // keep the order in which the scanner handed entries to the packer, so a level 0 entry whose mark was
+    // written on edge M must come after at most 15 higher entries whose marks were written after M, since
+    // level 0 had work from M until it was taken. Entries whose marks are not known count for nothing.
+    // The counter forces level 0 only from a count of 13, so a level 0 entry after fewer higher entries
+    // must have come because no higher mark waited: a higher entry listed after it with its mark written
+    // before M shows that it was forced too early. Level 0 may take more than one entry in a turn, so only
+    // its first entry after a higher one is judged.
+    function string level0_listing(int q, logic [1:0] at_level, longint written);
+      int after;
+      string fault;
+      if (!revision_b0) return "";
+      if (at_level != 2'd0) begin
+        fault = "";
+        if (short_turn_written >= 0 && written >= 0 && written <= short_turn_written) begin
+          fault = $sformatf("level 0 listed queue %0d (mark written on edge %0d) after only %0d entries from levels 1 to 3, ahead of queue %0d of level %0d marked on edge %0d",
+                            short_turn_queue, short_turn_written, short_turn_after, q, at_level, written);
+          short_turn_written = -1;
+        end
+        run_written.push_back(written);
+        level0_last = 0;
+        return fault;
+      end
+      if (!level0_last) short_turn_written = -1;
+      if (!level0_last && written >= 0 && run_written.size() < LEVEL0_FORCED_FROM) begin
+        short_turn_written = written;
+        short_turn_queue = q;
+        short_turn_after = run_written.size();
+      end
+      after = 0;
+      if (written >= 0) foreach (run_written[i]) if (run_written[i] > written) after++;
+      run_written.delete();
+      level0_last = 1;
+      if (after > LEVEL0_RUN_LIMIT) begin
+        return $sformatf("%0d entries from levels 1 to 3 marked after the level 0 mark of queue %0d (edge %0d) were listed ahead of it, over the limit of %0d",
+                         after, q, written, LEVEL0_RUN_LIMIT);
+      end
+      return "";
     endfunction
 
     // ring accesses
@@ -563,6 +644,10 @@ package crq_model_pkg;
         REG_STATUS: begin
           value[2] = tick_early == FLAG_SET;
           either[2] = tick_early == FLAG_EITHER;
+          if (revision_b0) begin
+            value[1] = overdue == FLAG_SET;
+            either[1] = overdue == FLAG_EITHER || (overdue == FLAG_CLEAR && overdue_possible());
+          end
         end
         default: begin
           if (is_threshold_address(address)) begin
@@ -573,9 +658,15 @@ package crq_model_pkg;
       endcase
     endfunction
 
+    // The overdue flag can have set since it was last known clear
+    function bit overdue_possible();
+      return revision_b0 && ticks_since_reset >= 2;
+    endfunction
+
     // A read settles the bits that were open
     function void register_observed(logic [15:0] address, logic [31:0] data, longint when);
       if (address == REG_STATUS && tick_early == FLAG_EITHER) tick_early = data[2] ? FLAG_SET : FLAG_CLEAR;
+      if (address == REG_STATUS && revision_b0 && overdue != FLAG_SET) overdue = data[1] ? FLAG_SET : FLAG_CLEAR;
       if (register_either.exists(address)) begin
         register_either.delete(address);
         register_write(address, data, when);
@@ -592,6 +683,7 @@ package crq_model_pkg;
         register_value(address, previous, either);
         if (address == REG_STATUS) begin
           if (data[2] && tick_early == FLAG_SET) tick_early = FLAG_EITHER;
+          if (data[1] && overdue == FLAG_SET) overdue = FLAG_EITHER;
         end else if (address == REG_CONTROL || address == REG_IDLE_CYCLES || is_threshold_address(address)) begin
           register_either[address] = either | (previous ^ data);
         end
@@ -601,7 +693,10 @@ package crq_model_pkg;
       case (address)
         REG_CONTROL: set_sweep(data[0], when);
         REG_IDLE_CYCLES: idle_cycles = data[7:0];
-        REG_STATUS: if (data[2]) tick_early = FLAG_CLEAR;
+        REG_STATUS: begin
+          if (data[2]) tick_early = FLAG_CLEAR;
+          if (data[1] && revision_b0) overdue = FLAG_CLEAR;
+        end
         default: begin
           if (is_threshold_address(address)) begin
             threshold_index(address, p, b);

@@ -34,7 +34,7 @@ TB_VERILATOR_FLAGS ?= --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint
                       --x-initial unique --x-assign unique -j $(TB_THREADS) --output-split-cfuncs 1000 \
                       -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
 
-.PHONY: bench bench-verilator bench-sim bench-model bench-selftest
+.PHONY: bench bench-verilator bench-sim bench-model bench-selftest bench-b0 bench-b0-sim bench-b0-selftest
 
 bench: bench-model bench-verilator bench-sim
 
@@ -57,36 +57,36 @@ $(TB_BUILD)/verilator/V$(TB_TOP): $(TB_BUILD)/files.f $(TB_RTL) $(TB_FILES) $(TB
 	  || { tail -n 30 $(@D)/build.log; exit 1; }
 
 # A run passes when its last line of its own, past the simulator's closing report, is BENCH PASS.
-# $(1) names the simulator, $(2) is the command that takes the run's plusargs.
+# $(1) names the simulator, $(2) is the command that takes the run's plusargs and $(3) the build folder.
 define tb_runs
-	@passed=0; failed=0; mkdir -p $(TB_BUILD)/$(1); \
+	@passed=0; failed=0; mkdir -p $(3)/$(1); \
 	while read -r args; do \
 	  name=$$(echo "$$args" | sed -e 's/^+//' -e 's/ +/,/g'); \
-	  log=$(TB_BUILD)/$(1)/$$name.log; \
+	  log=$(3)/$(1)/$$name.log; \
 	  start=$$(date +%s%N); \
 	  timeout $(TB_LIMIT_S) $(2) $$args +period_ns=$(TB_PERIOD) < /dev/null > $$log 2>&1; \
 	  seconds=$$(( ($$(date +%s%N) - start) / 100000000 )); \
 	  last=$$(grep -v '^- \|^\[[0-9]*\] %Fatal\|^%Error: .*Verilog \$$stop\|^Aborting' $$log | tail -n 1); \
 	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|^%Error\|^ERROR' $$log; then \
-	    passed=$$((passed + 1)); printf 'pass  %-28s %4d.%d s  %s\n' "$$name" $$((seconds / 10)) $$((seconds % 10)) "$$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
+	    passed=$$((passed + 1)); printf 'pass  %-40s %4d.%d s  %s\n' "$$name" $$((seconds / 10)) $$((seconds % 10)) "$$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
 	  else \
-	    failed=$$((failed + 1)); printf 'FAIL  %-28s %4d.%d s  %s\n' "$$name" $$((seconds / 10)) $$((seconds % 10)) "$$log"; \
+	    failed=$$((failed + 1)); printf 'FAIL  %-40s %4d.%d s  %s\n' "$$name" $$((seconds / 10)) $$((seconds % 10)) "$$log"; \
 	    grep -m 5 '^ERROR\|BENCH FAIL' $$log | sed 's/^/      /'; \
 	  fi; \
-	done < $(TB_BUILD)/runs.txt; \
+	done < $(3)/runs.txt; \
 	echo "$(1): $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 endef
 
 bench-verilator: $(TB_BUILD)/verilator/V$(TB_TOP) $(TB_BUILD)/runs.txt
-	$(call tb_runs,verilator,$< +verilator+seed+1 +verilator+rand+reset+2)
+	$(call tb_runs,verilator,$< +verilator+seed+1 +verilator+rand+reset+2,$(TB_BUILD))
 
 # The four-state simulator compiles and runs at once, from unknown values. Its own options, such as
 # a thread count, come in TB_SIM_FLAGS.
 TB_SIM_FLAGS ?=
 
 bench-sim: $(TB_BUILD)/files.f $(TB_BUILD)/runs.txt
-	$(call tb_runs,sim,$(SIM) $(TB_SIM_FLAGS) --top-module $(TB_TOP) --timescale 1ns/1ps -f $(TB_BUILD)/files.f)
+	$(call tb_runs,sim,$(SIM) $(TB_SIM_FLAGS) --top-module $(TB_TOP) --timescale 1ns/1ps -f $(TB_BUILD)/files.f,$(TB_BUILD))
 
 # The model against the examples of the interface document, alone, before any RTL
 TB_MODEL_CASES ?= tests/cases/model_examples.txt
@@ -98,9 +98,30 @@ bench-model:
 	  tail -n 3 $(TB_BUILD)/model/check.log; \
 	  test $$status -eq 0 && grep -qx 'MODEL PASS' $(TB_BUILD)/model/check.log
 
+# Each case patches one RTL file of the list in $(2)/files.f, and its first line names the file, the run and
+# the message that the failing run must print.
+define tb_cases
+	@for case in $(1); do \
+	  name=$$(basename $$case .sed); dir=$(2)/selftest/$$name; mkdir -p $$dir; \
+	  target=$$(sed -n '1s/^# \([^:]*\): .*/\1/p' $$case); \
+	  args=$$(sed -n '1s/^# [^:]*: \(.*\) must fail with .*/\1/p' $$case); \
+	  expect=$$(sed -n '1s/.* must fail with "\(.*\)"$$/\1/p' $$case); \
+	  patched=$$dir/$$(basename $$target); \
+	  sed -f $$case $$target > $$patched; \
+	  if [ -z "$$target" ] || [ -z "$$args" ] || [ -z "$$expect" ] || cmp -s $$patched $$target; then \
+	    echo "FAIL  $$case does not apply to $$target"; exit 1; fi; \
+	  sed "s#^$$target\$$#$$patched#" $(2)/files.f > $$dir/files.f; \
+	  if cmp -s $$dir/files.f $(2)/files.f; then echo "FAIL  $$target is not in $(2)/files.f"; exit 1; fi; \
+	  $(SIM) $(TB_SIM_FLAGS) --top-module $(TB_TOP) --timescale 1ns/1ps -f $$dir/files.f $$args \
+	    +period_ns=$(TB_PERIOD) > $$dir/run.log 2>&1; \
+	  if grep -q 'BENCH FAIL' $$dir/run.log && grep -q "$$expect" $$dir/run.log; then \
+	    echo "pass  the bench fails on $$name: $$expect"; \
+	  else echo "FAIL  the bench did not fail on $$name as expected, see $$dir/run.log"; exit 1; fi; \
+	done
+endef
+
 # Each check must fail on a bad input: wrong model examples, a design that cuts a cell, and the
-# bench cases. A case patches one RTL file, and its first line names the file, the run and the
-# message that the failing run must print.
+# bench cases.
 TB_CASES ?= $(wildcard tests/cases/bench/*.sed)
 
 bench-selftest: $(TB_BUILD)/runs.txt $(TB_BUILD)/files.f
@@ -115,19 +136,59 @@ bench-selftest: $(TB_BUILD)/runs.txt $(TB_BUILD)/files.f
 	   && grep -q 'cell stopped after beat' $(TB_BUILD)/selftest/cut_cell.log; then \
 	  echo "pass  the bench fails on a design that cuts a cell"; \
 	else echo "FAIL  the bench passed a design that cuts a cell"; exit 1; fi
-	@for case in $(TB_CASES); do \
-	  name=$$(basename $$case .sed); dir=$(TB_BUILD)/selftest/$$name; mkdir -p $$dir; \
-	  target=$$(sed -n '1s/^# \([^:]*\): .*/\1/p' $$case); \
-	  args=$$(sed -n '1s/^# [^:]*: \(.*\) must fail with .*/\1/p' $$case); \
-	  expect=$$(sed -n '1s/.* must fail with "\(.*\)"$$/\1/p' $$case); \
-	  patched=$$dir/$$(basename $$target); \
-	  sed -f $$case $$target > $$patched; \
-	  if [ -z "$$target" ] || [ -z "$$args" ] || [ -z "$$expect" ] || cmp -s $$patched $$target; then \
-	    echo "FAIL  $$case does not apply to $$target"; exit 1; fi; \
-	  sed "s#^$$target\$$#$$patched#" $(TB_BUILD)/files.f > $$dir/files.f; \
-	  $(SIM) $(TB_SIM_FLAGS) --top-module $(TB_TOP) --timescale 1ns/1ps -f $$dir/files.f $$args \
-	    +period_ns=$(TB_PERIOD) > $$dir/run.log 2>&1; \
-	  if grep -q 'BENCH FAIL' $$dir/run.log && grep -q "$$expect" $$dir/run.log; then \
-	    echo "pass  the bench fails on $$name: $$expect"; \
-	  else echo "FAIL  the bench did not fail on $$name as expected, see $$dir/run.log"; exit 1; fi; \
+	$(call tb_cases,$(TB_CASES),$(TB_BUILD))
+
+# Revision B0: the patched RTL and the runs of design_b0.json, which add +revision=B0 to every run.
+# The runs left out of design_b0.json for its limit of twelve come back here.
+TB_B0_JSON     ?= design_b0.json
+TB_B0_BUILD    ?= $(TB_BUILD)/b0
+tb_b0_json      = $(shell $(PYTHON) -c 'import json; d = json.load(open("$(TB_B0_JSON)")); print(" ".join($(1)))')
+TB_B0_RTL      := $(call tb_b0_json,d["files"])
+TB_B0_FILES    := $(call tb_b0_json,d["bench"]["files"])
+TB_B0_OWN_RUNS ?= +test=starve +seed=12 +revision=B0; +test=replay +seed=7 +revision=B0; \
+                  +test=random +seed=11 +revision=B0
+TB_B0_CASES    ?= $(wildcard tests/cases/bench/b0/*.sed)
+
+# The patched RTL comes from the top-level target b0-rtl
+tb_b0_rtl_check = @for file in $(TB_B0_RTL); do \
+	  test -f $$file || { echo "FAIL  $$file is missing, make b0-rtl writes the B0 RTL"; exit 1; }; done
+
+$(TB_B0_BUILD)/runs.txt: $(TB_B0_JSON) tb/bench.mk
+	@mkdir -p $(@D)
+	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(TB_B0_JSON)"))["bench"]["plusargs"] \
+	  + [run.strip() for run in "$(TB_B0_OWN_RUNS)".split(";") if run.strip()]))' > $@
+
+$(TB_B0_BUILD)/files.f: $(TB_B0_JSON) $(TB_CELLS) tb/bench.mk
+	$(tb_b0_rtl_check)
+	@mkdir -p $(@D)
+	@printf '%s\n' $(TB_DEFINES) $(TB_CELLS) $(TB_MACRO_MODELS) $(TB_B0_RTL) $(TB_B0_FILES) $(TB_PROBE_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(TB_B0_BUILD)/verilator/V$(TB_TOP): $(TB_B0_BUILD)/files.f $(TB_B0_RTL) $(TB_B0_FILES) $(TB_PROBE_FILES) $(TB_MACRO_MODELS)
+	@mkdir -p $(@D)
+	@echo "Building the B0 bench in Verilator, log in $(@D)/build.log"
+	@verilator $(TB_VERILATOR_FLAGS) --top-module $(TB_TOP) -Mdir $(@D) -f $< > $(@D)/build.log 2>&1 \
+	  || { tail -n 30 $(@D)/build.log; exit 1; }
+
+bench-b0: $(TB_B0_BUILD)/verilator/V$(TB_TOP) $(TB_B0_BUILD)/runs.txt
+	$(call tb_runs,verilator,$< +verilator+seed+1 +verilator+rand+reset+2,$(TB_B0_BUILD))
+
+bench-b0-sim: $(TB_B0_BUILD)/files.f $(TB_B0_BUILD)/runs.txt
+	$(call tb_runs,sim,$(SIM) $(TB_SIM_FLAGS) --top-module $(TB_TOP) --timescale 1ns/1ps -f $(TB_B0_BUILD)/files.f,$(TB_B0_BUILD))
+
+# The B0 runs must fail on the A0 RTL too, with the message given here
+TB_B0_ON_A0 ?= +test=b0_run +seed=21 +revision=B0|in a row from levels 1 to 3; \
+               +test=b0_overdue +seed=22 +revision=B0|STATUS.overdue
+
+bench-b0-selftest: $(TB_B0_BUILD)/files.f $(TB_BUILD)/files.f
+	@mkdir -p $(TB_B0_BUILD)/selftest/a0
+	@echo "$(TB_B0_ON_A0)" | tr ';' '\n' | while IFS='|' read -r args expect; do \
+	  args=$$(echo $$args); test -n "$$args" || continue; \
+	  log=$(TB_B0_BUILD)/selftest/a0/$$(echo "$$args" | sed -e 's/^+//' -e 's/ +/,/g').log; \
+	  $(SIM) $(TB_SIM_FLAGS) --top-module $(TB_TOP) --timescale 1ns/1ps -f $(TB_BUILD)/files.f $$args \
+	    +period_ns=$(TB_PERIOD) > $$log 2>&1; \
+	  if grep -q 'BENCH FAIL' $$log && grep -q "$$expect" $$log; then \
+	    echo "pass  $$args fails on the A0 RTL: $$expect"; \
+	  else echo "FAIL  $$args did not fail on the A0 RTL as expected, see $$log"; exit 1; fi; \
 	done
+	$(call tb_cases,$(TB_B0_CASES),$(TB_B0_BUILD))

@@ -21,6 +21,14 @@ module crq_probes
   logic              mark_valid;
   logic [7:0]        mark_word;
   logic [3:0][7:0]   mark_set;
+  logic              entry_valid;
+  logic              entry_ready;
+  logic              sweep_grant;
+  logic [10:0]       sweep_address;
+  logic              reset_core;
+  logic              status_access;
+  logic              status_write;
+  logic [2:0]        status_data;
 
   for (genvar b = 0; b < 16; b++) begin : g_bank
     assign bank_write[b] = crq_tb.dut.u_state_pipe.g_bank[b].u_bank.write_enable;
@@ -40,6 +48,14 @@ module crq_probes
   assign mark_valid = crq_tb.dut.u_state_pipe.mark_valid;
   assign mark_word = crq_tb.dut.u_state_pipe.mark_word;
   assign mark_set = crq_tb.dut.u_state_pipe.mark_set;
+  assign entry_valid = crq_tb.dut.u_scanner.entry_valid;
+  assign entry_ready = crq_tb.dut.u_scanner.entry_ready;
+  assign sweep_grant = crq_tb.dut.u_ingress.sweep_grant;
+  assign sweep_address = crq_tb.dut.u_ingress.sweep_address;
+  assign reset_core = crq_tb.dut.reset_core;
+  assign status_access = crq_tb.dut.u_regs.access_live && crq_tb.dut.u_regs.status_selected;
+  assign status_write = crq_tb.dut.u_regs.register_write;
+  assign status_data = crq_tb.dut.u_regs.access_data[2:0];
 
   // Measurements of the starve run
   // A clear is timed from the edge that captures its word's read data to the edge that writes it,
@@ -64,6 +80,63 @@ module crq_probes
   // Shared reads of the sweep's probe and a level, by level
   longint shared_reads [LEVELS];
 
+  // Level 0 runs of revision B0
+  // Level 0 has work from the edge that writes a level change mark into its bitmap until the scanner peels
+  // it or a level change withdraws it. The sweep's marks and updates whose outcome the model does not know
+  // are left out, which can only shorten the runs we count. Each entry counts by the work level 0 had when
+  // the scanner took it, and the runs are counted in the order in which the packer accepts the entries.
+  typedef struct {
+    int queue;
+    logic [1:0] level;
+    longint peeled_at;
+    bit work;
+    longint work_period;
+    bit higher_waiting;
+    bit paused;
+  } taken_t;
+
+  bit b0_runs;
+  bit b0_exact;
+  longint level0_mark [QUEUES];
+  longint higher_mark [QUEUES];
+  logic [1:0] higher_level [QUEUES];
+  int level0_marks;
+  int higher_marks;
+  int added_queue [$];
+  logic [1:0] added_level [$];
+  int recent_higher [$];
+  bit level0_work;
+  longint work_periods;
+  longint run_period;
+  longint last_peel;
+  taken_t taken [$];
+  int run_length;
+  bit run_paused;
+  bit last_was_level0;
+  int turn_length;
+  run_t runs [$];
+  longint runs_total;
+  int run_faults;
+  int longest_run;
+  int longest_turn;
+  int accepted_run;
+  int accepted_run_max;
+  int accepted_over;
+  longint forced_turns;
+
+  // STATUS accesses as the core takes them, and the edge of each sweep word's last slot
+  typedef struct {
+    longint taken_at;
+    bit write;
+    logic [2:0] data;
+  } status_t;
+
+  status_t status_log [$];
+  longint status_count;
+  longint slot_edge [STATE_WORDS];
+  longint last_slot_edge;
+  int last_slot_word;
+
   longint state_writes_checked;
   bit peeled;
 
@@ -72,7 +145,215 @@ module crq_probes
     peeled = 0;
     state_writes_checked = 0;
     for (int l = 0; l < LEVELS; l++) shared_reads[l] = 0;
+    b0_runs = 0;
+    b0_exact = 0;
+    run_faults = 0;
+    longest_run = 0;
+    longest_turn = 0;
+    accepted_run_max = 0;
+    accepted_over = 0;
+    forced_turns = 0;
+    last_slot_edge = -1;
+    last_slot_word = 0;
+    status_count = 0;
+    work_periods = 0;
+    runs_total = 0;
+    for (int w = 0; w < STATE_WORDS; w++) slot_edge[w] = -1;
+    clear_marks();
   end
+
+  function automatic void clear_marks();
+    for (int q = 0; q < QUEUES; q++) begin
+      level0_mark[q] = -1;
+      higher_mark[q] = -1;
+    end
+    level0_marks = 0;
+    higher_marks = 0;
+    added_queue.delete();
+    added_level.delete();
+    recent_higher.delete();
+    level0_work = 0;
+    work_periods++;
+    taken.delete();
+    run_length = 0;
+    run_paused = 0;
+    last_was_level0 = 0;
+    turn_length = 0;
+    accepted_run = 0;
+    last_peel = -1;
+  endfunction
+
+  function automatic void drop_level0(int q);
+    if (level0_mark[q] >= 0) begin
+      level0_mark[q] = -1;
+      level0_marks--;
+    end
+  endfunction
+
+  function automatic void drop_higher(int q);
+    if (higher_mark[q] >= 0) begin
+      higher_mark[q] = -1;
+      higher_marks--;
+    end
+  endfunction
+
+  function automatic void end_run(run_end_t ending, bit higher_waiting);
+    run_t r;
+    if (run_length == 0 && ending != RUN_LEVEL0) return;
+    r.length = run_length;
+    r.ending = ending;
+    r.paused = run_paused;
+    r.higher_waiting = higher_waiting;
+    runs.push_back(r);
+    runs_total++;
+    if (runs.size() > 4096) void'(runs.pop_front());
+    run_length = 0;
+    run_paused = 0;
+  endfunction
+
+  // The core reset ends the run and every mark
+  function automatic void core_reset();
+    end_run(RUN_RESET, 0);
+    clear_marks();
+  endfunction
+
+  // The entry that the packer accepts on the coming edge
+  function automatic void accept(taken_t entry, longint accepted_at);
+    if (entry.level == 2'd0) begin
+      if (!last_was_level0) begin
+        if (b0_exact && entry.higher_waiting && run_length < LEVEL0_FORCED_FROM) begin
+          sb.error($sformatf("level 0 took queue %0d on edge %0d after only %0d entries from levels 1 to 3, while a higher mark waited",
+                             entry.queue, entry.peeled_at, run_length));
+        end
+        if (entry.higher_waiting) forced_turns++;
+        turn_length = 0;
+      end
+      turn_length++;
+      if (entry.higher_waiting && turn_length > longest_turn) longest_turn = turn_length;
+      end_run(RUN_LEVEL0, entry.higher_waiting);
+      last_was_level0 = 1;
+    end else begin
+      last_was_level0 = 0;
+      // a run ends where level 0 loses its work, even with no entry taken meanwhile
+      if (entry.work && entry.work_period != run_period) end_run(RUN_IDLE, 0);
+      if (entry.work) begin
+        run_period = entry.work_period;
+        run_length++;
+        if (run_length > LEVEL0_FORCED_FROM && entry.paused) run_paused = 1;
+        if (run_length > longest_run) longest_run = run_length;
+        if (run_length > LEVEL0_RUN_LIMIT) begin
+          run_faults++;
+          if (run_faults <= 3) begin
+            sb.error($sformatf("%0d entries in a row from levels 1 to 3 handed to the packer while level 0 had work, the last queue %0d of level %0d taken on edge %0d",
+                               run_length, entry.queue, entry.level, entry.peeled_at));
+          end
+        end
+      end else begin
+        end_run(RUN_IDLE, 0);
+      end
+    end
+
+    // the same count taken with level 0's work at the packer's acceptance
+    if (entry.level == 2'd0 || level0_marks == 0) accepted_run = 0;
+    else accepted_run++;
+    if (accepted_run > accepted_run_max) accepted_run_max = accepted_run;
+    if (accepted_run == LEVEL0_RUN_LIMIT + 1) accepted_over++;
+    if (accepted_run == LEVEL0_RUN_LIMIT + 1 && accepted_over <= 3) begin
+      sb.note($sformatf("%0d entries from levels 1 to 3 accepted in a row while level 0 had work at each acceptance, edge %0d",
+                        accepted_run, accepted_at));
+    end
+  endfunction
+
+  // Every higher mark that waits, less those written on the last two edges, which the level select cannot
+  // have seen yet
+  function automatic bit higher_waiting_now();
+    int recent;
+    int kept [$];
+    recent = 0;
+    foreach (recent_higher[i]) begin
+      if (higher_mark[recent_higher[i]] >= sb.now - 1) begin
+        recent++;
+        kept.push_back(recent_higher[i]);
+      end
+    end
+    recent_higher = kept;
+    return higher_marks > recent;
+  endfunction
+
+  // The first STATUS access taken after the first count of them, and whether a write among them had one
+  // of the given data bits
+  function automatic longint status_taken(longint first);
+    int back;
+    back = int'(status_count - first);
+    if (back <= 0 || back > status_log.size()) return -1;
+    return status_log[status_log.size() - back].taken_at;
+  endfunction
+
+  function automatic bit status_written(longint first, logic [2:0] bits);
+    int back;
+    back = int'(status_count - first);
+    for (int i = status_log.size() - back; i < status_log.size(); i++) begin
+      if (i >= 0 && status_log[i].write && (status_log[i].data & bits) != 3'd0) return 1;
+    end
+    return 0;
+  endfunction
+
+  // Each entry's work and waiting, the mark writes and withdrawals, and the packer's acceptance. Called in
+  // mid-cycle after the state write checks, with the write due on the coming edge, if any.
+  function automatic void b0_cycle(bit update_due, state_write_t write);
+    taken_t entry;
+    int q;
+
+    // the entry peeled on the edge just gone
+    if (peeled) begin
+      q = int'(entry_queue);
+      entry.queue = q;
+      entry.level = entry_level;
+      entry.peeled_at = sb.now;
+      entry.work = level0_work;
+      entry.work_period = work_periods;
+      entry.paused = last_peel >= 0 && sb.now - last_peel > 1;
+      entry.higher_waiting = entry_level == 2'd0 && higher_waiting_now();
+      last_peel = sb.now;
+      if (entry_level == 2'd0) drop_level0(q);
+      else if (higher_level[q] == entry_level) drop_higher(q);
+      taken.push_back(entry);
+    end
+
+    // marks written on the edge just gone
+    foreach (added_queue[i]) begin
+      q = added_queue[i];
+      if (added_level[i] == 2'd0) begin
+        if (level0_mark[q] < 0) level0_marks++;
+        level0_mark[q] = sb.now;
+      end else begin
+        if (higher_mark[q] < 0) higher_marks++;
+        higher_mark[q] = sb.now;
+        higher_level[q] = added_level[i];
+        recent_higher.push_back(q);
+      end
+    end
+    added_queue.delete();
+    added_level.delete();
+
+    // A withdrawal counts from the cycle before its write, as the scanner drops a held mark in that cycle.
+    // An update that the model does not know exactly only withdraws.
+    if (update_due && (write.change || !write.certain)) begin
+      drop_level0(write.queue);
+      drop_higher(write.queue);
+      if (write.change && write.certain) begin
+        added_queue.push_back(write.queue);
+        added_level.push_back(write.new_level);
+      end
+    end
+    if (level0_work && level0_marks == 0) work_periods++;
+    level0_work = level0_marks > 0;
+
+    if (entry_valid === 1'b1 && entry_ready === 1'b1) begin
+      if (taken.size() == 0) sb.error("the packer accepted an entry that the scanner never peeled");
+      else accept(taken.pop_front(), sb.now + 1);
+    end
+  endfunction
 
   function automatic void start(int top, int lower, bit half);
     measuring = 1;
@@ -115,6 +396,7 @@ module crq_probes
     update_due = sb.writes_due.size() != 0 && sb.writes_due[0].edge_due == next_edge;
 
     // state bank writes of an update, on its edge A + 5
+    write = '{default: 0};
     if (update_due) begin
       write = sb.writes_due.pop_front();
       expected = write.change ? 16'd1 << (write.queue / 1024) : 16'd0;
@@ -134,6 +416,20 @@ module crq_probes
     end
 
     for (int l = 0; l < LEVELS; l++) if (shared_read[l] === 1'b1) shared_reads[l]++;
+
+    if (b0_runs && reset_core !== 1'b0) core_reset();
+    else if (b0_runs) b0_cycle(update_due, write);
+
+    if (sweep_grant === 1'b1) begin
+      slot_edge[sweep_address] = next_edge;
+      last_slot_edge = next_edge;
+      last_slot_word = int'(sweep_address);
+    end
+    if (status_access === 1'b1) begin
+      status_log.push_back('{taken_at: next_edge, write: status_write === 1'b1, data: status_data});
+      status_count++;
+      if (status_log.size() > 64) void'(status_log.pop_front());
+    end
 
     if (measuring) begin
       if (sb.level_words[top_level] > top_words_max) top_words_max = sb.level_words[top_level];

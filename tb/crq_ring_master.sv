@@ -287,7 +287,7 @@ module crq_ring_master
     end
   endfunction
 
-  task automatic reg_read(input logic [15:0] address, output logic [31:0] value);
+  task automatic run_reg_read(input logic [15:0] address, output logic [31:0] value);
     access_t r;
     logic [31:0] expected;
     logic [31:0] either;
@@ -338,7 +338,7 @@ module crq_ring_master
     endcase
   endtask
 
-  task automatic reg_write(input logic [15:0] address, input logic [31:0] value);
+  task automatic run_reg_write(input logic [15:0] address, input logic [31:0] value);
     access_t r;
     longint when;
     access(CMD_REG_WRITE, address, value, 0, r);
@@ -362,7 +362,7 @@ module crq_ring_master
     if (r.status == STATUS_DONE) sb.model.register_write(address, value, when);
   endtask
 
-  task automatic state_read(input int queue, output logic [31:0] value);
+  task automatic run_state_read(input int queue, output logic [31:0] value);
     access_t r;
     string fault;
     access(CMD_STATE_READ, 16'(queue), 0, 0, r);
@@ -372,7 +372,7 @@ module crq_ring_master
     if (fault != "") sb.error(fault);
   endtask
 
-  task automatic profile_write(input int queue, input logic [31:0] value);
+  task automatic run_profile_write(input int queue, input logic [31:0] value);
     access_t r;
     access(CMD_PROFILE_WRITE, 16'(queue), value, 0, r);
     if (r.abandoned) begin
@@ -394,10 +394,77 @@ module crq_ring_master
   endtask
 
   // An unused command must come back with status 2
-  task automatic bad_command(input logic [2:0] command);
+  task automatic run_bad_command(input logic [2:0] command);
     access_t r;
     access(command, 16'h0001, 32'h0000_00ff, 0, r);
     if (r.answered && r.status != STATUS_BAD) sb.error($sformatf("command %0d gave status %0d", command, r.status));
+  endtask
+
+  // Calls from the runs
+  // One process makes every register and state access, so that each kind is built once in Verilator however
+  // many calls the runs make. A call hands its access to that process and waits for it to end.
+  typedef enum int {JOB_REG_READ, JOB_REG_WRITE, JOB_STATE_READ, JOB_PROFILE_WRITE, JOB_BAD_COMMAND} job_t;
+
+  job_t job_kind;
+  logic [15:0] job_address;
+  logic [31:0] job_value;
+  bit job_owned;
+  bit job_given;
+
+  initial begin
+    job_owned = 0;
+    job_given = 0;
+    forever begin
+      wait (job_given);
+      case (job_kind)
+        JOB_REG_READ: run_reg_read(job_address, job_value);
+        JOB_REG_WRITE: run_reg_write(job_address, job_value);
+        JOB_STATE_READ: run_state_read(int'(job_address), job_value);
+        JOB_PROFILE_WRITE: run_profile_write(int'(job_address), job_value);
+        default: run_bad_command(job_value[2:0]);
+      endcase
+      job_given = 0;
+    end
+  end
+
+  task automatic job(input job_t kind, input logic [15:0] address, inout logic [31:0] value);
+    while (job_owned) wait (!job_owned);
+    job_owned = 1;
+    job_kind = kind;
+    job_address = address;
+    job_value = value;
+    job_given = 1;
+    wait (!job_given);
+    value = job_value;
+    job_owned = 0;
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] value);
+    value = 0;
+    job(JOB_REG_READ, address, value);
+  endtask
+
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] value);
+    logic [31:0] data;
+    data = value;
+    job(JOB_REG_WRITE, address, data);
+  endtask
+
+  task automatic state_read(input int queue, output logic [31:0] value);
+    value = 0;
+    job(JOB_STATE_READ, 16'(queue), value);
+  endtask
+
+  task automatic profile_write(input int queue, input logic [31:0] value);
+    logic [31:0] data;
+    data = value;
+    job(JOB_PROFILE_WRITE, 16'(queue), data);
+  endtask
+
+  task automatic bad_command(input logic [2:0] command);
+    logic [31:0] data;
+    data = 32'(command);
+    job(JOB_BAD_COMMAND, 16'h0001, data);
   endtask
 
 endmodule

@@ -20,9 +20,21 @@ package crq_scoreboard_pkg;
     int queue;
     bit change;
     bit certain;
+    logic [1:0] old_level;
+    logic [1:0] new_level;
   } state_write_t;
 
   localparam int BITMAP_WORDS = QUEUES / 64;
+
+  // Runs of entries from levels 1 to 3 while level 0 has work (revision B0), as the probes count them
+  typedef enum int {RUN_LEVEL0, RUN_IDLE, RUN_RESET} run_end_t;
+
+  typedef struct {
+    int length;
+    run_end_t ending;
+    bit paused;
+    bit higher_waiting;
+  } run_t;
 
   class crq_scoreboard;
 
@@ -146,6 +158,8 @@ package crq_scoreboard_pkg;
       write.certain = level_certain(q);
       old_level = model.level[q];
       write.change = model.update(q, depth, now, stall_total);
+      write.old_level = old_level;
+      write.new_level = model.level[q];
       write.edge_due = now + WRITE_LATENCY;
       write.accepted = now;
       write.queue = q;
@@ -193,6 +207,8 @@ package crq_scoreboard_pkg;
       longint lower;
       byte epochs;
       string fault;
+      longint written;
+      bit withdrawn;
 
       c.level = data[511:510];
       c.count = int'(data[509:503]);
@@ -255,8 +271,17 @@ package crq_scoreboard_pkg;
 
       // entries against the marks
       foreach (c.queues[i]) begin
+        withdrawn = state.withdrawn_in(c.queues[i], c.level);
         fault = state.listing(c.queues[i], c.level, first_beat, stall_at_first);
         if (fault != "") error(fault);
+        if (!before_reset) begin
+          written = -1;
+          if (state.listed_kind == LISTED_CHANGE && !withdrawn && mark_level[c.queues[i]] == c.level) begin
+            written = mark_written[c.queues[i]];
+          end
+          fault = model.level0_listing(c.queues[i], c.level, written);
+          if (fault != "") error(fault);
+        end
         if (!before_reset && state.listed_by_sweep && slots_at_first < SWEEP_PASS_SLOTS
             && c.queues[i] / 8 > slots_at_first + 2) begin
           error($sformatf("queue %0d listed by the sweep %0d free slots after the reset, before the sweep can reach its word",

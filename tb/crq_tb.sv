@@ -36,6 +36,7 @@ module crq_tb;
   logic [8:0]   scan_out;
 
   string test;
+  string revision;
   int seed;
   longint watchdog_cycles;
   crq_random rng;
@@ -114,11 +115,22 @@ module crq_tb;
   // While the ring makes no state access and no clear waits, each of them is the sweep's, so the
   // count is then the number of the sweep's next word.
   longint refused_slots;
+  longint refused_edge;
 
   always @(negedge clk) begin
-    if (rst_n !== 1'b1) refused_slots = 0;
-    else if (u_monitor.running && upd_ready === 1'b0) refused_slots++;
+    if (rst_n !== 1'b1) begin
+      refused_slots = 0;
+      refused_edge = -1;
+    end else if (u_monitor.running && upd_ready === 1'b0) begin
+      refused_slots++;
+      refused_edge = sb.now + 1;
+    end
   end
+
+  // Time of the last core edge, to place ring accesses against core edges
+  realtime core_edge_time;
+
+  always @(posedge clk) core_edge_time = $realtime;
 
   // Clocks: the core period comes last on the command line, the ring runs at 8 ns with its own phase
   initial begin
@@ -426,6 +438,12 @@ module crq_tb;
 `ifdef CRQ_PROBES
     sb.note($sformatf("%0d state writes of updates checked", u_probes.state_writes_checked));
     if (u_monitor.transfers > 0 && u_probes.state_writes_checked == 0) sb.error("no state write of an update was checked");
+    if (sb.model.revision_b0) begin
+      sb.note($sformatf("level 0 runs: at most %0d entries from levels 1 to 3 in a row, %0d forced turns of up to %0d entries",
+                        u_probes.longest_run, u_probes.forced_turns, u_probes.longest_turn));
+      sb.note($sformatf("level 0 runs judged by the work at the packer's acceptance: at most %0d in a row, over 15 in %0d runs",
+                        u_probes.accepted_run_max, u_probes.accepted_over));
+    end
 `endif
     $display("SUMMARY test %s: %0d updates, %0d cells, %0d entries, %0d ring accesses, %0d cycles, %0d errors",
              test, u_monitor.transfers, sb.cells, sb.entries, u_ring.accesses, sb.now, sb.errors);
@@ -863,6 +881,7 @@ module crq_tb;
     end
     u_ring.reg_write(REG_IDLE_CYCLES, 64);
     u_upd.random_stream = 0;
+    if (sb.model.revision_b0) cut_status_writes();
   endtask
 
   // core reset at each beat of a cell, in mid-traffic, and accesses right after
@@ -1173,6 +1192,17 @@ module crq_tb;
     sb.keep_cells = 1;
   endtask
 
+  // In B0 level 0 takes a turn after 15 entries of a higher level while it has work, and the fillers left
+  // in the scanner are such work. A run that must pack without a break has them moved to another level.
+  task automatic fillers_away(logic [1:0] run_level);
+    if (!sb.model.revision_b0) return;
+    for (int q = QUEUES - 2048; q < QUEUES; q++) begin
+      if (sb.model.pending[q] && sb.model.level[q] == 2'd0) plan(q, run_level == 2'd1 ? 2'd3 : 2'd1);
+    end
+    wait_driver_idle();
+    sync_plan();
+  endtask
+
   task automatic release_scanner();
     wait_driver_idle();
     cycles(20);
@@ -1262,6 +1292,7 @@ module crq_tb;
     end
     base = start + 3 * 64;
     stall_scanner();
+    fillers_away(2'd2);
     for (int i = 3; i >= 1; i--) begin
       run.push_back(base - 64 * i);
       plan(base - 64 * i, 2'd2, 10);
@@ -1581,6 +1612,7 @@ module crq_tb;
     start = free_region(rng.range(0, 60) * 64, 3 * 64 + 3 * CELL_ENTRIES + 20 * longs);
     base = start + 3 * 64;
     stall_scanner();
+    fillers_away(level);
     for (int i = 3; i >= 1; i--) begin
       run.push_back(base - 64 * i);
       plan(base - 64 * i, level, 10);
@@ -1842,11 +1874,750 @@ module crq_tb;
     u_upd.random_stream = 0;
   endtask
 
+  // revision B0: the level 0 run counter
+
+  // Queues at level 1, listed, whose move to level 0 makes a level 0 mark: five in each bitmap word from
+  // word 150 up, clear of the regions that the runs take for their higher marks
+  int level1_pool [$];
+
+  task automatic fill_level1_pool();
+    int q;
+    sync_plan();
+    level1_pool.delete();
+    for (int word = 150; word < 220; word++) begin
+      for (int k = 0; k < 5; k++) begin
+        q = word * 64 + 12 * k + rng.range(0, 11);
+        if (planned[q] != 2'd0) continue;
+        plan(q, 2'd1);
+        level1_pool.push_back(q);
+        while (u_upd.directed.size() > 8) @(posedge clk);
+      end
+    end
+    wait_quiet();
+  endtask
+
+  // Level 0 marks from the pool, each in a bitmap word of its own if asked
+  function automatic void level0_marks(int count, ref int marked [$], input bit own_words = 1);
+    bit clash;
+    marked.delete();
+    for (int i = 0; i < level1_pool.size() && marked.size() < count; i++) begin
+      clash = 0;
+      if (own_words) foreach (marked[k]) if (marked[k] / 64 == level1_pool[i] / 64) clash = 1;
+      if (clash) continue;
+      marked.push_back(level1_pool[i]);
+      plan(level1_pool[i], 2'd0);
+      level1_pool.delete(i);
+      i--;
+    end
+    if (marked.size() < count) sb.error($sformatf("only %0d of %0d level 0 marks could be made", marked.size(), count));
+  endfunction
+
+  // Marks at a level behind a stalled scanner: three decoys, one to a word, take the level's held and
+  // prefetched words, so that the rest wait whole in the next word and are peeled without a pause.
+  task automatic higher_marks(int count, logic [1:0] level, ref int marked [$]);
+    int base;
+    sync_plan();
+    base = free_region(rng.range(0, 100) * 64, 3 * 64 + count);
+    marked.delete();
+    for (int i = 0; i < 3 && i < count; i++) begin
+      marked.push_back(base + 64 * i);
+      plan(base + 64 * i, level, 10);
+    end
+    wait_driver_idle();
+    cycles(10);
+    for (int i = 3; i < count; i++) begin
+      marked.push_back(base + 3 * 64 + i - 3);
+      plan(base + 3 * 64 + i - 3, level);
+    end
+    wait_driver_idle();
+  endtask
+
+  // Every level 0 mark that waits, the stall's fillers among them, withdrawn to level 1
+  task automatic withdraw_level0();
+    for (int q = 0; q < QUEUES; q++) begin
+      if (sb.model.pending[q] && sb.model.level[q] == 2'd0) plan(q, 2'd1);
+    end
+    wait_driver_idle();
+  endtask
+
+  task automatic back_to_level0(int queues [$]);
+    foreach (queues[i]) if (planned[queues[i]] != 2'd0) plan(queues[i], 2'd0);
+    wait_quiet();
+  endtask
+
+  // The runs that the probes counted since a point
+  function automatic longint runs_mark();
+`ifdef CRQ_PROBES
+    return u_probes.runs_total;
+`else
+    return 0;
+`endif
+  endfunction
+
+  function automatic void runs_from(longint first, ref run_t found [$]);
+    longint dropped;
+    found.delete();
+`ifdef CRQ_PROBES
+    dropped = u_probes.runs_total - u_probes.runs.size();
+    for (longint i = first > dropped ? first : dropped; i < u_probes.runs_total; i++) found.push_back(u_probes.runs[i - dropped]);
+`endif
+  endfunction
+
+  // Runs as the notes show them: the length, then F where level 0 took its turn while a higher mark waited,
+  // L where it took an entry otherwise, I where it lost its work and R at a core reset, and p after a pause
+  function automatic string run_text(run_t found [$]);
+    string text;
+    text = "";
+    foreach (found[i]) begin
+      text = {text, $sformatf(" %0d%s%s", found[i].length,
+                              found[i].ending == RUN_LEVEL0 ? (found[i].higher_waiting ? "F" : "L") :
+                              found[i].ending == RUN_IDLE ? "I" : "R", found[i].paused ? "p" : "")};
+    end
+    return text;
+  endfunction
+
+  // Entries from levels 1 to 3 taken since level 0's run began; without the probes, an estimate from time
+  task automatic wait_run_length(int length, longint started);
+    int waited;
+    waited = 0;
+`ifdef CRQ_PROBES
+    while (u_probes.run_length < length && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 3000) sb.error($sformatf("the run never reached %0d entries from levels 1 to 3", length));
+`else
+    while (sb.now < started + 20 + length) @(posedge clk);
+`endif
+  endtask
+
+  // A stalled scanner with level 0 marks written first and then count marks at level 3, all released at
+  // once. The first run holds min(count, 15) entries and ends at a level 0 entry.
+  task automatic candidate_run(int count, int level0_count);
+    int lows [$];
+    int highs [$];
+    longint first;
+    run_t found [$];
+    int expected;
+    int index;
+    stall_scanner();
+    first = runs_mark();
+    level0_marks(level0_count, lows);
+    wait_driver_idle();
+    cycles(10);
+    higher_marks(count, 2'd3, highs);
+    release_scanner();
+    runs_from(first, found);
+    sb.note($sformatf("%0d candidates from level 3 with %0d level 0 marks: runs%s", count, level0_count, run_text(found)));
+`ifdef CRQ_PROBES
+    // a last part run after level 0's only mark has gone is not counted, so only full runs follow the first
+    expected = count <= LEVEL0_RUN_LIMIT ? count : LEVEL0_RUN_LIMIT;
+    index = 0;
+    for (int part = 0; part < (count <= LEVEL0_RUN_LIMIT ? 1 : count / LEVEL0_RUN_LIMIT); part++) begin
+      while (index < found.size() && found[index].length == 0) index++;
+      if (index >= found.size() || found[index].length != expected || found[index].ending != RUN_LEVEL0
+          || found[index].paused) begin
+        sb.error($sformatf("%0d candidates behind level 0: expected run %0d to hold %0d entries and end at level 0, the runs were%s",
+                           count, part + 1, expected, run_text(found)));
+        break;
+      end
+      index++;
+    end
+`endif
+    back_to_level0(highs);
+  endtask
+
+  // Level 0 takes an entry in mid-count when the higher levels run dry, and the run that starts again
+  // once they fill must get its full length.
+  task automatic mid_count_entry();
+    int lows [$];
+    int highs [$];
+    int more [$];
+    longint first;
+    int base;
+    int waited;
+    bit seen;
+    run_t found [$];
+    stall_scanner();
+    first = runs_mark();
+    level0_marks(40, lows, 0);
+    wait_driver_idle();
+    cycles(10);
+    higher_marks(6, 2'd3, highs);
+    sync_plan();
+    base = free_region(rng.range(0, 100) * 64, 64);
+    u_sink.pattern = READY_ALWAYS;
+    waited = 0;
+    seen = 0;
+    while (!seen && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+      runs_from(first, found);
+      foreach (found[i]) if (found[i].ending == RUN_LEVEL0 && found[i].length > 0 && !found[i].higher_waiting) seen = 1;
+`ifndef CRQ_PROBES
+      seen = waited > 40;
+`endif
+    end
+    for (int i = 0; i < 40; i++) begin
+      more.push_back(base + i);
+      plan(base + i, 2'd2);
+    end
+    release_scanner();
+    runs_from(first, found);
+    sb.note($sformatf("level 0 in mid-count: runs%s", run_text(found)));
+`ifdef CRQ_PROBES
+    seen = 0;
+    foreach (found[i]) begin
+      if (found[i].ending == RUN_LEVEL0 && found[i].length > 0 && found[i].length < LEVEL0_FORCED_FROM
+          && !found[i].higher_waiting) begin
+        for (int k = i + 1; k < found.size(); k++) if (found[k].higher_waiting && found[k].length >= LEVEL0_FORCED_FROM) seen = 1;
+      end
+    end
+    if (!seen) sb.error($sformatf("no full run followed a level 0 entry in mid-count, the runs were%s", run_text(found)));
+`endif
+    foreach (more[i]) highs.push_back(more[i]);
+    back_to_level0(highs);
+  endtask
+
+  // A core reset in mid-count; afterwards a run of 16 candidates is cut after 15 again
+  task automatic reset_in_count();
+    int lows [$];
+    int highs [$];
+    longint first;
+    longint started;
+    run_t found [$];
+    stall_scanner();
+    first = runs_mark();
+    level0_marks(1, lows);
+    wait_driver_idle();
+    cycles(10);
+    higher_marks(40, 2'd3, highs);
+    cycles(20);
+    u_sink.pattern = READY_ALWAYS;
+    started = sb.now;
+    wait_run_length(6, started);
+    core_reset(20, 0.3);
+    wait_for_ready();
+    sb.keep_cells = 0;
+    runs_from(first, found);
+    sb.note($sformatf("core reset in mid-count: runs%s", run_text(found)));
+`ifdef CRQ_PROBES
+    if (found.size() == 0 || found[$].ending != RUN_RESET || found[$].length == 0
+        || found[$].length >= LEVEL0_FORCED_FROM) begin
+      sb.error($sformatf("the core reset did not come in mid-count, the runs were%s", run_text(found)));
+    end
+`endif
+    fill_level1_pool();
+    candidate_run(16, 1);
+  endtask
+
+  // Level 0's only mark is withdrawn by a level change in mid-count; a new mark later gets a full run
+  task automatic emptied_in_count();
+    int lows [$];
+    int highs [$];
+    int again [$];
+    longint first;
+    longint started;
+    bit seen;
+    run_t found [$];
+    stall_scanner();
+    withdraw_level0();
+    first = runs_mark();
+    level0_marks(1, lows);
+    wait_driver_idle();
+    cycles(10);
+    higher_marks(70, 2'd3, highs);
+    cycles(20);
+    u_sink.pattern = READY_ALWAYS;
+    started = sb.now;
+    wait_run_length(2, started);
+    plan(lows[0], 2'd1);
+    wait_driver_idle();
+    cycles(20);
+    level0_marks(1, again);
+    release_scanner();
+    runs_from(first, found);
+    sb.note($sformatf("level 0 emptied in mid-count: runs%s", run_text(found)));
+`ifdef CRQ_PROBES
+    seen = 0;
+    foreach (found[i]) begin
+      if (found[i].ending == RUN_IDLE && found[i].length < LEVEL0_FORCED_FROM) begin
+        for (int k = i + 1; k < found.size(); k++) begin
+          if (found[k].higher_waiting && found[k].length == LEVEL0_RUN_LIMIT && !found[k].paused) seen = 1;
+        end
+      end
+    end
+    if (!seen) sb.error($sformatf("no run of 15 followed level 0 emptied in mid-count, the runs were%s", run_text(found)));
+`endif
+    foreach (lows[i]) highs.push_back(lows[i]);
+    back_to_level0(highs);
+  endtask
+
+  // cell_ready held low in the middle of a run, then random back-pressure over a long one
+  task automatic stalled_runs();
+    int lows [$];
+    int highs [$];
+    longint first;
+    longint started;
+    run_t found [$];
+    stall_scanner();
+    first = runs_mark();
+    level0_marks(2, lows);
+    wait_driver_idle();
+    cycles(10);
+    higher_marks(50, 2'd3, highs);
+    cycles(20);
+    u_sink.pattern = READY_ALWAYS;
+    started = sb.now;
+    wait_run_length(8, started);
+    u_sink.pattern = READY_HOLD_LOW;
+    cycles(300);
+    release_scanner();
+    runs_from(first, found);
+    sb.note($sformatf("cell_ready held low in mid-run: runs%s", run_text(found)));
+    back_to_level0(highs);
+
+    stall_scanner();
+    level0_marks(3, lows);
+    wait_driver_idle();
+    cycles(10);
+    higher_marks(80, 2'd2, highs);
+    u_sink.pattern = READY_RANDOM;
+    u_sink.percent = 50;
+    cycles(3000);
+    release_scanner();
+    back_to_level0(highs);
+  endtask
+
+  // Levels 1 to 3 kept busy by a stream of level changes among them while level 0 gets a mark now and then
+  task automatic busy_levels(int length);
+    int base;
+    int busy [$];
+    int q;
+    longint stop;
+    longint forced;
+    sync_plan();
+    base = QUEUES / 2 + rng.range(0, 16) * 64;
+    base = free_region(base, 4 * 64);
+    for (int i = 0; i < 4 * 64; i++) begin
+      busy.push_back(base + i);
+      plan(base + i, 2'(rng.range(1, 3)));
+      while (u_upd.directed.size() > 8) @(posedge clk);
+    end
+    wait_quiet();
+`ifdef CRQ_PROBES
+    forced = u_probes.forced_turns;
+`endif
+    stop = sb.now + length;
+    while (sb.now < stop) begin
+      while (u_upd.directed.size() < 2) begin
+        if (rng.chance(1) && level1_pool.size() > 0) begin
+          q = level1_pool.pop_front();
+          plan(q, 2'd0);
+        end else begin
+          q = busy[rng.range(0, busy.size() - 1)];
+          plan(q, 2'(1 + (int'(planned[q]) + rng.range(0, 1)) % 3));
+        end
+      end
+      @(posedge clk);
+    end
+    wait_quiet();
+`ifdef CRQ_PROBES
+    sb.note($sformatf("busy levels 1 to 3: %0d forced turns of level 0", u_probes.forced_turns - forced));
+    if (u_probes.forced_turns == forced) sb.error("level 0 was never forced while levels 1 to 3 were busy");
+`endif
+    back_to_level0(busy);
+  endtask
+
+  task automatic test_b0_run();
+    int counts [] = '{14, 15, 16, 13, 31};
+    if (!sb.model.revision_b0) sb.error("the b0_run run is for revision B0 (+revision=B0)");
+`ifdef CRQ_PROBES
+    u_probes.b0_exact = 1;
+`endif
+    fill_level1_pool();
+    busy_levels(6000);
+    foreach (counts[i]) candidate_run(counts[i], counts[i] > 16 ? 2 : 1);
+    mid_count_entry();
+    emptied_in_count();
+    stalled_runs();
+    reset_in_count();
+    // the final tick lets the sweep mark level 0 queues, which the probes do not see
+`ifdef CRQ_PROBES
+    u_probes.b0_exact = 0;
+`endif
+  endtask
+
+  // revision B0: the overdue flag
+
+  localparam int PASS_CYCLES = SWEEP_PASS_SLOTS * 8;
+  localparam int TICK_TWO_PASSES = 2 * PASS_CYCLES + 400;
+  localparam int OVERDUE_WORDS = 32;
+  localparam int OVERDUE_STRIDE = 56;
+
+  // Core edges from the start of a ring access to the edge that takes it: a request sent from the next
+  // ring edge reaches the core from the fifth edge after that, and the core takes it after its
+  // synchronizer. The offset is learnt from the probes' record of each STATUS access.
+  int status_offset = 3;
+  bit status_offset_learnt = 0;
+
+  function automatic longint core_edge_after(realtime t);
+    return sb.now + longint'($floor((t - core_edge_time) / period_ns)) + 1;
+  endfunction
+
+  function automatic longint taken_if_sent_now();
+    return core_edge_after($realtime - 0.1 + 6.0 * RING_PERIOD_NS) + status_offset;
+  endfunction
+
+  // A STATUS read or write sent from a ring edge, with the core edge that took it where the probes see it.
+  // With aim at zero or more, the access starts from the first ring edge at which it would be taken on
+  // edge aim - 1 or later.
+  task automatic status_access(bit write, logic [31:0] data, output logic [31:0] value, output longint taken_at,
+                               input longint aim = -1);
+    longint first;
+    longint predicted;
+    value = 0;
+    taken_at = -1;
+    while (!u_ring.ready_to_send()) @(posedge ring_clk);
+    do begin
+      @(posedge ring_clk);
+      #(0.1);
+      predicted = taken_if_sent_now();
+    end while (aim >= 0 && predicted < aim - 1);
+`ifdef CRQ_PROBES
+    first = u_probes.status_count;
+`endif
+    if (write) u_ring.reg_write(REG_STATUS, data);
+    else u_ring.reg_read(REG_STATUS, value);
+`ifdef CRQ_PROBES
+    taken_at = u_probes.status_taken(first);
+    if (taken_at >= 0 && !status_offset_learnt) begin
+      status_offset += int'(taken_at - predicted);
+      status_offset_learnt = 1;
+    end
+`endif
+  endtask
+
+  // A read of STATUS whose overdue bit the run expects, 1 or 0
+  task automatic expect_overdue(int expected, string reason);
+    logic [31:0] value;
+    longint taken_at;
+    status_access(0, 0, value, taken_at);
+    if (value[1] !== 1'(expected)) begin
+      sb.error($sformatf("STATUS.overdue read %0d, expected %0d: %s", value[1], expected, reason));
+    end
+  endtask
+
+  // A write 1 to clear of STATUS cut by a ring reset after some ring cycles. A write that the core took
+  // keeps its effect, and the probes tell whether it did (1 or 0, else -1).
+  task automatic cut_status_write(logic [31:0] data, int delay, output int taken);
+    longint first;
+    taken = -1;
+`ifdef CRQ_PROBES
+    first = u_probes.status_count;
+`endif
+    fork
+      u_ring.reg_write(REG_STATUS, data);
+      begin
+        repeat (delay) @(posedge ring_clk);
+        ring_reset(rng.range(2, 5));
+      end
+    join
+    // The core can still take the cut request in the few cycles after its own view of the ring reset ends.
+    while (!u_ring.ready_to_send()) @(posedge ring_clk);
+`ifdef CRQ_PROBES
+    taken = u_probes.status_written(first, data[2:0]);
+`endif
+  endtask
+
+  // The edge of the coming slot of a sweep word. The probes see the sweep's grants; without them we take
+  // the slots that upd_ready refused since the core reset, which are all the sweep's while no ring state
+  // access and no relief slot comes.
+  function automatic longint slot_ahead(int word);
+    longint last;
+    int last_word;
+    int ahead;
+    last = refused_edge;
+    last_word = int'((refused_slots - 1) % STATE_WORDS);
+`ifdef CRQ_PROBES
+    last = u_probes.last_slot_edge;
+    last_word = u_probes.last_slot_word;
+`endif
+    ahead = (word - last_word + STATE_WORDS) % STATE_WORDS;
+    if (ahead == 0) ahead = STATE_WORDS;
+    return last + 8 * ahead;
+  endfunction
+
+  function automatic int sweep_next_word();
+`ifdef CRQ_PROBES
+    return (u_probes.last_slot_word + 1) % STATE_WORDS;
+`else
+    return int'(refused_slots % STATE_WORDS);
+`endif
+  endfunction
+
+  task automatic wait_edge(longint target);
+    while (sb.now < target) @(posedge clk);
+  endtask
+
+  // Whether an access sent from one of the coming ring edges, from some cycles on, would be taken exactly on
+  // edge aim
+  function automatic bit aim_possible(longint aim, int from_cycles);
+    realtime edge_time;
+    longint taken;
+    edge_time = 4.37 + RING_PERIOD_NS * $ceil(($realtime + from_cycles * period_ns - 4.37) / RING_PERIOD_NS);
+    for (int i = 0; i < 200; i++) begin
+      taken = core_edge_after(edge_time + i * RING_PERIOD_NS + 6.0 * RING_PERIOD_NS) + status_offset;
+      if (taken == aim) return 1;
+      if (taken > aim) return 0;
+    end
+    return 0;
+  endfunction
+
+  // One pass of the sweep over the overdue words, with something tried between each pair of sets: a write
+  // 1 to clear, one cut by a ring reset, and with the probes, a read or a write 1 to clear aimed at the
+  // next set's edge and judged by a read after it.
+  int aimed_hits [2];
+  int aimed_tries;
+  int cut_taken [2];
+
+  task automatic overdue_pass(int words [$], bit first_pass);
+    longint sets [$];
+    int order [$];
+    logic [31:0] value;
+    longint taken_at;
+    longint aimed_at;
+    longint target;
+    longint after;
+    int step;
+    int aimed_kind;
+    int taken;
+    bit aimed;
+    aimed = 0;
+    foreach (words[i]) begin
+      sets.push_back(slot_ahead(words[i]) + 4);
+      order.push_back(i);
+    end
+    order.sort with (sets[item]);
+
+    if (first_pass && sets[order[0]] > sb.now + 200) expect_overdue(0, "the sweep had not yet visited an overdue queue");
+    foreach (order[j]) begin
+      wait_edge(sets[order[j]] + 2);
+      after = j + 1 < order.size() ? sets[order[j + 1]] : sets[order[0]] + PASS_CYCLES;
+      step = first_pass ? j % 4 : 2;
+`ifdef CRQ_PROBES
+      if (aimed) begin
+        status_access(0, 0, value, taken_at);
+        target = u_probes.slot_edge[words[order[j]]] + 4;
+        if (value[1] !== (aimed_kind == 1 ? 1'(aimed_at <= target) : 1'b1)) begin
+          sb.error($sformatf("STATUS.overdue read %0d after a %s taken on edge %0d, the set of word %0d on edge %0d",
+                             value[1], aimed_kind == 1 ? "write 1 to clear" : "read", aimed_at, words[order[j]], target));
+        end
+        aimed = 0;
+        continue;
+      end
+      if (step == 2 && (j + 1 == order.size() || !aim_possible(after, 150))) step = 3;
+`else
+      if (step == 2) step = 3;
+`endif
+      if (step == 0) begin
+        expect_overdue(1, $sformatf("the sweep visited word %0d of a queue two epochs old and pending", words[order[j]]));
+        status_access(1, 32'h2, value, taken_at);
+        expect_overdue(0, "written 1 to clear, with no overdue word visited since");
+      end else if (step == 1) begin
+        cut_status_write(32'h2, rng.range(0, 8), taken);
+        status_access(0, 0, value, taken_at);
+        if (taken >= 0) begin
+          cut_taken[taken]++;
+          if (value[1] !== 1'(!taken)) begin
+            sb.error($sformatf("STATUS.overdue read %0d after a write 1 to clear cut by a ring reset, which the core %s",
+                               value[1], taken ? "took" : "never took"));
+          end
+        end
+      end else if (step == 2) begin
+        aimed_kind = aimed_hits[0] <= aimed_hits[1] ? 0 : 1;
+        aimed_tries++;
+        if (aimed_kind == 0) status_access(1, 32'h2, value, taken_at);
+        status_access(aimed_kind == 1, 32'h2, value, aimed_at, after);
+        wait_edge(after + 1);
+`ifdef CRQ_PROBES
+        target = u_probes.slot_edge[words[order[j + 1]]] + 4;
+`endif
+        if (target != after) sb.error($sformatf("the sweep visited word %0d on edge %0d, expected %0d", words[order[j + 1]], target - 4, after - 4));
+        if (aimed_at == target) aimed_hits[aimed_kind]++;
+        if (aimed_kind == 0 && value[1] !== 1'(aimed_at > target)) begin
+          sb.error($sformatf("STATUS.overdue read %0d on edge %0d, the flag cleared before and set on edge %0d (A + 4 of word %0d)",
+                             value[1], aimed_at, target, words[order[j + 1]]));
+        end
+        sb.note($sformatf("%s aimed at edge %0d taken on edge %0d", aimed_kind == 1 ? "write 1 to clear" : "read", target, aimed_at));
+        aimed = 1;
+      end else begin
+        expect_overdue(1, $sformatf("the sweep visited word %0d of a queue two epochs old and pending", words[order[j]]));
+      end
+      if (step != 2 && sb.now >= after) sb.error($sformatf("the steps after the set of word %0d ran past the next set", words[order[j]]));
+    end
+  endtask
+
+  // Light traffic over an epoch, each level change far ahead of the sweep, so that it is listed long
+  // before the sweep comes. The block drains, and the flag must stay clear.
+  task automatic drained_epoch(int length, int spared);
+    longint stop;
+    int word;
+    int q;
+    stop = sb.now + length;
+    while (sb.now < stop - 400) begin
+      sync_plan();
+      word = (sweep_next_word() + rng.range(300, 1700)) % STATE_WORDS;
+      q = word * 8 + rng.range(0, 7);
+      if (q / 8 != spared / 8) plan(q, other_level(q));
+      cycles(rng.range(600, 2400));
+      if (rng.chance(20)) expect_overdue(0, "a block that drains between ticks");
+    end
+    wait_edge(stop);
+    expect_overdue(0, "a block that drains between ticks, at the end of the epoch");
+  endtask
+
+  // A level change of queue q written on edge A - 1 of the coming slot of its word, so the sweep finds its
+  // mark pending although it is listed a few cycles later
+  task automatic change_before_visit(int q);
+    longint slot;
+    longint written;
+    sync_plan();
+    slot = slot_ahead(q / 8);
+    wait_edge(slot - 8);
+    #(0.1);
+    plan(q, planned[q] == 2'd0 ? 2'd1 : 2'd0);
+    wait_driver_idle();
+    written = sb.last_change_accept + WRITE_LATENCY;
+    if (sb.last_change_queue != q || written < slot - 2 || written > slot) begin
+      sb.error($sformatf("the level change of queue %0d was written on edge %0d, not just before the sweep's slot on edge %0d",
+                         q, written, slot));
+    end
+    wait_edge(slot + 40);
+  endtask
+
+  task automatic test_b0_overdue();
+    int words [$];
+    int queues [$];
+    int start;
+    int q;
+    int b1_queue;
+    longint tick_at;
+    logic [31:0] value;
+    longint taken_at;
+    if (!sb.model.revision_b0) sb.error("the b0_overdue run is for revision B0 (+revision=B0)");
+    aimed_hits = '{0, 0};
+    aimed_tries = 0;
+    cut_taken = '{0, 0};
+    for (int i = 0; i < 3; i++) expect_overdue(0, "after power-up");
+
+    // queues marked while cell_ready stays low, one in every 56th state word below the fillers
+    stall_scanner();
+    start = rng.range(0, OVERDUE_STRIDE - 1);
+    for (int k = 0; k < OVERDUE_WORDS; k++) begin
+      words.push_back(start + k * OVERDUE_STRIDE);
+      q = words[k] * 8 + rng.range(0, 7);
+      queues.push_back(q);
+      plan(q, 2'd1);
+    end
+    wait_driver_idle();
+    cycles(20);
+    expect_overdue(0, "marks pending, no tick yet");
+
+    // two epochs with ticks two passes apart, and the first visits after the second tick set the flag
+    tick();
+    cycles(TICK_TWO_PASSES);
+    expect_overdue(0, "marks pending for one epoch");
+    tick();
+    overdue_pass(words, 1);
+`ifdef CRQ_PROBES
+    for (int pass = 1; pass < 4 && (aimed_hits[0] == 0 || aimed_hits[1] == 0); pass++) overdue_pass(words, 0);
+    sb.note($sformatf("aimed accesses: %0d reads and %0d writes 1 to clear on the edge of a set, of %0d",
+                      aimed_hits[0], aimed_hits[1], aimed_tries));
+    if (aimed_hits[0] == 0) sb.error("no read of STATUS was taken on the edge that set the overdue flag");
+    if (aimed_hits[1] == 0) sb.error("no write 1 to clear of STATUS was taken on the edge that set the overdue flag");
+    sb.note($sformatf("writes 1 to clear cut by a ring reset: %0d taken by the core, %0d not", cut_taken[1], cut_taken[0]));
+    if (cut_taken[0] == 0 || cut_taken[1] == 0) sb.error("the ring resets did not cut writes 1 to clear on both sides of the core's edge");
+`endif
+    // the flag stays set once its queues are listed, through writes that leave bit 1 and a ring reset
+    wait_edge(slot_ahead(words[0]) + 10);
+    release_scanner();
+    expect_overdue(1, "set, and its queues listed since");
+    status_access(1, 32'h4, value, taken_at);
+    expect_overdue(1, "written 1 to bit 2 only");
+    status_access(1, 32'hFFFF_FFFD, value, taken_at);
+    expect_overdue(1, "written 1 to every bit but bit 1");
+    ring_reset(4);
+    expect_overdue(1, "set before a ring reset");
+    core_reset(20, 0.3);
+    wait_for_ready();
+    expect_overdue(0, "after a core reset");
+
+    // a drained block over ticks two passes apart, then three visits of one word, each just after a level
+    // change of the same queue: the queue is pending at every visit and its report epoch is not renewed, so
+    // the third visit, two epochs on, sets the flag although every mark was listed
+    b1_queue = -1;
+    for (int epoch = 0; epoch < 2; epoch++) begin
+      tick();
+      drained_epoch(TICK_TWO_PASSES, b1_queue);
+    end
+    tick();
+    tick_at = sb.now;
+    b1_queue = ((sweep_next_word() + rng.range(400, 1200)) % STATE_WORDS) * 8 + rng.range(0, 7);
+    sb.note($sformatf("queue %0d changes level just before each visit of the sweep", b1_queue));
+    for (int visit = 0; visit < 2; visit++) begin
+      change_before_visit(b1_queue);
+      expect_overdue(0, $sformatf("queue %0d pending at visit %0d after the tick, aged 1", b1_queue, visit + 1));
+    end
+    wait_edge(tick_at + TICK_TWO_PASSES);
+    tick();
+    change_before_visit(b1_queue);
+    expect_overdue(1, $sformatf("queue %0d pending at its third visit, aged 2, though its marks were listed", b1_queue));
+    status_access(1, 32'h2, value, taken_at);
+    expect_overdue(0, "written 1 to clear after the drained block");
+  endtask
+
+  // Revision B0 in the ring_reset run: a write 1 to clear of STATUS cut by a ring reset, with tick_early
+  // set by two ticks while the sweep is off
+  task automatic cut_status_writes();
+    logic [31:0] value;
+    int taken;
+    int seen [2];
+    seen = '{0, 0};
+    u_ring.reg_write(REG_CONTROL, 0);
+    for (int trial = 0; trial < 10; trial++) begin
+      tick();
+      cycles(40);
+      tick();
+      cut_status_write(32'h6, trial % 9, taken);
+      u_ring.reg_read(REG_STATUS, value);
+      if (taken >= 0) begin
+        seen[taken]++;
+        if (value[2] !== 1'(!taken)) begin
+          sb.error($sformatf("STATUS.tick_early read %0d after a write 1 to clear cut by a ring reset, which the core %s",
+                             value[2], taken ? "took" : "never took"));
+        end
+      end
+    end
+    u_ring.reg_write(REG_STATUS, 32'h6);
+    u_ring.reg_write(REG_CONTROL, 1);
+`ifdef CRQ_PROBES
+    sb.note($sformatf("writes 1 to clear cut by a ring reset: %0d taken by the core, %0d not", seen[1], seen[0]));
+    if (seen[0] == 0 || seen[1] == 0) sb.error("the ring resets did not cut writes 1 to clear on both sides of the core's edge");
+`endif
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test)) test = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    watchdog_cycles = test == "epochs" || test == "starve" ? 250000 : 150000;
+    if (!$value$plusargs("revision=%s", revision)) revision = "A0";
+    watchdog_cycles = test == "epochs" || test == "starve" ? 250000 : test == "b0_overdue" ? 450000 : 150000;
     @(posedge clk);
+    if (revision == "B0") sb.model.revision_b0 = 1;
+    else if (revision != "A0") sb.error($sformatf("no revision named %s", revision));
+`ifdef CRQ_PROBES
+    u_probes.b0_runs = sb.model.revision_b0;
+`endif
     rng = new(seed);
     u_upd.seed(seed * 3 + 1);
     u_sink.seed(seed * 5 + 2);
@@ -1865,8 +2636,11 @@ module crq_tb;
       "random": test_random();
       "starve": test_starve();
       "probe_delay": test_probe_delay();
+      "b0_run": test_b0_run();
+      "b0_overdue": test_b0_overdue();
       default: sb.error($sformatf("no test named %s", test));
     endcase
+    order_checks.run(test);
 
     if (test != "workload" && test != "starve") drain();
     finish_run();
