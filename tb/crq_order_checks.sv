@@ -158,5 +158,3 @@ module crq_order_checks;
   endtask
 
 endmodule
-
-bind crq_tb crq_order_checks order_checks ();

@@ -127,6 +127,9 @@ module crq_tb;
     end
   end
 
+  // Order checks after a core reset
+  crq_order_checks order_checks ();
+
   // Time of the last core edge, to place ring accesses against core edges
   realtime core_edge_time;
 
