@@ -240,3 +240,14 @@ without fill, taps included. Runs before commit 4bdb720 used the RTL as it stood
      - 5,312.7
      - 38,174 placed
      - :doc:`signoff`
+   * - so-b0-1
+     - 9428e6d (A0 layout of 744897d with eco/)
+     - B0 sign-off, recorded, open: frozen M1
+     - +33.4
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 5,312.7
+     - 38,174 placed
+     - :doc:`eco-b0`

@@ -16,3 +16,20 @@ crq,setup_slack_ns,0.047094
 crq,synth_cells,31621
 crq,timed_endpoints,28369
 crq,wire_length_um,364494
+crq_b0,bench_sustained_end_ns,23029
+crq_b0,bench_sustained_start_ns,784
+crq_b0,bench_update_mps,787.5
+crq_b0,bench_write_latency_cycles,5
+crq_b0,cell_area_um2,5312.7
+crq_b0,core_area_um2,23867.5
+crq_b0,die_area_um2,25233.1
+crq_b0,excepted_endpoints,325
+crq_b0,exceptions,14
+crq_b0,hold_slack_ns,0.011488
+crq_b0,max_delays_ns,11.111
+crq_b0,period_ns,1.111
+crq_b0,power_mw,46.4107
+crq_b0,setup_slack_ns,0.033354
+crq_b0,synth_cells,31390
+crq_b0,timed_endpoints,28385
+crq_b0,wire_length_um,366440
