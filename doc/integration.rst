@@ -67,8 +67,8 @@ requirements share the limit out between the levels. With the figures below, the
    =======  ==============  =====
    rail     drop            run
    =======  ==============  =====
-   ``VDD``  6.9 mV (0.98%)  so-a0-2
-   ``VSS``  6.8 mV (0.97%)  so-a0-2
+   ``VDD``  6.9 mV (0.98%)  so-a0-3
+   ``VSS``  6.8 mV (0.97%)  so-a0-3
    =======  ==============  =====
 
 Clocks
@@ -241,5 +241,5 @@ tree stay in place, the scan chains are not stitched again, and the same constra
   from level 0. A0 lists a level only while no higher level has work.
 
 The CRQ interface, section Revision B0, gives both rules. The B0 views are made the same way and differ from A0's
-only by the changed logic inside. Setup slack at SS in the func mode is 22.4 ps in run b0-1 against 33.9 ps in the
-layout of run a0-2, and hold at FF is 12.6 ps against 12.5 ps.
+only by the changed logic inside. Sign-off measured a setup slack of +33.4 ps at SS in run so-b0-1 against +47.1 ps in run
+so-a0-3, and a hold slack of +11.5 ps at FF in both.

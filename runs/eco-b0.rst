@@ -2,7 +2,9 @@ The metal-only revision B0
 ==========================
 
 Run b0-1: ``make b0-eco`` on the routed A0 database of run a0-2 (commit 744897d) with the patches of ``eco/``, and
-the partial sign-off run so-b0-t1 (``--only logic,timing,layout,decks``) on its result.
+the whole B0 sign-off run so-b0-1 (``signoff run signoff/crq_b0.toml --record`` at commit 9428e6d) on its result.
+It passed 28 checks, the bench and mutants with the model in B0 mode among them, and ended in SIGNOFF OPEN on the
+frozen row below.
 
 Each change is a list of spare gates in ``flow/crq/eco_b0.tcl``. The script takes, for each gate, the free spare of
 that function nearest the change's registers, cuts its inputs from their tie cells, joins them to the change's
@@ -47,7 +49,7 @@ path gains no gate. The overdue flag registers its find before setting the flag,
 
    * - figure
      - A0 (so-a0-2)
-     - B0 (so-b0-t1)
+     - B0 (so-b0-1)
    * - setup, worst of both modes at SS
      - +47.1 ps
      - +33.4 ps
@@ -60,6 +62,9 @@ path gains no gate. The overdue flag registers its find before setting the flag,
    * - power, IR drop
      - 46.5 mW, 0.98%
      - 46.4 mW, 0.98%
+   * - coverage, mutants
+     - 98.3% and 97.7%, 28 of 30 and 19 of 20
+     - 98.3% and 97.8%, 28 of 30 and 19 of 20
    * - cells added, removed, resized, moved
      -
      - 0, 0, 0, 0
@@ -73,8 +78,22 @@ in grey (``make b0-picture``):
 
 .. image:: images/b0_eco_nets.png
 
+The mask comparison (``make b0-masks``, 161 s at 4 threads) on the GDS of A0 and B0:
+
+.. code-block:: text
+
+   V0                               18/0    2827551    2827551  equal
+   M1                               19/0     602932     602932  equal, V1 via pads 148395 and 148360 inside it
+   M1 pin                         19/251     709554     709554  equal
+   black box fakeregfile_128x64        -         24         24  equal
+   MASKS EQUAL
+
+All 17 layers at or beneath M1 compare equal. Its bad cases (``make b0-masks-cases``: an M1 shape moved one grid
+step, a cell shifted one site, a macro shifted, a duplicated M1 box, a layer in one file only) all fail, and an
+M2 shape moved compares equal, as it must.
+
 What failed or went unchecked: sign-off's frozen check fails on ``layer/M1``, because it counts the M1 pad of each
 new V1 via as an M1 shape. The requirement lets B0 change V1, and ``make b0-masks`` finds M1 and every layer
 beneath it equal as masks, with each new via pad inside the unchanged M1, so the row stays open as a fault of the
 command (``signoff/pending``). The register files are black boxes in both GDS files, so their inside is not
-compared. The ECO's own timing is the flow's estimate until the whole B0 sign-off.
+compared.

@@ -5,93 +5,99 @@ quantizes it to one of four request levels with per-profile hysteresis, marks th
 dirty bitmaps, and sends the fabric 512-bit request cells that list them, the hungriest level first, as
 delta-coded queue numbers. A sweep lists every queue again once an epoch. The block is one flat level, `crq`, in
 ASAP7 at 900 MHz, with 24 `fakeregfile_128x64` register files and about 43,000 standard cells as routed. It is
-configured over a daisy-chained register ring on its own 125 MHz clock, carries spare modules for a metal-only
-revision, and has full scan.
+configured over a daisy-chained register ring on its own 125 MHz clock and has full scan. A0 carries spare
+modules, and B0 is its metal-only revision: it lists level 0 at least once in every 16 entries while level 0 has
+work, and reports a queue that the sweep finds two epochs overdue in `STATUS[1]`.
 
 ![Routed CRQ block](doc/images/crq_routed.png)
 
-The routed block of commit bd326d7: state banks and bitmap macros in facing pairs along the north and south
-edges, the keep-out (red) a third of the way in from the west and south, logic in the central band.
+The routed A0 block: state banks and bitmap macros in facing pairs along the north and south edges, the keep-out
+(red) a third of the way in from the west and south, logic in the central band.
+
+## Release 1.0
+
+Release 1.0 is the commit that holds this README. A0 passes the whole sign-off (run so-a0-3, SIGNOFF PASS, 28
+checks passed). B0 passes 28 checks and ends in SIGNOFF OPEN (run so-b0-1) on one row of `signoff/pending`: the
+frozen check counts the M1 pad of each new V1 via as an M1 change, while the requirement lets B0 change V1. The
+project's own mask comparison stands in for it and finds A0 and B0 equal on M1 and every layer beneath it. So A0
+is signed off and B0 is not, and the release bar (`make signoff SIGNOFF_FLAGS=--release`) fails on B0 for that row
+alone. The clean rebuild of both revisions and its timing are in the sign-off record in `runs/`.
+
+Closed in this release: the IR drop judged at the specified feed points, the scanner's clear bounded by a relief
+slot, tests for the surviving mutants where a port can show them, the worst paths and the clock tree by group on
+record, revision B0 with its patches, ECO script, spare count, mask comparison, model and bench, the hand-off
+views of both revisions, and the integration notes (`doc/integration.rst`). Still open: B0's frozen M1 row (a
+fault of the command), the register files' layout and typical-only timing (the kit ships none), and the items of
+the sign-off records' notes.
 
 ## Targets and results
 
-The whole sign-off passes on A0 (run so-a0-1, SIGNOFF PASS, 28 checks passed), and `make signoff` from a clean
-checkout repeats it with the same figures (run rel-1, 29 checks passed, the record included). Figures name the run that made
-them (the run table in `runs/`) and the commit of the design.
+Figures name the run that made them (the run table in `runs/`) and the commit of the design. A0 is the layout of
+commit 744897d (recorded in run so-a0-3 at commit ecf09db), B0 the ECO of that layout with the patches in `eco/`.
 
-| target | specification | measured | run, commit |
+| target | specification | A0 | B0 |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps uncertainty | 1.111 ns, setup slack >= 0 | +33.5 ps | so-a0-1, bd326d7 |
-| hold at SS and FF, 8 ps uncertainty, both modes | >= 0 | +12.3 ps (FF), +26.5 ps (SS) | so-a0-1, bd326d7 |
-| port budgets from the mean clock arrival | 450, 560 ps; ring 3.2 ns | met; port skew 7.9 ps | so-a0-1, bd326d7 |
-| sustained update rate | >= 780 M/s | 787.5 M/s | so-a0-1, bd326d7 |
-| update to state and dirty write | <= 5 cycles | 5 cycles | so-a0-1, bd326d7 |
-| SLVT share | <= 25% of cells | 0.2% | a0-1, bd326d7 |
-| starting utilization, spares included | 48% | 47.97% | a0-1, bd326d7 |
-| outline | 1.3 : 1 | die 181.1 x 139.3 um, core 176.8 x 135.0 um | a0-1, bd326d7 |
-| keep-out, 24 x 24 um at a third in | no cell, no M1 to M4 shape, 2 um clear | empty, 2.01 um clear | a0-1, bd326d7 |
-| signal layers | M2 to M7 | M2 to M7, no M1 wire | a0-1, bd326d7 |
-| spare modules | >= 1.5% of instances, <= 25 um away | 2.90%, 11.7 um, flops on ungated leaves | a0-1, bd326d7 |
-| static IR drop at 1.0 mW a macro | <= 2% a rail | 0.82% (5.7 mV), at 46.5 mW | so-a0-1, bd326d7 |
-| DRC, LVS, routing | clean | clean, 0 router violations | so-a0-1, bd326d7 |
-| scan | 8 chains on clk, 1 on ring_clk | 686 or 687 flops, 105 flops; flush and pattern pass | a0-1, bd326d7 |
-| no unknown control output after each reset | four-state simulation | pass, RTL and routed netlist | a0-1, bd326d7 |
-| coverage | 90% of lines and branches | 98.3%, 97.7% | so-a0-1, bd326d7 |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | so-a0-1, bd326d7 |
-| planned size | about 50,000 cells as placed | 31,385 standard cells after synthesis, 43,063 routed; corrected to about 43,000 | a0-1, bd326d7 |
+| core clock at SS, 5% OCV, 30 ps uncertainty | 1.111 ns, setup slack >= 0 | +47.1 ps (so-a0-3) | +33.4 ps (so-b0-1) |
+| hold at SS and FF, 8 ps uncertainty, both modes | >= 0 | +11.5 ps at FF (so-a0-3) | +11.5 ps at FF (so-b0-1) |
+| port budgets from the mean clock arrival | 450, 560 ps; ring 3.2 ns | met; port skew 8.6 ps (so-a0-3) | met; port skew 8.7 ps (so-b0-1) |
+| clock latency and skew at SS | within the limits | 242.5 ps, 22.0 ps (so-a0-3) | 242.5 ps, 22.0 ps (so-b0-1) |
+| sustained update rate | >= 780 M/s | 787.5 M/s (so-a0-3) | 787.5 M/s (so-b0-1) |
+| update to state and dirty write | <= 5 cycles | 5 cycles (so-a0-3) | 5 cycles (so-b0-1) |
+| static IR drop at 1.0 mW a macro, fed at the M9 strap ends | <= 2% a rail | 0.98% (6.89 mV), VSS 0.97%, at 46.5 mW (so-a0-3) | 0.98% (6.88 mV), VSS 0.97%, at 46.4 mW (so-b0-1) |
+| DRC, LVS, routing | clean | clean (so-a0-3) | clean (so-b0-1) |
+| outline | 1.3 : 1, die area 25,100 to 25,300 um2 | die 181.116 x 139.320 um, 25,233 um2 (so-a0-3) | same pins and outline (frozen) |
+| keep-out, 24 x 24 um at a third in | no cell, no M1 to M4 shape, 2 um clear | empty, 2.01 um clear (a0-2) | M1 and below unchanged |
+| signal layers | M2 to M7 | M2 to M7, no M1 wire (a0-2) | M2 to M7 |
+| SLVT share | <= 25% of cells | 0.1% routed, 4.3% after synthesis (a0-2) | no cell changed |
+| spare modules | >= 1.5% of instances, <= 25 um away | 2.9%, 11.7 um, flops on free leaves (a0-2) | 41 gates and 8 flops used |
+| spare gates a change | <= 30 | | 24 and 17 (b0-1) |
+| masks of M1 and below | equal to A0 | | equal on M1 and every layer beneath (b0-1, `make b0-masks`) |
+| scan | 8 chains on clk, 1 on ring_clk | 688 or 689 flops, 105; flush and pattern pass (a0-2) | same chains; pass (b0-1) |
+| no unknown control output after each reset | four-state simulation | pass, RTL and routed netlist (a0-2) | pass (b0-1) |
+| coverage | 90% of lines and branches | 98.3%, 97.7% (so-a0-3) | 98.3%, 97.8% (so-b0-1) |
+| mutants | 85% of all, 70% of control | 28 of 30, 19 of 20 (so-a0-3) | 28 of 30, 19 of 20 (so-b0-1) |
+| planned size | about 50,000 cells as placed | 31,621 cells after synthesis, 43,345 routed; corrected to about 43,000 | +0 cells |
 
-The sign-off run's report and what it left out or estimated are in its record, Sign-off of A0, in `runs/`. Paths that touch the register
-files and their power rest on the macro's typical-only view and are estimates. Open: the metal-only revision B0
-(its two ECOs, its sign-off configuration and the mask comparison) is not built yet, and so are its tests of
-review rows R6 and S2.
-
-## RTL freeze
-
-The RTL is frozen at commit bd326d7, the RTL that passed the whole sign-off in run so-a0-1. Later RTL changes
-need a reason from a report, a review or a failing test, and CI runs coverage from here on.
-
-| class | cells after synthesis |
-|---|---|
-| flops | 5,406 |
-| clock gates | 564 |
-| macros | 24 |
-| inverters and buffers | 6,038 |
-| other combinational | 18,275 |
-| spare cells | 1,100 |
-| ties | 2 |
-| total, macros included | 31,409 |
-
-The outline from 48% starting utilization is a die of 181.116 x 139.320 um and a core of 176.796 x 135.000 um,
-and the sign-off configuration holds the die to it.
+The sign-off records in `runs/` say what each run left out or estimated: the register files have a typical timing
+view only and are black boxes in the GDS, one set of RC rules serves both corners, ASAP7 has no antenna rules and
+no LVS device deck, and the DRC deck runs on a sample of the die's windows. The starvation run, the state write
+check and B0's run count at the scanner run only in the testbench's own build (`make bench`), since sign-off's
+bench may not reach inside the design. The IR drop record, the clear relief record, the B0 ECO record and the
+clock-tree record give the runs behind the figures above.
 
 ## Building
 
 The build needs the sign-off command `signoff`, the four tools named in the tool notes in `tools/` (synthesis, place and
-route, simulation, equivalence), OpenROAD, KLayout with its Python module, Verilator, Python 3 and GNU make, and
-the ASAP7 platform under `$FLOW_HOME`. `build/` holds every result and may be a link to a cache folder.
+route, simulation, equivalence), OpenROAD, KLayout with its Python module, Verilator, Python 3, GNU make and
+`patch`, and the ASAP7 platform under `$FLOW_HOME`. `build/` holds every result and may be a link to a cache folder.
+Every make target that runs the layout keeps `THREADS` at 8 unless told otherwise, and a stage reruns when the
+content of its inputs or the thread count changes.
 
 | command | what it does |
 |---|---|
 | `make ci` | the test command: bench and mutants, flow through placement, equivalence of the placed netlist, early sign-off, floorplan check and its bad case |
 | `make synth` | synthesis and the cell count by class |
-| `make place`, `make gds` | the layout flow to placement or to GDS, a database per stage |
-| `make own-checks` | floorplan, scan shift, X-after-reset and SLVT checks of the routed block, each with its bad case |
-| `make signoff` | rebuilds to GDS from a clean checkout, runs the own checks and the whole sign-off |
-| `make bench` | the testbench runs in the simulator and in Verilator |
-| `make views` | hand-off views: LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC, each checked on reading back |
+| `make place`, `make gds` | the A0 layout flow to placement or to GDS, a database per stage |
+| `make own-checks` | floorplan, feed points, scan shift, X-after-reset and SLVT checks of the routed A0 block, each with its bad case |
+| `make b0-gds`, `make b0-checks` | B0: patched RTL, its synthesis, the ECO on A0's routed database, GDS; spare count, mask comparison, scan and X checks, with bad cases |
+| `make signoff` | rebuilds both revisions from a clean checkout, runs the own checks and the whole sign-off of A0 and B0 |
+| `make bench` | the testbench runs in the simulator and in Verilator, with the own build's probe runs |
+| `make views`, `make b0-views` | hand-off views of each revision: LEF, Liberty of both modes at SS, TT and FF, netlist, SPEF, GDS and a standalone SDC for each mode, each checked on reading back |
+| `make path-report` | the worst paths of each mode and of the named loops, on the final database |
 
 ## Layout of the repository
 
 | folder | content |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file |
+| `rtl/` | SystemVerilog of A0, one module per file |
+| `eco/` | the RTL patch of each B0 change |
 | `macros/` | simulation model of the register file |
-| `model/`, `tb/` | reference model and self-checking testbench |
+| `model/`, `tb/` | reference model and self-checking testbench, for A0 and B0 |
 | `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | the layout flow: settings, floorplan, placement, clock, routing, ECO and finishing scripts |
+| `flow/` | the layout flow: settings, floorplan, placement, clock, routing, ECO, finishing and B0 scripts |
 | `scripts/` | own checks and the small programs the flow calls |
 | `tools/` | everything that names the tools, with their versions |
-| `signoff/` | sign-off configuration and the locked limits |
-| `doc/` | specification, interface, design review |
+| `signoff/` | sign-off configurations of A0 and B0, the locked limits, the feed points and the open rows |
+| `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table and records |
 | `tests/cases/` | bad inputs that each own check must fail on |
