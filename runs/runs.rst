@@ -251,3 +251,14 @@ without fill, taps included. Runs before commit 4bdb720 used the RTL as it stood
      - 5,312.7
      - 38,174 placed
      - :doc:`eco-b0`
+   * - rel-2
+     - 713cf12
+     - clean rebuild of A0 and B0, release sign-off
+     - +47.1 / +33.4
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 5,312.7
+     - 38,174 placed
+     - :doc:`signoff`

@@ -97,6 +97,23 @@ the pointer only on the first edge of a core reset; ``search_valid`` is cleared 
 writes 0, and a core reset always lasts at least two edges. The checks of the ``epochs`` and ``cells`` runs catch
 the neighbouring faults (the sweep or a pointer restarting at word 1 after a reset).
 
+Release rebuild
+---------------
+
+Run rel-2: ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` in a fresh clone of commit 713cf12 with an empty
+build folder. It took 3,710 s (62 minutes) at 8 threads: synthesis, the A0 layout to GDS, the own checks with
+their bad cases, B0's patched RTL, synthesis, ECO and GDS, the spare count, the mask comparison and its bad cases,
+B0's scan and X checks, and both sign-offs with the release bars. A0 ended in SIGNOFF PASS with 29 checks passed,
+its record check finding all 19 figures equal to so-a0-3's. B0 passed 29 checks, its record check included, and
+failed only on the open frozen row, which a release does not accept:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS crq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       19 of 19 items passed
+   SIGNOFF FAIL crq_b0 (not signed off): 29 passed; failed: frozen; not applicable: antenna, rebuilt, levels, faults
+
 Earlier runs
 ------------
 

@@ -21,7 +21,8 @@ checks passed). B0 passes 28 checks and ends in SIGNOFF OPEN (run so-b0-1) on on
 frozen check counts the M1 pad of each new V1 via as an M1 change, while the requirement lets B0 change V1. The
 project's own mask comparison stands in for it and finds A0 and B0 equal on M1 and every layer beneath it. So A0
 is signed off and B0 is not, and the release bar (`make signoff SIGNOFF_FLAGS=--release`) fails on B0 for that row
-alone. The clean rebuild of both revisions and its timing are in the sign-off record in `runs/`.
+alone. `make signoff` from a clean clone rebuilt both revisions in 62 minutes at 8 threads and repeated both
+records (run rel-2): A0 passed with the release bars, B0 failed them on that row only.
 
 Closed in this release: the IR drop judged at the specified feed points, the scanner's clear bounded by a relief
 slot, tests for the surviving mutants where a port can show them, the worst paths and the clock tree by group on
