@@ -252,7 +252,7 @@ without fill, taps included. Runs before commit 4bdb720 used the RTL as it stood
      - 38,174 placed
      - :doc:`eco-b0`
    * - rel-2
-     - 713cf12
+     - b2beb63
      - clean rebuild of A0 and B0, release sign-off
      - +47.1 / +33.4
      - 0

@@ -100,7 +100,7 @@ the neighbouring faults (the sweep or a pointer restarting at word 1 after a res
 Release rebuild
 ---------------
 
-Run rel-2: ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` in a fresh clone of commit 713cf12 with an empty
+Run rel-2: ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` in a fresh clone of commit b2beb63 with an empty
 build folder. It took 3,710 s (62 minutes) at 8 threads: synthesis, the A0 layout to GDS, the own checks with
 their bad cases, B0's patched RTL, synthesis, ECO and GDS, the spare count, the mask comparison and its bad cases,
 B0's scan and X checks, and both sign-offs with the release bars. A0 ended in SIGNOFF PASS with 29 checks passed,
