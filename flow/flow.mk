@@ -252,11 +252,11 @@ $(VIEWS_WORK)/sdc/%.sdc: $(dir $(SDC))%.sdc
 	sed '/^[[:space:]]*set_driving_cell[[:space:]]/d' $< > $@
 	@if grep -n set_driving_cell $@; then echo "$@: set_driving_cell left after filtering"; rm -f $@; exit 1; fi
 
-# The constraints take their port budgets from the sign-off helper, which is an input as well
-VIEWS_SDC_HELPER = $(wildcard $(SIGNOFF_DIR)/sdc.tcl)
+# The constraints take their port budgets from the sign-off command's SDC procedures, an input as well
+VIEWS_SDC_PROCEDURES = $(wildcard $(SIGNOFF_DIR)/sdc.tcl)
 
 $(VIEWS_DIR)/crq_%.lib: $(VIEWS_WORK)/database.sha1 $(VIEWS_DIR)/crq.spef \
-                        $(addprefix $(VIEWS_WORK)/sdc/,$(VIEWS_SDC_FILES)) $(VIEWS_SDC_HELPER) flow/crq/views.tcl \
+                        $(addprefix $(VIEWS_WORK)/sdc/,$(VIEWS_SDC_FILES)) $(VIEWS_SDC_PROCEDURES) flow/crq/views.tcl \
                         flow/crq/setup.tcl
 	$(call run_views,model,model_$*,VIEWS_MODE=$(call views_mode,$*) VIEWS_CORNER=$(call views_corner,$*) \
 	  VIEWS_SDC=$(abspath $(VIEWS_WORK)/sdc/$(notdir $(VIEWS_SDC_$(call views_mode,$*)))))
@@ -264,7 +264,7 @@ $(VIEWS_DIR)/crq_%.lib: $(VIEWS_WORK)/database.sha1 $(VIEWS_DIR)/crq.spef \
 # Standalone constraints, written back by the timer from the flow's own, and the clocks, endpoints
 # and slacks that the flow's constraints give
 $(VIEWS_DIR)/crq_%.sdc $(VIEWS_WORK)/reference_%.txt: $(VIEWS_WORK)/database.sha1 $(wildcard $(dir $(SDC))*.sdc) \
-                                                      $(VIEWS_SDC_HELPER) flow/crq/views.tcl flow/crq/setup.tcl
+                                                      $(VIEWS_SDC_PROCEDURES) flow/crq/views.tcl flow/crq/setup.tcl
 	$(call run_views,sdc,sdc_$*,VIEWS_MODE=$* VIEWS_SDC=$(abspath $(VIEWS_SDC_$*)) \
 	  VIEWS_REFERENCE=$(abspath $(VIEWS_WORK)/reference_$*.txt))
 
@@ -342,7 +342,7 @@ views-cases: $(VIEWS_FILES) $(VIEWS_REFERENCES) $(VIEWS_CHECKS)
 	  $(call views_model_case,lib_library_name,crq_shift_$(VIEWS_FAST).lib,shift,$(VIEWS_FAST)))
 	$(call views_case,sdc_source,crq_func.sdc,crq_func.sdc,$(call views_sdc_case,sdc_source,crq_func.sdc,func))
 	$(call views_case,sdc_variable,crq_func.sdc,crq_func.sdc,$(call views_sdc_case,sdc_variable,crq_func.sdc,func))
-	$(call views_case,sdc_helper,crq_func.sdc,crq_func.sdc,$(call views_sdc_case,sdc_helper,crq_func.sdc,func))
+	$(call views_case,sdc_procedures,crq_func.sdc,crq_func.sdc,$(call views_sdc_case,sdc_procedures,crq_func.sdc,func))
 	$(call views_case,sdc_path,crq_shift.sdc,crq_shift.sdc,$(call views_sdc_case,sdc_path,crq_shift.sdc,shift))
 	$(call views_case,sdc_unmatched_pin,crq_func.sdc,crq_func.sdc,\
 	  $(call views_sdc_case,sdc_unmatched_pin,crq_func.sdc,func))

@@ -194,7 +194,7 @@ if {$step eq "sdc_check"} {
   set commands 0
   foreach line [split [string map [list "\\\n" " "] $text] \n] {
     if {[regexp {(^|[\s\{"\[])/} $line] || [regexp -nocase {\.tcl\M|mean_arrival|clock_arrival|/opt/|/work/|/var/|/home/} $line]} {
-      fault "$sdc_file: a path or a helper in '[string range $line 0 119]'"
+      fault "$sdc_file: a path or a sourced script in '[string range $line 0 119]'"
     }
     if {[regexp {^\s*(#|$)} $line]} {
       continue

@@ -1,3 +1,3 @@
 # A comment names the absolute path of the constraints that were read
-# Fails with: a path or a helper in '# read from /
+# Fails with: a path or a sourced script in '# read from /
 1i # read from /projects/crq/constraints/crq_shift.sdc
