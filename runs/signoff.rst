@@ -91,8 +91,8 @@ unchanged word in every slot, which no port shows; the testbench's own build kil
 wrapper (``make bench``), which sign-off's bench may not reach. Bit 7 of the sweep address inverted at its
 register's output also feeds the hold path of that register, so the bit toggles in every cycle without a grant;
 grants come only in the eighth slot of the slot counter, which resets with the sweep, so the bit is right at every
-grant and no output changes (an induction proof on a copy of the arbiter and both sweep versions found the outputs
-equal, and this proof is not kept in the project). The pointer's reset condition stuck at 0 lets a pending read set
+grant and no output changes. This argument is reasoning from the RTL only: no proof of it is kept in the project,
+and no run shows it. The pointer's reset condition stuck at 0 lets a pending read set
 the pointer only on the first edge of a core reset; ``search_valid`` is cleared on that edge, so the second edge
 writes 0, and a core reset always lasts at least two edges. The checks of the ``epochs`` and ``cells`` runs catch
 the neighbouring faults (the sweep or a pointer restarting at word 1 after a reset).
