@@ -5,7 +5,9 @@ Before the RTL was written, concrete cases were worked through the plan to break
 plan alone. Each row below is a fault shown with such a case, the fix now in the specification, and the test or
 run that covers it. Rows R1 to R12 come from the first pass over the plan and S1 to S6 from a second reading of the
 plan against the requirements. Rows T1 to T6 come from reading the first signed-off A0, and B1 to B11 from the
-same kind of pass over the specification of revision B0, made before its RTL patch was written.
+same kind of pass over the specification of revision B0, made before its RTL patch was written. Rows D1 to D9 come
+from a pass over the compact derivative's section of the specification, from the requirements, the specification
+and the interface, before its layout scripts were settled.
 
 .. list-table::
    :header-rows: 1
@@ -271,7 +273,82 @@ same kind of pass over the specification of revision B0, made before its RTL pat
      - serious
      - Worked through for consecutive peels and a pause: at most 15 in a row.
      - bench run ``b0_run``
+   * - D1
+     - The floorplan script failed a channel only below 2 um, while the plan needs 5.36 um. A back gap of 1.0 um
+       instead of 0.55 um would shrink the north channels to 4.97 um and pass. A 5.36 um channel holds about 108
+       um2 of buffers at 60% density, against 130 um2 for five hold buffers on each of a pair's 292 inputs, and
+       its mouth has 342 vertical tracks for the pair's 420 nets.
+     - serious
+     - Pairs stand back to back one site apart, which gives 5.73 um north and 6.00 um south-east channels (0.01
+       um apart, the macros' obstructions broke the spacing of M1 to M3). The derivative's floorplan script and
+       floorplan check fail any channel below 5.3 um. The nets that the mouth
+       cannot take leave over the macros on M5 to M7, which the macros leave open.
+     - floorplan check on the placed and routed derivative, global route overflow by layer in the floorplan
+       record
+   * - D2
+     - The spare grid's rows at y 100 and 115 um fall on the north macro row, and a hold buffer at the deep end
+       of a north channel is about 32 um from the band.
+     - minor
+     - No change. The placement script moves a grid point that falls on a macro sideways into the nearest
+       channel within reach, as in A0, and the check measures the farthest logic cell from a spare cell.
+     - floorplan check ``spare-distance`` on the placed and routed derivative
+   * - D3
+     - The 11,690 um2 given as room for cells includes 2,379 um2 of channels and 233 um2 of slivers. Logic can
+       go only in the band and the south gap, 9,077 um2, so the cells start at 52% of it, not 40%, and reach about
+       60% at A0's routed size. A0's band is 67.8 um high, not 60 um.
+     - serious
+     - The specification gives the band's density and A0's band height. The run record of the floorplan gives
+       global route overflow and the congestion map, and detailed routing starts only with no overflow.
+     - floorplan run record, CI places the derivative and runs the early sign-off
+   * - D4
+     - The requirement's starting utilization of 48% cannot hold in the slot: at 48% the core holds 9,123 um2
+       against 11,471 um2 of cells and macros. The window of 60 +- 1% fails if a new synthesis grows by more than
+       2.6%, and the outline cannot absorb that.
+     - minor
+     - The specification states the derivative's 60% as forced by the slot, with the arithmetic. The window stays,
+       so that a larger netlist is caught at the floorplan rather than at routing.
+     - floorplan check ``utilization``
+   * - D5
+     - M5 over the macros carries the macro grid's straps, one strap every 1.08 um, so some north pins line up
+       with a strap, and 14 of the 37 pins dropped straight into north channel 4.
+     - minor
+     - The north pins stand over the back-to-back joint of bank 9 and bitmap 0, clear of every channel, and the
+       specification says that M5 over the macros carries straps.
+     - floorplan check ``pin-sides``, global route of the derivative
+   * - D6
+     - One placement row (y 122.31 to 122.58 um) lies above the north macro row, reached from the band only
+       through the channels or above M4.
+     - minor
+     - No change. Cells in that row connect on M2 along it or on M5 and above, and the router is judged on the
+       whole block.
+     - global and detailed route of the derivative
+   * - D7
+     - The plan did not say that the follow-pin rails and their vias stop at the keep-out, and about 90 M1 and M2
+       rail segments would cross it.
+     - minor
+     - The rows are split round the keep-out, so no rail enters it, and the floorplan stage fails on any supply
+       shape below M5 inside it. The specification says so.
+     - floorplan check ``keep-out-empty`` and its bad case ``macro_in_keep_out``
+   * - D8
+     - A0's cell area is given as 4,708 and as 4,730 um2, and the spare share has no stated numerator and
+       denominator.
+     - minor
+     - The derivative's figures name the run that gave them. The share is spare gates and flops over every
+       standard-cell instance without taps and fill, as the floorplan check prints it.
+     - floorplan check ``spare-share``
+   * - D9
+     - The IR estimate "as in A0" ignores the new split of 14 macros north and 10 south. A one-dimensional model
+       gives about 7.5 mV on the derivative against A0's 6.9 mV, and the current a feed point carries rises from
+       1.04 to 1.14 mA.
+     - minor
+     - The specification quotes about 7.5 mV, within the 14 mV limit.
+     - sign-off's IR drop on the derivative, with its drop map in the run record
 
 Checked and found to hold: the throughput of 787.5 M updates per second against 781.25 M needed, the five-cycle
 bound, the code space (89 short codes in 445 bits, deltas of 16, 17 and 16,383), the port budgets against a
 registered boundary, and the spare count.
+
+Checked in the derivative's pass and found to hold: the outline on whole rows and sites (462 rows, 3,003 sites,
+20,228 um2), the keep-out box and its clearances, the macro pins (146 inputs and 64 outputs a macro, blocked on M1
+to M4 only), the pins per edge at 0.384 um, the port budgets across the longer north crossing, the IR formula and
+its sheet resistances, the scan chain totals and the SLVT share.

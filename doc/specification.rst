@@ -545,3 +545,146 @@ operation. The flag is meant for ticks at least two passes apart.
 
 The flag takes two spare flops (``overdue`` and ``overdue_seen``), both holding their values inverted. Its read
 joins the ``STATUS`` read data bit ahead of the response register.
+
+Compact derivative
+------------------
+
+The compact derivative is A0's design in the next chip's slot of 162.5 x 125.0 um. It has A0's RTL and
+testbench, ports, registers and every target of this specification but the starting utilization, and is
+synthesized and laid out anew as a full-layer layout of its own. B0's two changes are not in it. Once they are
+qualified, they can reach it as a metal-only ECO, as they reached A0. Its sign-off configuration is
+``signoff/crq_compact.toml`` and its build folder ``build/compact``. The layout settings that differ from A0's
+(outline, macro rows, pin stretches, channel floor, two placement settings) stand in the flow's layout file of each
+outline, and the scripts are A0's.
+
+Outline
+~~~~~~~
+
+The die is whole rows high and whole sites wide around the 2.16 um margin (8 rows, 40 sites). At most 462 rows of
+0.27 um fit the slot's height, so the die is 124.74 um high, and 1.3 times that is 162.162 um, exactly 3,003 sites.
+The die is therefore 162.162 x 124.74 um, 20,228 um2, and the core 157.842 x 120.42 um, 19,007 um2, 0.80 of A0's.
+
+Utilization is defined as for A0, over the scan netlist at the floorplan. The derivative's own synthesis gives the
+same 4,730 um2 of cells as A0's, and with 6,741 um2 of macros it starts at 60.4%. The slot forces this: at A0's 48%
+the core would hold 9,123 um2, less than the cells and macros. The floorplan check holds the starting utilization to
+60 +- 1%, so a netlist that grows by more than 2.6% is caught at the floorplan. The rows give no slack, since 461
+rows miss the ratio and 460 rows still start at 60.9%.
+
+Standard cells can only go in the band between the macro rows, in the south gap round the keep-out and in the pin
+channels, which take the buffers in front of the macro inputs. The band and the south gap hold 9,077 um2, so the
+logic starts at 52% of them, against at most 48% in A0, and A0's routed 5,439 um2 of cells would fill 60%. This is
+why the floorplan is judged by global route overflow before detailed routing.
+
+The keep-out is centred a third of the core in from the west and a third up from the south, at x 42.774 to
+66.774 um and y 30.30 to 54.30 um. Its lower edge lies 5.46 um below the top of the south macro row. As in A0 the
+rows are split round it, so no follow-pin rail enters it, and the floorplan stage fails on any supply shape below M5
+inside it. Global placement keeps a ring of 1.08 um round it free, because the gcells that the keep-out half covers
+lose their lower tracks: without the ring the placer packed cells against its north-east corner and global routing
+left one M2 gcell edge over capacity.
+
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+A0's arrangement does not fit. Its north row of twelve macros with a pin gap of 10.8 um would leave 7.4 um
+channels, but the 38.6 um west of the keep-out would give its two south-west pairs 2.3 um channels, and five pairs
+east of it would give 1.1 um. The derivative therefore moves two banks to the north row:
+
+.. list-table:: Macro rows of the derivative, as the floorplan script measures them
+   :header-rows: 1
+
+   * - row
+     - macros
+     - pairs
+     - channel
+   * - north, across the core
+     - banks 0 to 9, bitmaps 0 to 3
+     - 7
+     - 5.73 um
+   * - south, west of the keep-out
+     - banks 10 and 11
+     - 1
+     - 10.81 um
+   * - south, east of the keep-out
+     - banks 12 to 15, bitmaps 4 to 7
+     - 4
+     - 6.00 um
+
+Pairs stand back to back one site apart (0.064 um between the macros), where A0 leaves 0.55 um, since nothing
+connects on that side. With no site between them the macros' obstructions stood 0.01 um apart, below the spacing of
+M1 to M3, and the router flagged every joint. The south-east row ends at the core's east edge, 2.13 um clear of the
+keep-out.
+
+A pair's channel carries its 420 macro pins (146 inputs and 64 outputs a macro) and the buffers in front of the
+inputs. Up to five hold buffers on each of a pair's 292 inputs take about 130 um2, and a 5.73 um channel holds
+about 116 um2 at 60% density along the macro's 33.6 um. The rest stands at the channel's mouth. The mouth of a
+5.73 um channel has about 370 vertical tracks on M3, M5 and M7 for the 420 nets, so some nets leave over the
+macros, which block M1 to M4 only. A0's south-west pairs closed with 5.46 um channels, and the whole block needed
+only a few hundred hold buffers. The floorplan script and the floorplan check therefore fail any channel of the
+derivative below 5.3 um.
+
+The band between the rows is 52.8 um high (A0 67.8 um), from the south row's top at 35.76 um to the north row at
+88.56 um. A single placement row remains above the north macro row.
+
+Pins
+~~~~
+
+Ports keep A0's edges and layers. The north row spans the core, so the ring ports and the epoch tick cross it on
+M5. M5 over the macros carries the macro grid's straps, one every 1.08 um, which leave about 140 free tracks a
+macro. The north pins stand over the back-to-back joint of bank 9 and bitmap 0, clear of every channel.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - ports
+     - pitch
+     - where
+   * - west
+     - M4
+     - 36
+     - 0.384 um
+     - centred in the band, from y 55.45 um
+   * - east
+     - M4
+     - 131
+     - 0.384 um
+     - centred in the band, 50.0 um of its 50.6 um, from y 37.21 um
+   * - north
+     - M5
+     - 37
+     - 0.384 um
+     - over banks 9 and bitmap 0, centred at 0.7133 of the core width, from x 107.82 um
+   * - south
+     - M5
+     - 22
+     - 0.384 um
+     - in the gap between the south-west pair and the south-east row, under the keep-out, from x 45.23 um
+
+Power grid
+~~~~~~~~~~
+
+The straps are A0's, with the same widths and pitches, so the vertical straps keep their 1.10 ohm a square. The
+core has 29 M9 straps of each net, fed at both ends on the north and south core edges, so 58 feed points a net
+(A0 64 and 66). The workload and the macros are A0's, so each rail carries about 66 mA, 1.14 mA a feed point. For
+a load spread evenly and fed from both edges the drop at the middle is ``I * R * H / (8 * W)``, 6.9 mV for a height
+of 120.4 um and a width of 157.8 um, as in A0, since the ratio of height to width is the same. The macros' current
+is not spread evenly, though: with 14 macros north and 10 south a one-dimensional model puts the derivative about
+9% above A0, so we expect about 7.5 mV (1.07%). The limit is 14 mV.
+
+Spares
+~~~~~~
+
+The spare modules are A0's 100, placed by the same rule on the smaller core: a grid scaled to the core's shape,
+with points that fall on a macro moved sideways into the nearest channel within reach, and the two hot spots at
+the same core fractions. The share is counted as in A0, spare gates and flops over every standard-cell instance
+without taps and fill, and the floorplan check prints both numbers and the farthest logic cell from a spare cell.
+
+Timing and cells
+~~~~~~~~~~~~~~~~
+
+Clocks, modes, uncertainty, port budgets and exceptions are A0's, in the same constraint files. The denser core
+shortens the band's wires, but the ring and north-row nets cross the macros. Placement repair bounds every net's
+fanout at 64 in the derivative, because the denser core gave one scan enable buffer 66 loads, above the limit that
+the clock stage holds the scan enable tree to. A0 used 0.1% SLVT cells against the cap of 25%, and the same repair
+settings keep to LVT and RVT.
