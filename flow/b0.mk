@@ -37,7 +37,7 @@ $(B0_NETLIST): $(B0_SOURCE)/applied.txt
 
 # The ECO reruns when the A0 database, the patched RTL or its own script changes
 B0_ECO_INPUTS = $(PNR_DIR)/6_final.odb $(B0_SOURCE)/applied.txt $(SDC) $(wildcard $(dir $(SDC))*.sdc) \
-                flow/crq/setup.tcl flow/crq/eco_b0.tcl $(FLOW_LIBRARY)
+                $(FLOW_SETTINGS) flow/crq/eco_b0.tcl $(FLOW_LIBRARY)
 
 $(B0_PNR_DIR)/6_final.sum: FORCE $(PNR_DIR)/6_final.odb $(B0_SOURCE)/applied.txt
 	@mkdir -p $(@D)

@@ -8,33 +8,39 @@ SDC          ?= constraints/crq_func.sdc
 SHIFT_SDC    ?= constraints/crq_shift.sdc
 PNR_DIR       = $(BUILD)/pnr
 
+# The layout's own outline, macro rows and pin stretches: a0 or compact
+LAYOUT        ?= a0
+FLOW_SETTINGS  = flow/crq/setup.tcl flow/crq/layout_$(LAYOUT).tcl
+
 OPENROAD ?= openroad -no_init -no_splash -exit
 PYTHON   ?= python3
 
 FLOW_LIBRARY := $(sort $(wildcard flow/lib/*.tcl))
+PICTURE_STEM ?= crq
 
 # Options of the tree builder that only the router takes come from the tool
 # layer, and the clock stage appends them to its command
 CTS_OPTIONS ?=
 
-PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(abspath $(PNR_DIR)) THREADS=$(THREADS) \
+PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(abspath $(PNR_DIR)) THREADS=$(THREADS) LAYOUT=$(LAYOUT) \
           NETLIST=$(abspath $(NETLIST)) SDC=$(abspath $(SDC)) SHIFT_SDC=$(abspath $(SHIFT_SDC)) \
           CTS_OPTIONS='$(CTS_OPTIONS)'
 
-STAGE_INPUTS_1_floorplan = $(NETLIST) flow/crq/setup.tcl flow/crq/floorplan.tcl $(FLOW_LIBRARY)
-STAGE_INPUTS_3_place     = $(PNR_DIR)/1_floorplan.odb $(SDC) $(wildcard $(dir $(SDC))*.sdc) flow/crq/setup.tcl \
+STAGE_INPUTS_1_floorplan = $(NETLIST) $(FLOW_SETTINGS) flow/crq/floorplan.tcl $(FLOW_LIBRARY)
+STAGE_INPUTS_3_place     = $(PNR_DIR)/1_floorplan.odb $(SDC) $(wildcard $(dir $(SDC))*.sdc) $(FLOW_SETTINGS) \
                            flow/crq/place.tcl $(FLOW_LIBRARY)
-STAGE_INPUTS_4_cts       = $(PNR_DIR)/3_place.odb $(SDC) $(wildcard $(dir $(SDC))*.sdc) flow/crq/setup.tcl \
+STAGE_INPUTS_4_cts       = $(PNR_DIR)/3_place.odb $(SDC) $(wildcard $(dir $(SDC))*.sdc) $(FLOW_SETTINGS) \
                            flow/crq/clock.tcl scripts/clock_report.tcl $(FLOW_LIBRARY)
 STAGE_SETTINGS_4_cts     = $(if $(CTS_OPTIONS), $(CTS_OPTIONS))
-STAGE_INPUTS_5_route     = $(PNR_DIR)/4_cts.odb $(SDC) $(wildcard $(dir $(SDC))*.sdc) flow/crq/setup.tcl \
+STAGE_INPUTS_5_route     = $(PNR_DIR)/4_cts.odb $(SDC) $(wildcard $(dir $(SDC))*.sdc) $(FLOW_SETTINGS) \
                            flow/crq/route.tcl $(FLOW_LIBRARY)
-STAGE_INPUTS_5_1_eco     = $(PNR_DIR)/5_route.odb $(SDC) $(wildcard $(dir $(SDC))*.sdc) flow/crq/setup.tcl \
+STAGE_INPUTS_5_1_eco     = $(PNR_DIR)/5_route.odb $(SDC) $(wildcard $(dir $(SDC))*.sdc) $(FLOW_SETTINGS) \
                            flow/crq/eco.tcl $(FLOW_LIBRARY)
-STAGE_INPUTS_6_final     = $(PNR_DIR)/5_1_eco.odb $(SDC) $(wildcard $(dir $(SDC))*.sdc) flow/crq/setup.tcl \
+STAGE_INPUTS_6_final     = $(PNR_DIR)/5_1_eco.odb $(SDC) $(wildcard $(dir $(SDC))*.sdc) $(FLOW_SETTINGS) \
                            flow/crq/finish.tcl scripts/clock_report.tcl $(FLOW_LIBRARY)
 
-.PHONY: floorplan place cts route eco final gds check-floorplan check-floorplan-cases check-final slvt-share clock-report-cases \
+.PHONY: floorplan place cts route eco final gds check-floorplan check-floorplan-cases check-floorplan-edits check-final \
+        slvt-share clock-report-cases \
         merge-gds-cases \
         layout-picture routed-picture path-report FORCE
 
@@ -99,7 +105,8 @@ $(PNR_DIR)/6_final.odb: $(PNR_DIR)/6_final.sum
 	$(call run_stage,flow/crq/finish.tcl,6_final)
 
 # floorplan and scan targets
-CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) CHECK_SETTINGS=flow/crq/setup.tcl
+CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT=$(LAYOUT) CHECK_SETTINGS=flow/crq/setup.tcl \
+            CHECK_TARGETS=scripts/targets_$(LAYOUT).tcl
 
 check-floorplan: $(PNR_DIR)/3_place.odb
 	$(CHECK_ENV) CHECK_FLOORPLAN_DEF=$(PNR_DIR)/1_floorplan.def CHECK_PLACED_DEF=$(PNR_DIR)/placed.def \
@@ -122,11 +129,32 @@ check-floorplan-cases:
 	  test -f $${case}setup.tcl && settings=$${case}setup.tcl; \
 	  floorplan=$${case}placed.def; \
 	  test -f $${case}floorplan.def && floorplan=$${case}floorplan.def; \
-	  PLATFORM_DIR=$(PLATFORM_DIR) CHECK_SETTINGS=$$settings CHECK_FLOORPLAN_DEF=$$floorplan \
+	  PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT=$(LAYOUT) CHECK_SETTINGS=$$settings CHECK_TARGETS=scripts/targets_$(LAYOUT).tcl \
+	    CHECK_FLOORPLAN_DEF=$$floorplan \
 	    CHECK_PLACED_DEF=$${case}placed.def $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/check_case.log 2>&1; \
 	  status=$$?; grep -E '^(FAIL|check_floorplan)' $(BUILD)/check_case.log; \
 	  if [ $$status -eq 0 ]; then echo "$$case: passed, but must fail"; exit 1; fi; \
 	  echo "$$case: failed as it must (exit $$status)"; \
+	done
+
+# Each edit of the layout's own placed DEF must fail the check with the text of its "Fails with" line
+FLOORPLAN_EDITS ?=
+
+check-floorplan-edits: $(PNR_DIR)/3_place.odb
+	@test -n "$(FLOORPLAN_EDITS)" || { echo "check-floorplan-edits: no edits for the $(LAYOUT) layout"; exit 1; }
+	@mkdir -p $(BUILD)/checks/floorplan
+	@for edit in $(FLOORPLAN_EDITS); do \
+	  name=$$(basename $$edit .sed); copy=$(BUILD)/checks/floorplan/$$name.def; \
+	  sed -f $$edit $(PNR_DIR)/placed.def > $$copy; \
+	  if cmp -s $(PNR_DIR)/placed.def $$copy; then echo "$$edit: changed nothing"; exit 1; fi; \
+	  expected=$$(sed -n 's/^# Fails with: //p' $$edit); \
+	  test -n "$$expected" || { echo "$$edit: no 'Fails with' line"; exit 1; }; \
+	  $(CHECK_ENV) CHECK_FLOORPLAN_DEF=$(PNR_DIR)/1_floorplan.def CHECK_PLACED_DEF=$$copy \
+	    $(OPENROAD) scripts/check_floorplan.tcl > $$copy.log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|check_floorplan)' $$copy.log; \
+	  if [ $$status -eq 0 ]; then echo "$$edit: passed, but must fail"; exit 1; fi; \
+	  if ! grep -qF "$$expected" $$copy.log; then echo "$$edit: failed, but without '$$expected'"; exit 1; fi; \
+	  echo "$$edit: failed as it must (exit $$status)"; \
 	done
 
 # GDS of the final DEF, with the kit's cells as instances and the register
@@ -141,7 +169,7 @@ $(BUILD)/final/crq.gds: $(PNR_DIR)/6_final.odb scripts/merge_gds.py
 
 routed-picture: $(PNR_DIR)/6_final.odb
 	@mkdir -p doc/images
-	PLATFORM_DIR=$(PLATFORM_DIR) $(KLAYOUT_PYTHON) scripts/routed_picture.py $(PNR_DIR)/final.def doc/images/crq_routed.png
+	PLATFORM_DIR=$(PLATFORM_DIR) $(KLAYOUT_PYTHON) scripts/routed_picture.py $(PNR_DIR)/final.def doc/images/$(PICTURE_STEM)_routed.png
 
 # Each bad case must fail the clock report
 clock-report-cases:
@@ -167,7 +195,7 @@ merge-gds-cases:
 
 layout-picture: $(PNR_DIR)/3_place.odb
 	@mkdir -p doc/images
-	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/layout_picture.py $(PNR_DIR)/placed.def doc/images/crq_placed.png
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/layout_picture.py $(PNR_DIR)/placed.def doc/images/$(PICTURE_STEM)_placed.png
 
 # Hand-off views
 # make views writes the views of the routed database in PNR_DIR into VIEWS_DIR: the abstract crq.lef,
@@ -202,7 +230,7 @@ VIEWS_CHECKS     = $(addsuffix .txt,$(addprefix $(VIEWS_WORK)/times_,$(VIEWS_MOD
                      $(addprefix $(VIEWS_WORK)/sdc_,$(VIEWS_MODES))) $(VIEWS_WORK)/gds.txt
 VIEWS_REFERENCES = $(addsuffix .txt,$(addprefix $(VIEWS_WORK)/reference_,$(VIEWS_MODES)))
 
-VIEWS_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(abspath $(PNR_DIR)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
+VIEWS_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(abspath $(PNR_DIR)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) LAYOUT=$(LAYOUT) \
             THREADS=$(THREADS)
 
 # Mode and corner of a model's stem, such as shift_TT
@@ -244,7 +272,7 @@ $(VIEWS_WORK)/database.sha1: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(VIEWS_DIR)/crq.lef $(VIEWS_DIR)/crq.v $(VIEWS_DIR)/crq.spef &: $(VIEWS_WORK)/database.sha1 flow/crq/views.tcl \
-                                                                flow/crq/setup.tcl
+                                                                $(FLOW_SETTINGS)
 	$(call run_views,layout,layout,)
 
 $(VIEWS_WORK)/sdc/%.sdc: $(dir $(SDC))%.sdc
@@ -257,14 +285,14 @@ VIEWS_SDC_PROCEDURES = $(wildcard $(SIGNOFF_DIR)/sdc.tcl)
 
 $(VIEWS_DIR)/crq_%.lib: $(VIEWS_WORK)/database.sha1 $(VIEWS_DIR)/crq.spef \
                         $(addprefix $(VIEWS_WORK)/sdc/,$(VIEWS_SDC_FILES)) $(VIEWS_SDC_PROCEDURES) flow/crq/views.tcl \
-                        flow/crq/setup.tcl
+                        $(FLOW_SETTINGS)
 	$(call run_views,model,model_$*,VIEWS_MODE=$(call views_mode,$*) VIEWS_CORNER=$(call views_corner,$*) \
 	  VIEWS_SDC=$(abspath $(VIEWS_WORK)/sdc/$(notdir $(VIEWS_SDC_$(call views_mode,$*)))))
 
 # Standalone constraints, written back by the timer from the flow's own, and the clocks, endpoints
 # and slacks that the flow's constraints give
 $(VIEWS_DIR)/crq_%.sdc $(VIEWS_WORK)/reference_%.txt: $(VIEWS_WORK)/database.sha1 $(wildcard $(dir $(SDC))*.sdc) \
-                                                      $(VIEWS_SDC_PROCEDURES) flow/crq/views.tcl flow/crq/setup.tcl
+                                                      $(VIEWS_SDC_PROCEDURES) flow/crq/views.tcl $(FLOW_SETTINGS)
 	$(call run_views,sdc,sdc_$*,VIEWS_MODE=$* VIEWS_SDC=$(abspath $(VIEWS_SDC_$*)) \
 	  VIEWS_REFERENCE=$(abspath $(VIEWS_WORK)/reference_$*.txt))
 
@@ -359,7 +387,7 @@ views-cases: $(VIEWS_FILES) $(VIEWS_REFERENCES) $(VIEWS_CHECKS)
 # Worst paths by group on the final database, for the run records
 path-report: $(PNR_DIR)/6_final.odb
 	@for mode in func shift; do \
-	  PLATFORM_DIR=$(PLATFORM_DIR) CHECK_SETTINGS=flow/crq/setup.tcl PATH_REPORT_DB=$(PNR_DIR)/6_final.odb \
+	  PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT=$(LAYOUT) CHECK_SETTINGS=flow/crq/setup.tcl PATH_REPORT_DB=$(PNR_DIR)/6_final.odb \
 	    PATH_REPORT_SPEF=$(PNR_DIR)/final.spef PATH_REPORT_SDC=$(dir $(SDC))crq_$$mode.sdc PATH_REPORT_MODE=$$mode \
 	    $(PNR) scripts/path_report.tcl > $(PNR_DIR)/paths_$$mode.log 2>&1 || { tail -n 5 $(PNR_DIR)/paths_$$mode.log; exit 1; }; \
 	  if grep -q '^FAIL' $(PNR_DIR)/paths_$$mode.log; then grep '^FAIL' $(PNR_DIR)/paths_$$mode.log; exit 1; fi; \

@@ -1,31 +1,5 @@
 # Holds the placed CRQ block and the flow's settings to the floorplan and scan targets
 
-# targets
-set target_utilization 0.48
-set utilization_tolerance 0.01
-set target_aspect_ratio 1.3
-set aspect_tolerance 0.01
-set target_keep_out_size 24.0
-set target_keep_out_centre {0.3333333 0.3333333}
-set keep_out_position_tolerance 0.5
-set target_keep_out_layers {M1 M2 M3 M4}
-set target_clearance 2.0
-set target_channel_min 2.0
-set target_macro_count 24
-set target_spare_share 0.015
-set target_spare_reach 25.0
-set target_signal_layers M2-M7
-set target_chains {clk 8 ring_clk 1}
-set target_pin_edges {
-  upd_*        west  M4
-  cell_*       east  M4
-  ring_*       north M5
-  epoch_tick   north M5
-  clk          south M5
-  rst_n        south M5
-  scan_*       south M5
-}
-
 set passed 0
 set failed 0
 
@@ -65,12 +39,12 @@ proc box_of {dbbox} {
 # Any error below is a failed check, never a pass
 if {[catch {
 
-foreach name {CHECK_SETTINGS CHECK_PLACED_DEF CHECK_FLOORPLAN_DEF PLATFORM_DIR} {
+foreach name {CHECK_SETTINGS CHECK_TARGETS CHECK_PLACED_DEF CHECK_FLOORPLAN_DEF PLATFORM_DIR} {
   if {![info exists ::env($name)]} {
     error "$name is not set"
   }
 }
-foreach name {CHECK_SETTINGS CHECK_PLACED_DEF CHECK_FLOORPLAN_DEF} {
+foreach name {CHECK_SETTINGS CHECK_TARGETS CHECK_PLACED_DEF CHECK_FLOORPLAN_DEF} {
   if {![file readable $::env($name)]} {
     error "cannot read $::env($name)"
   }
@@ -80,6 +54,7 @@ foreach library [lsort [glob $script_dir/../flow/lib/*.tcl]] {
   source $library
 }
 source $::env(CHECK_SETTINGS)
+source $::env(CHECK_TARGETS)
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
@@ -97,8 +72,12 @@ set core_height [expr {$core_y1 - $core_y0}]
 
 # settings
 set faults {}
-if {abs($core_utilization - $target_utilization) > 1e-6} {
-  lappend faults "core_utilization is $core_utilization"
+if {[info exists target_die_slot]} {
+  if {![info exists die_slot] || $die_slot ne $target_die_slot} {
+    lappend faults "die slot is [expr {[info exists die_slot] ? $die_slot : {not set}}]"
+  }
+} elseif {![info exists core_utilization] || abs($core_utilization - $target_utilization) > 1e-6} {
+  lappend faults "core_utilization is [expr {[info exists core_utilization] ? $core_utilization : {not set}}]"
 }
 if {abs($die_aspect_ratio - $target_aspect_ratio) > 1e-6} {
   lappend faults "die_aspect_ratio is $die_aspect_ratio"
@@ -152,10 +131,26 @@ if {abs($utilization - $target_utilization) <= $utilization_tolerance} {
 
 # outline
 set ratio [expr {($die_x1 - $die_x0) / ($die_y1 - $die_y0)}]
-if {abs($ratio - $target_aspect_ratio) <= $aspect_tolerance} {
-  pass outline [format "die %.3f x %.3f um, ratio %.3f" [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] $ratio]
+set die_width [expr {$die_x1 - $die_x0}]
+set die_height [expr {$die_y1 - $die_y0}]
+set outline_faults {}
+if {abs($ratio - $target_aspect_ratio) > $aspect_tolerance} {
+  lappend outline_faults [format "ratio %.3f, target %.2f" $ratio $target_aspect_ratio]
+}
+if {[info exists target_die_slot]} {
+  lassign $target_die_slot slot_width slot_height
+  if {$die_width > $slot_width + 1e-6 || $die_height > $slot_height + 1e-6} {
+    lappend outline_faults [format "larger than the slot of %.3f x %.3f um" $slot_width $slot_height]
+  }
+  if {$die_width * $die_height < $target_die_area_min} {
+    lappend outline_faults [format "area %.1f um2 below %.1f" [expr {$die_width * $die_height}] $target_die_area_min]
+  }
+}
+if {[llength $outline_faults] == 0} {
+  pass outline [format "die %.3f x %.3f um, ratio %.3f, %.1f um2" $die_width $die_height $ratio \
+    [expr {$die_width * $die_height}]]
 } else {
-  fail outline [format "die ratio %.3f, target %.2f" $ratio $target_aspect_ratio]
+  fail outline [format "die %.3f x %.3f um: %s" $die_width $die_height [join $outline_faults {; }]]
 }
 
 # keep-out position and size

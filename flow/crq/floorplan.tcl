@@ -79,15 +79,25 @@ foreach library [$db getLibs] {
 set site_width [micron [$site getWidth]]
 set row_height [micron [$site getHeight]]
 
-# Core area from utilization, die 1.3 times as wide as tall around it
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 set m $core_margin
-set a $die_aspect_ratio
-set core_height [expr {(-2.0 * $m * ($a - 1.0) + sqrt(pow(2.0 * $m * ($a - 1.0), 2) + 4.0 * $a * $core_area)) / (2.0 * $a)}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2.0 * $m}]
-set core_width [expr {round(($a * $die_height - 2.0 * $m) / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2.0 * $m}]
+if {[info exists die_slot]} {
+  # Whole rows up to the slot's height, and the width nearest the ratio that the slot allows
+  lassign $die_slot slot_width slot_height
+  set die_height [expr {floor($slot_height / $row_height + 1e-6) * $row_height}]
+  set die_width [expr {round($die_aspect_ratio * $die_height / $site_width) * $site_width}]
+  set die_width [expr {min($die_width, floor($slot_width / $site_width + 1e-6) * $site_width)}]
+  set core_height [expr {$die_height - 2.0 * $m}]
+  set core_width [expr {$die_width - 2.0 * $m}]
+} else {
+  # Core area from utilization, die 1.3 times as wide as tall around it
+  set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+  set a $die_aspect_ratio
+  set core_height [expr {(-2.0 * $m * ($a - 1.0) + sqrt(pow(2.0 * $m * ($a - 1.0), 2) + 4.0 * $a * $core_area)) / (2.0 * $a)}]
+  set core_height [expr {round($core_height / $row_height) * $row_height}]
+  set die_height [expr {$core_height + 2.0 * $m}]
+  set core_width [expr {round(($a * $die_height - 2.0 * $m) / $site_width) * $site_width}]
+  set die_width [expr {$core_width + 2.0 * $m}]
+}
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $m $m [expr {$m + $core_width}] [expr {$m + $core_height}]] -site $site_name
 source $platform_dir/openRoad/make_tracks.tcl
@@ -118,6 +128,21 @@ foreach layer_name $keep_out_layers {
 }
 puts [format "Keep-out: %.3f %.3f %.3f %.3f um, placement and %s blocked" $keep_x0 $keep_y0 $keep_x1 $keep_y1 $keep_out_layers]
 
+# A layout may keep global placement off a ring round the keep-out, because the gcells that the keep-out
+# half covers lose their lower tracks and cells packed against it overflow them
+if {[info exists keep_out_soft_ring]} {
+  set r $keep_out_soft_ring
+  foreach {x0 y0 x1 y1} [list \
+      [expr {$keep_x0 - $r}] [expr {$keep_y0 - $r}] [expr {$keep_x1 + $r}] $keep_y0 \
+      [expr {$keep_x0 - $r}] $keep_y1 [expr {$keep_x1 + $r}] [expr {$keep_y1 + $r}] \
+      [expr {$keep_x0 - $r}] $keep_y0 $keep_x0 $keep_y1 \
+      $keep_x1 $keep_y0 [expr {$keep_x1 + $r}] $keep_y1] {
+    set ring [odb::dbBlockage_create $block [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+    $ring setSoft
+  }
+  puts [format "Keep-out: soft placement ring of %.2f um round it" $r]
+}
+
 # Rows are split around the keep-out, so that neither cells nor the
 # followpin rails enter it.
 foreach row [$block getRows] {
@@ -141,8 +166,9 @@ foreach row [$block getRows] {
 }
 
 # macro rows
-# Facing pairs, MY then R0, share one pin channel. The south row leaves a
-# gap for the keep-out, so it runs two pairs west of it and four east.
+# Facing pairs, MY then R0, share one pin channel. Each row of the layout's
+# settings fills the stretch between its ends, which are core edges or the
+# keep-out's sides at its clearance.
 set banks [find_indexed_insts $macro_master $state_bank_pattern]
 set bitmaps [find_indexed_insts $macro_master $bitmap_pattern]
 set macro_count 0
@@ -156,9 +182,6 @@ if {[dict size $banks] != 16 || [dict size $bitmaps] != 8 || $macro_count != 24}
 }
 set bank_insts [dict values $banks]
 set bitmap_insts [dict values $bitmaps]
-set north_row [concat [lrange $bank_insts 0 7] [lrange $bitmap_insts 0 3]]
-set south_west_row [lrange $bank_insts 8 11]
-set south_east_row [concat [lrange $bank_insts 12 15] [lrange $bitmap_insts 4 7]]
 
 set master [$db findMaster $macro_master]
 set macro_height [micron [$master getHeight]]
@@ -199,27 +222,79 @@ proc place_pairs {insts x y channel gaps} {
   }
 }
 
-# The north row's spare width opens between the state banks and the
-# bitmaps, where the ring ports come in.
-set north_channel [channel_fit [expr {$core_width - $north_gap_min}] 6 4]
-set north_gap [expr {$core_width - 12 * $macro_width - 6 * $north_channel - 4 * $g}]
-set north_gap [expr {floor($north_gap / $site_width + 1e-6) * $site_width}]
-place_pairs $north_row $core_x0 $north_y $north_channel [list $g $g $g $north_gap $g 0]
+set row_insts [dict create north {} south {}]
+set placed_macros {}
+foreach {side west_end east_end align macros gap_after gap_min} $macro_rows {
+  set insts {}
+  foreach {kind first last} $macros {
+    switch $kind {
+      bank   { set insts [concat $insts [lrange $bank_insts $first $last]] }
+      bitmap { set insts [concat $insts [lrange $bitmap_insts $first $last]] }
+      default { fail_stage "macro rows: unknown kind $kind" }
+    }
+  }
+  if {[llength $insts] % 2 != 0} {
+    fail_stage "macro rows: $side row of [llength $insts] macros, not pairs"
+  }
+  set pairs [expr {[llength $insts] / 2}]
+  if {$west_end eq "core"} {
+    set room_x0 $core_x0
+  } else {
+    set room_x0 [expr {$keep_x1 + $keep_out_clearance}]
+  }
+  if {$east_end eq "core"} {
+    set room_x1 $core_x1
+  } else {
+    set room_x1 [expr {$keep_x0 - $keep_out_clearance}]
+  }
+  set room [expr {$room_x1 - $room_x0}]
 
-set west_room [expr {$keep_x0 - $keep_out_clearance - $core_x0}]
-set south_west_channel [channel_fit $west_room 2 1]
-place_pairs $south_west_row $core_x0 $south_y $south_west_channel [list $g 0]
-
-set east_room [expr {$core_x1 - $keep_x1 - $keep_out_clearance}]
-set south_east_channel [channel_fit $east_room 4 3]
-set east_span [expr {8 * $macro_width + 4 * $south_east_channel + 3 * $g}]
-set east_x [expr {$core_x0 + ceil(($core_x1 - $east_span - $core_x0) / $site_width - 1e-6) * $site_width}]
-place_pairs $south_east_row $east_x $south_y $south_east_channel [list $g $g $g 0]
+  # An open pin gap takes the place of one back gap and the row's spare width
+  set gaps {}
+  if {$gap_after >= 0} {
+    set channel [channel_fit [expr {$room - $gap_min}] $pairs [expr {$pairs - 2}]]
+    set gap [expr {$room - 2 * $pairs * $macro_width - $pairs * $channel - ($pairs - 2) * $g}]
+    set gap [expr {floor($gap / $site_width + 1e-6) * $site_width}]
+  } else {
+    set channel [channel_fit $room $pairs [expr {$pairs - 1}]]
+  }
+  for {set pair 0} {$pair < $pairs} {incr pair} {
+    if {$pair == $pairs - 1} {
+      lappend gaps 0
+    } elseif {$pair == $gap_after} {
+      lappend gaps $gap
+    } else {
+      lappend gaps $g
+    }
+  }
+  set span [expr {2 * $pairs * $macro_width + $pairs * $channel}]
+  foreach width $gaps {
+    set span [expr {$span + $width}]
+  }
+  if {$align eq "west"} {
+    set x $room_x0
+  } else {
+    set x [expr {$core_x0 + ceil(($room_x1 - $span - $core_x0) / $site_width - 1e-6) * $site_width}]
+  }
+  if {$side eq "north"} {
+    set y $north_y
+  } else {
+    set y $south_y
+  }
+  place_pairs $insts $x $y $channel $gaps
+  dict lappend row_insts $side {*}$insts
+  set placed_macros [concat $placed_macros $insts]
+}
+if {[llength $placed_macros] != 24 || [llength [lsort -unique $placed_macros]] != 24} {
+  fail_stage "macro rows: [llength [lsort -unique $placed_macros]] of 24 macros placed once"
+}
+set north_row [dict get $row_insts north]
+set south_rows [dict get $row_insts south]
 
 # Channels, gaps and keep-out clearance, measured on the placed macros
 set faults [macro_placement_faults $macro_master]
 set rows [dict create north {} south {}]
-foreach inst [concat $north_row $south_west_row $south_east_row] {
+foreach inst $placed_macros {
   lassign [inst_box $inst] x0 y0 x1 y1
   set side [expr {$y0 > $core_y0 + $core_height / 2 ? "north" : "south"}]
   dict lappend rows $side [list $x0 $x1 [$inst getOrient] [plain_name [$inst getName]] $y0 $y1]
@@ -252,7 +327,7 @@ puts [format "Macros: keep-out clearance %.3f um" $clearance]
 if {$clearance < $keep_out_clearance} {
   lappend faults [format "keep-out clearance %.3f um below %.1f" $clearance $keep_out_clearance]
 }
-foreach inst [concat $north_row $south_west_row $south_east_row] {
+foreach inst $placed_macros {
   lassign [inst_box $inst] x0 y0 x1 y1
   puts [format "Macro %-36s %-2s %8.3f %8.3f %8.3f %8.3f" [plain_name [$inst getName]] [$inst getOrient] $x0 $y0 $x1 $y1]
 }
@@ -269,7 +344,7 @@ set north_bottom 1e9
 foreach inst $north_row {
   set north_bottom [expr {min($north_bottom, [lindex [inst_box $inst] 1])}]
 }
-foreach inst [concat $south_west_row $south_east_row] {
+foreach inst $south_rows {
   set south_top [expr {max($south_top, [lindex [inst_box $inst] 3])}]
 }
 set band_centre [expr {($south_top + $north_bottom) / 2.0}]
@@ -295,20 +370,26 @@ proc free_stretch {insts} {
   return $best
 }
 
-lassign [free_stretch $north_row] north_from north_to
-lassign [free_stretch [concat $south_west_row $south_east_row]] south_from south_to
 foreach {edge layer patterns} $pin_groups {
-  switch $edge {
-    west - east {
+  set stretch [dict get $pin_stretches $edge]
+  switch [lindex $stretch 0] {
+    band {
       place_edge_pins $edge $layer $patterns $band_centre $band_span
     }
-    north {
-      place_edge_pins $edge $layer $patterns [expr {($north_from + $north_to) / 2.0}] \
-        [expr {$north_to - $north_from - 2.0 * $macro_halo}]
+    free {
+      if {$edge eq "north"} {
+        lassign [free_stretch $north_row] from to
+      } else {
+        lassign [free_stretch $south_rows] from to
+      }
+      place_edge_pins $edge $layer $patterns [expr {($from + $to) / 2.0}] [expr {$to - $from - 2.0 * $macro_halo}]
     }
-    south {
-      place_edge_pins $edge $layer $patterns [expr {($south_from + $south_to) / 2.0}] \
-        [expr {$south_to - $south_from - 2.0 * $macro_halo}]
+    over {
+      lassign $stretch kind fraction span
+      place_edge_pins $edge $layer $patterns [expr {$core_x0 + $fraction * $core_width}] $span
+    }
+    default {
+      fail_stage "pins: unknown stretch $stretch on the $edge edge"
     }
   }
 }

@@ -26,8 +26,6 @@ set tap_master TAPCELL_ASAP7_75t_R
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_SL}
 
 # floorplan
-set core_utilization 0.48
-set die_aspect_ratio 1.3
 set core_margin 2.16
 set keep_out_size 24.0
 set keep_out_centre {0.3333333 0.3333333}
@@ -43,7 +41,6 @@ set macro_channel_width 10.8
 set macro_channel_min 2.0
 set macro_back_gap 0.54
 set macro_halo 1.08
-set north_gap_min 10.8
 set state_bank_pattern {^u_state_pipe\.g_bank\[([0-9]+)\]\.}
 set bitmap_pattern {^u_scanner\.g_bitmap\[([0-9]+)\]\.}
 
@@ -79,12 +76,6 @@ set grid_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 set spare_pattern {(?:^|\.)g_spare\[([0-9]+)\]\.u_spare\.}
 set spare_reach 25.0
 set spare_share_min 0.015
-# extra density around the scanner's level select and the sweep and status
-# registers, as core fractions: x, y, share of the modules
-set spare_hot_spots {
-  0.50 0.50 0.12
-  0.62 0.72 0.10
-}
 
 # placement
 set signal_layers M2-M7
@@ -143,3 +134,11 @@ foreach flavour {R L SL} {
     lappend filler_masters ${cell}_ASAP7_75t_$flavour
   }
 }
+
+# outline, macro rows, pin stretches and spare hot spots of the layout
+# LAYOUT names the layout, a0 (the released block) or compact (the derivative)
+set layout_name a0
+if {[info exists ::env(LAYOUT)] && $::env(LAYOUT) ne ""} {
+  set layout_name $::env(LAYOUT)
+}
+source [file join [file dirname [file normalize [info script]]] layout_$layout_name.tcl]
