@@ -12,14 +12,16 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 .PHONY: all early function ci signoff own-checks clean
 
-all: gds b0-gds
+all: gds b0-gds compact-gds
 	@$(MAKE) --no-print-directory views
 	@$(MAKE) --no-print-directory b0-views
+	@$(MAKE) --no-print-directory compact-views
 
 include tools/tools.mk
 include flow/flow.mk
 include flow/checks.mk
 include flow/b0.mk
+include flow/compact.mk
 include tb/bench.mk
 
 # Sign-off
@@ -27,23 +29,33 @@ include tb/bench.mk
 function:
 	$(SIGNOFF) run signoff/crq.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
+SIGNOFF_CONFIG ?= signoff/crq.toml
+
 early: $(PNR_DIR)/3_place.odb
-	$(SIGNOFF) run signoff/crq.toml --early $(PNR_DIR)/placed.def --out $(BUILD)/signoff/early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/placed.def --out $(BUILD)/signoff/early
 
 # Our own checks of the routed block
-own-checks: check-floorplan check-floorplan-cases check-final slvt-share feed-check feed-check-cases \
-            scan-shift scan-shift-cases \
-            x-reset x-reset-cases
+OWN_CHECKS = check-floorplan check-floorplan-cases check-final slvt-share feed-check feed-check-cases \
+             scan-shift scan-shift-cases x-reset x-reset-cases
 
-# SIGNOFF_FLAGS=--release applies the release bars to both runs
+own-checks: $(OWN_CHECKS)
+
+# SIGNOFF_FLAGS=--release applies the release bars to every run. Each design gets its run even when
+# an earlier one fails, and the target fails if any did.
 SIGNOFF_FLAGS ?=
+SIGNOFF_DESIGNS = crq crq_b0 crq_compact
 
-signoff: gds own-checks b0-synth b0-gds b0-checks
-	$(SIGNOFF) run signoff/crq.toml $(SIGNOFF_FLAGS)
-	$(SIGNOFF) run signoff/crq_b0.toml $(SIGNOFF_FLAGS)
+signoff: gds own-checks b0-synth b0-gds b0-checks compact-gds compact-own-checks
+	@failed=""; \
+	for design in $(SIGNOFF_DESIGNS); do \
+	  echo "$(SIGNOFF) run signoff/$$design.toml $(SIGNOFF_FLAGS)"; \
+	  $(SIGNOFF) run signoff/$$design.toml $(SIGNOFF_FLAGS) || failed="$$failed $$design"; \
+	done; \
+	test -z "$$failed" || { echo "sign-off failed:$$failed"; exit 1; }
 
-# The test command of CI: the bench, the flow through placement and its checks
-CI_STEPS ?= function place equiv early check-floorplan check-floorplan-cases
+# The test command of CI: the bench, the flow through placement and its checks, for A0 and the compact derivative
+CI_STEPS ?= function place equiv early check-floorplan check-floorplan-cases \
+            compact-place compact-early compact-check-floorplan compact-check-floorplan-edits
 
 ci:
 	@passed=0; failed=0; failures=""; \

@@ -26,40 +26,47 @@ set clock_ports {}
 foreach clock [all_clocks] {
   lappend clock_ports [get_name [get_property $clock sources]]
 }
-set core [$block getCoreArea]
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || [$net getSigType] ni {SIGNAL CLOCK} || [$bterm getName] in $clock_ports} {
-    continue
-  }
-  set loads [$net getITerms]
-  set unbuffered 0
-  foreach iterm $loads {
-    if {![string match {BUF*} [[[$iterm getInst] getMaster] getName]]} {
-      incr unbuffered
+# A port whose loads are all buffers keeps them. Setup repair may later remove
+# such a buffer, so the ports are taken again after it.
+proc buffer_input_ports {clock_ports} {
+  global block db port_buffer_master
+  set core [$block getCoreArea]
+  set port_buffers 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$net getSigType] ni {SIGNAL CLOCK} || [$bterm getName] in $clock_ports} {
+      continue
     }
+    set loads [$net getITerms]
+    set unbuffered 0
+    foreach iterm $loads {
+      if {![string match {BUF*} [[[$iterm getInst] getMaster] getName]]} {
+        incr unbuffered
+      }
+    }
+    if {$unbuffered == 0} {
+      continue
+    }
+    set name [string map {[ _ ] {}} [$bterm getName]]
+    set buffer [odb::dbInst_create $block [$db findMaster $port_buffer_master] input_buffer_$name]
+    set buffered_net [odb::dbNet_create $block input_buffer_net_$name]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $buffered_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered_net
+    set pin [$bterm getBBox]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr port_buffers
   }
-  if {$unbuffered == 0} {
-    continue
-  }
-  set name [string map {[ _ ] {}} [$bterm getName]]
-  set buffer [odb::dbInst_create $block [$db findMaster $port_buffer_master] input_buffer_$name]
-  set buffered_net [odb::dbNet_create $block input_buffer_net_$name]
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $buffered_net
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $buffered_net
-  set pin [$bterm getBBox]
-  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
-  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  incr port_buffers
+  return $port_buffers
 }
-puts "Port buffers: $port_buffers inputs buffered"
+
+puts "Port buffers: [buffer_input_ports $clock_ports] inputs buffered"
 detailed_placement
 
 # scan enable tree
@@ -153,6 +160,10 @@ estimate_parasitics -placement
 report_corner_timing tree
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+set mended [buffer_input_ports $clock_ports]
+if {$mended > 0} {
+  puts "Port buffers: $mended inputs buffered again after setup repair"
+}
 repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

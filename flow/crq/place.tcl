@@ -268,6 +268,10 @@ foreach entry $chain_report {
 write_db $pnr_dir/2_global_place.odb
 
 # repair and detailed placement
+# A layout may bound every net's fanout, which repair then keeps to
+if {[info exists repair_max_fanout]} {
+  set_max_fanout $repair_max_fanout [current_design]
+}
 estimate_parasitics -placement
 repair_design
 

@@ -5,10 +5,16 @@ proc layer_number {name} {
 }
 
 # Keep-out box in database units, from the floorplan's placement blockage
+# Soft blockages only steer global placement and are left out
 proc keep_out_box {} {
-  set blockages [[ord::get_db_block] getBlockages]
+  set blockages {}
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    if {![$blockage isSoft]} {
+      lappend blockages $blockage
+    }
+  }
   if {[llength $blockages] != 1} {
-    fail_stage "expected one placement blockage for the keep-out, found [llength $blockages]"
+    fail_stage "expected one hard placement blockage for the keep-out, found [llength $blockages]"
   }
   set box [[lindex $blockages 0] getBBox]
   return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
