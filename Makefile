@@ -54,7 +54,7 @@ signoff: gds own-checks b0-synth b0-gds b0-checks compact-gds compact-own-checks
 	test -z "$$failed" || { echo "sign-off failed:$$failed"; exit 1; }
 
 # The test command of CI: the bench, the flow through placement and its checks, for A0 and the compact derivative
-CI_STEPS ?= function place equiv early check-floorplan check-floorplan-cases \
+CI_STEPS ?= function bench-probes place equiv early check-floorplan check-floorplan-cases \
             compact-place compact-early compact-check-floorplan compact-check-floorplan-edits
 
 ci:

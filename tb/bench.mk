@@ -34,7 +34,7 @@ TB_VERILATOR_FLAGS ?= --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint
                       --x-initial unique --x-assign unique -j $(TB_THREADS) --output-split-cfuncs 1000 \
                       -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
 
-.PHONY: bench bench-verilator bench-sim bench-model bench-selftest bench-b0 bench-b0-sim bench-b0-selftest
+.PHONY: bench bench-verilator bench-sim bench-model bench-selftest bench-b0 bench-b0-sim bench-b0-selftest bench-probes
 
 bench: bench-model bench-verilator bench-sim
 
@@ -103,7 +103,7 @@ bench-model:
 define tb_cases
 	@for case in $(1); do \
 	  name=$$(basename $$case .sed); dir=$(2)/selftest/$$name; mkdir -p $$dir; \
-	  target=$$(sed -n '1s/^# \([^:]*\): .*/\1/p' $$case); \
+	  target=$$(sed -n '1s/^# \([^:]*\): .*/\1/p' $$case | sed 's|^build/b0/source/|$(or $(B0_SOURCE),build/b0/source)/|'); \
 	  args=$$(sed -n '1s/^# [^:]*: \(.*\) must fail with .*/\1/p' $$case); \
 	  expect=$$(sed -n '1s/.* must fail with "\(.*\)"$$/\1/p' $$case); \
 	  patched=$$dir/$$(basename $$target); \
@@ -149,7 +149,13 @@ TB_B0_OWN_RUNS ?= +test=starve +seed=12 +revision=B0; +test=replay +seed=7 +revi
                   +test=random +seed=11 +revision=B0
 TB_B0_CASES    ?= $(wildcard tests/cases/bench/b0/*.sed)
 
-# The patched RTL comes from the top-level target b0-rtl
+# The patched RTL comes from the top-level target b0-rtl. design_b0.json names it under build/, so the
+# list follows BUILD when the top Makefile sets it.
+ifdef B0_SOURCE
+TB_B0_RTL := $(patsubst build/b0/source/%,$(B0_SOURCE)/%,$(TB_B0_RTL))
+$(TB_B0_RTL): $(B0_SOURCE)/applied.txt
+endif
+
 tb_b0_rtl_check = @for file in $(TB_B0_RTL); do \
 	  test -f $$file || { echo "FAIL  $$file is missing, make b0-rtl writes the B0 RTL"; exit 1; }; done
 
@@ -192,3 +198,30 @@ bench-b0-selftest: $(TB_B0_BUILD)/files.f $(TB_BUILD)/files.f
 	  else echo "FAIL  $$args did not fail on the A0 RTL as expected, see $$log"; exit 1; fi; \
 	done
 	$(call tb_cases,$(TB_B0_CASES),$(TB_B0_BUILD))
+
+# The runs whose checks only the probes make, for CI: starve and stalls in A0, and in B0 the level 0
+# runs of b0_run, the aimed STATUS accesses of b0_overdue and the runs that design_b0.json leaves out.
+# The state writes are checked in each of them, but in A0 only stalls sends updates that keep their
+# level. They run in the four-state simulator, which compiles and runs each in seconds, where a
+# Verilator build of the bench takes minutes.
+TB_PROBE_BUILD   ?= $(TB_BUILD)/probes
+TB_A0_PROBE_RUNS ?= $(TB_OWN_RUNS); +test=stalls +seed=3
+TB_B0_PROBE_RUNS ?= +test=b0_run +seed=21 +revision=B0; +test=b0_overdue +seed=22 +revision=B0; $(TB_B0_OWN_RUNS)
+
+tb_run_list = @mkdir -p $(2) && echo "$(1)" | tr ';' '\n' | sed -e 's/^ *//' -e 's/ *$$//' -e '/^$$/d' > $(2)/runs.txt; \
+	test -s $(2)/runs.txt || { echo "FAIL  no runs listed in $(2)/runs.txt"; exit 1; }
+
+# A run whose log lacks a probe's note was built without the probes
+tb_probe_notes = @for log in $(1)/sim/*.log; do \
+	  for note in $(2); do \
+	    grep -q "$$note" $$log || { echo "FAIL  no note \"$$note\" in $$log, so the build has no probes"; exit 1; }; \
+	  done; done
+
+bench-probes: b0-rtl $(TB_BUILD)/files.f $(TB_B0_BUILD)/files.f
+	@rm -rf $(TB_PROBE_BUILD)
+	$(call tb_run_list,$(TB_A0_PROBE_RUNS),$(TB_PROBE_BUILD)/a0)
+	$(call tb_run_list,$(TB_B0_PROBE_RUNS),$(TB_PROBE_BUILD)/b0)
+	$(call tb_runs,sim,$(SIM) $(SIM_RTL_OPTIONS) --top-module $(TB_TOP) -f $(TB_BUILD)/files.f,$(TB_PROBE_BUILD)/a0)
+	$(call tb_probe_notes,$(TB_PROBE_BUILD)/a0,'state writes of updates checked')
+	$(call tb_runs,sim,$(SIM) $(SIM_RTL_OPTIONS) --top-module $(TB_TOP) -f $(TB_B0_BUILD)/files.f,$(TB_PROBE_BUILD)/b0)
+	$(call tb_probe_notes,$(TB_PROBE_BUILD)/b0,'state writes of updates checked' 'level 0 runs: at most')
