@@ -42,7 +42,7 @@ STAGE_INPUTS_6_final     = $(PNR_DIR)/5_1_eco.odb $(SDC) $(wildcard $(dir $(SDC)
 .PHONY: floorplan place cts route eco final gds check-floorplan check-floorplan-cases check-floorplan-edits check-final \
         slvt-share clock-report-cases \
         merge-gds-cases \
-        layout-picture routed-picture path-report FORCE
+        layout-picture routed-picture congestion-map path-report FORCE
 
 FORCE:
 
@@ -192,6 +192,13 @@ merge-gds-cases:
 	  if [ $$status -eq 0 ]; then echo "$$case: passed, but must fail"; exit 1; fi; \
 	  echo "$$case: failed as it must (exit $$status)"; \
 	done
+
+# Congestion of the global route, by gcell, for the run records
+congestion-map: $(PNR_DIR)/5_route.odb scripts/congestion_map.tcl scripts/congestion_map.py
+	@mkdir -p runs/images
+	CONGESTION_DB=$(PNR_DIR)/5_route_global.odb CONGESTION_OUT=$(PNR_DIR)/congestion.tsv \
+	  $(PNR) scripts/congestion_map.tcl > $(PNR_DIR)/congestion.log 2>&1 || { tail -n 5 $(PNR_DIR)/congestion.log; exit 1; }
+	$(PYTHON) scripts/congestion_map.py $(PNR_DIR)/congestion.tsv -o runs/images/$(PICTURE_STEM)_congestion.png
 
 layout-picture: $(PNR_DIR)/3_place.odb
 	@mkdir -p doc/images
