@@ -33,3 +33,20 @@ crq_b0,setup_slack_ns,0.033354
 crq_b0,synth_cells,31390
 crq_b0,timed_endpoints,28385
 crq_b0,wire_length_um,366440
+crq_compact,bench_sustained_end_ns,23029
+crq_compact,bench_sustained_start_ns,784
+crq_compact,bench_update_mps,787.5
+crq_compact,bench_write_latency_cycles,5
+crq_compact,cell_area_um2,5381.01
+crq_compact,core_area_um2,19007.3
+crq_compact,die_area_um2,20228.1
+crq_compact,excepted_endpoints,325
+crq_compact,exceptions,14
+crq_compact,hold_slack_ns,0.012395
+crq_compact,max_delays_ns,11.111
+crq_compact,period_ns,1.111
+crq_compact,power_mw,46.624
+crq_compact,setup_slack_ns,0.035523
+crq_compact,synth_cells,31621
+crq_compact,timed_endpoints,28369
+crq_compact,wire_length_um,399120
