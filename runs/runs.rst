@@ -3,7 +3,9 @@ Runs
 
 Every layout run that reached a stage, with its figures. Slack in ps, setup at SS and hold the worse of SS and FF,
 from estimates up to global routing and from extracted parasitics after it. Area and cells are standard cells
-without fill, taps included. Runs before commit 4bdb720 used the RTL as it stood before its first commit.
+without fill, taps included. Runs before commit 4bdb720 used the RTL as it stood before its first commit. Runs c-1
+to c-7 of the compact derivative used the intermediate layout settings that its floorplan record describes, before
+commit 5d417ab took the last of them.
 
 .. list-table::
    :header-rows: 1
@@ -262,3 +264,124 @@ without fill, taps included. Runs before commit 4bdb720 used the RTL as it stood
      - 5,312.7
      - 38,174 placed
      - :doc:`signoff`
+   * - c-1
+     - before 5d417ab
+     - cts, stopped: scan enable net of 66 loads
+     - +57.3 at placement
+     - 0
+     - 
+     - 
+     - 
+     - 4,730 at floorplan
+     - 31,621 synth
+     - :doc:`compact-floorplan`
+   * - c-2
+     - before 5d417ab
+     - global route, stopped: overflow 1 (M2)
+     - +57.0
+     - 0
+     - +8.2
+     - 1
+     - 
+     - 5,438.0
+     - 42,535
+     - :doc:`compact-floorplan`
+   * - c-3
+     - before 5d417ab
+     - global route, stopped by the script
+     - +33.6
+     - 0
+     - +8.1
+     - 
+     - 
+     - 5,457.4
+     - 42,667
+     - :doc:`compact-floorplan`
+   * - c-4
+     - before 5d417ab
+     - detailed route, stopped: 27 violations
+     - +35.7
+     - 0
+     - +8.0
+     - 0
+     - 27
+     - 5,446.9
+     - 42,550
+     - :doc:`compact-floorplan`
+   * - c-5
+     - before 5d417ab
+     - global route, stopped: overflow 1 (M4)
+     - +29.6
+     - 0
+     - +8.1
+     - 1
+     - 
+     - 5,417.8
+     - 42,052
+     - :doc:`compact-floorplan`
+   * - c-6
+     - before 5d417ab
+     - global route, stopped: overflow 1 (M6)
+     - +51.4
+     - 0
+     - +8.1
+     - 1
+     - 
+     - 5,461.8
+     - 42,435
+     - :doc:`compact-floorplan`
+   * - c-7a
+     - before 5d417ab, 4 threads
+     - detailed route
+     - +16.8
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 5,462.6
+     - 42,538
+     - :doc:`compact-floorplan`
+   * - c-7
+     - before 5d417ab
+     - GDS; rst_n left without its port buffer
+     - +26.5
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 5,510.6
+     - 43,160
+     - :doc:`compact-floorplan`
+   * - c-8
+     - 5d417ab
+     - GDS
+     - +26.0
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 5,511.6
+     - 43,170
+     - :doc:`compact-floorplan`
+   * - so-compact-1
+     - 5d417ab (layout of c-8)
+     - sign-off, failed only record (no row yet)
+     - +35.5
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 5,381.0
+     - 38,691 placed
+     - :doc:`compact-signoff`
+   * - so-compact-2
+     - 5d417ab (layout of c-8)
+     - sign-off, recorded
+     - +35.5
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 5,381.0
+     - 38,691 placed
+     - :doc:`compact-signoff`
