@@ -243,3 +243,63 @@ tree stay in place, the scan chains are not stitched again, and the same constra
 The CRQ interface, section Revision B0, gives both rules. The B0 views are made the same way and differ from A0's
 only by the changed logic inside. Sign-off measured a setup slack of +33.4 ps at SS in run so-b0-1 against +47.1 ps in run
 so-a0-3, and a hold slack of +11.5 ps at FF in both.
+
+Compact derivative
+------------------
+
+The compact derivative is A0's design laid out anew for the next chip's slot of 162.5 x 125.0 um. Its ports,
+registers, clocks, modes, port budgets and constraints are A0's, and everything that the CRQ interface and the
+sections above say of them holds unchanged. It has none of B0's changes. Only the layout differs, and so do the
+figures that come from it. Its measured figures name the layout of run c-8 and the sign-off run of the derivative.
+
+The die is 162.162 x 124.740 um with the core at (2.160, 2.160) um, 157.842 x 120.420 um. The keep-out spans
+x 42.774 to 66.774 um and y 30.300 to 54.300 um, and the nearest register file stands 2.130 um away. The north
+macro row spans the whole core, so the north pins stand over it, on M5 above banks 9 and bitmap 0.
+
+.. table:: Signal pins of the derivative in the layout of run c-8, centres in um
+
+   =====  =====  ====  ====================  =====  =========================================
+   edge   layer  pins  span                  pitch  ports, in A0's order from the low end
+   =====  =====  ====  ====================  =====  =========================================
+   west   M4     36    y 55.452 to 68.892    0.384  the ``upd_*`` ports
+   east   M4     131   y 37.212 to 87.132    0.384  the ``cell_*`` ports
+   north  M5     37    x 107.820 to 121.644  0.384  ``epoch_tick`` and the ring ports
+   south  M5     22    x 45.276 to 53.340    0.384  ``clk``, ``rst_n``, the scan ports
+   =====  =====  ====  ====================  =====  =========================================
+
+The supply pins are 1.6 um squares at both ends of the M9 straps, as in A0, and the chip must feed every one. The
+drop limit and its conditions are A0's. With the block's own drop below, the chip's grid may lose at most 7.6 mV
+on ``VDD`` and 7.9 mV on ``VSS`` up to the squares if the total is to stay within 14 mV.
+
+.. table:: Static drop of the derivative at its feed points
+
+   =======  ==============  ===========
+   rail     drop            run
+   =======  ==============  ===========
+   ``VDD``  6.4 mV (0.91%)  so-compact-2
+   ``VSS``  6.1 mV (0.87%)  so-compact-2
+   =======  ==============  ===========
+
+.. table:: Supply pins of the derivative in the layout of run c-8, centres in um
+
+   =======  ======  =======  ================  =====  ===============================
+   net      straps  squares  x of first, last  pitch  y of the squares
+   =======  ======  =======  ================  =====  ===============================
+   ``VDD``  29      58       6.360, 157.560    5.4    2.951 (south), 121.789 (north)
+   ``VSS``  29      58       3.660, 154.860    5.4    2.951 (south), 122.460 (north)
+   =======  ======  =======  ================  =====  ===============================
+
+.. table:: Clock insertion delay and skew of the derivative at the registers, the layout of run c-8, in ps
+
+   ============  ======  ===============  =====  =====
+   clock         corner  insertion delay  mean   skew
+   ============  ======  ===============  =====  =====
+   ``clk``       SS      231.2 to 254.4   242.0  23.2
+   ``clk``       FF      132.5 to 151.1   140.1  18.5
+   ``ring_clk``  SS      154.3 to 163.1   158.5  8.8
+   ``ring_clk``  FF      89.3 to 96.3     94.0   6.9
+   ============  ======  ===============  =====  =====
+
+``ring_clk`` reaches its registers about 24 ps later than in A0 at SS, because its pin now stands over the north
+macro row and its tree starts with a longer wire. ``make compact-views`` writes the derivative's views into
+``build/compact/views`` and reads each one back, as for A0.

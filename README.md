@@ -7,64 +7,73 @@ delta-coded queue numbers. A sweep lists every queue again once an epoch. The bl
 ASAP7 at 900 MHz, with 24 `fakeregfile_128x64` register files and about 43,000 standard cells as routed. It is
 configured over a daisy-chained register ring on its own 125 MHz clock and has full scan. A0 carries spare
 modules, and B0 is its metal-only revision: it lists level 0 at least once in every 16 entries while level 0 has
-work, and reports a queue that the sweep finds two epochs overdue in `STATUS[1]`.
+work, and reports a queue that the sweep finds two epochs overdue in `STATUS[1]`. The compact derivative is A0's
+design laid out anew for the next chip's smaller slot.
 
 ![Routed CRQ block](doc/images/crq_routed.png)
 
 The routed A0 block: state banks and bitmap macros in facing pairs along the north and south edges, the keep-out
 (red) a third of the way in from the west and south, logic in the central band.
 
-## Release 1.0
+![Routed compact derivative](doc/images/crq_compact_routed.png)
 
-Release 1.0 is the commit that holds this README. A0 passes the whole sign-off (run so-a0-3, SIGNOFF PASS, 28
-checks passed). B0 passes 28 checks and ends in SIGNOFF OPEN (run so-b0-1) on one row of `signoff/pending`: the
-frozen check counts the M1 pad of each new V1 via as an M1 change, while the requirement lets B0 change V1. The
-project's own mask comparison stands in for it and finds A0 and B0 equal on M1 and every layer beneath it. So A0
-is signed off and B0 is not, and the release bar (`make signoff SIGNOFF_FLAGS=--release`) fails on B0 for that row
-alone. `make signoff` from a clean clone rebuilt both revisions in 62 minutes at 8 threads and repeated both
-records (run rel-2): A0 passed with the release bars, B0 failed them on that row only.
+The compact derivative, A0's design laid out anew in the next chip's slot of 162.5 x 125.0 um: 14 macros span the
+north edge, and the south row keeps one pair west of the keep-out and four east of it.
 
-Closed in this release: the IR drop judged at the specified feed points, the scanner's clear bounded by a relief
-slot, tests for the surviving mutants where a port can show them, the worst paths and the clock tree by group on
-record, revision B0 with its patches, ECO script, spare count, mask comparison, model and bench, the hand-off
-views of both revisions, and the integration notes (`doc/integration.rst`). Still open: B0's frozen M1 row (a
-fault of the command), the register files' layout and typical-only timing (the kit ships none), and the items of
-the sign-off records' notes.
+## Releases
+
+Release 1.0 is commit c02b079. A0 passed the whole sign-off there (run so-a0-3) and B0 ended open on the frozen M1
+row below.
+
+Release 1.1 adds the compact derivative and the findings of the 1.0 review. The commit of release 1.1 and its clean
+rebuild are named in the sign-off records under "Release 1.1" once `make signoff` from a clean clone has repeated
+the three records.
+
+Closed in release 1.1: the compact derivative's floorplan in the specification and its review (rows D1 to D9 of
+the design review), its layout from its own settings with A0's scripts, its whole sign-off with `--record`
+(SIGNOFF PASS, run so-compact-2), its own checks with bad cases, its views and its integration notes. The probe
+runs (starvation, the state write check, B0's run count) now run in CI as `make bench-probes`. The sweep-address
+mutant's survival rests on reasoning alone, as the A0 sign-off record now says. Still open: B0's frozen M1 row (a
+fault of the command, listed in `signoff/pending`), the DRC draws that the record of DRC draws lists as not yet
+run, and the items of the sign-off records' notes.
 
 ## Targets and results
 
 Figures name the run that made them (the run table in `runs/`) and the commit of the design. A0 is the layout of
-commit 744897d (recorded in run so-a0-3 at commit ecf09db), B0 the ECO of that layout with the patches in `eco/`.
+commit 744897d (recorded in run so-a0-3 at commit ecf09db), B0 the ECO of that layout with the patches in `eco/`,
+and the compact derivative the layout of run c-8 at commit 5d417ab (recorded in run so-compact-2).
 
-| target | specification | A0 | B0 |
-|---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps uncertainty | 1.111 ns, setup slack >= 0 | +47.1 ps (so-a0-3) | +33.4 ps (so-b0-1) |
-| hold at SS and FF, 8 ps uncertainty, both modes | >= 0 | +11.5 ps at FF (so-a0-3) | +11.5 ps at FF (so-b0-1) |
-| port budgets from the mean clock arrival | 450, 560 ps; ring 3.2 ns | met; port skew 8.6 ps (so-a0-3) | met; port skew 8.7 ps (so-b0-1) |
-| clock latency and skew at SS | within the limits | 242.5 ps, 22.0 ps (so-a0-3) | 242.5 ps, 22.0 ps (so-b0-1) |
-| sustained update rate | >= 780 M/s | 787.5 M/s (so-a0-3) | 787.5 M/s (so-b0-1) |
-| update to state and dirty write | <= 5 cycles | 5 cycles (so-a0-3) | 5 cycles (so-b0-1) |
-| static IR drop at 1.0 mW a macro, fed at the M9 strap ends | <= 2% a rail | 0.98% (6.89 mV), VSS 0.97%, at 46.5 mW (so-a0-3) | 0.98% (6.88 mV), VSS 0.97%, at 46.4 mW (so-b0-1) |
-| DRC, LVS, routing | clean | clean (so-a0-3) | clean (so-b0-1) |
-| outline | 1.3 : 1, die area 25,100 to 25,300 um2 | die 181.116 x 139.320 um, 25,233 um2 (so-a0-3) | same pins and outline (frozen) |
-| keep-out, 24 x 24 um at a third in | no cell, no M1 to M4 shape, 2 um clear | empty, 2.01 um clear (a0-2) | M1 and below unchanged |
-| signal layers | M2 to M7 | M2 to M7, no M1 wire (a0-2) | M2 to M7 |
-| SLVT share | <= 25% of cells | 0.1% routed, 4.3% after synthesis (a0-2) | no cell changed |
-| spare modules | >= 1.5% of instances, <= 25 um away | 2.9%, 11.7 um, flops on free leaves (a0-2) | 41 gates and 8 flops used |
-| spare gates a change | <= 30 | | 24 and 17 (b0-1) |
-| masks of M1 and below | equal to A0 | | equal on M1 and every layer beneath (b0-1, `make b0-masks`) |
-| scan | 8 chains on clk, 1 on ring_clk | 688 or 689 flops, 105; flush and pattern pass (a0-2) | same chains; pass (b0-1) |
-| no unknown control output after each reset | four-state simulation | pass, RTL and routed netlist (a0-2) | pass (b0-1) |
-| coverage | 90% of lines and branches | 98.3%, 97.7% (so-a0-3) | 98.3%, 97.8% (so-b0-1) |
-| mutants | 85% of all, 70% of control | 28 of 30, 19 of 20 (so-a0-3) | 28 of 30, 19 of 20 (so-b0-1) |
-| planned size | about 50,000 cells as placed | 31,621 cells after synthesis, 43,345 routed; corrected to about 43,000 | +0 cells |
+| target | specification | A0 | B0 | compact derivative |
+|---|---|---|---|---|
+| core clock at SS, 5% OCV, 30 ps uncertainty | 1.111 ns, setup slack >= 0 | +47.1 ps (so-a0-3) | +33.4 ps (so-b0-1) | +35.5 ps (so-compact-2) |
+| hold at SS and FF, 8 ps uncertainty, both modes | >= 0 | +11.5 ps at FF (so-a0-3) | +11.5 ps at FF (so-b0-1) | +12.4 ps at FF (so-compact-2) |
+| port budgets from the mean clock arrival | 450, 560 ps; ring 3.2 ns | met; port skew 8.6 ps (so-a0-3) | met; port skew 8.7 ps (so-b0-1) | met; port skew 11.1 ps (so-compact-2) |
+| clock latency and skew at SS | within the limits | 242.5 ps, 22.0 ps (so-a0-3) | 242.5 ps, 22.0 ps (so-b0-1) | 240.7 ps, 22.3 ps (so-compact-2) |
+| sustained update rate | >= 780 M/s | 787.5 M/s (so-a0-3) | 787.5 M/s (so-b0-1) | 787.5 M/s (so-compact-2) |
+| update to state and dirty write | <= 5 cycles | 5 cycles (so-a0-3) | 5 cycles (so-b0-1) | 5 cycles (so-compact-2) |
+| static IR drop at 1.0 mW a macro, fed at the M9 strap ends | <= 2% a rail | 0.98% (6.89 mV), VSS 0.97%, at 46.5 mW (so-a0-3) | 0.98% (6.88 mV), VSS 0.97%, at 46.4 mW (so-b0-1) | 0.91% (6.35 mV), VSS 0.87%, at 46.6 mW (so-compact-2) |
+| DRC, LVS, routing | clean | clean (so-a0-3) | clean (so-b0-1) | clean (so-compact-2) |
+| outline | A0: 1.3 : 1, 25,100 to 25,300 um2; compact: 1.3 : 1 in 162.5 x 125.0 um, 20,000 to 20,312.5 um2 | die 181.116 x 139.320 um, 25,233 um2 (so-a0-3) | same pins and outline (frozen) | die 162.162 x 124.740 um, 20,228 um2 (so-compact-2) |
+| starting utilization | A0 48%; compact about 60%, set by the slot | 48.1% (a0-2) | | 60.4% (c-8) |
+| keep-out, 24 x 24 um at a third in | no cell, no M1 to M4 shape, 2 um clear | empty, 2.01 um clear (a0-2) | M1 and below unchanged | empty, 2.13 um clear (c-8) |
+| signal layers | M2 to M7 | M2 to M7, no M1 wire (a0-2) | M2 to M7 | M2 to M7, no M1 wire (c-8) |
+| SLVT share | <= 25% of cells | 0.1% routed, 4.3% after synthesis (a0-2) | no cell changed | 0.1% routed (c-8) |
+| spare modules | >= 1.5% of instances, <= 25 um away | 2.9%, 11.7 um, flops on free leaves (a0-2) | 41 gates and 8 flops used | 2.8% routed, 12.4 um, flops on free leaves (c-8) |
+| spare gates a change | <= 30 | | 24 and 17 (b0-1) | |
+| masks of M1 and below | equal to A0 | | equal on M1 and every layer beneath (b0-1, `make b0-masks`) | |
+| scan | 8 chains on clk, 1 on ring_clk | 688 or 689 flops, 105; flush and pattern pass (a0-2) | same chains; pass (b0-1) | 688 or 689 flops, 105; pass (c-8) |
+| no unknown control output after each reset | four-state simulation | pass, RTL and routed netlist (a0-2) | pass (b0-1) | pass (c-8) |
+| coverage | 90% of lines and branches | 98.3%, 97.7% (so-a0-3) | 98.3%, 97.8% (so-b0-1) | 98.3%, 97.7% (so-compact-2) |
+| mutants | 85% of all, 70% of control | 28 of 30, 19 of 20 (so-a0-3) | 28 of 30, 19 of 20 (so-b0-1) | 28 of 30, 19 of 20 (so-compact-2) |
+| planned size | about 50,000 cells as placed | 31,621 cells after synthesis, 43,345 routed; corrected to about 43,000 | +0 cells | 31,621 after synthesis, 43,194 routed (c-8) |
 
 The sign-off records in `runs/` say what each run left out or estimated: the register files have a typical timing
 view only and are black boxes in the GDS, one set of RC rules serves both corners, ASAP7 has no antenna rules and
-no LVS device deck, and the DRC deck runs on a sample of the die's windows. The starvation run, the state write
-check and B0's run count at the scanner run only in the testbench's own build (`make bench`), since sign-off's
-bench may not reach inside the design. The IR drop record, the clear relief record, the B0 ECO record and the
-clock-tree record give the runs behind the figures above.
+no LVS device deck, and the DRC deck runs on a sample of the die's windows in each run (the record of DRC draws
+gives the further draws). The starvation run, the state write check and B0's run count at the scanner need probes
+inside the design, which sign-off's bench may not reach, so they run in CI as `make bench-probes`. The IR drop
+record, the clear relief record, the B0 ECO record, the clock-tree record and the derivative's floorplan and
+sign-off records give the runs behind the figures above.
 
 ## Building
 
@@ -76,15 +85,18 @@ content of its inputs or the thread count changes.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench and mutants, flow through placement, equivalence of the placed netlist, early sign-off, floorplan check and its bad case |
+| `make ci` | the test command: bench and mutants, the probe runs, A0 and the compact derivative through placement with the early sign-off and the floorplan check and its bad cases, equivalence of A0's placed netlist |
 | `make synth` | synthesis and the cell count by class |
 | `make place`, `make gds` | the A0 layout flow to placement or to GDS, a database per stage |
 | `make own-checks` | floorplan, feed points, scan shift, X-after-reset and SLVT checks of the routed A0 block, each with its bad case |
 | `make b0-gds`, `make b0-checks` | B0: patched RTL, its synthesis, the ECO on A0's routed database, GDS; spare count, mask comparison, scan and X checks, with bad cases |
-| `make signoff` | rebuilds both revisions from a clean checkout, runs the own checks and the whole sign-off of A0 and B0 |
+| `make compact-gds`, `make compact-own-checks` | the compact derivative: its own synthesis and layout in `build/compact`, and A0's own checks with the derivative's targets and four bad edits of its floorplan; any flow target runs for it as `make compact-TARGET` |
+| `make signoff` | rebuilds A0, B0 and the compact derivative, runs their own checks and the whole sign-off of each; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make bench` | the testbench runs in the simulator and in Verilator, with the own build's probe runs |
-| `make views`, `make b0-views` | hand-off views of each revision: LEF, Liberty of both modes at SS, TT and FF, netlist, SPEF, GDS and a standalone SDC for each mode, each checked on reading back |
+| `make bench-probes` | the testbench runs that need the probes inside the design, in the simulator: A0 starve and stalls, and B0's level 0 and overdue runs with its own runs, each with the state write check |
+| `make views`, `make b0-views`, `make compact-views` | hand-off views of each layout: LEF, Liberty of both modes at SS, TT and FF, netlist, SPEF, GDS and a standalone SDC for each mode, each checked on reading back |
 | `make path-report` | the worst paths of each mode and of the named loops, on the final database |
+| `make congestion-map` | the global route's usage over capacity by gcell, as a picture and a table by layer |
 
 ## Layout of the repository
 
@@ -95,10 +107,10 @@ content of its inputs or the thread count changes.
 | `macros/` | simulation model of the register file |
 | `model/`, `tb/` | reference model and self-checking testbench, for A0 and B0 |
 | `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | the layout flow: settings, floorplan, placement, clock, routing, ECO, finishing and B0 scripts |
+| `flow/` | the layout flow: settings of each layout, floorplan, placement, clock, routing, ECO, finishing and B0 scripts |
 | `scripts/` | own checks and the small programs the flow calls |
 | `tools/` | everything that names the tools, with their versions |
-| `signoff/` | sign-off configurations of A0 and B0, the locked limits, the feed points and the open rows |
+| `signoff/` | sign-off configurations of A0, B0 and the compact derivative, the locked limits, the feed points and the open rows |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table and records |
 | `tests/cases/` | bad inputs that each own check must fail on |
