@@ -53,20 +53,30 @@ signoff: gds own-checks b0-synth b0-gds b0-checks compact-gds compact-own-checks
 	done; \
 	test -z "$$failed" || { echo "sign-off failed:$$failed"; exit 1; }
 
-# The test command of CI: the bench, the flow through placement and its checks, for A0 and the compact derivative
-CI_STEPS ?= function bench-probes place equiv early check-floorplan check-floorplan-cases \
-            compact-place compact-early compact-check-floorplan compact-check-floorplan-edits
+# The test command of CI: the bench, the flow through placement and its checks, for A0 and the compact derivative.
+# The derivative's steps write only into build/compact, so they run beside A0's, and their log follows A0's.
+CI_STEPS         ?= function bench-probes place equiv early check-floorplan check-floorplan-cases
+CI_COMPACT_STEPS ?= compact-place compact-early compact-check-floorplan compact-check-floorplan-edits
+
+ci_steps = for step in $(1); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then echo "== passed $$step"; else echo "== failed $$step"; fi; \
+	done
 
 ci:
-	@passed=0; failed=0; failures=""; \
-	for step in $(CI_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
-	done; \
-	test -z "$$failures" || echo "failed:$$failures"; \
+	@mkdir -p $(BUILD)
+	@rm -f $(BUILD)/ci_compact.log
+	@( $(call ci_steps,$(CI_COMPACT_STEPS)) ) > $(BUILD)/ci_compact.log 2>&1 & compact=$$!; \
+	( $(call ci_steps,$(CI_STEPS)) ) | tee $(BUILD)/ci_a0.log; \
+	wait $$compact; \
+	cat $(BUILD)/ci_compact.log; \
+	passed=$$(cat $(BUILD)/ci_a0.log $(BUILD)/ci_compact.log | grep -c '^== passed '); \
+	failures=$$(cat $(BUILD)/ci_a0.log $(BUILD)/ci_compact.log | sed -n 's/^== failed //p' | tr '\n' ' '); \
+	failed=$$(echo $$failures | wc -w); \
+	steps=$$(echo $(CI_STEPS) $(CI_COMPACT_STEPS) | wc -w); \
+	test -z "$$failures" || echo "failed: $$failures"; \
 	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	test $$failed -eq 0 -a $$passed -eq $$steps
 
 clean:
 	rm -rf $(BUILD)/*
