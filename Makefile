@@ -35,7 +35,7 @@ early: $(PNR_DIR)/3_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/placed.def --out $(BUILD)/signoff/early
 
 # Our own checks of the routed block
-OWN_CHECKS = check-floorplan check-floorplan-cases check-final slvt-share feed-check feed-check-cases \
+OWN_CHECKS = check-floorplan check-floorplan-cases check-final slvt-share slvt-share-cases feed-check feed-check-cases \
              scan-shift scan-shift-cases x-reset x-reset-cases
 
 own-checks: $(OWN_CHECKS)

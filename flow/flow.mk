@@ -40,7 +40,7 @@ STAGE_INPUTS_6_final     = $(PNR_DIR)/5_1_eco.odb $(SDC) $(wildcard $(dir $(SDC)
                            flow/crq/finish.tcl scripts/clock_report.tcl $(FLOW_LIBRARY)
 
 .PHONY: floorplan place cts route eco final gds check-floorplan check-floorplan-cases check-floorplan-edits check-final \
-        slvt-share clock-report-cases \
+        slvt-share slvt-share-cases clock-report-cases \
         merge-gds-cases \
         layout-picture routed-picture congestion-map path-report FORCE
 
@@ -120,6 +120,22 @@ check-final: $(PNR_DIR)/6_final.odb
 # SLVT share of the routed block's cells
 slvt-share: $(PNR_DIR)/6_final.odb
 	$(PYTHON) scripts/count_cells.py $(PNR_DIR)/final.v --top crq --max-slvt $(MAX_SLVT_PCT) -o $(PNR_DIR)/final_cells.txt
+
+# Each netlist case, named with its top module, must fail the cell count with the expected text
+# (underscores stand for spaces in the text)
+SLVT_CASES = count_cells_slvt:over:SLVT_share count_cells_garbled:garbled:unreadable_statement
+
+slvt-share-cases:
+	@mkdir -p $(BUILD)/checks
+	@for entry in $(SLVT_CASES); do \
+	  case=$$(echo $$entry | cut -d: -f1); top=$$(echo $$entry | cut -d: -f2); expected=$$(echo $$entry | cut -d: -f3 | tr _ ' '); \
+	  $(PYTHON) scripts/count_cells.py tests/cases/$$case.v --top $$top --max-slvt $(MAX_SLVT_PCT) \
+	    -o $(BUILD)/checks/$$case.txt > $(BUILD)/checks/$$case.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "tests/cases/$$case.v: passed, but must fail"; exit 1; fi; \
+	  if ! grep -qF "$$expected" $(BUILD)/checks/$$case.log; then \
+	    echo "tests/cases/$$case.v: failed (exit $$status), but without '$$expected'"; exit 1; fi; \
+	  echo "tests/cases/$$case.v: failed as it must (exit $$status)"; \
+	done
 
 # Each bad case must fail the check
 check-floorplan-cases:
