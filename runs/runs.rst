@@ -385,3 +385,14 @@ commit 5d417ab took the last of them.
      - 5,381.0
      - 38,691 placed
      - :doc:`compact-signoff`
+   * - rel-3
+     - b70733d (release 1.1)
+     - clean rebuild of A0, B0 and the compact derivative, release sign-off
+     - +47.1 / +33.4 / +35.5
+     - 0
+     - +11.5 / +11.5 / +12.4
+     - 0
+     - 0
+     - 5,312.7 / 5,312.7 / 5,381.0
+     - 38,174 / 38,174 / 38,691 placed
+     - :doc:`signoff`

@@ -97,6 +97,33 @@ the pointer only on the first edge of a core reset; ``search_valid`` is cleared 
 writes 0, and a core reset always lasts at least two edges. The checks of the ``epochs`` and ``cells`` runs catch
 the neighbouring faults (the sweep or a pointer restarting at word 1 after a reset).
 
+Release 1.1 rebuild
+-------------------
+
+Run rel-3: ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` in a fresh clone of commit b70733d, release 1.1,
+with an empty build folder. It took 6,229 s (104 minutes) at 8 threads, beside three DRC draws of three jobs each:
+synthesis, the A0 layout to GDS and its own checks with their bad cases, B0's patched RTL, synthesis, ECO, GDS,
+spare count, mask comparison and its bad cases and its scan and X checks, the compact derivative's synthesis,
+layout to GDS and own checks with their bad cases, and the three sign-offs with the release bars. A0 and the
+compact derivative ended in SIGNOFF PASS, each with its record check finding all 19 figures equal to so-a0-3's
+and so-compact-2's. B0 passed 29 checks, its record check included, and failed only on the open frozen row, which a
+release does not accept. The mask comparison found A0 and B0 equal on M1 and every layer beneath it.
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS crq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   FAIL  frozen       7 of 8 items passed
+           fail layer/M1: 153 changes: _00237_ (VIA12 new at 169.965 44.235), ...
+   PASS  record       19 of 19 items passed
+   SIGNOFF FAIL crq_b0 (not signed off): 29 passed; failed: frozen; not applicable: antenna, rebuilt, levels, faults
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS crq_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   sign-off failed: crq_b0
+
+The compact derivative's own sign-off record is the derivative's sign-off record in this folder. The SLVT count's
+bad cases joined the own checks in commit b49d9a5, after the release, and change no layout or record.
+
 Release rebuild
 ---------------
 
