@@ -25,9 +25,9 @@ north edge, and the south row keeps one pair west of the keep-out and four east 
 Release 1.0 is commit c02b079. A0 passed the whole sign-off there (run so-a0-3) and B0 ended open on the frozen M1
 row below.
 
-Release 1.1 is commit b70733d. It adds the compact derivative and the findings of the 1.0 review. `make signoff
-THREADS=8 SIGNOFF_FLAGS=--release` in a clean clone of it rebuilt A0, B0 and the derivative in 104 minutes at 8
-threads and repeated all three records (run rel-3): A0 and the derivative passed with the release bars, and B0
+Release 1.1 is commit b70733d. It adds the compact derivative and four fixes to what release 1.0 left loose. `make
+signoff THREADS=8 SIGNOFF_FLAGS=--release` in a clean clone of it rebuilt A0, B0 and the derivative in 104 minutes
+at 8 threads and repeated all three records (run rel-3): A0 and the derivative passed with the release bars, and B0
 failed them on its frozen M1 row alone. Later commits add records, notes and the SLVT count's bad cases to the own
 checks, and change no layout.
 
