@@ -549,13 +549,13 @@ joins the ``STATUS`` read data bit ahead of the response register.
 Compact derivative
 ------------------
 
-The compact derivative is A0's design in the next chip's slot of 162.5 x 125.0 um. It has A0's RTL and
-testbench, ports, registers and every target of this specification but the starting utilization, and is
-synthesized and laid out anew as a full-layer layout of its own. B0's two changes are not in it. Once they are
-qualified, they can reach it as a metal-only ECO, as they reached A0. Its sign-off configuration is
-``signoff/crq_compact.toml`` and its build folder ``build/compact``. The layout settings that differ from A0's
-(outline, macro rows, pin stretches, channel floor, two placement settings) stand in the flow's layout file of each
-outline, and the scripts are A0's.
+The compact derivative is A0's design in the next chip's slot of 162.5 x 125.0 um. It has A0's RTL and testbench,
+ports, registers and every target of this specification but the starting utilization, and is synthesized and laid
+out anew as a full-layer layout of its own. B0's two changes are not in it. Once they are qualified, they can reach
+it as a metal-only ECO, as they reached A0. Its sign-off configuration is ``signoff/crq_compact.toml`` and its build
+folder ``build/compact``. The layout settings that differ from A0's (outline, macro rows, pin stretches, channel
+floor, keep-out ring, placement density and fanout bound) stand in the flow's layout file of each outline, and the
+scripts are A0's.
 
 Outline
 ~~~~~~~
@@ -573,7 +573,9 @@ rows miss the ratio and 460 rows still start at 60.9%.
 Standard cells can only go in the band between the macro rows, in the south gap round the keep-out and in the pin
 channels, which take the buffers in front of the macro inputs. The band and the south gap hold 9,077 um2, so the
 logic starts at 52% of them, against at most 48% in A0, and A0's routed 5,439 um2 of cells would fill 60%. This is
-why the floorplan is judged by global route overflow before detailed routing.
+why the floorplan is judged by global route overflow before detailed routing. Global placement aims at a density
+of 0.50 in the derivative, against 0.62 in A0: at 0.62 and 0.55 global routing left one gcell edge over capacity in
+the band, and at 0.50 none.
 
 The keep-out is centred a third of the core in from the west and a third up from the south, at x 42.774 to
 66.774 um and y 30.30 to 54.30 um. Its lower edge lies 5.46 um below the top of the south macro row. As in A0 the
