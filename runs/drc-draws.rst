@@ -12,29 +12,37 @@ judged. Each die therefore gets at least twelve further draws, each a run of its
    signoff run signoff/crq_b0.toml --only drc --seed N -j 3 --out build/signoff/drc-b0-N
    signoff run signoff/crq_compact.toml --only drc --seed N -j 3 --out build/signoff/drc-compact-N
 
-on the layouts of runs a0-2 (A0), b0-1 (B0) and c-8 (the compact derivative). Seed 0 is the draw of each whole
-sign-off (so-a0-3, so-b0-1, so-compact-2), which passed. A draw takes 16 to 31 minutes at 3 or 4 jobs.
+on the layouts of runs a0-2 (A0), b0-1 (B0) and c-8 (the compact derivative), the same ones that release 1.1
+rebuilt. Seed 0 is the draw of each whole sign-off (so-a0-3, so-b0-1, so-compact-2), which passed. Seed 1 of A0
+ran at 4 jobs, every other draw at 3, up to six side by side, and each took 16 to 32 minutes.
 
 .. list-table:: Further draws
    :header-rows: 1
 
    * - die
-     - seeds run
+     - seeds
+     - windows a draw
      - result
-     - seeds not yet run
    * - A0
-     - 1 to 4
-     - PASS each, 0 violations beyond the stock rules
-     - 5 to 12
-   * - B0
-     - 1 to 3
-     - PASS each, 0 violations beyond the stock rules
-     - 4 to 12
-   * - compact derivative
-     - none
-     -
      - 1 to 12
+     - 54 of 266
+     - PASS in each, no violation beyond the rules that stock blocks break
+   * - B0
+     - 1 to 12
+     - 54 of 266
+     - PASS in each, no violation beyond the rules that stock blocks break
+   * - compact derivative
+     - 1 to 12
+     - 45 of 221
+     - PASS in each, no violation beyond the rules that stock blocks break
 
-A draw that had failed would have been fixed at its cause in the layout. None failed. The windows of low wire
-density, over the macros' cores and along the die's edges, are drawn least often, so even twelve draws may leave
-some of them unjudged, and we have no way to count them from the reports.
+.. code-block:: text
+
+   signoff run signoff/crq_compact.toml --only drc --seed 12 -j 3 --out build/signoff/drc-compact-12
+   PASS  drc          3 of 3 items passed, 1387 s
+           note: black boxes with no layout, taken as their LEF pins: fakeregfile_128x64
+           note: the deck ran on 45 of the die's 221 windows; --seed draws others
+
+No draw failed, so nothing was fixed. The windows of low wire density, over the macros' cores and along the die's
+edges, are drawn least often, so even thirteen draws with seed 0 may leave some of them unjudged, and the reports
+do not let us count them. The macros are black boxes, so the deck sees only their pins there in any case.

@@ -35,9 +35,10 @@ Closed in release 1.1: the compact derivative's floorplan in the specification a
 the design review), its layout from its own settings with A0's scripts, its whole sign-off with `--record`
 (SIGNOFF PASS, run so-compact-2), its own checks with bad cases, its views and its integration notes. The probe
 runs (starvation, the state write check, B0's run count) now run in CI as `make bench-probes`. The sweep-address
-mutant's survival rests on reasoning alone, as the A0 sign-off record now says. Still open: B0's frozen M1 row (a
-fault of the command, listed in `signoff/pending`), the DRC draws that the record of DRC draws lists as not yet
-run, and the items of the sign-off records' notes.
+mutant's survival rests on reasoning alone, as the A0 sign-off record now says. Twelve further DRC draws on each
+of A0, B0 and the derivative all passed (the record of DRC draws). Still open: B0's frozen M1 row (a fault of the
+command, listed in `signoff/pending`), the DRC windows that no draw reached, which the reports do not name, and the
+items of the sign-off records' notes.
 
 ## Targets and results
 
