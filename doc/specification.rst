@@ -690,3 +690,156 @@ shortens the band's wires, but the ring and north-row nets cross the macros. Pla
 fanout at 64 in the derivative, because the denser core gave one scan enable buffer 66 loads, above the limit that
 the clock stage holds the scan enable tree to. A0 used 0.1% SLVT cells against the cap of 25%, and the same repair
 settings keep to LVT and RVT.
+
+1.0 GHz speed grade
+-------------------
+
+The 1.0 GHz speed grade is A0's function for a line card whose core clock runs at 1.0 GHz. It drops into A0's slot
+with A0's die, pins, keep-out and supply pins, so the chip can take either block without a change at its top level.
+Ports, registers and cycle timing are A0's: one update a cycle, the sweep and configuration one slot in eight, and
+at most 5 cycles from an update to its state and dirty write. At 1.0 GHz the sustained rate is therefore 875 M
+updates/s. The grade is synthesized from A0's frozen RTL for a 1,000 ps core clock and laid out anew as a
+full-layer layout of its own. B0's two changes are not in it. Its sign-off configuration is
+``signoff/crq_fast.toml``, its testbench configuration ``design_fast.json`` (every run of A0's testbench, at a
+1.0 ns core clock) and its build folder ``build/fast``.
+
+The grade's constraint file sets the core clock's period to 1,000 ps and then reads A0's mission-mode file, so
+uncertainty, port budgets, drivers, loads and every exception are A0's. The reset, crossing and scan-out bounds
+follow the core period and tighten to 1,000 ps with it. The shift mode is A0's. The ring clock stays at 8 ns, and
+the port budgets stay at 450 and 560 ps, since the chip's interface timing does not change with the grade.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The slot fixes the outline, so the grade's layout settings name A0's die (181.116 x 139.32 um, 516 rows and 3,354
+sites) as the slot rather than deriving it from utilization. Everything else in the floorplan is derived as in A0
+from that die: the keep-out at x 49.1 to 73.1 um and y 35.2 to 59.2 um, the macro rows, channels and orientations,
+the pin positions and the grid with its 64 and 66 feed points. The grade uses A0's feed point list unchanged.
+
+The starting utilization is then whatever the grade's netlist gives. With 4,713 um2 of cells in the scan netlist
+and 6,741.5 um2 of macros over a core of 23,867.5 um2 it is 47.99%, against A0's 48.06% from 4,730 um2. The
+floorplan check holds it to 48 +- 1%: the window admits 4,476 to 4,954 um2 of cells, so synthesis for the faster
+clock may grow the cells by up to 5.1% before the check fails. The outline stays A0's in either case.
+
+A separate check compares every pin of the grade's routed layout with A0's: layer, position, edge and order.
+
+Where the time goes at 1,000 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The A0 layout of run so-a0-3 met 1,111 ps with 47.1 ps to spare at sign-off. Timed again at 1,000 ps, every
+register-to-register path loses the 111 ps of the period. The table gives the worst path of each class from the
+flow's timer on A0's routed database with its own extraction (``make path-report``), which reads 13 ps more
+pessimistic than sign-off on the worst path. Depth counts the cells on the data path.
+
+.. list-table:: Path classes of A0 at SS, slack in ps
+   :header-rows: 1
+
+   * - class
+     - path
+     - depth
+     - at 1,111 ps
+     - at 1,000 ps
+   * - refill
+     - ``mark_word`` to ``held_word`` and ``held_bits``
+     - 25
+     - +33.9
+     - -77.1
+   * - summary search
+     - ``pointer`` to ``search_word``
+     - 22
+     - +48.4
+     - -62.6
+   * - registered level select
+     - ``mark_valid`` to ``level_select_valid``
+     - 25
+     - +58.0
+     - -53.0
+   * - ring entry counter
+     - ``entry_count`` to itself, 32 bits
+     - 28
+     - +79.0
+     - -32.0
+   * - peel loop
+     - ``held_bits`` to itself
+     - 20
+     - +157.4
+     - +46.4
+   * - macro write pins
+     - ``mark_set`` to the bitmap's ``wmask_in``
+     - 13
+     - +293.7
+     - +182.7
+   * - 16-way state read
+     - bank ``rdata_out`` to ``p2_read_word``
+     - 4
+     - +436.9
+     - +325.9
+   * - packer offset loop
+     - ``offset`` to itself
+     - 10
+     - +644.7
+     - +533.7
+
+Each class has a budget of 1,000 ps less the capture flop's setup time, the 30 ps of uncertainty and the 5% OCV
+derate on its data path, with the clock skew between its registers on top. The flow repairs to a margin of 10 ps
+after the tree and 5 ps in the ECO on extracted parasitics, so a class is closed when the flow's timer shows at
+least 10 ps at global route. The refill must therefore gain 87 ps, the summary search 73 ps, the level select 63 ps
+and the entry counter 42 ps. The other four classes meet 1,000 ps as they stand. The refill, the level select and
+the macro write pins start at the state pipeline's P4 registers in the central band and end in the scanner or at
+the bitmap macros' pins across a channel, while the summary search and the entry counter stay within one unit.
+
+Levers
+~~~~~~
+
+The levers are tried in this order, and each is judged at placement and global route by the worst path of each
+class, the SLVT share and the overflow by layer.
+
+#. Cell choice within the SLVT cap. Synthesis maps for the 1,000 ps clock from the same constraint files, which
+   alone changes the mapping of all four failing classes, since A0's synthesis met its 1,111 ps estimate with few
+   fast cells. Synthesis may use all three thresholds, and placement and clock repair keep to LVT and RVT as in
+   A0. The first threshold named gives the flops and clock gates, and LVT flops are tried against A0's RVT flops.
+   SLVT must stay at most 25% of the cells, and LVT is free. A0 used 0.1% SLVT.
+#. Placement and macro pin access, for the refill, level select and macro write classes that cross the band
+   and the channels: the state pipeline's P4 registers placed nearer the scanner, and the channels' buffers in
+   front of the bitmap macros' write pins.
+#. Clock skew, only for a named register group and with a written reason for each group: the scanner's
+   ``held_bits`` and ``level_select`` registers clocked later by up to the hold slack of the paths that they
+   launch.
+#. RTL pipelining, only where a report shows that a class cannot close by the first three. For the refill this
+   is the mark compare moved one stage earlier, described below.
+
+The planned refill change
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A mark or clear registered in P4 (``mark_word``, ``mark_group``, ``mark_set``, ``mark_clear``) is taken out of the
+level's held, prefetched, in-flight and clear-buffer words in the same cycle. Each of these takes an 8-bit compare
+of ``mark_word`` with the word register before the 64-bit mask, about 4 of the 25 cells of the refill path. The
+change would compute the four match bits in P3 from ``p3_word[10:3]`` and register them beside ``mark_word``, as
+the compare with each word register's next value: the prefetched word where the held word reloads from it, the
+in-flight word where a capture goes to the held or prefetched word, and the register's own word otherwise. The
+scanner would then take a ready match bit. No port behaviour or cycle count changes. The hazards it meets are
+these:
+
+* Two updates of one bitmap word on consecutive edges. Each carries its own match bits, computed against the word
+  registers as they stand when that mark is applied, so the second sees the reload that the first caused.
+* A mark and the scanner's clear of one word in the same cycle. The clear buffer's word is matched by its next
+  value, so a mark on a word whose read data is captured on the same edge is taken out of the new clear buffer,
+  as A0 does with its compare against ``inflight_word``.
+* A core reset in mid-traffic. The word registers have no reset and hold old words after it, but every use of a
+  match bit is gated by ``mark_valid``, which the reset clears, so a stale match bit withdraws nothing.
+
+The change adds eight flops a level, 32 in all, and removes the four 8-bit compares from the P4 cycle. It is built
+only if the first three levers leave the refill class short, as a patch that make applies to a copy of ``rtl/``,
+proved equal to its netlist and run on the grade's testbench configuration at 1.0 and 1.111 ns.
+
+Hold, power and IR drop
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold is checked at SS and FF in both modes with A0's 8 ps uncertainty. Faster cells on the data paths shorten the
+shortest paths too, and A0's closest hold paths (the ring's inputs at +11.5 ps and the scan connections between
+neighbouring flops) do not depend on the period. The flow repairs hold to an 8 ps margin, and the ECO to 5 ps.
+
+The macros' added power scales with the clock to 1.111 mW each, 26.7 mW in all. Dynamic power scales likewise, so
+the sustained workload draws about 46.5 x 1.111 = 51.7 mW at TT against A0's 46.5 mW, before any change in
+leakage. Each rail then carries about 74 mA, and the drop at the middle of the core scales from A0's 6.9 mV to
+about 7.7 mV (1.1%). The limit is 14 mV.
