@@ -3,7 +3,11 @@
 set here [file dirname [info script]]
 
 # Clocks
-create_clock -name clk -period 1111 [get_ports clk]
+# The core clock's period is A0's unless a speed grade's constraint file set it before sourcing this one
+if {![info exists clk_period]} {
+  set clk_period 1111
+}
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name ring_clk -period 8000 [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -45,7 +49,7 @@ set_output_delay {*}$ring -min 0 $ring_outputs
 # Both reset ports are asynchronous and only clear two-flop reset synchronizers, in both clock
 # domains. We bound their paths by the core period, the shorter receiving period, and drop hold
 # since every release is resynchronized.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Crossings between clk and ring_clk
@@ -53,8 +57,8 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # are held until the other side answers. We bound every crossing path by the core period, the shorter
 # of the two receiving periods, so held data settles before a synchronized qualifier can sample it.
 # Hold is meaningless between the unrelated clocks.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
@@ -63,4 +67,4 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # scan_out carries nothing then. We still bound the scan_out paths by the core period. The shift
 # mode times both.
 set_case_analysis 0 [get_ports {scan_in[*]}]
-set_max_delay 1111 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_max_delay $clk_period -ignore_clock_latency -to [get_ports {scan_out[*]}]
