@@ -409,9 +409,10 @@ views-cases: $(VIEWS_FILES) $(VIEWS_REFERENCES) $(VIEWS_CHECKS)
 
 # Worst paths by group on the final database, for the run records
 path-report: $(PNR_DIR)/6_final.odb
-	@for mode in func shift; do \
+	@for mode in func:$(SDC) shift:$(SHIFT_SDC); do \
+	  sdc=$${mode#*:}; mode=$${mode%%:*}; \
 	  PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT=$(LAYOUT) CHECK_SETTINGS=flow/crq/setup.tcl PATH_REPORT_DB=$(PNR_DIR)/6_final.odb \
-	    PATH_REPORT_SPEF=$(PNR_DIR)/final.spef PATH_REPORT_SDC=$(dir $(SDC))crq_$$mode.sdc PATH_REPORT_MODE=$$mode \
+	    PATH_REPORT_SPEF=$(PNR_DIR)/final.spef PATH_REPORT_SDC=$$sdc PATH_REPORT_MODE=$$mode \
 	    $(PNR) scripts/path_report.tcl > $(PNR_DIR)/paths_$$mode.log 2>&1 || { tail -n 5 $(PNR_DIR)/paths_$$mode.log; exit 1; }; \
 	  if grep -q '^FAIL' $(PNR_DIR)/paths_$$mode.log; then grep '^FAIL' $(PNR_DIR)/paths_$$mode.log; exit 1; fi; \
 	  grep -E '^(Paths|  )' $(PNR_DIR)/paths_$$mode.log; \

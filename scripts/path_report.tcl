@@ -80,7 +80,13 @@ if {$mode eq "func"} {
     "macro write pins" \
       [list -to [get_pins -quiet {*.u_ram/w*_in*}]] \
     "registered level select" \
-      [list -to [get_cells -quiet {u_scanner.level_select*}]]]
+      [list -to [get_cells -quiet {u_scanner.level_select*}]] \
+    "refill (mark to held word)" \
+      [list -from [get_cells -quiet {u_state_pipe.mark_*}] -to [get_cells -quiet {u_scanner.held_*}]] \
+    "summary search (pointer to search word)" \
+      [list -from [get_cells -quiet {u_scanner.pointer*}] -to [get_cells -quiet {u_scanner.search_word*}]] \
+    "ring entry counter" \
+      [list -from [get_cells -quiet {u_regs.entry_count*}] -to [get_cells -quiet {u_regs.entry_count*}]]]
   foreach {title options} $named {
     report_group "$title, worst at SS" \
       [find_timing_paths -path_delay max -scene slow -group_path_count 1 {*}$options] 1
