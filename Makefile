@@ -12,16 +12,18 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 .PHONY: all early function ci signoff own-checks clean
 
-all: gds b0-gds compact-gds
+all: gds b0-gds compact-gds fast-gds
 	@$(MAKE) --no-print-directory views
 	@$(MAKE) --no-print-directory b0-views
 	@$(MAKE) --no-print-directory compact-views
+	@$(MAKE) --no-print-directory fast-views
 
 include tools/tools.mk
 include flow/flow.mk
 include flow/checks.mk
 include flow/b0.mk
 include flow/compact.mk
+include flow/fast.mk
 include tb/bench.mk
 
 # Sign-off
@@ -43,9 +45,9 @@ own-checks: $(OWN_CHECKS)
 # SIGNOFF_FLAGS=--release applies the release bars to every run. Each design gets its run even when
 # an earlier one fails, and the target fails if any did.
 SIGNOFF_FLAGS ?=
-SIGNOFF_DESIGNS = crq crq_b0 crq_compact
+SIGNOFF_DESIGNS = crq crq_b0 crq_compact crq_fast
 
-signoff: gds own-checks b0-synth b0-gds b0-checks compact-gds compact-own-checks
+signoff: gds own-checks b0-synth b0-gds b0-checks compact-gds compact-own-checks fast-gds fast-own-checks
 	@failed=""; \
 	for design in $(SIGNOFF_DESIGNS); do \
 	  echo "$(SIGNOFF) run signoff/$$design.toml $(SIGNOFF_FLAGS)"; \
@@ -53,10 +55,12 @@ signoff: gds own-checks b0-synth b0-gds b0-checks compact-gds compact-own-checks
 	done; \
 	test -z "$$failed" || { echo "sign-off failed:$$failed"; exit 1; }
 
-# The test command of CI: the bench, the flow through placement and its checks, for A0 and the compact derivative.
-# The derivative's steps write only into build/compact, so they run beside A0's, and their log follows A0's.
+# The test command of CI: the bench, the flow through placement and its checks, for A0, the compact derivative
+# and the 1.0 GHz speed grade. The derivative's and the grade's steps write only into their own build folders,
+# so they run beside A0's, and their logs follow A0's.
 CI_STEPS         ?= function bench-probes place equiv early check-floorplan check-floorplan-cases
 CI_COMPACT_STEPS ?= compact-place compact-early compact-check-floorplan compact-check-floorplan-edits
+CI_FAST_STEPS    ?= fast-place fast-early fast-check-floorplan fast-check-pins-placed fast-check-pins-cases
 
 ci_steps = for step in $(1); do \
 	  echo "== $$step"; \
@@ -65,15 +69,17 @@ ci_steps = for step in $(1); do \
 
 ci:
 	@mkdir -p $(BUILD)
-	@rm -f $(BUILD)/ci_compact.log
+	@rm -f $(BUILD)/ci_compact.log $(BUILD)/ci_fast.log
 	@( $(call ci_steps,$(CI_COMPACT_STEPS)) ) > $(BUILD)/ci_compact.log 2>&1 & compact=$$!; \
+	( $(call ci_steps,$(CI_FAST_STEPS)) ) > $(BUILD)/ci_fast.log 2>&1 & fast=$$!; \
 	( $(call ci_steps,$(CI_STEPS)) ) | tee $(BUILD)/ci_a0.log; \
-	wait $$compact; \
-	cat $(BUILD)/ci_compact.log; \
-	passed=$$(cat $(BUILD)/ci_a0.log $(BUILD)/ci_compact.log | grep -c '^== passed '); \
-	failures=$$(cat $(BUILD)/ci_a0.log $(BUILD)/ci_compact.log | sed -n 's/^== failed //p' | tr '\n' ' '); \
+	wait $$compact $$fast; \
+	cat $(BUILD)/ci_compact.log $(BUILD)/ci_fast.log; \
+	logs="$(BUILD)/ci_a0.log $(BUILD)/ci_compact.log $(BUILD)/ci_fast.log"; \
+	passed=$$(cat $$logs | grep -c '^== passed '); \
+	failures=$$(cat $$logs | sed -n 's/^== failed //p' | tr '\n' ' '); \
 	failed=$$(echo $$failures | wc -w); \
-	steps=$$(echo $(CI_STEPS) $(CI_COMPACT_STEPS) | wc -w); \
+	steps=$$(echo $(CI_STEPS) $(CI_COMPACT_STEPS) $(CI_FAST_STEPS) | wc -w); \
 	test -z "$$failures" || echo "failed: $$failures"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0 -a $$passed -eq $$steps
