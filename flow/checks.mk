@@ -96,3 +96,31 @@ feed-check-cases:
 	@if $(MAKE) --no-print-directory feed-check FEED_CONFIG=$(CHECK_DIR)/feed/moved.toml > $(CHECK_DIR)/feed/moved.log 2>&1; then \
 	  echo "a moved feed point passed, but must fail"; exit 1; \
 	else echo "a moved feed point fails as it must"; fi
+
+# Pins against A0's
+# A layout that drops into A0's slot must have A0's pins exactly. The list is written from A0's routed DEF
+# by the same script (--write).
+PINS_REFERENCE ?= tests/cases/pins/a0_pins.txt
+PIN_CASES      ?= $(wildcard tests/cases/pins/*.sed)
+
+.PHONY: check-pins check-pins-placed check-pins-cases
+
+check-pins: $(BUILD)/pnr/6_final.odb
+	$(PYTHON) scripts/compare_pins.py $(BUILD)/pnr/final.def --against $(PINS_REFERENCE)
+
+check-pins-placed: $(BUILD)/pnr/3_place.odb
+	$(PYTHON) scripts/compare_pins.py $(BUILD)/pnr/placed.def --against $(PINS_REFERENCE)
+
+# Each edit of the placed DEF must fail the comparison
+check-pins-cases: $(BUILD)/pnr/3_place.odb
+	@mkdir -p $(CHECK_DIR)/pins
+	@test -n "$(PIN_CASES)" || { echo "check-pins-cases: no cases"; exit 1; }
+	@for case in $(PIN_CASES); do \
+	  sed -f $$case $(BUILD)/pnr/placed.def > $(CHECK_DIR)/pins/case.def; \
+	  if $(PYTHON) scripts/compare_pins.py $(CHECK_DIR)/pins/case.def --against $(PINS_REFERENCE) \
+	       > $(CHECK_DIR)/pins/$$(basename $$case .sed).log 2>&1; then \
+	    echo "$$case: passed, but must fail"; exit 1; \
+	  fi; \
+	  echo "$$case: $$(tail -n 1 $(CHECK_DIR)/pins/$$(basename $$case .sed).log)"; \
+	done
+	@rm -f $(CHECK_DIR)/pins/case.def

@@ -1,0 +1,2 @@
+# the PINS section's header lost
+s/^PINS \([0-9]*\) ;/PIN \1 ;/
