@@ -63,15 +63,16 @@ scan-shift-cases: $(SCAN_NETLIST)
 
 XRESET_CASE_NETLIST = $(CHECK_DIR)/cases/cell_valid_netlist.v
 XRESET_CASE_RTL     = $(CHECK_DIR)/cases/rtl/crq_cell_out.sv
+XRESET_CELL_OUT     = $(filter %crq_cell_out.sv,$(RTL_FILES))
 
 x-reset-cases: $(XRESET_NETLIST)
 	@mkdir -p $(CHECK_DIR)/cases/rtl
 	sed -f tests/cases/xreset/cell_valid_netlist.sed $(XRESET_NETLIST) > $(XRESET_CASE_NETLIST)
 	$(call expect_failure,tests/cases/xreset/cell_valid_netlist.sed,$(XRESET_NETLIST),$(XRESET_CASE_NETLIST),\
 	  $(X_NETLIST) --work $(CHECK_DIR)/cases/xreset_netlist --netlist $(XRESET_CASE_NETLIST))
-	sed -f tests/cases/xreset/cell_valid_rtl.sed rtl/crq_cell_out.sv > $(XRESET_CASE_RTL)
-	$(call expect_failure,tests/cases/xreset/cell_valid_rtl.sed,rtl/crq_cell_out.sv,$(XRESET_CASE_RTL),\
-	  $(X_RTL) --work $(CHECK_DIR)/cases/xreset_rtl --rtl $(patsubst rtl/crq_cell_out.sv,$(XRESET_CASE_RTL),$(RTL_FILES)))
+	sed -f tests/cases/xreset/cell_valid_rtl.sed $(XRESET_CELL_OUT) > $(XRESET_CASE_RTL)
+	$(call expect_failure,tests/cases/xreset/cell_valid_rtl.sed,$(XRESET_CELL_OUT),$(XRESET_CASE_RTL),\
+	  $(X_RTL) --work $(CHECK_DIR)/cases/xreset_rtl --rtl $(patsubst $(XRESET_CELL_OUT),$(XRESET_CASE_RTL),$(RTL_FILES)))
 
 # Power feed
 # The sign-off configuration's feed points must be the ones that the floorplan wrote.

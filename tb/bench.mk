@@ -10,8 +10,10 @@ TB_THREADS ?= 4
 TB_PERIOD  ?= 1.111
 TB_LIMIT_S ?= 300
 
-# Files and runs as design.json lists them, so that these runs are the ones sign-off makes
-tb_json  = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
+# Files and runs as design.json lists them, so that these runs are the ones sign-off makes. A
+# derivative with a testbench configuration of its own names it in TB_DESIGN.
+TB_DESIGN ?= design.json
+tb_json  = $(shell $(PYTHON) -c 'import json; d = json.load(open("$(TB_DESIGN)")); print(" ".join($(1)))')
 TB_RTL   := $(call tb_json,d["files"])
 TB_FILES := $(call tb_json,d["bench"]["files"])
 TB_TOP   := $(call tb_json,[d["bench"]["top"]])
@@ -38,13 +40,13 @@ TB_VERILATOR_FLAGS ?= --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint
 
 bench: bench-model bench-verilator bench-sim
 
-$(TB_BUILD)/runs.txt: design.json tb/bench.mk
+$(TB_BUILD)/runs.txt: $(TB_DESIGN) tb/bench.mk
 	@mkdir -p $(@D)
-	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"] \
+	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(TB_DESIGN)"))["bench"]["plusargs"] \
 	  + [run.strip() for run in "$(TB_OWN_RUNS)".split(";") if run.strip()]))' > $@
 
 # Rewritten only when its text changes, so that an edit here does not rebuild the bench
-$(TB_BUILD)/files.f: design.json $(TB_CELLS) tb/bench.mk
+$(TB_BUILD)/files.f: $(TB_DESIGN) $(TB_CELLS) tb/bench.mk
 	@mkdir -p $(@D)
 	@printf '%s\n' $(TB_DEFINES) $(TB_CELLS) $(TB_MACRO_MODELS) $(TB_RTL) $(TB_FILES) $(TB_PROBE_FILES) > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
