@@ -76,3 +76,10 @@ max = 181.117
 figure = "die_height_um"
 min = 139.319
 max = 139.321
+
+# clock insertion at clk: A0's mean arrival at SS within 5 ps, so that a chip top built for A0 takes the
+# grade unchanged (A0: 242.5 ps in run so-a0-3)
+[[goal]]
+figure = "clock_arrival_clk_func_SS_ns"
+min = 0.2375
+max = 0.2475
