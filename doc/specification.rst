@@ -698,8 +698,9 @@ The 1.0 GHz speed grade is A0's function for a line card whose core clock runs a
 with A0's die, pins, keep-out and supply pins, so the chip can take either block without a change at its top level.
 Ports, registers and cycle timing are A0's: one update a cycle, the sweep and configuration one slot in eight, and
 at most 5 cycles from an update to its state and dirty write. At 1.0 GHz the sustained rate is therefore 875 M
-updates/s. The grade is synthesized from A0's frozen RTL for a 1,000 ps core clock and laid out anew as a
-full-layer layout of its own. B0's two changes are not in it. Its sign-off configuration is
+updates/s. The grade is synthesized for a 1,000 ps core clock from A0's frozen RTL with one patch, which corrects
+the cell output stage's core reset (below), and laid out anew as a full-layer layout of its own. B0's two changes
+are not in it. Its sign-off configuration is
 ``signoff/crq_fast.toml``, its testbench configuration ``design_fast.json`` (every run of A0's testbench, at a
 1.0 ns core clock) and its build folder ``build/fast``.
 
@@ -782,8 +783,10 @@ pessimistic than sign-off on the worst path. Depth counts the cells on the data 
 
 Each class has a budget of 1,000 ps less the capture flop's setup time, the 30 ps of uncertainty and the 5% OCV
 derate on its data path, with the clock skew between its registers on top. The flow repairs to a margin of 10 ps
-after the tree and 5 ps in the ECO on extracted parasitics, so a class is closed when the flow's timer shows at
-least 10 ps at global route. The refill must therefore gain 87 ps, the summary search 73 ps, the level select 63 ps
+after the tree and 5 ps in the ECO on extracted parasitics. Ideas are judged at placement and global route, where
+the estimate can miss the extracted figure by 20 ps either way (A0's netlist read 23 ps worse after extraction in
+run route-3 than in run cts-6), so a class counts as closed only on the routed, extracted layout, and sign-off
+decides. The refill must therefore gain 87 ps, the summary search 73 ps, the level select 63 ps
 and the entry counter 42 ps. The other four classes meet 1,000 ps as they stand. The refill, the level select and
 the macro write pins start at the state pipeline's P4 registers in the central band and end in the scanner or at
 the bitmap macros' pins across a channel, while the summary search and the entry counter stay within one unit.
@@ -802,42 +805,131 @@ class, the SLVT share and the overflow by layer.
 #. Placement and macro pin access, for the refill, level select and macro write classes that cross the band
    and the channels: the state pipeline's P4 registers placed nearer the scanner, and the channels' buffers in
    front of the bitmap macros' write pins.
-#. Clock skew, only for a named register group and with a written reason for each group: the scanner's
-   ``held_bits`` and ``level_select`` registers clocked later by up to the hold slack of the paths that they
-   launch.
+#. Clock skew, only for a named register group and with a written reason for each group. For the refill this
+   means every endpoint of the class clocked later (``held_bits``, ``held_word``, ``level_select`` and the
+   prefetch registers) by an amount bounded by the setup slack of the paths that the group launches (the peel
+   loop at +46 ps at 1,000 ps in A0) and by the hold slack of the paths that it captures at FF, scan hops into
+   the group included.
 #. RTL pipelining, only where a report shows that a class cannot close by the first three. For the refill this
    is the mark compare moved one stage earlier, described below.
+
+What the first lever bought
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis for the 1,000 ps clock with A0's settings closed every class, so the second to fourth levers were not
+used. Synthesis kept RVT flops and put 5.4% of its cells in SLVT and 6.2% in LVT, and the repairs after it added
+LVT and RVT cells only. Trying LVT flops and clock gates first gave 6 ps less setup slack after routing and more
+hold buffers, so the grade keeps A0's order. The figures of each class, from the flow's timer on the routed
+layouts, are in the run record of the grade's closure.
+
+.. list-table:: Path classes at 1,000 ps at SS, slack in ps
+   :header-rows: 1
+
+   * - class
+     - A0's layout
+     - the grade
+   * - refill
+     - -77.1
+     - +24.8
+   * - summary search
+     - -62.6
+     - +30.6
+   * - registered level select
+     - -53.0
+     - +44.4
+   * - ring entry counter
+     - -32.0
+     - +60.9
+   * - peel loop
+     - +46.4
+     - +168.5
+   * - macro write pins
+     - +182.7
+     - +202.9
+
+The routed grade has 0.7% SLVT cells (282 of 43,032), far under the cap of 25%.
 
 The planned refill change
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A mark or clear registered in P4 (``mark_word``, ``mark_group``, ``mark_set``, ``mark_clear``) is taken out of the
-level's held, prefetched, in-flight and clear-buffer words in the same cycle. Each of these takes an 8-bit compare
-of ``mark_word`` with the word register before the 64-bit mask, about 4 of the 25 cells of the refill path. The
-change would compute the four match bits in P3 from ``p3_word[10:3]`` and register them beside ``mark_word``, as
-the compare with each word register's next value: the prefetched word where the held word reloads from it, the
-in-flight word where a capture goes to the held or prefetched word, and the register's own word otherwise. The
-scanner would then take a ready match bit. No port behaviour or cycle count changes. The hazards it meets are
-these:
+level's held, prefetched, in-flight and clear-buffer words in the same cycle. Each takes an 8-bit compare of
+``mark_word`` with the word register and the decode of ``mark_group`` into a 64-bit mask, with its 96 loads. The
+change would compute both in P3 from ``p3_word`` and register them beside ``mark_word``: four match bits a level
+and each level's decoded 64-bit clear mask with ``mark_valid`` gated in, 272 flops in all (about 99 um2, 2.1% of the
+cells). A match bit is the compare with the word that the register will hold when the mark is applied, one edge
+later:
+
+* the held word: the prefetched word where the held word reloads from it, the in-flight word where a capture goes
+  to it, its own word otherwise;
+* the prefetched word: the in-flight word where a capture goes to it, its own word otherwise;
+* the in-flight word: ``search_word`` where a read issues on that edge, and no match otherwise, because a word in
+  flight is captured on the next edge and leaves the in-flight register;
+* the clear buffer: the in-flight word's match where a capture fills it, its own word otherwise.
+
+The compare of the match bits alone would save only the 8-bit equality, about one cell of 40 ps against the 87 ps
+that the refill needs, which is why the masks go with them. No port behaviour or cycle count changes. The hazards
+it meets are these:
 
 * Two updates of one bitmap word on consecutive edges. Each carries its own match bits, computed against the word
   registers as they stand when that mark is applied, so the second sees the reload that the first caused.
-* A mark and the scanner's clear of one word in the same cycle. The clear buffer's word is matched by its next
-  value, so a mark on a word whose read data is captured on the same edge is taken out of the new clear buffer,
-  as A0 does with its compare against ``inflight_word``.
+* A mark registered on the edge on which its word's read issues. A0 compares the mark with ``inflight_word`` in
+  the next cycle and takes the bit out of the captured word. The match must therefore come from ``search_word``,
+  since the in-flight register still holds the previous word in P3: a queue moved from level 1 to level 0 on that
+  edge would otherwise be captured, listed at level 1 after its clear and at level 0.
+* A mark and the scanner's clear of one word in the same cycle. The clear buffer's match follows the capture, so
+  a mark on a word whose read data is captured on that edge is taken out of the new clear buffer, as in A0.
 * A core reset in mid-traffic. The word registers have no reset and hold old words after it, but every use of a
   match bit is gated by ``mark_valid``, which the reset clears, so a stale match bit withdraws nothing.
 
-The change adds eight flops a level, 32 in all, and removes the four 8-bit compares from the P4 cycle. It is built
-only if the first three levers leave the refill class short, as a patch that make applies to a copy of ``rtl/``,
-proved equal to its netlist and run on the grade's testbench configuration at 1.0 and 1.111 ns.
+It is built only if the first three levers leave the refill class short, as a patch that make applies to a copy of
+``rtl/``. It would need a testbench assertion that each registered match bit equals A0's compare whenever
+``mark_valid`` is high, the hazards run with a mark on its word's read edge, the grade's testbench configuration at
+1.0 and 1.111 ns, and a proof of its netlist against the patched RTL.
+
+The cell output stage's reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's testbench configuration found a fault in A0's cell output stage. In the ``random`` run with seed 10
+at 1.0 ns, the port holds the last beat of one cell with ``cell_ready`` low while the next closed cell waits in the
+sending buffer, and a core reset of 8 cycles comes. A0 clears the stage on the early reset only while the port is
+idle (``reset_early && !cell_valid``), and the held beat keeps ``cell_valid`` high past the end of the early reset.
+The buffered cell is therefore kept, and its first beat goes out 121 cycles after the reset's release, while
+initialization is still running. The interface forbids this: after a core reset only a cell whose first beat was
+offered finishes, and no new cell starts. The same run passes at 1.111 ns only because the testbench draws from one
+generator for both clocks' threads, so another period gives another stimulus (there a reset of 27 cycles, during
+which the port goes idle and the stage clears).
+
+The grade's RTL carries one patch, applied by make to a copy of ``rtl/``. While the early reset is high, a
+buffered cell whose first beat has not been offered (``sending_valid`` with ``next_beat`` at 0) is dropped, as the
+stage's restart drops it when the port is idle. A cell already offered has ``next_beat`` at 1 to 3 and still
+finishes. No cycle count changes, and the port behaves as the interface describes in the case that A0 got wrong.
+Synthesis gives 31,411 cells, against A0's 31,621 at its own period. The cases the change meets are these:
+
+* A cell that closes on the edge on which the early reset rises. ``take_cell`` needs the early reset low, so the
+  buffer takes no cell while the reset lasts.
+* The buffered cell's first beat due on an edge during the early reset. The stage offers no first beat from the
+  buffer while the early reset is high, so the cell is dropped before it is offered.
+* A cell between its second and fourth beats. It keeps its beat pointer and finishes as ``cell_ready`` allows.
+* Power-up. The stage's restart clears everything, as before.
+
+A0 and B0 keep the fault, since their RTL and layouts are frozen. It needs a core reset while ``cell_ready`` holds
+back the last beat of one cell with the next already closed, so the receiver sees one extra, well-formed cell of
+entries packed before the reset.
 
 Hold, power and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Hold is checked at SS and FF in both modes with A0's 8 ps uncertainty. Faster cells on the data paths shorten the
-shortest paths too, and A0's closest hold paths (the ring's inputs at +11.5 ps and the scan connections between
-neighbouring flops) do not depend on the period. The flow repairs hold to an 8 ps margin, and the ECO to 5 ps.
+Hold is checked at SS and FF in both modes with A0's 8 ps uncertainty. A0's closest hold paths (the ring's inputs
+at +11.5 ps and the scan connections between neighbouring flops) do not depend on the period, but they do depend on
+the first and third levers. LVT scan flops at FF have 8 to 9 ps less clock-to-Q than RVT ones and a hold time up
+to 3 ps longer, so the scan hops of +12 ps fall to a few ps with LVT flops, and a later clock on a group takes its
+amount off every path into it. The flow repairs hold to an 8 ps margin, and the ECO to 5 ps, and each hold buffer
+in a channel counts against the five a macro input that the channels were sized for.
+
+The chip's top times the ports from the block's Liberty, whose arcs include the clock's insertion delay, so the
+grade must keep A0's insertion delay at ``clk`` for the top to take it unchanged. A0 signed off with a mean arrival
+of 242.5 ps at SS. The grade's sign-off holds its mean arrival to 242.5 +- 5 ps at SS.
 
 The macros' added power scales with the clock to 1.111 mW each, 26.7 mW in all. Dynamic power scales likewise, so
 the sustained workload draws about 46.5 x 1.111 = 51.7 mW at TT against A0's 46.5 mW, before any change in
