@@ -7,7 +7,10 @@ run that covers it. Rows R1 to R12 come from the first pass over the plan and S1
 plan against the requirements. Rows T1 to T6 come from reading the first signed-off A0, and B1 to B11 from the
 same kind of pass over the specification of revision B0, made before its RTL patch was written. Rows D1 to D9 come
 from a pass over the compact derivative's section of the specification, from the requirements, the specification
-and the interface, before its layout scripts were settled.
+and the interface, before its layout scripts were settled. Rows G1 to G6 come from a pass over the 1.0 GHz speed
+grade's section in the same way, before its layout was closed. Row G7 is the fault that the grade's testbench
+configuration found in A0's cell output stage, and the rows after it come from a pass over the patch that fixes
+it.
 
 .. list-table::
    :header-rows: 1
@@ -343,6 +346,61 @@ and the interface, before its layout scripts were settled.
      - minor
      - The specification quotes about 7.5 mV, within the 14 mV limit.
      - sign-off's IR drop on the derivative, with its drop map in the run record
+   * - G1
+     - The planned refill change matched the in-flight word against its own register, which in P3 still holds
+       the previous word. A queue moved from level 1 to level 0 on the edge on which level 1's read of its word
+       issues would be captured, listed at level 1 after its clear was written, and listed again at level 0.
+     - serious
+     - The specification takes the in-flight match from ``search_word`` where a read issues, and the clear
+       buffer's from the in-flight match where a capture fills it.
+     - none run: the change was not needed and was not built. The specification lists the assertion and the
+       hazards run that it would need.
+   * - G2
+     - Registering the match bits alone removes only the 8-bit equality, about one cell of 40 ps against the
+       87 ps that the refill needs, because the 3-to-8 decode of ``mark_group`` with its 96 loads stays in P4.
+       The plan's count of 32 flops should have been 16.
+     - serious
+     - The specification registers each level's decoded 64-bit clear mask as well, 272 flops in all (2.1% of
+       the cells).
+     - none run: the change was not built
+   * - G3
+     - The skew lever named only ``held_bits`` and ``level_select`` and bounded the delay by the hold slack of
+       the paths they launch, which a later clock only improves. With 40 ps the refill into ``held_word`` would
+       stay at -77 ps, and scan hops into the group would miss hold by about 28 ps.
+     - serious
+     - The specification names every refill endpoint and bounds the delay by the setup slack of the group's
+       launched paths and the hold slack at FF of its captured ones, scan hops included.
+     - none run: the lever was not used
+   * - G4
+     - The hold section left out that LVT scan flops have 8 to 9 ps less clock-to-Q at FF, which takes the
+       +12 ps scan hops to a few ps.
+     - minor
+     - The specification says so. The grade keeps A0's RVT flops, since LVT flops first also lost 6 ps of setup
+       after routing (runs f-1 and f-2).
+     - sign-off hold at FF in both modes (run so-fast-1); runs f-1 to f-3 in the run table
+   * - G5
+     - The plan judged closure at +10 ps on global-route estimates, while A0's netlist read 23 ps worse after
+       extraction (runs cts-6 and route-3), so a class at +10 ps could end at -13 ps.
+     - minor
+     - A class counts as closed only on the routed, extracted layout, and sign-off decides. Ideas are still
+       judged at placement and global route.
+     - run table: f-3 at +1.8 ps at global route, +25.0 ps routed and extracted, and its sign-off
+   * - G6
+     - Port budgets count from the mean clock arrival, and a new tree may move it. A shift at ``clk`` moves every
+       port's timing at a top built for A0, against the drop-in aim.
+     - minor
+     - The grade's sign-off configuration holds the mean arrival at ``clk`` at SS to A0's 242.5 ps +- 5 ps as
+       a goal, and the integration notes give the grade's latency.
+     - sign-off's goals check (run so-fast-1)
+   * - G7
+     - A0's testbench run ``random`` with seed 10 fails at 1.0 ns: a core reset of 8 cycles while the port holds
+       the last beat of a cell with ``cell_ready`` low and the next cell buffered. The stage clears only while
+       the port is idle, so the buffered cell starts 121 cycles after the release, during initialization.
+     - serious
+     - The grade's patch drops a buffered cell not yet offered while the early reset is high. A0 and B0 keep
+       the fault, as their RTL is frozen.
+     - the grade's testbench configuration in sign-off (run so-fast-1), and the same runs at 1.111 ns with
+       ``make fast-bench-verilator FAST_TB_PERIOD=1.111``
 
 Checked and found to hold: the throughput of 787.5 M updates per second against 781.25 M needed, the five-cycle
 bound, the code space (89 short codes in 445 bits, deltas of 16, 17 and 16,383), the port budgets against a
@@ -352,3 +410,8 @@ Checked in the derivative's pass and found to hold: the outline on whole rows an
 20,228 um2), the keep-out box and its clearances, the macro pins (146 inputs and 64 outputs a macro, blocked on M1
 to M4 only), the pins per edge at 0.384 um, the port budgets across the longer north crossing, the IR formula and
 its sheet resistances, the scan chain totals and the SLVT share.
+
+Checked in the grade's pass and found to hold: the gains of 87, 73, 63 and 42 ps that the four failing classes
+need, the delay of LVT and SLVT cells at SS (0.77 and about 0.62 of RVT's for an inverter and a NAND2), the SLVT
+count against the cap, the IR estimate (51.7 mW, 73.8 mA, 7.7 mV), the outline and the utilization window (4,476
+to 4,954 um2 of cells), 875 M updates per second and the five-cycle bound.
