@@ -396,3 +396,91 @@ commit 5d417ab took the last of them.
      - 5,312.7 / 5,312.7 / 5,381.0
      - 38,174 / 38,174 / 38,691 placed
      - :doc:`signoff`
+   * - f-0
+     - b560bf3 (A0's layout)
+     - A0's routed database timed at 1,000 ps, no new layout
+     - -77.1
+     -
+     - +12.5
+     -
+     -
+     - 5,439.3
+     - 43,063
+     - :doc:`fast-closure`
+   * - f-1
+     - before dfefcdd
+     - GDS; 1.0 GHz grade, LVT first in synthesis
+     - +15.8
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 5,522.0
+     - 44,295
+     - :doc:`fast-closure`
+   * - st-1
+     - before dfefcdd (layout of f-1)
+     - sign-off, timing checks only
+     - +27.7
+     - 0
+     - +9.9
+     -
+     -
+     -
+     -
+     - :doc:`fast-closure`
+   * - f-2
+     - dfefcdd
+     - GDS; 1.0 GHz grade, A0's synthesis order
+     - +21.4
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 5,489.0
+     - 43,405
+     - :doc:`fast-closure`
+   * - st-2
+     - dfefcdd (layout of f-2)
+     - sign-off, timing checks only
+     - +28.6
+     - 0
+     - +10.7
+     -
+     -
+     -
+     -
+     - :doc:`fast-closure`
+   * - fb-1
+     - dfefcdd
+     - sign-off, lock, design and bench on A0's RTL at 1.0 ns: bench failed (run random 10)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`fast-signoff`
+   * - f-3
+     - 979f4cd
+     - GDS; 1.0 GHz grade with the cell output patch
+     - +24.8
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 5,439.1
+     - 43,032
+     - :doc:`fast-closure`
+   * - so-fast-1
+     - 979f4cd (layout of f-3)
+     - sign-off, recorded
+     - +32.9
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 5,288.3
+     - 37,861 placed
+     - :doc:`fast-signoff`

@@ -50,3 +50,20 @@ crq_compact,setup_slack_ns,0.035523
 crq_compact,synth_cells,31621
 crq_compact,timed_endpoints,28369
 crq_compact,wire_length_um,399120
+crq_fast,bench_sustained_end_ns,20812
+crq_fast,bench_sustained_start_ns,706
+crq_fast,bench_update_mps,875
+crq_fast,bench_write_latency_cycles,5
+crq_fast,cell_area_um2,5288.3
+crq_fast,core_area_um2,23867.5
+crq_fast,die_area_um2,25233.1
+crq_fast,excepted_endpoints,325
+crq_fast,exceptions,14
+crq_fast,hold_slack_ns,0.011265
+crq_fast,max_delays_ns,11
+crq_fast,period_ns,1
+crq_fast,power_mw,51.1215
+crq_fast,setup_slack_ns,0.032908
+crq_fast,synth_cells,31387
+crq_fast,timed_endpoints,28367
+crq_fast,wire_length_um,361739
