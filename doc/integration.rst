@@ -303,3 +303,39 @@ on ``VDD`` and 7.9 mV on ``VSS`` up to the squares if the total is to stay withi
 ``ring_clk`` reaches its registers about 24 ps later than in A0 at SS, because its pin now stands over the north
 macro row and its tree starts with a longer wire. ``make compact-views`` writes the derivative's views into
 ``build/compact/views`` and reads each one back, as for A0.
+
+1.0 GHz speed grade
+-------------------
+
+The 1.0 GHz speed grade is A0's function for a chip whose core clock runs at 1.0 GHz. Its outline, keep-out, signal
+pins and supply squares are A0's exactly: the pin check compares every pin port of the routed grade with a list
+written from A0's routed DEF (``tests/cases/pins/a0_pins.txt``), and all 356 are equal in layer, shape, position
+and orientation. A chip can therefore place either block in the slot without a change to its floorplan or routing.
+Ports, registers, modes, port budgets in ps and the ring clock are A0's, and everything that the CRQ interface and
+the sections above say of them holds. It has none of B0's changes.
+
+What differs for the chip:
+
+* ``clk`` runs at 1.0 ns. The reset, crossing and scan-out bounds follow it.
+* The sustained workload draws 51.1 mW at TT (run so-fast-1), against A0's 46.5 mW, with 1.111 mW a register file.
+  The static drop is 7.61 mV on ``VDD`` and 6.94 mV on ``VSS`` at the supply squares, so the chip's grid may lose
+  at most 6.3 mV on ``VDD`` and 7.0 mV on ``VSS`` up to the squares.
+* The timing models come from the grade's own layout, ``build/fast/views``, made by ``make fast-views``.
+* A core reset while ``cell_ready`` holds back the last beat of one cell, with the next cell already closed, no
+  longer lets that next cell out during initialization. A0 and B0 keep this fault (design review row G7), and a
+  receiver of A0 or B0 sees one extra, well-formed cell of entries packed before the reset in that case.
+
+.. table:: Clock insertion delay and skew of the grade at the registers, the layout of run f-3, in ps
+
+   ============  ======  ===============  =====  =====
+   clock         corner  insertion delay  mean   skew
+   ============  ======  ===============  =====  =====
+   ``clk``       SS      229.8 to 247.0   239.7  17.2
+   ``clk``       FF      133.0 to 151.1   141.1  18.1
+   ``ring_clk``  SS      142.4 to 153.5   147.0  11.1
+   ``ring_clk``  FF      80.8 to 92.5     86.9   11.7
+   ============  ======  ===============  =====  =====
+
+Sign-off measured a mean arrival at ``clk`` of 239.0 ps at SS, 3.5 ps earlier than A0's 242.5 ps, and the grade's
+sign-off holds it within 5 ps of A0's, so a chip tree balanced for A0 sees at most that much more skew at the
+port registers. ``ring_clk`` arrives about 12 ps later than in A0 at SS.
