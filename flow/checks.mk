@@ -104,7 +104,7 @@ feed-check-cases:
 PINS_REFERENCE ?= tests/cases/pins/a0_pins.txt
 PIN_CASES      ?= $(wildcard tests/cases/pins/*.sed)
 
-.PHONY: check-pins check-pins-placed check-pins-cases
+.PHONY: check-pins check-pins-placed check-pins-cases cell-out-check cell-out-check-cases
 
 check-pins: $(BUILD)/pnr/6_final.odb
 	$(PYTHON) scripts/compare_pins.py $(BUILD)/pnr/final.def --against $(PINS_REFERENCE)
@@ -125,3 +125,31 @@ check-pins-cases: $(BUILD)/pnr/3_place.odb
 	  echo "$$case: $$(tail -n 1 $(CHECK_DIR)/pins/$$(basename $$case .sed).log)"; \
 	done
 	@rm -f $(CHECK_DIR)/pins/case.def
+
+# Cell output stage through resets
+# A random testbench of the stage alone: no cell may be cut, lost without a reset, repeated, or offered
+# after a reset edge that came once it was handed over. The grade's patched stage must pass, and A0's
+# stage, which lets a buffered cell out after a core reset, must fail.
+CELL_OUT_SEEDS  ?= 1 2 3
+CELL_OUT_CYCLES ?= 200000
+CELL_OUT_FLAGS  ?= --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -O1
+
+# cell_out_runs: stage file, work folder, expected last line
+define cell_out_runs
+	@mkdir -p $(2)
+	@verilator $(CELL_OUT_FLAGS) --top-module cell_out_check -Mdir $(2)/obj $(1) scripts/cell_out_reset_tb.sv \
+	  > $(2)/build.log 2>&1 || { tail -n 20 $(2)/build.log; exit 1; }
+	@for seed in $(CELL_OUT_SEEDS); do \
+	  timeout $(CHECK_LIMIT_S) $(2)/obj/Vcell_out_check +seed=$$seed +cycles=$(CELL_OUT_CYCLES) > $(2)/seed_$$seed.log 2>&1; \
+	  last=$$(grep -E '^UNIT (PASS|FAIL)$$' $(2)/seed_$$seed.log | tail -n 1); \
+	  echo "$(1) seed $$seed: $$(grep '^resets' $(2)/seed_$$seed.log) $${last:-no verdict}"; \
+	  grep -m 3 '^ERROR' $(2)/seed_$$seed.log; \
+	  test "$$last" = "$(3)" || { echo "$(1): expected $(3)"; exit 1; }; \
+	done
+endef
+
+cell-out-check:
+	$(call cell_out_runs,$(XRESET_CELL_OUT),$(CHECK_DIR)/cell_out/design,UNIT PASS)
+
+cell-out-check-cases:
+	$(call cell_out_runs,rtl/crq_cell_out.sv,$(CHECK_DIR)/cell_out/a0,UNIT FAIL)
