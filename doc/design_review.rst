@@ -9,8 +9,8 @@ same kind of pass over the specification of revision B0, made before its RTL pat
 from a pass over the compact derivative's section of the specification, from the requirements, the specification
 and the interface, before its layout scripts were settled. Rows G1 to G6 come from a pass over the 1.0 GHz speed
 grade's section in the same way, before its layout was closed. Row G7 is the fault that the grade's testbench
-configuration found in A0's cell output stage, and the rows after it come from a pass over the patch that fixes
-it.
+configuration found in A0's cell output stage, and rows G8 to G10 come from a pass over the patch that fixes
+it, which found no fault in the patched RTL.
 
 .. list-table::
    :header-rows: 1
@@ -401,6 +401,29 @@ it.
        the fault, as their RTL is frozen.
      - the grade's testbench configuration in sign-off (run so-fast-1), and the same runs at 1.111 ns with
        ``make fast-bench-verilator FAST_TB_PERIOD=1.111``
+   * - G8
+     - The specification said that a cell already offered has ``next_beat`` at 1 to 3. In the fixed case the
+       held cell's last beat is in the output register with ``next_beat`` at 0, and only ``sending_valid``
+       marks the buffered cell behind it.
+     - minor
+     - The specification describes both cases. The RTL was right.
+     - none needed beyond G7's
+   * - G9
+     - From reading the testbench: if a cell's last beat is held from before one core reset until after the
+       first edge of a second reset during initialization, the scoreboard replaces its saved state at the
+       second reset and would check the cell against the wrong state, a false error. A0 is exposed in the
+       same way, and no run of the testbench reaches the case.
+     - minor
+     - None in the project: the testbench is locked, and the design behaves correctly in the case. Listed as a
+       weakness of the testbench.
+     - none run
+   * - G10
+     - Only the ``random`` run with seed 10 at 1.0 ns reaches the fixed case, and another period changes its
+       stimulus. The ``core_reset`` run never holds a last beat through the release.
+     - minor
+     - A random testbench of the cell output stage alone, with stalls of up to 40 cycles and core resets of 2
+       to 21 cycles, some back to back, which fails on A0's stage and passes on the grade's.
+     - ``make fast-cell-out-check`` and ``fast-cell-out-check-cases``, three seeds of 200,000 cycles each
 
 Checked and found to hold: the throughput of 787.5 M updates per second against 781.25 M needed, the five-cycle
 bound, the code space (89 short codes in 445 bits, deltas of 16, 17 and 16,383), the port budgets against a

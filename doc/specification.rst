@@ -902,8 +902,9 @@ which the port goes idle and the stage clears).
 
 The grade's RTL carries one patch, applied by make to a copy of ``rtl/``. While the early reset is high, a
 buffered cell whose first beat has not been offered (``sending_valid`` with ``next_beat`` at 0) is dropped, as the
-stage's restart drops it when the port is idle. A cell already offered has ``next_beat`` at 1 to 3 and still
-finishes. No cycle count changes, and the port behaves as the interface describes in the case that A0 got wrong.
+stage's restart drops it when the port is idle. A cell already offered still finishes: either its later beats
+come from the buffer (``next_beat`` at 1 to 3), or its last beat is in the output register, where the restart
+leaves it while ``cell_valid`` is high, and only ``sending_valid`` tells the next cell behind it apart. No cycle count changes, and the port behaves as the interface describes in the case that A0 got wrong.
 Synthesis gives 31,411 cells, against A0's 31,621 at its own period. The cases the change meets are these:
 
 * A cell that closes on the edge on which the early reset rises. ``take_cell`` needs the early reset low, so the
@@ -912,6 +913,11 @@ Synthesis gives 31,411 cells, against A0's 31,621 at its own period. The cases t
   buffer while the early reset is high, so the cell is dropped before it is offered.
 * A cell between its second and fourth beats. It keeps its beat pointer and finishes as ``cell_ready`` allows.
 * Power-up. The stage's restart clears everything, as before.
+
+The locked testbench reaches the fixed case in one run only, so a random testbench of the stage alone
+(``make fast-cell-out-check``) drives cells, long stalls and core and ring resets, some back to back, and checks
+that no cell is cut, repeated, lost without a reset or offered after a reset that followed its hand-over. It passes
+on the grade's stage and fails on A0's.
 
 A0 and B0 keep the fault, since their RTL and layouts are frozen. It needs a core reset while ``cell_ready`` holds
 back the last beat of one cell with the next already closed, so the receiver sees one extra, well-formed cell of

@@ -127,7 +127,9 @@ Own checks
 A0's (356 pin ports equal, five bad cases), the feed points, the scan shift through all nine chains, X after every
 reset in the netlist and in the RTL, and the SLVT share (0.7%). ``make fast-equiv`` proved the placed netlist equal
 to the patched RTL. ``make fast-bench-verilator`` passed all 13 runs at 1.0 ns and, with
-``FAST_TB_PERIOD=1.111``, at 1.111 ns (787.5 M/s there). ``make fast-views`` wrote and read back the views, and
+``FAST_TB_PERIOD=1.111``, at 1.111 ns (787.5 M/s there). ``make fast-cell-out-check`` ran the cell output stage
+alone through about 5,300 core resets in three seeds with no error, and ``fast-cell-out-check-cases`` saw A0's
+stage fail in each seed (61 to 74 cells offered after a reset). ``make fast-views`` wrote and read back the views, and
 ``make fast-views-cases`` saw all 21 bad views fail.
 
 Not checked or estimated

@@ -101,7 +101,7 @@ clone of commit b70733d with an empty `HOME` at 8 threads (11 steps passed).
 | `make own-checks` | floorplan, feed points, scan shift, X-after-reset and SLVT checks of the routed A0 block, each with its bad case |
 | `make b0-gds`, `make b0-checks` | B0: patched RTL, its synthesis, the ECO on A0's routed database, GDS; spare count, mask comparison, scan and X checks, with bad cases |
 | `make compact-gds`, `make compact-own-checks` | the compact derivative: its own synthesis and layout in `build/compact`, and A0's own checks with the derivative's targets and four bad edits of its floorplan; any flow target runs for it as `make compact-TARGET` |
-| `make fast-gds`, `make fast-own-checks` | the 1.0 GHz grade: A0's RTL with the patch in `fast/` in a copy, its synthesis and layout in `build/fast`, A0's own checks with the grade's targets and the pin comparison with A0's; any target runs for it as `make fast-TARGET`, the testbench too (`make fast-bench-verilator`, at 1.111 ns with `FAST_TB_PERIOD=1.111`) |
+| `make fast-gds`, `make fast-own-checks` | the 1.0 GHz grade: A0's RTL with the patch in `fast/` in a copy, its synthesis and layout in `build/fast`, A0's own checks with the grade's targets, the pin comparison with A0's and a random testbench of the fixed cell output stage; any target runs for it as `make fast-TARGET`, the testbench too (`make fast-bench-verilator`, at 1.111 ns with `FAST_TB_PERIOD=1.111`) |
 | `make signoff` | rebuilds A0, B0, the compact derivative and the 1.0 GHz grade, runs their own checks and the whole sign-off of each; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make bench` | the testbench runs in the simulator and in Verilator, with the own build's probe runs |
 | `make bench-probes` | the testbench runs that need the probes inside the design, in the simulator: A0 starve and stalls, and B0's level 0 and overdue runs with its own runs, each with the state write check |
