@@ -484,3 +484,14 @@ commit 5d417ab took the last of them.
      - 5,288.3
      - 37,861 placed
      - :doc:`fast-signoff`
+   * - rel-4
+     - f6a124f (release 1.2)
+     - clean rebuild of A0, B0, the compact derivative and the 1.0 GHz grade, release sign-off
+     - +47.1 / +33.4 / +35.5 / +32.9
+     - 0
+     - +11.5 / +11.5 / +12.4 / +11.3
+     - 0
+     - 0
+     - 5,312.7 / 5,312.7 / 5,381.0 / 5,288.3
+     - 38,174 / 38,174 / 38,691 / 37,861 placed
+     - :doc:`signoff`

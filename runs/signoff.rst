@@ -230,3 +230,29 @@ Run rel-1: ``make signoff`` in a fresh clone of commit 4963338 with an empty bui
 synthesis, the layout to GDS, the own checks with their bad cases and the whole sign-off in 29 minutes, and ended in
 SIGNOFF PASS with 29 checks passed. The record check compared its 19 figures with ``runs/signoff.csv`` and found
 them equal to so-a0-1's, so the flow repeats exactly at a fixed thread count.
+
+Release 1.2 rebuild
+-------------------
+
+Run rel-4: ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` in a fresh clone of commit f6a124f, release 1.2, with
+an empty build folder and an empty ``HOME``. It took 7,832 s (131 minutes) at 8 threads, beside two DRC draws of
+three jobs each on the grade's layout: synthesis, layout to GDS and own checks with their bad cases for A0, B0, the
+compact derivative and the 1.0 GHz grade, and the four sign-offs with the release bars. A0, the compact
+derivative and the grade ended in SIGNOFF PASS, each with its record check finding all 19 figures equal to
+so-a0-3's, so-compact-2's and so-fast-1's. B0 passed 29 checks, its record check included, and failed only on the
+open frozen row, which a release does not accept. The mask comparison found A0 and B0 equal on M1 and every layer
+beneath it. The routed DEFs of A0, the derivative and the grade are byte for byte those of the working build, so
+the grade's constraint file, which made A0's period a variable, changed none of the released layouts.
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS crq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   FAIL  frozen       7 of 8 items passed
+           fail layer/M1: 153 changes: _00237_ (VIA12 new at 169.965 44.235), ...
+   PASS  record       19 of 19 items passed
+   SIGNOFF FAIL crq_b0 (not signed off): 29 passed; failed: frozen; not applicable: antenna, rebuilt, levels, faults
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS crq_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS crq_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

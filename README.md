@@ -45,6 +45,23 @@ of A0, B0 and the derivative all passed (the record of DRC draws). Still open: B
 command, listed in `signoff/pending`), the DRC windows that no draw reached, which the reports do not name, and the
 items of the sign-off records' notes.
 
+Release 1.2 is commit f6a124f. It adds the 1.0 GHz speed grade. `make signoff THREADS=8 SIGNOFF_FLAGS=--release`
+in a clean clone of it rebuilt A0, B0, the derivative and the grade in 131 minutes at 8 threads and repeated all
+four records (run rel-4): A0, the derivative and the grade passed with the release bars, and B0 failed them on its
+frozen M1 row alone. The routed DEFs of A0, the derivative and the grade came out byte for byte as in the working
+build. Later commits add records and notes, and change no layout.
+
+Closed in release 1.2: the grade's plan in the specification (where the time goes at 1,000 ps by path class, the
+budgets and the levers) and its review (rows G1 to G10 of the design review), its settings in a layout file of its
+own with A0's scripts and one constraint file that sets the period, its whole sign-off with `--record` (SIGNOFF
+PASS, run so-fast-1, setup +32.9 ps at 1.0 ns), its own checks with bad cases, a pin comparison with A0's, its
+views and its integration notes, and a third CI lane. The grade needed no pipelining: synthesis for 1,000 ps closed
+every path class (the run record of the grade's closure). Its testbench configuration found a fault of A0's cell
+output stage, which a core reset with a held last beat and a buffered cell lets start a cell during
+initialization (review row G7). The grade carries a patch for it in `fast/`. A0 and B0 keep the fault, since they
+are frozen. Still open: B0's frozen M1 row, the fault of A0 and B0 above, the DRC windows that no draw reached, and
+the items of the sign-off records' notes.
+
 ## Targets and results
 
 Figures name the run that made them (the run table in `runs/`) and the commit of the design. A0 is the layout of
