@@ -136,6 +136,7 @@ Not checked or estimated
 ------------------------
 
 As for A0: the register files are black boxes with a typical view only, derated by 10%, and their power is the
-specified figure. DRC ran on 54 of the 266 windows of one draw. LVS has no ASAP7 device deck and traced the metal to
+specified figure. DRC ran on 54 of the 266 windows of one draw, and twelve further draws (seeds 1 to 12, the record of DRC
+draws) all passed. LVS has no ASAP7 device deck and traced the metal to
 the cells' pins. The three surviving mutants are A0's (the state write enable, bit 7 of the sweep address and the
 pointer's reset), with the reasons that A0's sign-off record gives.
