@@ -7,7 +7,7 @@
 FAST_BUILD   = $(BUILD)/fast
 FAST_SDC     = constraints/crq_fast_func.sdc
 FAST_SOURCE  = $(FAST_BUILD)/source
-FAST_PATCHES = $(sort $(wildcard fast/*.patch))
+FAST_PATCHES = eco/eco3_cell_out_reset.patch
 FAST_RTL     = $(addprefix $(FAST_SOURCE)/,$(RTL_FILES))
 
 # The testbench runs at the grade's period, and at A0's with FAST_TB_PERIOD=1.111
@@ -24,7 +24,7 @@ FAST_OWN_CHECKS = $(OWN_CHECKS) check-pins check-pins-cases cell-out-check cell-
 
 fast: fast-gds
 
-# The grade's RTL: A0's with the patches in fast/, in a copy
+# The grade's RTL: A0's with the cell output fix that B1 also applies, in a copy
 fast-rtl: $(FAST_SOURCE)/applied.txt
 
 $(FAST_SOURCE)/applied.txt: $(RTL_FILES) $(FAST_PATCHES)

@@ -65,7 +65,7 @@ f-3: with the cell output fix
 -----------------------------
 
 The grade's testbench configuration failed one run on A0's RTL at 1.0 ns, a fault of A0's cell output stage (review
-row G7). Run f-3 is f-2 with the patch in ``fast/``, and it is the grade's layout. The patch changed one branch of
+row G7). Run f-3 is f-2 with the patch, then in ``fast/`` and since release 1.3 ``eco/eco3_cell_out_reset.patch``, and it is the grade's layout. The patch changed one branch of
 one register, and the netlist moved enough for the layout to differ throughout, but the classes closed as in f-2.
 
 .. list-table:: Worst path of each class at SS, slack in ps
