@@ -116,6 +116,15 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256 $(SYNTH_DIR)/crq.v
 
 equiv: $(EQUIV_DIR)/passed
 
+# A netlist that must not prove equal to the RTL: the checker must find a difference, not end without an answer
+equiv-differs:
+	@mkdir -p $(EQUIV_DIR)
+	@if $(MAKE) --no-print-directory equiv > $(EQUIV_DIR)/make.log 2>&1; then \
+	  echo "FAIL  $(EQUIV_NETLIST) proved equal to the RTL"; exit 1; fi
+	@grep -q 'Verdict: NOT-EQUIVALENT' $(EQUIV_DIR)/eqcheck.out \
+	  || { tail -n 5 $(EQUIV_DIR)/make.log; echo "FAIL  no verdict of difference, see $(EQUIV_DIR)"; exit 1; }
+	@echo "$(EQUIV_NETLIST) differs from the RTL, as it must"
+
 # Simulator options of the netlist checks in flow/checks.mk
 # Gate netlists run with zero delays, without the cells' timing paths and checks.
 CHECK_THREADS       ?= 2
