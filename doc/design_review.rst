@@ -10,7 +10,8 @@ from a pass over the compact derivative's section of the specification, from the
 and the interface, before its layout scripts were settled. Rows G1 to G6 come from a pass over the 1.0 GHz speed
 grade's section in the same way, before its layout was closed. Row G7 is the fault that the grade's testbench
 configuration found in A0's cell output stage, and rows G8 to G10 come from a pass over the patch that fixes
-it, which found no fault in the patched RTL.
+it, which found no fault in the patched RTL. Rows H1 to H5 come from a pass over the specification of revision B1,
+read against the requirements, the interface and B0's routed netlist before B1's layout was closed.
 
 .. list-table::
    :header-rows: 1
@@ -424,6 +425,45 @@ it, which found no fault in the patched RTL.
      - A random testbench of the cell output stage alone, with stalls of up to 40 cycles and core resets of 2
        to 21 cycles, some back to back, which fails on A0's stage and passes on the grade's.
      - ``make fast-cell-out-check`` and ``fast-cell-out-check-cases``, three seeds of 200,000 cycles each
+   * - H1
+     - The plan took ``reset_early_n`` from the QN pin of ``reset_early``, whose flop stands about 61 um from the
+       spare module that the fix uses. The wire adds about 10 fF to a net that drives a few fF today, and the
+       flop's delay at SS rises from 97 to 156 ps, so every path from ``reset_early`` (``take_cell`` into many
+       clock gate enables among them) becomes about 60 ps slower.
+     - minor
+     - The ECO follows the QN net through buffers and inverters and takes the copy of the same polarity driven
+       nearest the stage (``net692``, 4.8 um from it).
+     - ``make b1-eco`` (run b1-2): block setup +22.4 ps, B0's figure
+   * - H2
+     - The plan's delays were too low: ``hold_n`` drives six pins and about 13 um of wire from a NOR2xp33, about
+       110 ps rising at SS rather than 20 to 30, and the path to the clock gate's SE is 260 to 330 ps rather than
+       150. The conclusions hold, since the worst paths into the beat flops start at ``cell_ready``.
+     - minor
+     - The specification quotes the ECO's report for every touched pin, before and after.
+     - ``make b1-eco`` (run b1-2) and the B1 sign-off
+   * - H3
+     - The interface said that a core reset starts no new cell, without an exception, and listed no B1. A
+       testbench written from it fails A0 and B0: with the last beat of cell X held and cell Y buffered, an
+       8-cycle reset, and ``cell_ready`` rising 20 cycles after the release, A0 sends Y's four beats after X's.
+     - minor
+     - The interface has a section on revision B1 that says which levels keep the fault and what a receiver sees.
+     - ``make b1-own-checks`` runs the directed core reset test at the cell port on B1's RTL and routed netlist;
+       ``make b1-own-checks-cases`` sees it fail on A0's and B0's RTL and B0's routed netlist
+   * - H4
+     - The plan took its RTL change from ``fast/``, while an ECO's RTL change belongs in ``eco/``, and did not name
+       B1's sign-off configuration, its frozen table or its mask comparison. It also breaks the rule that every
+       clock gate's test enable is ``scan_en``, without saying so.
+     - minor
+     - The fix is ``eco/eco3_cell_out_reset.patch``, applied by the grade and by B1. The specification names
+       ``signoff/crq_b1.toml``, its frozen table and ``make b1-masks``, and says why the gate's test enable may
+       carry ``drop``: in shift ``scan_en`` still opens it.
+     - ``make b1-masks``, the B1 sign-off's frozen check, ``make b1-own-checks`` (scan shift)
+   * - H5
+     - B1's capture response differs from B0's wherever ``reset_early`` captures 1 with ``next_beat`` at 0, so a
+       test pattern set made for B0 does not hold for B1 unchanged.
+     - minor
+     - The integration notes say that B1 needs its own capture responses. The project makes no test patterns.
+     - none run
 
 Checked and found to hold: the throughput of 787.5 M updates per second against 781.25 M needed, the five-cycle
 bound, the code space (89 short codes in 445 bits, deltas of 16, 17 and 16,383), the port budgets against a
@@ -438,3 +478,11 @@ Checked in the grade's pass and found to hold: the gains of 87, 73, 63 and 42 ps
 need, the delay of LVT and SLVT cells at SS (0.77 and about 0.62 of RVT's for an inverter and a NAND2), the SLVT
 count against the cap, the IR estimate (51.7 mW, 73.8 mA, 7.7 mV), the outline and the utilization window (4,476
 to 4,954 um2 of cells), 875 M updates per second and the five-cycle bound.
+
+Checked in B1's pass and found to hold: the nets that the plan names (``not_restart``, ``restart`` and the clock
+gate's enable, which is ``restart || (advance && from_sending) || take_cell``), the six pins of the three data cones
+and the two other loads of ``not_restart`` that stay, the three flops alone on the gated clock, the scan enable net
+that also drives three other gates' SE pins and stays on them, and the four spare gates within the budget. A
+one-edge comparison over all 256 combinations of the stage's state and inputs, with ``scan_en`` low, found B0's
+gates equal to A0's RTL and B1's equal to the patched RTL, and found four mismatches with the SE change left out,
+all in the fixed case with ``cell_ready`` high; that comparison is not kept in the project.

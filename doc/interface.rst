@@ -470,3 +470,17 @@ B0 keeps every port, pin and timing of A0. It changes two behaviours:
   For example, with ticks two passes apart, a queue marked while ``cell_ready`` stays low for two whole epochs
   sets the flag at the sweep's first visit after the second tick. A queue that is listed between the sweep's
   visits, and whose level does not change just before them, never sets it.
+
+Revision B1
+-----------
+
+B1 keeps every port, pin, timing and behaviour of B0, and corrects one case of the core reset. In A0, B0 and the
+compact derivative, a core reset that comes while ``cell_ready`` holds back the last beat of one cell, with the next
+cell already closed inside the block, does not drop that next cell. Once the held beat is taken after the reset's
+release, the next cell follows as a whole, well-formed cell of entries packed before the reset, during or after the
+initialization, and its sequence number continues from before the reset. B1, like the 1.0 GHz speed grade, drops
+it, so that no new cell is started, as the section on resets above requires.
+
+For example, with a reset of 8 cycles and ``cell_ready`` low from before the reset until 60 cycles after its
+release, A0 and B0 send the held last beat and then the four beats of the next cell, and B1 sends the held beat
+alone. The first cell after the initialization then has sequence number 0 in B1.

@@ -941,3 +941,175 @@ The macros' added power scales with the clock to 1.111 mW each, 26.7 mW in all. 
 the sustained workload draws about 46.5 x 1.111 = 51.7 mW at TT against A0's 46.5 mW, before any change in
 leakage. Each rail then carries about 74 mA, and the drop at the middle of the core scales from A0's 6.9 mV to
 about 7.7 mV (1.1%). The limit is 14 mV.
+
+Revision B1
+-----------
+
+B1 is B0 with the cell output stage's reset fix of the 1.0 GHz grade, made as a metal-only change on B0's routed
+database. Its RTL is A0's with the three patches of ``eco/``, applied by make to a copy in order: B0's two and the
+fix, ``eco3_cell_out_reset.patch``, which the grade applies alone, so the fix has one source. Like B0, B1 changes only V1, M2 and the layers above, and adds, moves, resizes or removes no A0 cell. At
+the ports it differs from B0 only in the reset case that the patch fixes.
+
+The registers at gate level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis made ``u_cell_out.sending_valid`` and ``u_cell_out.next_beat[1:0]`` three scan flops on one inferred clock
+gate (``clockgate$_109`` in B0), and that gate clocks no other flop. Its enable is the stage's
+``restart || (advance && from_sending) || take_cell``. In the case that the patch fixes, the early reset is high,
+``next_beat`` is 0 and the held beat keeps ``cell_valid`` high, so ``restart``, ``from_sending`` and ``take_cell``
+are all low and the gate is closed, whatever ``cell_ready`` does. A new data input alone would therefore never be
+loaded. Each of the three data inputs is synthesized as ``not_restart`` AND a term of the stage's state, and the
+three cones share one ``not_restart`` net, the inverter of the ``restart`` net that also feeds the gate's enable.
+The ECO finds all of these by query: the flops by their register names, the gate as the driver of their clock net,
+``not_restart`` as the one input net that the last gates of ``sending_valid``'s and ``next_beat[0]``'s cones share
+apart from the flops' own outputs, and ``restart`` as the input of its inverter.
+
+The fix adds one signal and two connections:
+
+* ``drop`` is ``reset_early && !next_beat[0] && !next_beat[1]``, from the QN outputs of the two beat flops and
+  the copy of ``reset_early_n`` nearest the stage (see below);
+* ``hold_n`` is ``!(restart || drop)`` and takes the place of ``not_restart`` at the six pins of the three cones
+  that read it (three on ``sending_valid``'s last gate, one on ``next_beat[0]``'s, two on ``next_beat[1]``'s);
+* the clock gate's test enable, its SE pin, becomes ``scan_en || drop``.
+
+It takes four spare gates and no flop:
+
+.. list-table:: The fix in spare gates
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - net
+     - gate
+     - function
+   * - ``beat_any``
+     - NAND2
+     - ``next_beat[0] || next_beat[1]``, from the two QN nets
+   * - ``drop``
+     - NOR2
+     - ``!(reset_early_n || beat_any)``
+   * - ``hold_n``
+     - NOR2
+     - ``!(restart || drop)``
+   * - ``gate_enable``
+     - AO22 as OR
+     - ``scan_en || drop``, to the clock gate's SE pin
+
+Gating ``sending_valid``'s input alone would not do. With the gate open and ``cell_ready`` high in the fixed case,
+``next_beat[0]``'s cone loads 1 (its OR terms are all true and only ``not_restart`` can stop it), so B1 would start
+the dropped cell at its second beat. Taking ``hold_n`` into all three cones makes every one of them load 0 there.
+
+The ``reset_early`` flop stands about 60 um west of the stage, and a wire of that length on its QN pin would add about
+60 ps to every path from it, the enables of the clock gates behind ``take_cell`` among them. Synthesis left copies of
+its output behind inverters and buffers, and one of them (``net692`` in B0, two inverters behind the QN pin) is
+driven 4.8 um from the stage. The ECO follows the QN net through buffers and inverters and takes the copy of the
+same polarity whose driver is nearest.
+
+The clock gate's test enable is then no longer ``scan_en`` alone, as the plan of the scan structure has it for every
+gate. In shift ``scan_en`` is high, so the gate is open as before, and in mission mode ``drop`` opens it only in the
+fixed case. B1's sign-off configuration is B0's with B1's files: the same limits and feed points, and the same
+``[frozen]`` table against A0's routed DEF, which keeps ports, placement, base layers, pins and the clock tree and
+lets only V1, M2 and above change. ``make b1-masks`` compares A0's and B1's GDS on M1 and every layer beneath it.
+
+Why it equals the patch
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The patch adds one branch after ``restart``, ``advance && from_sending`` and ``take_cell``: while the early reset
+is high and ``next_beat`` is 0, ``sending_valid`` clears and ``next_beat`` keeps its value, which is 0. With the
+early reset high and ``next_beat`` at 0, ``from_sending`` and ``take_cell`` are both low, so the branch is taken
+exactly when ``drop`` is high and ``restart`` is low. Case by case:
+
+* ``drop`` low. ``hold_n`` equals ``not_restart`` and the gate's SE equals ``scan_en``, so the flops see B0's
+  logic, and the patch leaves B0's behaviour unchanged.
+* ``restart`` high. The gate is enabled by ``restart`` and the three inputs are 0, as in B0 and in the patch,
+  whatever ``drop`` is.
+* ``take_cell``. It needs the early reset low, so ``drop`` is low.
+* A beat advancing from the sending buffer. With the early reset high it needs ``next_beat`` at 1 to 3, and with
+  the early reset low ``drop`` is low, so either way ``drop`` is low.
+* The fixed case, ``drop`` high and ``restart`` low. SE opens the gate, all three inputs are 0 through ``hold_n``,
+  so ``sending_valid`` clears and ``next_beat`` stays 0, with ``cell_ready`` low or high. The held beat is in
+  ``cell_valid``, ``cell_data`` and ``cell_last``, which sit on other clock leaves and are not touched.
+* Scan shift, ``scan_en`` high. The gate's SE is high as in B0 and the flops' own SE pins are not touched, so they
+  shift their SI. In capture (``scan_en`` low) the fix acts like the patched RTL, which the equivalence check proves
+  with ``scan_en`` held at 0 and ``scan_mode`` free.
+
+The proof of B1's routed netlist against B1's patched RTL (``make b1-equiv``) covers every case at once. The
+directed test of the core reset at the cell port drives the fixed case and its neighbours on B1's RTL and routed
+netlist.
+
+Spares, distances and timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After B0's 41 gates and 8 flops, 759 of the 800 spare gates are free. The ECO takes, for each gate of the fix, the
+free spare of its function nearest the centre of the three flops and the clock gate, and it found these (Manhattan
+distance between cell centres, run b1-2):
+
+.. list-table:: Spares of the fix
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - net
+     - spare
+     - distance, um
+   * - ``beat_any``
+     - module 98, NAND2 of pair 0
+     - 4.4
+   * - ``drop``
+     - module 98, NOR2 of pair 0
+     - 4.1
+   * - ``hold_n``
+     - module 98, NOR2 of pair 1
+     - 4.3
+   * - ``gate_enable``
+     - module 99, AO22
+     - 16.9
+
+Module 98's AO22 serves B0, so the AO22 comes from the next module. Only the 19 nets whose pins changed were routed
+again.
+
+Slack at the pins that the fix touches, from B0's routed database and from B1's after the ECO (``make b1-eco``, run
+b1-2), each with its extracted parasitics:
+
+.. list-table:: Timing at the fix's pins
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - endpoint
+     - B0 setup at SS, ps
+     - B1 setup at SS, ps
+     - B0 hold at FF, ps
+     - B1 hold at FF, ps
+   * - ``sending_valid`` data input
+     - +581.7
+     - +417.5
+     - +63.6
+     - +66.2
+   * - ``next_beat[0]`` data input
+     - +229.7
+     - +227.1
+     - +21.1
+     - +21.4
+   * - ``next_beat[1]`` data input
+     - +302.8
+     - +301.4
+     - +23.5
+     - +24.1
+   * - clock gate test enable (SE)
+     - not timed
+     - +498.2
+     - not timed
+     - +144.7
+   * - clock gate enable (from ``cell_ready``, not changed)
+     - +65.8
+     - +64.5
+     - +131.6
+     - +132.2
+
+``hold_n`` puts a NOR2xp33 with six pin loads in place of an INVx1 on the ``not_restart`` path. Its rising edge is
+slow at SS, and the worst path into ``sending_valid`` now runs through it, at 164 ps less slack than in B0 but still
+more than 400 ps. The worst paths into the two beat flops start at ``cell_ready`` and do not pass it, and their hold
+paths (from the beat flops' own outputs and from ``cell_ready``) are not touched. The gate's SE was not timed in
+mission mode, because ``scan_en`` is a case-analysis constant there. It now has a clock-gating check from the beat
+flops and ``reset_early`` through three spare gates, with about 500 ps of setup slack. The enable path from
+``cell_ready``, the closest at this gate, gains no gate and no load. The scan multiplexer route of ECO 1 is therefore
+not needed. The block's worst slack is B0's: +22.4 ps of setup at SS, and +12.6 ps of hold at FF, in the flow's own
+report.
