@@ -21,6 +21,7 @@ all: gds b0-gds compact-gds fast-gds
 include tools/tools.mk
 include flow/flow.mk
 include flow/checks.mk
+include flow/cell_port.mk
 include flow/b0.mk
 include flow/compact.mk
 include flow/fast.mk
@@ -55,10 +56,10 @@ signoff: gds own-checks b0-synth b0-gds b0-checks compact-gds compact-own-checks
 	done; \
 	test -z "$$failed" || { echo "sign-off failed:$$failed"; exit 1; }
 
-# The test command of CI: the bench, the flow through placement and its checks, for A0, the compact derivative
-# and the 1.0 GHz speed grade. The derivative's and the grade's steps write only into their own build folders,
+# The test command of CI: the bench, the core reset test at the cell port and its bad case on A0's RTL, the flow
+# through placement and its checks, for A0, the compact derivative and the 1.0 GHz speed grade. The derivative's and the grade's steps write only into their own build folders,
 # so they run beside A0's, and their logs follow A0's.
-CI_STEPS         ?= function bench-probes place equiv early check-floorplan check-floorplan-cases
+CI_STEPS         ?= function bench-probes cell-port-reset-cases place equiv early check-floorplan check-floorplan-cases
 CI_COMPACT_STEPS ?= compact-place compact-early compact-check-floorplan compact-check-floorplan-edits
 CI_FAST_STEPS    ?= fast-place fast-early fast-check-floorplan fast-check-pins-placed fast-check-pins-cases
 

@@ -18,7 +18,8 @@ FAST_MAKE = $(MAKE) --no-print-directory BUILD=$(FAST_BUILD) LAYOUT=fast \
             TB_DESIGN=design_fast.json TB_RTL='$(FAST_RTL)' TB_PERIOD=$(FAST_TB_PERIOD) \
             SIGNOFF_CONFIG=signoff/crq_fast.toml PICTURE_STEM=crq_fast
 
-FAST_OWN_CHECKS = $(OWN_CHECKS) check-pins check-pins-cases cell-out-check cell-out-check-cases
+FAST_OWN_CHECKS = $(OWN_CHECKS) check-pins check-pins-cases cell-out-check cell-out-check-cases cell-port-reset \
+                  cell-port-reset-netlist
 
 .PHONY: fast fast-rtl fast-own-checks
 
