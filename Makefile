@@ -12,9 +12,10 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 .PHONY: all early function ci signoff own-checks clean
 
-all: gds b0-gds compact-gds fast-gds
+all: gds b0-gds b1-gds compact-gds fast-gds
 	@$(MAKE) --no-print-directory views
 	@$(MAKE) --no-print-directory b0-views
+	@$(MAKE) --no-print-directory b1-views
 	@$(MAKE) --no-print-directory compact-views
 	@$(MAKE) --no-print-directory fast-views
 
@@ -23,6 +24,7 @@ include flow/flow.mk
 include flow/checks.mk
 include flow/cell_port.mk
 include flow/b0.mk
+include flow/b1.mk
 include flow/compact.mk
 include flow/fast.mk
 include tb/bench.mk
@@ -46,9 +48,9 @@ own-checks: $(OWN_CHECKS)
 # SIGNOFF_FLAGS=--release applies the release bars to every run. Each design gets its run even when
 # an earlier one fails, and the target fails if any did.
 SIGNOFF_FLAGS ?=
-SIGNOFF_DESIGNS = crq crq_b0 crq_compact crq_fast
+SIGNOFF_DESIGNS = crq crq_b0 crq_b1 crq_compact crq_fast
 
-signoff: gds own-checks b0-synth b0-gds b0-checks compact-gds compact-own-checks fast-gds fast-own-checks
+signoff: gds own-checks b0-synth b0-gds b0-checks b1-synth b1-gds b1-checks compact-gds compact-own-checks fast-gds fast-own-checks
 	@failed=""; \
 	for design in $(SIGNOFF_DESIGNS); do \
 	  echo "$(SIGNOFF) run signoff/$$design.toml $(SIGNOFF_FLAGS)"; \
@@ -56,10 +58,11 @@ signoff: gds own-checks b0-synth b0-gds b0-checks compact-gds compact-own-checks
 	done; \
 	test -z "$$failed" || { echo "sign-off failed:$$failed"; exit 1; }
 
-# The test command of CI: the bench, the core reset test at the cell port and its bad case on A0's RTL, the flow
-# through placement and its checks, for A0, the compact derivative and the 1.0 GHz speed grade. The derivative's and the grade's steps write only into their own build folders,
+# The test command of CI: the bench, the core reset test at the cell port on B1's RTL and its bad case on A0's,
+# the flow through placement and its checks, for A0, the compact derivative and the 1.0 GHz speed grade. The derivative's and the grade's steps write only into their own build folders,
 # so they run beside A0's, and their logs follow A0's.
-CI_STEPS         ?= function bench-probes cell-port-reset-cases place equiv early check-floorplan check-floorplan-cases
+CI_STEPS         ?= function bench-probes b1-cell-port-reset cell-port-reset-cases place equiv early check-floorplan \
+                    check-floorplan-cases
 CI_COMPACT_STEPS ?= compact-place compact-early compact-check-floorplan compact-check-floorplan-edits
 CI_FAST_STEPS    ?= fast-place fast-early fast-check-floorplan fast-check-pins-placed fast-check-pins-cases
 

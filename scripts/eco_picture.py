@@ -92,8 +92,8 @@ def main():
 
     before, after = wiring(before_text), wiring(after_text)
     changed = sorted(name for name in after if after[name] != before.get(name))
-    colours = {"eco1.": (210, 30, 30), "eco2.": (30, 60, 210)}
-    counts = {"eco1.": 0, "eco2.": 0, "other": 0}
+    colours = {"eco1.": (210, 30, 30), "eco2.": (30, 60, 210), "eco3.": (230, 140, 0)}
+    counts = {"eco1.": 0, "eco2.": 0, "eco3.": 0, "other": 0}
     for name in sorted(changed, key=lambda n: n.startswith("eco")):
         prefix = next((p for p in colours if name.startswith(p)), None)
         counts[prefix or "other"] += 1
@@ -102,7 +102,7 @@ def main():
 
     write_png(args.output, width, height, pixels)
     print(f"{args.output}: {len(changed)} nets with new wiring, {counts['eco1.']} of change 1, "
-          f"{counts['eco2.']} of change 2, {counts['other']} A0 nets routed again")
+          f"{counts['eco2.']} of change 2, {counts['eco3.']} of change 3, {counts['other']} A0 nets routed again")
     return 0 if changed else 1
 
 
