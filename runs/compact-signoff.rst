@@ -118,5 +118,8 @@ Not checked or estimated
 The same notes as A0's record hold: the register files have a typical timing view only and are black boxes in the
 GDS, their power is the Liberty's and the specified 1.0 mW, activity comes from a run without cell delays, one set
 of RC rules serves every corner, and ASAP7 has no antenna rules. The DRC deck ran on 45 of the die's 221 windows
-in this run; the further draws are in the DRC draws record. The three surviving mutants are A0's, with the reasons
-given in the A0 sign-off record.
+in this run; the further draws are in the DRC draws record. Sign-off's mutant report names three surviving
+mutants, those of A0 (the mutants check run alone on the same RTL, run mu-compact, names them; the report of this
+run is not kept): numbers 4 and 11 of the 30 over all modules (the sweep term of the state write enable stuck at 1,
+bit 7 of the sweep address inverted) and number 105 of the 20 in control logic (the scanner pointer's reset
+condition stuck at 0), with the reasons given in the A0 sign-off record.

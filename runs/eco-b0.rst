@@ -92,6 +92,13 @@ All 17 layers at or beneath M1 compare equal. Its bad cases (``make b0-masks-cas
 step, a cell shifted one site, a macro shifted, a duplicated M1 box, a layer in one file only) all fail, and an
 M2 shape moved compares equal, as it must.
 
+Sign-off's mutant report names three surviving mutants, the two of the 30 over all modules and the one of the 20
+in control logic that the counts leave (the mutants check run alone on the same RTL, run mu-b0, names them; the
+report of so-b0-1 is not kept): numbers 4 and 11 (the sweep term of the state write enable stuck at 1, bit 7 of the
+sweep address inverted) and number 107 of the control set (the scanner pointer's reset condition stuck at 0,
+number 105 in A0's list). The reasons are A0's, in the A0
+sign-off record.
+
 What failed or went unchecked: sign-off's frozen check fails on ``layer/M1``, because it counts the M1 pad of each
 new V1 via as an M1 shape. The requirement lets B0 change V1, and ``make b0-masks`` finds M1 and every layer
 beneath it equal as masks, with each new via pad inside the unchanged M1, so the row stays open as a fault of the

@@ -138,5 +138,7 @@ Not checked or estimated
 As for A0: the register files are black boxes with a typical view only, derated by 10%, and their power is the
 specified figure. DRC ran on 54 of the 266 windows of one draw, and twelve further draws (seeds 1 to 12, the record of DRC
 draws) all passed. LVS has no ASAP7 device deck and traced the metal to
-the cells' pins. The three surviving mutants are A0's (the state write enable, bit 7 of the sweep address and the
-pointer's reset), with the reasons that A0's sign-off record gives.
+the cells' pins. Sign-off's mutant report names three surviving mutants, those of A0 (the mutants check run alone on the same
+RTL, run mu-fast, names them; the report of this run is not kept): numbers 4 and 11 of the 30 over all modules (the
+sweep term of the state write enable stuck at 1, bit 7 of the sweep address inverted) and number 105 of the 20 in
+control logic (the scanner pointer's reset condition stuck at 0), with the reasons that A0's sign-off record gives.

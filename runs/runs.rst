@@ -495,3 +495,47 @@ commit 5d417ab took the last of them.
      - 5,312.7 / 5,312.7 / 5,381.0 / 5,288.3
      - 38,174 / 38,174 / 38,691 / 37,861 placed
      - :doc:`signoff`
+   * - mu-a0
+     - ced8177 (RTL of so-a0-3)
+     - sign-off, mutants check alone: 28 of 30 and 19 of 20, survivors named in the record
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`signoff`
+   * - mu-b0
+     - ced8177 (RTL of so-b0-1)
+     - sign-off, mutants check alone: 28 of 30 and 19 of 20, survivors named in the record
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`eco-b0`
+   * - mu-compact
+     - ced8177 (RTL of so-compact-2)
+     - sign-off, mutants check alone: 28 of 30 and 19 of 20, survivors named in the record
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`compact-signoff`
+   * - mu-fast
+     - ced8177 (RTL of so-fast-1)
+     - sign-off, mutants check alone: 28 of 30 and 19 of 20, survivors named in the record
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`fast-signoff`

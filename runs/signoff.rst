@@ -86,8 +86,13 @@ and in-flight word addresses one stage earlier, in P3, so the refill sees a read
 compare, which takes about 8 of the 32 levels. Next would come hold at the ring's inputs (+11.5 ps), set by the ring
 budget of 3.2 ns and not by the clock.
 
-The three mutants that survive, with the reason each stays: the state write enable held on writes back an
-unchanged word in every slot, which no port shows; the testbench's own build kills it at the register-file
+Sign-off's mutant report names three survivors, two of the 30 mutants over all modules and one of the 20 in
+control logic, which is what the counts of 28 of 30 and 19 of 20 leave. In the set over all modules they are
+number 4, the sweep term of the state write enable stuck at 1 (``lane_sweep_mark != 8'd0`` in the logic of
+``u_state_pipe.p3_write``), and number 11, bit 7 of the sweep address inverted. In the control set it is number
+105, the scanner pointer's reset condition stuck at 0. The report of run so-a0-3 itself is not kept; the mutants
+check run alone on the same RTL (run mu-a0) names these three. The reason each stays: the state write enable held
+on writes back an unchanged word in every slot, which no port shows; the testbench's own build kills it at the register-file
 wrapper (``make bench``), which sign-off's bench may not reach. Bit 7 of the sweep address inverted at its
 register's output also feeds the hold path of that register, so the bit toggles in every cycle without a grant;
 grants come only in the eighth slot of the slot counter, which resets with the sweep, so the bit is right at every
@@ -212,7 +217,10 @@ deck ran on 54 of the die's 266 windows, and 37,278 markers lie in 13 rules that
 register files are black boxes in the GDS; the equivalence and RTL checks compared functional mode only, with the
 scan outputs left out; crossings were checked for structure, and the shift mode was not searched.
 
-Mutants that survive, each with the reason the bench cannot see it at the ports: the state write enable held on
+This run's mutant report is not kept. Its counts, 28 of 30 over all modules and 18 of 20 in control logic, leave
+four survivors, two in each set, and the list below names four; the two of the set over all modules are the same
+as in the later runs. The later bench adds the ``probe_delay`` run, which kills the probe conflict (design review
+row T3). Mutants that survive, each with the reason the bench cannot see it at the ports: the state write enable held on
 (every operation writes back an unchanged word), bit 7 of the sweep address inverted (the bit flips an odd number
 of times between grants, so each grant visits the right word), the scanner's probe conflict of level 0 held on (a
 one-cycle delay when the sweep probes the word being read, not tested), and the pointer's reset condition (the
