@@ -202,7 +202,8 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of a routed database into ``build/views`` and reads each one back. For A0 it takes
-the database in ``build/pnr``. For B0 it runs with ``PNR_DIR=build/b0/pnr`` and a ``VIEWS_DIR`` of its own.
+the database in ``build/pnr``. For B0 and B1 it runs with ``PNR_DIR=build/b0/pnr`` or ``build/b1/pnr`` and a
+``VIEWS_DIR`` of its own (``make b0-views``, ``make b1-views``).
 
 =====================================  ======================================================================
 file                                   content
@@ -322,8 +323,9 @@ What differs for the chip:
   at most 6.3 mV on ``VDD`` and 7.0 mV on ``VSS`` up to the squares.
 * The timing models come from the grade's own layout, ``build/fast/views``, made by ``make fast-views``.
 * A core reset while ``cell_ready`` holds back the last beat of one cell, with the next cell already closed, no
-  longer lets that next cell out during initialization. A0 and B0 keep this fault (design review row G7), and a
-  receiver of A0 or B0 sees one extra, well-formed cell of entries packed before the reset in that case.
+  longer lets that next cell out during initialization. A0, B0 and the compact derivative keep this fault (design
+  review row G7), and a receiver of any of them sees one extra, well-formed cell of entries packed before the
+  reset in that case. B1 and the grade are free of it.
 
 .. table:: Clock insertion delay and skew of the grade at the registers, the layout of run f-3, in ps
 
@@ -339,3 +341,25 @@ What differs for the chip:
 Sign-off measured a mean arrival at ``clk`` of 239.0 ps at SS, 3.5 ps earlier than A0's 242.5 ps, and the grade's
 sign-off holds it within 5 ps of A0's, so a chip tree balanced for A0 sees at most that much more skew at the
 port registers. ``ring_clk`` arrives about 12 ps later than in A0 at SS.
+
+Revision B1
+-----------
+
+B1 is a metal-only revision made on the routed B0 database, and it takes B0's place in the same slot. Outline, signal
+pins, supply squares, the keep-out, every cell and the clock tree are A0's and B0's: sign-off's frozen check found
+no cell added, removed, resized or moved and the ports, pins and placement unchanged (run so-b1-1), and ``make
+b1-masks`` found M1 and every layer beneath it equal to A0's. The ring registers are B0's, ``STATUS[1]`` and the
+level 0 listing rule included, and the same constraints, budgets and reset rules apply.
+
+At the ports B1 differs from B0 in one case only. A core reset that comes while ``cell_ready`` holds back the last
+beat of one cell, with the next cell already closed inside the block, drops that next cell, so the port sends the
+held beat and then nothing until a cell of updates accepted after the initialization. A0, B0 and the compact
+derivative send the dropped cell after the held beat, during or after the initialization. The CRQ interface,
+section Revision B1, gives the rule.
+
+B1 takes four spare gates and no flop, and one clock gate's test enable now also opens in that reset case. In shift
+the chains and their order are B0's, but a test pattern set made for B0 needs B1's own capture responses wherever
+``reset_early`` captures 1 with the beat pointer at 0. The views come from ``make b1-views``. Sign-off measured a
+setup slack of +33.4 ps at SS and a hold slack of +11.5 ps at FF in run so-b1-1, as in B0's run so-b0-1, with the
+same clock insertion delay at ``clk`` (242.5 ps mean at SS) and 46.4 mW on the sustained workload.
+

@@ -539,3 +539,47 @@ commit 5d417ab took the last of them.
      -
      -
      - :doc:`fast-signoff`
+   * - b1-1
+     - before 03efbb2 (B0's layout, eco/)
+     - metal-only ECO on B0 to GDS, reset_early_n from the flop's QN
+     - +22.4
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 5,463.5
+     - 43,345
+     - :doc:`eco-b1`
+   * - b1-2
+     - 03efbb2 (B0's layout, eco/)
+     - metal-only ECO on B0 to GDS, reset_early_n from its nearest copy
+     - +22.4
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 5,463.5
+     - 43,345
+     - :doc:`eco-b1`
+   * - so-b1-1
+     - 16b6c26 (layout of b1-2)
+     - B1 sign-off, recorded, failed: frozen M1 (not yet pending)
+     - +33.4
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 5,312.7
+     - 38,174 placed
+     - :doc:`eco-b1`
+   * - so-b1-2
+     - 33b8794 (layout of b1-2)
+     - B1 sign-off, recorded, open: frozen M1
+     - +33.4
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 5,312.7
+     - 38,174 placed
+     - :doc:`eco-b1`

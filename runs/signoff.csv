@@ -33,6 +33,23 @@ crq_b0,setup_slack_ns,0.033354
 crq_b0,synth_cells,31390
 crq_b0,timed_endpoints,28385
 crq_b0,wire_length_um,366440
+crq_b1,bench_sustained_end_ns,23029
+crq_b1,bench_sustained_start_ns,784
+crq_b1,bench_update_mps,787.5
+crq_b1,bench_write_latency_cycles,5
+crq_b1,cell_area_um2,5312.7
+crq_b1,core_area_um2,23867.5
+crq_b1,die_area_um2,25233.1
+crq_b1,excepted_endpoints,325
+crq_b1,exceptions,14
+crq_b1,hold_slack_ns,0.011488
+crq_b1,max_delays_ns,11.111
+crq_b1,period_ns,1.111
+crq_b1,power_mw,46.411
+crq_b1,setup_slack_ns,0.033359
+crq_b1,synth_cells,31487
+crq_b1,timed_endpoints,28386
+crq_b1,wire_length_um,366485
 crq_compact,bench_sustained_end_ns,23029
 crq_compact,bench_sustained_start_ns,784
 crq_compact,bench_update_mps,787.5
