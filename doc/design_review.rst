@@ -398,10 +398,12 @@ read against the requirements, the interface and B0's routed netlist before B1's
        the last beat of a cell with ``cell_ready`` low and the next cell buffered. The stage clears only while
        the port is idle, so the buffered cell starts 121 cycles after the release, during initialization.
      - serious
-     - The grade's patch drops a buffered cell not yet offered while the early reset is high. A0 and B0 keep
-       the fault, as their RTL is frozen.
+     - The grade's patch drops a buffered cell not yet offered while the early reset is high, and B1 carries the
+       same patch as a metal-only change. A0, B0 and the compact derivative keep the fault, as their RTL is
+       frozen.
      - the grade's testbench configuration in sign-off (run so-fast-1), and the same runs at 1.111 ns with
-       ``make fast-bench-verilator FAST_TB_PERIOD=1.111``
+       ``make fast-bench-verilator FAST_TB_PERIOD=1.111``; the directed core reset test at the cell port on
+       B1 and the grade (``make b1-own-checks``, ``make fast-own-checks``)
    * - G8
      - The specification said that a cell already offered has ``next_beat`` at 1 to 3. In the fixed case the
        held cell's last beat is in the output register with ``next_beat`` at 0, and only ``sending_valid``

@@ -919,7 +919,8 @@ The locked testbench reaches the fixed case in one run only, so a random testben
 that no cell is cut, repeated, lost without a reset or offered after a reset that followed its hand-over. It passes
 on the grade's stage and fails on A0's.
 
-A0 and B0 keep the fault, since their RTL and layouts are frozen. It needs a core reset while ``cell_ready`` holds
+A0, B0 and the compact derivative keep the fault, since their RTL and layouts are frozen, and revision B1 carries
+the fix to B0 as a metal-only change. It needs a core reset while ``cell_ready`` holds
 back the last beat of one cell with the next already closed, so the receiver sees one extra, well-formed cell of
 entries packed before the reset.
 
