@@ -120,8 +120,8 @@ The build needs the sign-off command `signoff`, the four tools named in the tool
 route, simulation, equivalence), OpenROAD, KLayout with its Python module, Verilator, Python 3, GNU make and
 `patch`, and the ASAP7 platform under `$FLOW_HOME`. `build/` holds every result and may be a link to a cache folder.
 Every make target that runs the layout keeps `THREADS` at 8 unless told otherwise, and a stage reruns when the
-content of its inputs or the thread count changes. `.ci/run`, which calls `make ci`, took 9 minutes (517 s) in a
-clean clone of commit fab10d0 with an empty `HOME` at 8 threads, its three lanes side by side (16 steps passed).
+content of its inputs or the thread count changes. `.ci/run`, which calls `make ci`, took 5 minutes (281 s) in a
+clean clone of commit 68c1168 with an empty `HOME` at 8 threads, its three lanes side by side (18 steps passed).
 
 | command | what it does |
 |---|---|
