@@ -583,3 +583,14 @@ commit 5d417ab took the last of them.
      - 5,312.7
      - 38,174 placed
      - :doc:`eco-b1`
+   * - rel-5
+     - 4c6bddd (release 1.3)
+     - clean rebuild of A0, B0, B1, the compact derivative and the 1.0 GHz grade, release sign-off
+     - +47.1 / +33.4 / +33.4 / +35.5 / +32.9
+     - 0
+     - +11.5 / +11.5 / +11.5 / +12.4 / +11.3
+     - 0
+     - 0
+     - 5,312.7 / 5,312.7 / 5,312.7 / 5,381.0 / 5,288.3
+     - 38,174 / 38,174 / 38,174 / 38,691 / 37,861 placed
+     - :doc:`signoff`

@@ -264,3 +264,37 @@ the grade's constraint file, which made A0's period a variable, changed none of 
    SIGNOFF PASS crq_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    PASS  record       19 of 19 items passed
    SIGNOFF PASS crq_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.3 rebuild
+-------------------
+
+Run rel-5: ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` in a fresh clone of commit 4c6bddd, release 1.3, with
+an empty build folder (``HOME`` as set on the machine). It took 4,033 s (67 minutes) at 8 threads, with nothing
+else running: synthesis, layout to GDS and own checks with their bad cases for A0, B0, B1, the compact derivative
+and the 1.0 GHz grade, and the five sign-offs with the release bars. A0, the compact derivative and the grade ended
+in SIGNOFF PASS, each with its record check finding all 19 figures equal to so-a0-3's, so-compact-2's and
+so-fast-1's. B0 and B1 each passed 29 checks, their record checks included (so-b0-1's and so-b1-2's figures), and
+failed only on the open frozen row, which a release does not accept; the command, still version 1.6d, reports the
+V1 pads under ``layer/M1`` as before (153 for B0, 173 for B1). The mask comparisons found A0 equal to B0 and to B1
+on M1 and every layer beneath it, B1's routed netlist was proved equal to its RTL, and the core reset test at the
+cell port passed on B1 and the grade and failed on A0 and B0 as it must. The routed DEFs of A0, B0, B1 and the
+grade are byte for byte those of the working build, so moving the cell output fix into ``eco/`` left the grade's
+layout as it was. Every mutant report names the same survivors as the records: numbers 4 and 11 of the set over
+all modules and the pointer's reset of the control set (105 in A0, the derivative and the grade, 107 in B0 and B1).
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS crq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   FAIL  frozen       7 of 8 items passed
+           fail layer/M1: 153 changes: _00237_ (VIA12 new at 169.965 44.235), ...
+   PASS  record       19 of 19 items passed
+   SIGNOFF FAIL crq_b0 (not signed off): 29 passed; failed: frozen; not applicable: antenna, rebuilt, levels, faults
+   FAIL  frozen       7 of 8 items passed
+           fail layer/M1: 173 changes: _00001_ (VIA12 new at 165.699 63.801), ...
+   PASS  record       19 of 19 items passed
+   SIGNOFF FAIL crq_b1 (not signed off): 29 passed; failed: frozen; not applicable: antenna, rebuilt, levels, faults
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS crq_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS crq_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

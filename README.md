@@ -64,7 +64,13 @@ the compact derivative keep the fault, since they are frozen. Twelve further DRC
 Still open then: B0's frozen M1 row, the fault of A0, B0 and the compact derivative above, the DRC windows that no
 draw reached, and the items of the sign-off records' notes.
 
-Release 1.3 adds B1, B0 with the cell output fix as a metal-only change on B0's routed database: four spare gates,
+Release 1.3 is commit 4c6bddd. `make signoff THREADS=8 SIGNOFF_FLAGS=--release` in a clean clone of it rebuilt A0,
+B0, B1, the derivative and the grade in 67 minutes at 8 threads and repeated all five records (run rel-5): A0, the
+derivative and the grade passed with the release bars, and B0 and B1 failed them on their frozen M1 rows alone. The
+routed DEFs of A0, B0, B1 and the grade came out byte for byte as in the working build. Later commits add records
+and notes, and change no layout.
+
+Closed in release 1.3: B1, B0 with the cell output fix as a metal-only change on B0's routed database: four spare gates,
 no cell added, moved, resized or removed, M1 and every layer beneath it equal to A0's (run b1-2). Its routed netlist
 is proved equal to B1's RTL, the testbench passes in `design_b1.json`, and a directed test of the core reset at the
 cell port passes on B1 and the grade and fails on A0 and B0. Its sign-off (run so-b1-2) passed 28 checks and is open
