@@ -41,6 +41,10 @@ ran at 4 jobs, every other draw at 3, up to six side by side, and each took 16 t
      - 1 to 12
      - 54 of 266
      - PASS in each, no violation beyond the rules that stock blocks break
+   * - B1
+     - 1 to 12
+     - 54 of 266
+     - PASS in each, no violation beyond the rules that stock blocks break
 
 .. code-block:: text
 
@@ -48,6 +52,17 @@ ran at 4 jobs, every other draw at 3, up to six side by side, and each took 16 t
    PASS  drc          3 of 3 items passed, 1387 s
            note: black boxes with no layout, taken as their LEF pins: fakeregfile_128x64
            note: the deck ran on 45 of the die's 221 windows; --seed draws others
+
+B1's layout of run b1-2 got the same twelve draws with ``signoff run signoff/crq_b1.toml --only drc --seed N -j 3
+--out build/signoff/drc-b1-N``, four side by side at 3 jobs each, after the release 1.3 rebuild, each taking 561 to
+673 s. Its last draw:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 673 s
+           note: black boxes with no layout, taken as their LEF pins: fakeregfile_128x64
+           note: the deck ran on 54 of the die's 266 windows; --seed draws others
+           note: 58466 markers lie in 15 rules that stock blocks break too, and are not judged
 
 No draw failed, so nothing was fixed. The windows of low wire density, over the macros' cores and along the die's
 edges, are drawn least often, so even thirteen draws with seed 0 may leave some of them unjudged, and the reports

@@ -187,6 +187,8 @@ Gating the data input of ``sending_valid`` alone was not tried: the stage's cloc
 and with it opened, ``next_beat[0]`` would load 1 (specification, Revision B1). The scan multiplexer route of ECO 1
 was not needed, since every data input kept more than 200 ps.
 
+Twelve further DRC draws on B1's layout (seeds 1 to 12) all passed, as the record of DRC draws gives.
+
 What went unchecked: sign-off's frozen check fails on ``layer/M1`` for B1 as for B0, now with 173 new or moved VIA12
 pads, and ``make b1-masks`` stands in for it. The register files are black boxes in both GDS files. No scan test
 patterns exist in the project, so B1's changed capture response (design review row H5) is not exercised.

@@ -594,3 +594,14 @@ commit 5d417ab took the last of them.
      - 5,312.7 / 5,312.7 / 5,312.7 / 5,381.0 / 5,288.3
      - 38,174 / 38,174 / 38,174 / 38,691 / 37,861 placed
      - :doc:`signoff`
+   * - drc-b1-1 to 12
+     - 3476e40 (layout of b1-2)
+     - sign-off, DRC alone, seeds 1 to 12: PASS in each
+     -
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - :doc:`drc-draws`
