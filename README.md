@@ -75,7 +75,7 @@ no cell added, moved, resized or removed, M1 and every layer beneath it equal to
 is proved equal to B1's RTL, the testbench passes in `design_b1.json`, and a directed test of the core reset at the
 cell port passes on B1 and the grade and fails on A0 and B0. Its sign-off (run so-b1-2) passed 28 checks and is open
 on the frozen M1 row alone, the same fault of the command as B0's. The sign-off records now name the surviving
-mutants of each set (design review rows H1 to H5 cover the B1 plan). Still open: the frozen M1 rows of B0 and B1,
+mutants of each set (design review rows H1 to H5 cover the B1 plan). Twelve further DRC draws on B1 all passed. Still open: the frozen M1 rows of B0 and B1,
 the cell output fault of A0, B0 and the compact derivative, which are frozen, the DRC windows that no draw reached,
 and the items of the sign-off records' notes.
 
