@@ -10,6 +10,8 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
+MACRO_MASTERS ?= fakeregfile_128x64
+
 # Slow libraries
 # The first Vt gives the flops and clock gates, and the register file's view comes last because
 # the first library sets the units.
@@ -21,7 +23,7 @@ SYNTH_LIB_FILES ?= $(foreach vt,$(SYNTH_VTS),\
                      $(SYNTH_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
                      $(SYNTH_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
                      $(SYNTH_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
-                   $(SYNTH_LIB_DIR)/fakeregfile_128x64.lib
+                   $(foreach macro,$(MACRO_MASTERS),$(SYNTH_LIB_DIR)/$(macro).lib)
 
 # Cells that synthesis may not use
 # Scan flops come from the layout flow's swap, so only flops with a scan twin are left, and only
