@@ -6,7 +6,8 @@ PYTHON  ?= python3
 SIGNOFF ?= signoff
 
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
-MACRO_MODELS := macros/fakeregfile_128x64.sv
+MACRO_MASTERS ?= fakeregfile_128x64
+MACRO_MODELS  ?= $(foreach macro,$(MACRO_MASTERS),macros/$(macro).sv)
 
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 

@@ -263,7 +263,7 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   }
 }
-set faults [macro_placement_faults $macro_master]
+set faults [macro_placement_faults $macro_masters]
 if {[llength $macros] != $target_macro_count} {
   lappend faults "[llength $macros] macros, not $target_macro_count"
 }

@@ -62,8 +62,10 @@ proc summary {values} {
 }
 
 set macro_pins {}
-foreach cell [get_cells -quiet -filter "ref_name == $macro_master" *] {
-  lappend macro_pins {*}[get_pins -of_objects $cell -filter "direction == input && is_clock == 1"]
+foreach master $macro_masters {
+  foreach cell [get_cells -quiet -filter "ref_name == $master" *] {
+    lappend macro_pins {*}[get_pins -of_objects $cell -filter "direction == input && is_clock == 1"]
+  }
 }
 
 set faults {}

@@ -5,6 +5,8 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
+from def_macros import macro_lefs
+
 platform = os.environ["PLATFORM_DIR"]
 placed_def, picture = sys.argv[1], sys.argv[2]
 
@@ -13,7 +15,7 @@ lefdef = options.lefdef_config
 lefdef.lef_files = (
     [f"{platform}/lef/asap7_tech_1x_201209.lef"]
     + [f"{platform}/lef/asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in ("R", "L", "SL")]
-    + [f"{platform}/lef/fakeregfile_128x64.lef"]
+    + macro_lefs(placed_def, platform)
 )
 # The kit's LEF names a FOREIGN cell for each macro; draw the LEF geometry instead
 lefdef.macro_resolution_mode = 1

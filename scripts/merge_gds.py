@@ -6,6 +6,8 @@ import sys
 
 import klayout.db as db
 
+from def_macros import macro_lefs
+
 
 def shape_count(layout, cell, name):
     """Shapes of a cell on the drawing layer of a metal, by its name in the layer map."""
@@ -20,7 +22,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("gds_file")
     parser.add_argument("--top", default="crq")
-    parser.add_argument("--allow-empty", default="fakeregfile_128x64",
+    parser.add_argument("--allow-empty", default="fakeregfile_.*",
                         help="pattern of cells that have no layout and stay empty")
     args = parser.parse_args()
     platform = os.environ["PLATFORM_DIR"]
@@ -35,7 +37,7 @@ def main():
     lefdef.lef_files = (
         [f"{platform}/lef/asap7_tech_1x_201209.lef"]
         + [f"{platform}/lef/asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in ("R", "L", "SL")]
-        + [f"{platform}/lef/fakeregfile_128x64.lef"]
+        + macro_lefs(args.def_file, platform)
     )
     lefdef.macro_layout_files = [
         f"{platform}/gds/asap7sc7p5t_28_{flavour}_220121a.gds" for flavour in ("R", "L", "SL")

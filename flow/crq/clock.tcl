@@ -116,7 +116,7 @@ foreach inst [$block getInsts] {
   set loads [[[$inst findITerm GCLK] getNet] getITerms]
   set macro_loads 0
   foreach iterm $loads {
-    if {[[[$iterm getInst] getMaster] getName] eq $macro_master} {
+    if {[[[$iterm getInst] getMaster] getName] in $macro_masters} {
       incr macro_loads
     }
   }
@@ -130,8 +130,15 @@ foreach inst [$block getInsts] {
   incr macro_gates
 }
 puts "Macro clock gates: $macro_gates now $macro_clock_gate_master"
-if {$macro_gates != 48} {
-  fail_stage "expected 48 macro clock gates, found $macro_gates"
+# A read and a write gate for each macro
+set macro_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    incr macro_count
+  }
+}
+if {$macro_gates != 2 * $macro_count} {
+  fail_stage "expected [expr {2 * $macro_count}] macro clock gates for $macro_count macros, found $macro_gates"
 }
 
 # clock trees

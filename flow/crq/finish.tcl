@@ -64,7 +64,7 @@ if {$row_faults > 0} {
 }
 
 # The router checks the filled design and mends what the decaps' M1 touches
-set pin_covers [add_macro_pin_covers $macro_master $macro_pin_cover_depth]
+set pin_covers [add_macro_pin_covers $macro_masters $macro_pin_cover_depth]
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $pnr_dir/6_final_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -verbose 1

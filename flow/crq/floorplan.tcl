@@ -169,32 +169,50 @@ foreach row [$block getRows] {
 # Facing pairs, MY then R0, share one pin channel. Each row of the layout's
 # settings fills the stretch between its ends, which are core edges or the
 # keep-out's sides at its clearance.
-set banks [find_indexed_insts $macro_master $state_bank_pattern]
-set bitmaps [find_indexed_insts $macro_master $bitmap_pattern]
+set banks [find_indexed_insts $macro_masters $state_bank_pattern]
+set bitmaps [find_indexed_insts $macro_masters $bitmap_pattern]
 set macro_count 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $macro_master} {
+  if {[[$inst getMaster] isBlock]} {
     incr macro_count
   }
 }
-if {[dict size $banks] != 16 || [dict size $bitmaps] != 8 || $macro_count != 24} {
-  fail_stage "macros: found [dict size $banks] state banks and [dict size $bitmaps] bitmaps of $macro_count $macro_master"
+puts "Macros: [dict size $banks] state banks and [dict size $bitmaps] bitmaps of $macro_masters, $macro_count macros in all"
+
+# Each kind is indexed from 0 without a gap, and there is no other macro
+foreach {kind insts} [list "state banks" $banks bitmaps $bitmaps] {
+  set index 0
+  foreach key [dict keys $insts] {
+    if {$key != $index} {
+      fail_stage "macros: $kind numbered [dict keys $insts]"
+    }
+    incr index
+  }
+}
+if {[dict size $bitmaps] != 8 || [dict size $banks] + [dict size $bitmaps] != $macro_count} {
+  fail_stage "macros: found [dict size $banks] state banks and [dict size $bitmaps] bitmaps of $macro_count macros"
 }
 set bank_insts [dict values $banks]
 set bitmap_insts [dict values $bitmaps]
 
-set master [$db findMaster $macro_master]
-set macro_height [micron [$master getHeight]]
-
-# The macro is 8.36 um wide, not a whole number of sites, so each one takes
-# a slot rounded up to the site grid.
-set macro_width [expr {ceil([micron [$master getWidth]] / $site_width - 1e-6) * $site_width}]
+# The macros are 8.36 um wide, not a whole number of sites, so each one
+# takes a slot rounded up to the site grid. Rows of macros of two heights
+# keep one width.
+set macro_widths {}
+foreach master_name $macro_masters {
+  set master [$db findMaster $master_name]
+  dict set macro_widths [expr {ceil([micron [$master getWidth]] / $site_width - 1e-6) * $site_width}] $master_name
+}
+if {[dict size $macro_widths] != 1} {
+  fail_stage "macros: $macro_masters differ in width"
+}
+set macro_width [lindex [dict keys $macro_widths] 0]
 set g $macro_back_gap
 
 # Macro rows start on a 2.16 um grid, the least common multiple of the row
-# height and the M4 track pitch, so that every pin lands on a track.
+# height and the M4 track pitch, so that every pin lands on a track. North
+# macros align their tops to the core edge, south ones their bottoms.
 set macro_y_step 2.16
-set north_y [expr {floor(($core_y1 - $macro_height) / $macro_y_step) * $macro_y_step}]
 set south_y $core_y0
 
 proc channel_fit {room pairs back_gaps} {
@@ -211,7 +229,13 @@ proc place_pairs {insts x y channel gaps} {
     } else {
       set orient R0
     }
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+    if {$y eq "north"} {
+      set height [micron [[$inst getMaster] getHeight]]
+      set inst_y [expr {floor(($::core_y1 - $height) / $::macro_y_step) * $::macro_y_step}]
+    } else {
+      set inst_y $y
+    }
+    place_macro -macro_name [$inst getName] -location [list $x $inst_y] -orientation $orient
     $inst setPlacementStatus FIRM
     if {$index % 2 == 0} {
       set x [expr {$x + $::macro_width + $channel}]
@@ -277,7 +301,7 @@ foreach {side west_end east_end align macros gap_after gap_min} $macro_rows {
     set x [expr {$core_x0 + ceil(($room_x1 - $span - $core_x0) / $site_width - 1e-6) * $site_width}]
   }
   if {$side eq "north"} {
-    set y $north_y
+    set y north
   } else {
     set y $south_y
   }
@@ -285,14 +309,14 @@ foreach {side west_end east_end align macros gap_after gap_min} $macro_rows {
   dict lappend row_insts $side {*}$insts
   set placed_macros [concat $placed_macros $insts]
 }
-if {[llength $placed_macros] != 24 || [llength [lsort -unique $placed_macros]] != 24} {
-  fail_stage "macro rows: [llength [lsort -unique $placed_macros]] of 24 macros placed once"
+if {[llength $placed_macros] != $macro_count || [llength [lsort -unique $placed_macros]] != $macro_count} {
+  fail_stage "macro rows: [llength [lsort -unique $placed_macros]] of $macro_count macros placed once"
 }
 set north_row [dict get $row_insts north]
 set south_rows [dict get $row_insts south]
 
 # Channels, gaps and keep-out clearance, measured on the placed macros
-set faults [macro_placement_faults $macro_master]
+set faults [macro_placement_faults $macro_masters]
 set rows [dict create north {} south {}]
 foreach inst $placed_macros {
   lassign [inst_box $inst] x0 y0 x1 y1
@@ -442,7 +466,7 @@ lassign $grid_macro_strap layer width pitch offset
 # The macro grid's halo is half the rows' halo, so that the core straps
 # still reach the last rail beside each macro.
 set grid_halo [expr {$macro_halo / 2.0}]
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_master \
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
   -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
 add_pdn_stripe -grid macros -layer $layer -width $width -pitch $pitch -offset $offset
 add_pdn_connect -grid macros -layers [list M4 $layer]

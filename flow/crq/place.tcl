@@ -288,7 +288,7 @@ set missing [unconnected_supply_pins]
 if {[llength $missing] > 0} {
   fail_stage "[llength $missing] supply pins left open, such as [lrange $missing 0 4]"
 }
-set faults [macro_placement_faults $macro_master]
+set faults [macro_placement_faults $macro_masters]
 if {[llength $faults] > 0} {
   fail_stage "illegal macro placement: [join $faults {; }]"
 }

@@ -23,7 +23,7 @@ if {$keep_out_layers_left ne [lsort $keep_out_layers]} {
 puts "Keep-out: obstructions on $keep_out_layers_left"
 
 # global route
-set pin_covers [add_macro_pin_covers $macro_master $macro_pin_cover_depth]
+set pin_covers [add_macro_pin_covers $macro_masters $macro_pin_cover_depth]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment

@@ -9,8 +9,9 @@ set cell_lefs {}
 foreach flavour {R L SL} {
   lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
-set macro_master fakeregfile_128x64
-set macro_lefs [list $platform_dir/lef/$macro_master.lef]
+
+# register files; a layout may name more than one size
+set macro_masters {fakeregfile_128x64}
 set slow_libs {}
 foreach vt {RVT LVT SLVT} {
   foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
@@ -18,7 +19,6 @@ foreach vt {RVT LVT SLVT} {
     lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt]
   }
 }
-set macro_libs [list $platform_dir/lib/NLDM/$macro_master.lib]
 set clock_gate_masters ICG*
 set tap_master TAPCELL_ASAP7_75t_R
 
@@ -142,3 +142,10 @@ if {[info exists ::env(LAYOUT)] && $::env(LAYOUT) ne ""} {
   set layout_name $::env(LAYOUT)
 }
 source [file join [file dirname [file normalize [info script]]] layout_$layout_name.tcl]
+
+set macro_lefs {}
+set macro_libs {}
+foreach master $macro_masters {
+  lappend macro_lefs $platform_dir/lef/$master.lef
+  lappend macro_libs $platform_dir/lib/NLDM/$master.lib
+}

@@ -47,11 +47,11 @@ proc inst_box {inst} {
   return [list [micron [$box xMin]] [micron [$box yMin]] [micron [$box xMax]] [micron [$box yMax]]]
 }
 
-# Instances of one master whose names match a pattern, as a dict index -> inst
-proc find_indexed_insts {master_name pattern} {
+# Instances of the given masters whose names match a pattern, as a dict index -> inst
+proc find_indexed_insts {master_names pattern} {
   set found [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne $master_name} {
+    if {[[$inst getMaster] getName] ni $master_names} {
       continue
     }
     if {[regexp $pattern [plain_name [$inst getName]] -> index]} {
@@ -157,7 +157,7 @@ proc fail_stage {message} {
 
 # Faults of the macro placement: outside the core, overlaps, off the site
 # grid, pins off their tracks, turned other than R0 or MY, or left movable.
-proc macro_placement_faults {master_name} {
+proc macro_placement_faults {master_names} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set row [lindex [$block getRows] 0]
@@ -166,7 +166,7 @@ proc macro_placement_faults {master_name} {
   set faults {}
   set macros {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $master_name} {
+    if {[[$inst getMaster] getName] in $master_names} {
       lappend macros $inst
     }
   }
@@ -216,7 +216,7 @@ proc macro_placement_faults {master_name} {
     }
   }
   if {[llength $macros] == 0} {
-    lappend faults "no instance of $master_name"
+    lappend faults "no instance of $master_names"
   }
   return $faults
 }

@@ -91,12 +91,12 @@ proc routing_layer_faults {top_layer keep_out_layers} {
 # track crosses the pin, the router does just that. We cover the pin column
 # of each macro with an M5 obstruction while routing, so that every pin is
 # reached by an M4 stub from the channel, and take the covers off after.
-proc add_macro_pin_covers {master_name depth} {
+proc add_macro_pin_covers {master_names depth} {
   set block [ord::get_db_block]
   set layer [[[ord::get_db] getTech] findLayer M5]
   set covers {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $master_name} {
+    if {[[$inst getMaster] getName] ni $master_names} {
       continue
     }
     set box [$inst getBBox]
@@ -161,7 +161,7 @@ proc repair_routed {label setup_margin hold_margin drc_report} {
   # The incremental route prints no congestion table, so the detailed
   # route's violation count is the check of the round
   global_route -end_incremental
-  set covers [add_macro_pin_covers $::macro_master $::macro_pin_cover_depth]
+  set covers [add_macro_pin_covers $::macro_masters $::macro_pin_cover_depth]
   lassign [split $::signal_layers -] bottom_layer top_layer
   detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -verbose 1
