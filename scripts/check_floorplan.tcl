@@ -267,6 +267,19 @@ set faults [macro_placement_faults $macro_masters]
 if {[llength $macros] != $target_macro_count} {
   lappend faults "[llength $macros] macros, not $target_macro_count"
 }
+if {[info exists target_macro_masters]} {
+  foreach {master_name count} $target_macro_masters {
+    set found 0
+    foreach inst $macros {
+      if {[[$inst getMaster] getName] eq $master_name} {
+        incr found
+      }
+    }
+    if {$found != $count} {
+      lappend faults "$found of $master_name, not $count"
+    }
+  }
+}
 judge macro-placement $faults "[llength $macros] macros fixed on the grid, pins on track, no overlap"
 
 set faults {}

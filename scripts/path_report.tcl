@@ -75,8 +75,8 @@ if {$mode eq "func"} {
       [list -from [get_cells -quiet {u_scanner.held_bits*}] -to [get_cells -quiet {u_scanner.held_bits*}]] \
     "packer offset and close loop" \
       [list -from [get_cells -quiet {u_packer.offset*}] -to [get_cells -quiet {u_packer.offset*}]] \
-    "16-way state read (bank to P2)" \
-      [list -from [get_cells -quiet {u_state_pipe.g_bank*.u_bank.u_ram}] -to [get_cells -quiet {u_state_pipe.p2_*}]] \
+    "state read and bank select (bank to P2)" \
+      [list -from [get_cells -quiet {u_state_pipe.g_bank*u_ram}] -to [get_cells -quiet {u_state_pipe.p2_*}]] \
     "macro write pins" \
       [list -to [get_pins -quiet {*.u_ram/w*_in*}]] \
     "registered level select" \

@@ -1,0 +1,28 @@
+# Floorplan and scan targets of the 12K derivative, from the specification
+
+set target_utilization 0.48
+set utilization_tolerance 0.01
+set target_aspect_ratio 1.3
+set aspect_tolerance 0.01
+set target_keep_out_size 24.0
+set target_keep_out_centre {0.3333333 0.3333333}
+set keep_out_position_tolerance 0.5
+set target_keep_out_layers {M1 M2 M3 M4}
+set target_clearance 2.0
+set target_channel_min 2.0
+set target_macro_count 20
+set target_macro_masters {fakeregfile_128x64 16 fakeregfile_64x64 4}
+set target_spare_share 0.015
+set target_spare_reach 25.0
+set target_signal_layers M2-M7
+set target_chains {clk 8 ring_clk 1}
+set target_pin_edges {
+  upd_*        west  M4
+  cell_*       east  M4
+  ring_*       north M5
+  epoch_tick   north M5
+  clk          south M5
+  rst_n        south M5
+  scan_*       south M5
+}
+
