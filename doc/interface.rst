@@ -362,7 +362,8 @@ table reads as zero with status 2, and a write to it changes nothing.
      - RO, W1C
      - 0
      - [0] ``init_busy`` (read-only), [1] ``overdue`` in B0 (write 1 to clear), reserved and 0 in A0,
-       [2] ``tick_early`` (write 1 to clear)
+       [2] ``tick_early`` (write 1 to clear), [3] ``queue_range`` in the 12K derivative (write 1 to clear),
+       reserved and 0 in the others
    * - 0x003
      - ``EPOCH``
      - RO
@@ -484,3 +485,51 @@ it, so that no new cell is started, as the section on resets above requires.
 For example, with a reset of 8 cycles and ``cell_ready`` low from before the reset until 60 cycles after its
 release, A0 and B0 send the held last beat and then the four beats of the next cell, and B1 sends the held beat
 alone. The first cell after the initialization then has sequence number 0 in B1.
+
+12K derivative
+--------------
+
+The 12K derivative serves a slice of 12,288 queues, numbers 0 to 12,287. It keeps every port, clock, mode,
+register and timing of B1, and its cell output stage behaves as B1's. ``upd_queue`` stays 14 bits wide, so the
+port can carry queue numbers 12,288 to 16,383, which the slice does not have. The block never stalls on them and
+never lets them touch another queue:
+
+* An update with such a queue number is accepted like any other. ``upd_ready`` does not change, and
+  ``UPDATE_COUNT`` counts it. It writes no state entry and no bitmap, and no cell lists it.
+* It sets ``STATUS[3]``, the sticky ``queue_range`` flag, no later than edge ``A + 5`` for an update accepted on
+  edge ``A`` (the edge on which an update in range writes its state). Writing 1 to ``STATUS[3]`` clears it. A set
+  on the edge of the clear wins, a core reset clears it, and a ring reset leaves it. This holds for an update
+  accepted on the first edge after a core reset's initialization, as for any other.
+* A state read or profile write whose queue number (word 1, bits [13:0]) is 12,288 or more is answered with status
+  2 and read data zero, and changes nothing. While the core is in reset it is answered with status 1, as every
+  request is. During the initialization it is answered with status 2.
+
+``STATUS[3]`` reads as zero in A0, B0, B1, the compact derivative and the 1.0 GHz grade.
+
+The numbers of the sections above scale with the queue count:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - item
+     - 16,384 queues
+     - 12,288 queues
+   * - state words that the sweep visits, last word
+     - 2048, 2047
+     - 1536, 1535
+   * - sweep words below which a tick sets ``STATUS.tick_early``
+     - 2048
+     - 1536
+   * - sweep pass, normally and at most
+     - 16,384 and 21,846 cycles
+     - 12,288 and 16,384 cycles
+   * - bitmap words of one level (largest ``W`` in the scanner's bound)
+     - 256
+     - 192
+   * - updates to replay after a core reset
+     - 16,384, about 21 us
+     - 12,288, about 16 us
+
+Initialization still takes 128 cycles, and the listing order, cell format and every other rule are as above for
+queue numbers 0 to 12,287.

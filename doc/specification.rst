@@ -55,8 +55,9 @@ Sizes
      - 512 bits
      - 32-bit header and 480 bits of codes
 
-``QUEUES`` sets the number of state banks (``QUEUES / 1024``) and of bitmap words. Between 12,288 and 16,384 queues
-are accepted. The first synthesis is compared with the planned size of about 50,000 cells in the section on the
+The RTL of A0, of its metal-only revisions and of the compact derivative and the grade is written for 16,384 queues.
+The 12K derivative's patch makes ``QUEUES`` a parameter that sets the number of state banks (``QUEUES / 1024``) and
+of bitmap words, and accepts 12,288 and 16,384 queues alone (see the section on the 12K derivative). The first synthesis is compared with the planned size of about 50,000 cells in the section on the
 floorplan.
 
 Slot budget
@@ -1114,3 +1115,245 @@ flops and ``reset_early`` through three spare gates, with about 500 ps of setup 
 ``cell_ready``, the closest at this gate, gains no gate and no load. The scan multiplexer route of ECO 1 is therefore
 not needed. The block's worst slack is B0's: +22.4 ps of setup at SS, and +12.6 ps of hold at FF, in the flow's own
 report.
+
+12K derivative
+--------------
+
+The 12K derivative is the block for a chip whose ingress slices hold 12,288 virtual output queues, the smallest
+size that this specification accepts. It has B1's function, ports, clocks, modes, register map, ring, scan and
+targets, for queue numbers 0 to 12,287, and is synthesized and laid out anew in an outline of its own. Its RTL is
+A0's with the three patches of ``eco/`` and one patch of its own, ``derivatives/queues_12k.patch``, which make
+applies to a copy in ``build/12k/source``. Its sign-off configuration is ``signoff/crq_12k.toml``, its testbench
+configuration ``design_12k.json`` and its build folder ``build/12k``. The layout settings that differ from A0's
+stand in the flow's layout file of the derivative, and the scripts are A0's.
+
+The queue count
+~~~~~~~~~~~~~~~
+
+The released RTL, A0's and the patches of ``eco/``, is written for 16,384 queues, and every width in it follows from
+that number. The derivative's patch makes the count a parameter, ``QUEUES``, on ``crq``. It is 12,288 in the
+derivative, and only 12,288 and 16,384 are accepted. Any other value stops elaboration with the message "crq: QUEUES must be
+12288 or 16384", because the macro arrangement below is worked out for those two alone. The released RTL stays as it is, so that A0, B0, B1, the
+compact derivative and the grade rebuild byte for byte, and the patches of ``eco/`` apply to it unchanged. With
+``QUEUES`` at 16,384 the patched RTL behaves as B1's: B1's testbench runs give the same logs on it, and synthesis
+gives B1's netlist apart from the 24 macro instance names, which gain the wrapper's generate block. That difference
+is why the parameter lives in the patch and not in ``rtl/``: with it in ``rtl/``, the released netlists and routed
+DEFs would change in those names, and the patches of ``eco/`` would no longer apply.
+
+.. list-table:: What the queue count sets
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - item
+     - rule
+     - 16,384 queues
+     - 12,288 queues
+   * - state banks
+     - ``QUEUES / 1024``
+     - 16
+     - 12
+   * - state words, sweep pass
+     - ``QUEUES / 8``
+     - 2,048
+     - 1,536
+   * - bitmap words a level
+     - ``QUEUES / 64``
+     - 256
+     - 192
+   * - words in bitmap half 1
+     - ``QUEUES / 64 - 128``
+     - 128
+     - 64
+   * - summary bits a level
+     - ``QUEUES / 64``
+     - 256
+     - 192
+   * - first queue number out of range
+     - ``QUEUES``
+     - none
+     - 12,288
+   * - macros
+     - banks and 8 bitmaps
+     - 24 ``fakeregfile_128x64``
+     - 16 ``fakeregfile_128x64`` and 4 ``fakeregfile_64x64``
+
+Memories
+~~~~~~~~
+
+The state banks are 12 ``fakeregfile_128x64``, bank ``q[13:10]`` = 0 to 11, 1,536 state words. Each level's
+bitmap keeps half 0, queues 0 to 8,191, in a ``fakeregfile_128x64`` and half 1, queues 8,192 to 12,287, in a
+``fakeregfile_64x64``. The smaller macro has the same two masked ports with a 6-bit address, is 8.36 um wide like
+the larger one and 28.0 um tall instead of 33.6 um. The register file wrapper ``crq_regfile`` takes the depth as a
+parameter, ``WORDS``, and instantiates ``fakeregfile_64x64`` for 64 words and ``fakeregfile_128x64`` otherwise,
+inside a generate block ``g_macro``. The macros are therefore ``u_state_pipe.g_bank[b].u_bank.g_macro.u_ram`` and
+``u_scanner.g_bitmap[k].u_bitmap.g_macro.u_ram``, one level deeper than in the released designs. Half 1 of each
+level (odd ``k``) is addressed by the low six bits of the bitmap word. No unit addresses a half 1 word above 63:
+the scanner and the sweep stop at word 191 of a level, and the initialization, which walks addresses 0 to 127 of
+every macro in its 128 cycles, holds a 64-word macro's write enable low for addresses 64 to 127, so its gated write
+clock does not pulse for them. An assertion in the scanner checks that every macro access is to a word the macro
+has.
+
+Units
+~~~~~
+
+State pipeline
+  P2 selects the read word of 12 banks, not 16. The bank decode in P1 compares ``q[13:10]`` with 0 to 11, so a queue
+  number of 12,288 or more selects no bank.
+
+Sweep
+  The sweep visits words 0 to 1,535 and starts again after word 1,535. Its address and its summary lookahead go
+  back to 0 after the last word, where at 16,384 queues the counters wrap by themselves. ``STATUS.tick_early`` counts up to 1,536
+  sweep words. A pass normally takes 12,288 cycles, 13.7 us, and up to 16,384 cycles, 18.2 us, with the scanner's
+  relief slots.
+
+Scanner
+  Each level's summary has 192 bits, one for each bitmap word, and the search for the next set word at or after the
+  pointer covers them in the same groups of 16 as in A0, twelve groups instead of sixteen. The pointer, the prefetch
+  and the wrap stop at word 191. Half 1 is words 128 to 191, read and cleared at address ``q[11:6]``. The bounds of
+  the starvation run hold with ``W`` at most 192.
+
+Queue numbers out of range
+  The port carries 14 bits, so a chip can send queue numbers 12,288 to 16,383, which the slice does not have. A
+  production block must neither stall on them nor let them change another queue, and the chip's software must be
+  able to see that they came. Such an update is accepted as any other (``upd_ready`` is unchanged and
+  ``UPDATE_COUNT`` counts it), but the input register takes it as an empty slot: ``op_update`` stays low, no bank
+  is selected, and the flop ``op_outside`` is set on the accepting edge A instead. The update therefore reads and
+  writes no state word, sets and clears no bitmap or summary bit, and no cell lists it. ``STATUS[3]``, the sticky
+  ``queue_range`` flag, takes ``op_outside`` on edge A + 1. A write 1 to clear on the same edge loses to the set,
+  as for ``STATUS[1]``, and a core reset clears the flag. At 16,384 queues the compare is constant and the flag
+  synthesizes to nothing.
+
+Ring
+  A state read or profile write whose queue number is 12,288 or more is answered at once with status 2 and data
+  zero, like a register address that does not exist, and takes no pipeline slot. During the initialization the
+  range test comes first, so such an access gets status 2 rather than 1.
+
+Register map
+  ``STATUS[3]`` is ``queue_range``, write 1 to clear. It reads as zero in every other design of this block. Nothing
+  else in the register map changes.
+
+Outline
+~~~~~~~
+
+The outline follows from utilization, as A0's does: the standard-cell area of the scan netlist at the floorplan,
+spares included, plus the macro area, over the core area, at 48%, with the die 1.3 times as wide as tall round a
+2.16 um margin. The derivative's synthesis gives 29,071 cells (A0 31,621) and 4,387 um2 of cells at the
+floorplan (A0 4,730 um2). The 16 large macros take 16 x 8.36 x 33.6 = 4,494.3 um2 and the four small ones
+4 x 8.36 x 28.0 = 936.3 um2, 5,430.7 um2 in all. At 48% the core needs 20,481 um2, so the core is
+163.836 x 125.010 um and the die 168.156 x 129.330 um, 21,748 um2, 0.86 of A0's. The floorplan check holds the starting utilization to
+48 +- 1%, so a netlist that grows by more than about 2% is caught at the floorplan. These are the figures at this
+job's RTL freeze, and the sign-off configuration holds the die's width and height to them.
+
+The keep-out is 24 x 24 um, centred a third of the core in from the west and a third up from the south, at
+x 44.772 to 68.772 um and y 31.830 to 55.830 um. As in A0 the rows are split round it, no follow-pin rail enters it, and the floorplan stage fails on any
+supply shape below M5 inside it.
+
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+Data flows west to east as in A0: the ingress and state pipeline in the west of the band between the macro rows,
+the summaries and scanner in the middle, the packer and cell port in the east. The state banks feed P2 and the
+bitmap macros feed the scanner, so the banks stand west and the bitmap macros east, in the same facing pairs as in
+A0, west macro mirrored (MY), east macro in R0, pins facing one channel. The north row keeps A0's twelve macros,
+banks 0 to 7 and the bitmaps of levels 0 and 1, with A0's pin gap after bank 7 for the ring ports. The south row
+loses A0's banks 12 to 15. With a core 163.8 um wide, the room west of the keep-out (42.6 um less the
+2 um clearance) takes one pair and not two (55.1 um), so banks 8 and 9 stand there and banks 10 and 11 move east of
+the keep-out, beside the bitmaps of levels 2 and 3.
+
+Each level's bitmap pair is its half 0 macro (MY) and its half 1 macro (R0), which are of two heights. North macros
+align their tops to the core's top edge and south macros their bottoms to the core's bottom edge, each on the
+2.16 um grid that puts every M4 pin on a track, so a half 1 macro leaves a notch of 5.6 um on the band's side. The
+band is bounded by the large macros: it is 57.1 um high (A0 67.8 um). The notches take buffers and spares like the
+band, and global route saw no overflow round them (run k-1).
+
+.. list-table:: Macro rows of the 12K derivative, as the floorplan script measures them
+   :header-rows: 1
+
+   * - row
+     - macros
+     - pairs
+     - channel
+   * - north, across the core with a pin gap
+     - banks 0 to 7, bitmaps 0 to 3
+     - 6
+     - 8.38 um, pin gap 11.03 um
+   * - south, west of the keep-out
+     - banks 8 and 9
+     - 1
+     - 10.81 um
+   * - south, east of the keep-out
+     - banks 10 and 11, bitmaps 4 to 7
+     - 3
+     - 10.81 um
+
+A pair's channel is sized as in A0 for 146 inputs a macro with up to five hold buffers each, 6.5 um at 60% density
+along 33.6 um, and 10.8 um was the aim. The half 1 macro has 145 inputs and the same 64 outputs, so its pair's
+channel needs no more. The north channels are narrower than A0's 10.54 um because the core is narrower, and stay
+above the 5.46 um with which A0's south-west pairs closed. The floorplan script and check fail any channel below
+2 um and any clearance to the keep-out below 2 um, as for A0.
+
+Pins
+~~~~
+
+Ports keep A0's edges, layers and groups: updates on the west edge and cells on the east edge, both on M4 and
+centred in the band, the ring and the epoch tick on M5 in the north row's pin gap, and clocks, resets and scan on M5
+on the south edge, in the stretch between the south-west pair and the south-east row, under the keep-out.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - ports
+     - pitch
+   * - west
+     - M4
+     - 36
+     - 0.384 um
+   * - east
+     - M4
+     - 131
+     - 0.384 um
+   * - north
+     - M5
+     - 37
+     - 0.192 um
+   * - south
+     - M5
+     - 22
+     - 0.384 um
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The straps are A0's, with the same widths and pitches, so one net's vertical straps keep their 1.10 ohm a square.
+The core has 30 M9 straps of ``VDD`` and 31 of ``VSS``, each fed at both ends on the north and south core
+edges. The macros' added power is 1.0 mW each, 20 mW for 20 macros (A0 24 mW). The half 1 macro's Liberty charges
+the same 1.345 pJ a clock edge as the large one, and an update still reads one bank and writes one bank and two
+bitmap macros, so the macros' clock power stays near A0's 13 mW, and the logic's near A0's 9.5 mW. We therefore
+expect about 42 mW on the sustained workload, about 60 mA a rail. For a load spread evenly and fed from both
+edges, the drop at the middle is ``I * R * H / (8 * W)``, 6.3 mV (0.9%) for a height of 125 um and a width of
+164 um. The limit is 14 mV.
+
+Scan, clock tree and spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chains are A0's: eight on ``clk`` and one on ``ring_clk``, stitched by placement, with no lockup latch, and
+no chain ending on a synchronizer's first stage. The summary loses 256 flops, so the eight ``clk`` chains are
+about 654 flops long (A0 688). The tree and the macro clock gates are built as in A0, with 40 macro clock gates (a
+read and a write gate a macro) sized up before the tree. The spare modules are A0's 100, placed by the same rule
+on the derivative's core: a 10 x 8 grid scaled to the core, points on a macro moved into the nearest channel, and
+the two hot spots at A0's core fractions. With about 29,000 logic instances they make about 3% of them.
+
+Timing
+~~~~~~
+
+Clocks, modes, uncertainty, port budgets and exceptions are A0's, in the same constraint files. The paths that the
+queue count changes all get shorter or stay: P2's bank select has 12 inputs instead of 16, one level of a 4:1 tree
+less for four of its groups; the summary search covers twelve groups of 16 instead of sixteen; the sweep counter
+and the tick compare lose one bit. The new logic is small: the range compare is an AND of ``q[13:12]``, computed in
+P1 from the input register and carried as one bit, and the flag's set term joins the status register's write logic
+in P3. The ring's range compare sits on the request's held address, which the synchronized request qualifies, so it
+adds nothing to the crossing. The band is shorter than A0's (57.1 um against 67.8 um) and narrower, so the
+state pipeline's wires from the banks and the scanner's from the bitmap macros are no longer. The first layout met
+setup with +22.3 ps after routing (run k-1).
