@@ -11,14 +11,15 @@ MACRO_MODELS  ?= $(foreach macro,$(MACRO_MASTERS),macros/$(macro).sv)
 
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: all early function ci signoff own-checks clean
+.PHONY: all early function function-bench ci signoff own-checks clean
 
-all: gds b0-gds b1-gds compact-gds fast-gds
+all: gds b0-gds b1-gds compact-gds fast-gds 12k-gds
 	@$(MAKE) --no-print-directory views
 	@$(MAKE) --no-print-directory b0-views
 	@$(MAKE) --no-print-directory b1-views
 	@$(MAKE) --no-print-directory compact-views
 	@$(MAKE) --no-print-directory fast-views
+	@$(MAKE) --no-print-directory 12k-views
 
 include tools/tools.mk
 include flow/flow.mk
@@ -28,6 +29,7 @@ include flow/b0.mk
 include flow/b1.mk
 include flow/compact.mk
 include flow/fast.mk
+include flow/12k.mk
 include tb/bench.mk
 
 # Sign-off
@@ -36,6 +38,10 @@ function:
 	$(SIGNOFF) run signoff/crq.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 SIGNOFF_CONFIG ?= signoff/crq.toml
+
+# The testbench alone, as sign-off runs it, for a derivative's lane of CI
+function-bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/function_bench
 
 early: $(PNR_DIR)/3_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/placed.def --out $(BUILD)/signoff/early
@@ -49,9 +55,10 @@ own-checks: $(OWN_CHECKS)
 # SIGNOFF_FLAGS=--release applies the release bars to every run. Each design gets its run even when
 # an earlier one fails, and the target fails if any did.
 SIGNOFF_FLAGS ?=
-SIGNOFF_DESIGNS = crq crq_b0 crq_b1 crq_compact crq_fast
+SIGNOFF_DESIGNS = crq crq_b0 crq_b1 crq_compact crq_fast crq_12k
 
-signoff: gds own-checks b0-synth b0-gds b0-checks b1-synth b1-gds b1-checks compact-gds compact-own-checks fast-gds fast-own-checks
+signoff: gds own-checks b0-synth b0-gds b0-checks b1-synth b1-gds b1-checks compact-gds compact-own-checks fast-gds fast-own-checks \
+         12k-gds 12k-own-checks released-check released-check-cases
 	@failed=""; \
 	for design in $(SIGNOFF_DESIGNS); do \
 	  echo "$(SIGNOFF) run signoff/$$design.toml $(SIGNOFF_FLAGS)"; \
@@ -59,13 +66,34 @@ signoff: gds own-checks b0-synth b0-gds b0-checks b1-synth b1-gds b1-checks comp
 	done; \
 	test -z "$$failed" || { echo "sign-off failed:$$failed"; exit 1; }
 
+# The released designs against release 1.3, by checksum of each synthesized netlist and routed DEF
+RELEASED_SUMS ?= runs/release-1.3.sha256
+
+.PHONY: released-check released-check-cases
+
+released-check: synth b0-synth b1-synth compact-synth fast-synth gds b0-gds b1-gds compact-gds fast-gds
+	@grep -v '^#' $(RELEASED_SUMS) | sed 's|  build/|  $(BUILD)/|' | sha256sum --check --strict -
+
+# A sum with one digit changed must fail
+released-check-cases: released-check
+	@mkdir -p $(BUILD)/checks
+	@awk 'NR == 3 { $$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2) } { print }' $(RELEASED_SUMS) \
+	  > $(BUILD)/checks/released_bad.sha256
+	@if cmp -s $(RELEASED_SUMS) $(BUILD)/checks/released_bad.sha256; then echo "released-check-cases: changed nothing"; exit 1; fi
+	@if $(MAKE) --no-print-directory released-check RELEASED_SUMS=$(BUILD)/checks/released_bad.sha256 \
+	     > $(BUILD)/checks/released_bad.log 2>&1; then \
+	  echo "a changed sum passed, but must fail"; exit 1; \
+	else echo "a changed sum fails as it must: $$(grep FAILED $(BUILD)/checks/released_bad.log | head -n 1)"; fi
+
 # The test command of CI: the bench, the core reset test at the cell port on B1's RTL and its bad case on A0's,
-# the flow through placement and its checks, for A0, the compact derivative and the 1.0 GHz speed grade. The derivative's and the grade's steps write only into their own build folders,
-# so they run beside A0's, and their logs follow A0's.
+# the flow through placement and its checks, for A0, the compact derivative, the 1.0 GHz speed grade and the
+# 12K derivative, with the 12K derivative's testbench. The other designs' steps write only into their own build
+# folders, so they run beside A0's, and their logs follow A0's.
 CI_STEPS         ?= function bench-probes b1-cell-port-reset cell-port-reset-cases place equiv early check-floorplan \
                     check-floorplan-cases
 CI_COMPACT_STEPS ?= compact-place compact-early compact-check-floorplan compact-check-floorplan-edits
 CI_FAST_STEPS    ?= fast-place fast-early fast-check-floorplan fast-check-pins-placed fast-check-pins-cases
+CI_12K_STEPS     ?= 12k-place 12k-early 12k-check-floorplan 12k-check-floorplan-edits 12k-function-bench
 
 ci_steps = for step in $(1); do \
 	  echo "== $$step"; \
@@ -74,17 +102,18 @@ ci_steps = for step in $(1); do \
 
 ci:
 	@mkdir -p $(BUILD)
-	@rm -f $(BUILD)/ci_compact.log $(BUILD)/ci_fast.log
+	@rm -f $(BUILD)/ci_compact.log $(BUILD)/ci_fast.log $(BUILD)/ci_12k.log
 	@( $(call ci_steps,$(CI_COMPACT_STEPS)) ) > $(BUILD)/ci_compact.log 2>&1 & compact=$$!; \
 	( $(call ci_steps,$(CI_FAST_STEPS)) ) > $(BUILD)/ci_fast.log 2>&1 & fast=$$!; \
+	( $(call ci_steps,$(CI_12K_STEPS)) ) > $(BUILD)/ci_12k.log 2>&1 & twelve=$$!; \
 	( $(call ci_steps,$(CI_STEPS)) ) | tee $(BUILD)/ci_a0.log; \
-	wait $$compact $$fast; \
-	cat $(BUILD)/ci_compact.log $(BUILD)/ci_fast.log; \
-	logs="$(BUILD)/ci_a0.log $(BUILD)/ci_compact.log $(BUILD)/ci_fast.log"; \
+	wait $$compact $$fast $$twelve; \
+	cat $(BUILD)/ci_compact.log $(BUILD)/ci_fast.log $(BUILD)/ci_12k.log; \
+	logs="$(BUILD)/ci_a0.log $(BUILD)/ci_compact.log $(BUILD)/ci_fast.log $(BUILD)/ci_12k.log"; \
 	passed=$$(cat $$logs | grep -c '^== passed '); \
 	failures=$$(cat $$logs | sed -n 's/^== failed //p' | tr '\n' ' '); \
 	failed=$$(echo $$failures | wc -w); \
-	steps=$$(echo $(CI_STEPS) $(CI_COMPACT_STEPS) $(CI_FAST_STEPS) | wc -w); \
+	steps=$$(echo $(CI_STEPS) $(CI_COMPACT_STEPS) $(CI_FAST_STEPS) $(CI_12K_STEPS) | wc -w); \
 	test -z "$$failures" || echo "failed: $$failures"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0 -a $$passed -eq $$steps
