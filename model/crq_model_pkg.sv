@@ -1,9 +1,10 @@
 // Reference model of the CRQ block as seen at its ports and registers
 package crq_model_pkg;
 
-  // sizes
+  // sizes of the 14-bit queue number space
   localparam int QUEUES = 16384;
   localparam int STATE_WORDS = QUEUES / 8;
+  localparam int UPPER_HALF = QUEUES / 2;
   localparam int PROFILES = 8;
   localparam int LEVELS = 4;
   localparam int CELL_ENTRIES = 90;
@@ -15,7 +16,6 @@ package crq_model_pkg;
   localparam int WITHDRAW_WINDOW = 200;
   localparam int INIT_CYCLES = 128;
   localparam int READY_AFTER_RELEASE = 140;
-  localparam int SWEEP_PASS_SLOTS = STATE_WORDS;
 
   // ring commands and status
   localparam logic [2:0] CMD_REG_READ = 3'd0;
@@ -49,6 +49,42 @@ package crq_model_pkg;
   // run counter forces level 0
   localparam int LEVEL0_RUN_LIMIT = 15;
   localparam int LEVEL0_FORCED_FROM = 13;
+
+  // Queues of the block under test, 16,384 or 12,288 (+queues). The 12K derivative has queues 0 to 12,287,
+  // and the port can still carry the numbers above them.
+  int queue_total = 0;
+  int queue_request = 0;
+  bit queue_given = 0;
+
+  function automatic int queue_count();
+    if (queue_total == 0) begin
+      queue_total = QUEUES;
+      queue_given = $value$plusargs("queues=%d", queue_request);
+      if (queue_given && queue_request == 12288) queue_total = 12288;
+    end
+    return queue_total;
+  endfunction
+
+  // An empty string, or why the +queues setting cannot be run
+  function automatic string queue_count_fault();
+    void'(queue_count());
+    if (queue_given && queue_request != 12288 && queue_request != 16384) begin
+      return $sformatf("+queues=%0d: the block has 12288 or 16384 queues", queue_request);
+    end
+    return "";
+  endfunction
+
+  function automatic int state_words();
+    return queue_count() / 8;
+  endfunction
+
+  function automatic int bitmap_words();
+    return queue_count() / 64;
+  endfunction
+
+  function automatic bit queue_in_range(int q);
+    return q >= 0 && q < queue_count();
+  endfunction
 
   function automatic logic [15:0] threshold_address(int profile, int boundary, int direction);
     return REG_THRESHOLD + 16'(8 * profile + 2 * (boundary - 1) + direction);
@@ -156,6 +192,11 @@ package crq_model_pkg;
     flag_t tick_early;
     bit ticked_since_reset;
 
+    // 12K derivative: STATUS.queue_range, set by an update to a queue number the block does not have by the
+    // edge its state write would take, so open until then
+    flag_t queue_range;
+    longint queue_range_due;
+
     // Bits that an abandoned register write may or may not have changed, by address
     logic [31:0] register_either [logic [15:0]];
 
@@ -226,6 +267,8 @@ package crq_model_pkg;
       idle_cycles = 8'd64;
       tick_early = FLAG_CLEAR;
       ticked_since_reset = 0;
+      queue_range = FLAG_CLEAR;
+      queue_range_due = -1;
       overdue = FLAG_CLEAR;
       ticks_since_reset = 0;
       run_written.delete();
@@ -312,7 +355,7 @@ package crq_model_pkg;
     // The sweep has surely finished a pass since the last tick. A sweep slot comes at most every
     // eight cycles, but the ring and the scanner can take it, so we count twenty cycles a slot.
     function bit full_pass_since_tick(longint now);
-      return sweep_cycles(last_tick_time, now) > longint'(SWEEP_PASS_SLOTS) * 20 + 200
+      return sweep_cycles(last_tick_time, now) > longint'(state_words()) * 20 + 200
              && sweep_between(last_tick_time, now) && !sweep_off_since(last_tick_time, now);
     endfunction
 
@@ -389,6 +432,11 @@ package crq_model_pkg;
       longint written;
       int slot;
       updates_accepted++;
+      if (!queue_in_range(q)) begin
+        queue_range = FLAG_SET;
+        queue_range_due = accepted + WRITE_LATENCY;
+        return 0;
+      end
       last_depth[q] = depth;
       old_level = level[q];
       new_level = next_level(depth, old_level, up[profile[q]], down[profile[q]]);
@@ -415,6 +463,9 @@ package crq_model_pkg;
     function string listing(int q, logic [1:0] at_level, longint first_beat, longint stall_at_beat);
       byte visits;
       listed_by_sweep = 0;
+      if (!queue_in_range(q)) begin
+        return $sformatf("queue %0d listed at level %0d, beyond the block's last queue %0d", q, at_level, queue_count() - 1);
+      end
 
       // a level change mark not yet listed
       if (at_level == level[q] && pending[q]) begin
@@ -574,6 +625,7 @@ package crq_model_pkg;
       logic [1:0] read_level;
       logic [2:0] read_profile;
       logic [2:0] read_epoch;
+      if (!queue_in_range(q)) return range_access("state read", q, status, data, request, response);
       if (state_down(request, response)) begin
         if (status != STATUS_NOT_READY) begin
           return $sformatf("state read of queue %0d in reset or initialisation gave status %0d", q, status);
@@ -609,8 +661,33 @@ package crq_model_pkg;
       return "";
     endfunction
 
+    // A state access to a queue number the block does not have: status 1 while the core is in reset, else
+    // status 2 with data zero, in the initialisation too. We count the accesses that came in each.
+    int range_in_reset;
+    int range_in_init;
+    int range_running;
+
+    function string range_access(string kind, int q, logic [1:0] status, logic [31:0] data,
+                                 longint request, longint response);
+      if (registers_down(request, response)) begin
+        range_in_reset++;
+        if (status != STATUS_NOT_READY) return $sformatf("%s of queue %0d in reset gave status %0d", kind, q, status);
+        return "";
+      end
+      if (!registers_up(request) && status == STATUS_NOT_READY) return "";
+      if (status != STATUS_BAD || data != 0) begin
+        return $sformatf("%s of queue %0d, beyond the block's last queue %0d, gave status %0d and data %h",
+                         kind, q, queue_count() - 1, status, data);
+      end
+      // answered before upd_ready rose, from a request sent after the release
+      if (in_reset && released && request > release_time) range_in_init++;
+      else if (!in_reset) range_running++;
+      return "";
+    endfunction
+
     // A profile write answered done, or abandoned by a ring reset (it may or may not take effect)
     function void profile_write(int q, logic [2:0] value, bit abandoned);
+      if (!queue_in_range(q)) return;
       if (abandoned) begin
         if (value != profile[q]) begin
           profile_other[q] = value;
@@ -644,6 +721,8 @@ package crq_model_pkg;
         REG_STATUS: begin
           value[2] = tick_early == FLAG_SET;
           either[2] = tick_early == FLAG_EITHER;
+          value[3] = queue_range == FLAG_SET;
+          either[3] = queue_range == FLAG_EITHER;
           if (revision_b0) begin
             value[1] = overdue == FLAG_SET;
             either[1] = overdue == FLAG_EITHER || (overdue == FLAG_CLEAR && overdue_possible());
@@ -664,8 +743,11 @@ package crq_model_pkg;
     endfunction
 
     // A read settles the bits that were open
-    function void register_observed(logic [15:0] address, logic [31:0] data, longint when);
+    function void register_observed(logic [15:0] address, logic [31:0] data, longint when, longint request = 0);
       if (address == REG_STATUS && tick_early == FLAG_EITHER) tick_early = data[2] ? FLAG_SET : FLAG_CLEAR;
+      if (address == REG_STATUS && queue_range == FLAG_EITHER && queue_range_due < request) begin
+        queue_range = data[3] ? FLAG_SET : FLAG_CLEAR;
+      end
       if (address == REG_STATUS && revision_b0 && overdue != FLAG_SET) overdue = data[1] ? FLAG_SET : FLAG_CLEAR;
       if (register_either.exists(address)) begin
         register_either.delete(address);
@@ -684,6 +766,7 @@ package crq_model_pkg;
         if (address == REG_STATUS) begin
           if (data[2] && tick_early == FLAG_SET) tick_early = FLAG_EITHER;
           if (data[1] && overdue == FLAG_SET) overdue = FLAG_EITHER;
+          if (data[3] && queue_range == FLAG_SET) queue_range = FLAG_EITHER;
         end else if (address == REG_CONTROL || address == REG_IDLE_CYCLES || is_threshold_address(address)) begin
           register_either[address] = either | (previous ^ data);
         end
@@ -696,6 +779,8 @@ package crq_model_pkg;
         REG_STATUS: begin
           if (data[2]) tick_early = FLAG_CLEAR;
           if (data[1] && revision_b0) overdue = FLAG_CLEAR;
+          // a set still on its way may come on or after the clear's edge, and then wins
+          if (data[3]) queue_range = queue_range_due >= when ? FLAG_EITHER : FLAG_CLEAR;
         end
         default: begin
           if (is_threshold_address(address)) begin

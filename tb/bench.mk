@@ -17,11 +17,14 @@ tb_json  = $(shell $(PYTHON) -c 'import json; d = json.load(open("$(TB_DESIGN)")
 TB_RTL   := $(call tb_json,d["files"])
 TB_FILES := $(call tb_json,d["bench"]["files"])
 TB_TOP   := $(call tb_json,[d["bench"]["top"]])
-TB_MACRO_MODELS := macros/fakeregfile_128x64.sv
+
+# Register file models; a derivative with a second size of register file names both
+TB_MACRO_MODELS ?= macros/fakeregfile_128x64.sv
 
 # Checks on nets inside the design. Sign-off's bench may not reach into the design, so only the
 # builds here add them, and the runs that need them are listed here rather than in design.json
-# (several runs are separated by semicolons).
+# (several runs are separated by semicolons). The probes name every state bank, so a design with
+# fewer banks than 16 adds +define+CRQ_STATE_BANKS=N, and its runs give the queue count in +queues.
 TB_PROBE_FILES ?= tb/crq_probes.sv
 TB_DEFINES     ?= +define+CRQ_PROBES
 TB_OWN_RUNS    ?= +test=starve +seed=12

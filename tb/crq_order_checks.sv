@@ -94,14 +94,16 @@ module crq_order_checks;
     crq_tb.sync_plan();
     top = 0;
     for (int l = 0; l < LEVELS; l++) begin
-      old_word[l] = crq_tb.free_region(rng.range(100, 140) * 64, 64) / 64;
+      old_word[l] = crq_tb.free_region(rng.range(crq_tb.scaled(100), crq_tb.scaled(140)) * 64, 64) / 64;
       q = old_word[l] * 64 + rng.range(0, 63);
       if (l == 0) crq_tb.plan(q, 2'd1);
       crq_tb.plan(q, 2'(l), 20);
       if (old_word[l] > top) top = old_word[l];
     end
     crq_tb.wait_quiet();
-    if (top > 180) sb.error($sformatf("no free word for the pointers below word 180, the highest at %0d", top));
+    if (top > crq_tb.scaled(180)) begin
+      sb.error($sformatf("no free word for the pointers below word %0d, the highest at %0d", crq_tb.scaled(180), top));
+    end
 
     crq_tb.core_reset(20, 0.3);
     crq_tb.wait_for_ready();

@@ -9,6 +9,14 @@ module crq_probes
   localparam int CLEAR_BOUND = 46;
   localparam int READ_INTERVAL = 80;
 
+  // State banks of the design, one for each 1,024 queues. The names inside the design are resolved when the
+  // bench is built, so a build for the 12K derivative sets 12 here and runs with +queues=12288.
+`ifdef CRQ_STATE_BANKS
+  localparam int STATE_BANKS = `CRQ_STATE_BANKS;
+`else
+  localparam int STATE_BANKS = 16;
+`endif
+
   // Nets inside the design
   logic [15:0]       bank_write;
   logic [LEVELS-1:0] inflight;
@@ -28,10 +36,14 @@ module crq_probes
   logic              reset_core;
   logic              status_access;
   logic              status_write;
-  logic [2:0]        status_data;
+  logic [3:0]        status_data;
 
   for (genvar b = 0; b < 16; b++) begin : g_bank
-    assign bank_write[b] = crq_tb.dut.u_state_pipe.g_bank[b].u_bank.write_enable;
+    if (b < STATE_BANKS) begin : g_used
+      assign bank_write[b] = crq_tb.dut.u_state_pipe.g_bank[b].u_bank.write_enable;
+    end else begin : g_none
+      assign bank_write[b] = 1'b0;
+    end
   end
 
   for (genvar l = 0; l < LEVELS; l++) begin : g_level
@@ -55,7 +67,7 @@ module crq_probes
   assign reset_core = crq_tb.dut.reset_core;
   assign status_access = crq_tb.dut.u_regs.access_live && crq_tb.dut.u_regs.status_selected;
   assign status_write = crq_tb.dut.u_regs.register_write;
-  assign status_data = crq_tb.dut.u_regs.access_data[2:0];
+  assign status_data = crq_tb.dut.u_regs.access_data[3:0];
 
   // Measurements of the starve run
   // A clear is timed from the edge that captures its word's read data to the edge that writes it,
@@ -128,7 +140,7 @@ module crq_probes
   typedef struct {
     longint taken_at;
     bit write;
-    logic [2:0] data;
+    logic [3:0] data;
   } status_t;
 
   status_t status_log [$];
@@ -160,6 +172,9 @@ module crq_probes
     runs_total = 0;
     for (int w = 0; w < STATE_WORDS; w++) slot_edge[w] = -1;
     clear_marks();
+    if (queue_count() != STATE_BANKS * 1024) begin
+      #1 sb.error($sformatf("the probes were built for %0d state banks, but the run has %0d queues", STATE_BANKS, queue_count()));
+    end
   end
 
   function automatic void clear_marks();
@@ -289,11 +304,11 @@ module crq_probes
     return status_log[status_log.size() - back].taken_at;
   endfunction
 
-  function automatic bit status_written(longint first, logic [2:0] bits);
+  function automatic bit status_written(longint first, logic [3:0] bits);
     int back;
     back = int'(status_count - first);
     for (int i = status_log.size() - back; i < status_log.size(); i++) begin
-      if (i >= 0 && status_log[i].write && (status_log[i].data & bits) != 3'd0) return 1;
+      if (i >= 0 && status_log[i].write && (status_log[i].data & bits) != 4'd0) return 1;
     end
     return 0;
   endfunction

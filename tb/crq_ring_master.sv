@@ -323,6 +323,7 @@ module crq_ring_master
       default: begin
         sb.model.register_value(address, expected, either);
         if (address == REG_STATUS && sb.model.last_tick_time >= r.request_time - 4) either[2] = 1;
+        if (address == REG_STATUS && sb.model.queue_range_due >= r.request_time) either[3] = 1;
         if (address == REG_STATUS) begin
           if (sb.model.state_up(r.request_time)) expected[0] = 0;
           else if (sb.model.in_reset && sb.model.released && sb.model.release_time + 4 < r.request_time) expected[0] = 1;
@@ -332,7 +333,7 @@ module crq_ring_master
           sb.error($sformatf("register %h read %h, expected %h (open bits %h)", address, r.data, expected, either));
         end
         if (!(address == REG_STATUS && sb.model.last_tick_time >= r.request_time - 4)) begin
-          sb.model.register_observed(address, r.data, r.response_time);
+          sb.model.register_observed(address, r.data, r.response_time, r.request_time);
         end
       end
     endcase
@@ -374,12 +375,18 @@ module crq_ring_master
 
   task automatic run_profile_write(input int queue, input logic [31:0] value);
     access_t r;
+    string fault;
     access(CMD_PROFILE_WRITE, 16'(queue), value, 0, r);
     if (r.abandoned) begin
       sb.model.profile_write(queue, value[2:0], 1);
       return;
     end
     if (!r.answered) return;
+    if (!queue_in_range(queue)) begin
+      fault = sb.model.range_access("profile write", queue, r.status, r.data, r.request_time, r.response_time);
+      if (fault != "") sb.error(fault);
+      return;
+    end
     if (r.data != 0) sb.error($sformatf("write response carries data %h", r.data));
     if (sb.model.state_down(r.request_time, r.response_time)) begin
       if (r.status != STATUS_NOT_READY) sb.error($sformatf("profile write in reset gave status %0d", r.status));

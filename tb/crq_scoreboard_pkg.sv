@@ -79,6 +79,9 @@ package crq_scoreboard_pkg;
     longint last_change_accept;
     int last_change_queue;
 
+    // acceptances of updates to queue numbers the block does not have
+    longint range_accepted [$];
+
     // state writes owed by accepted updates, oldest first
     state_write_t writes_due [$];
 
@@ -125,8 +128,8 @@ package crq_scoreboard_pkg;
       writes_due.delete();
       for (int q = 0; q < QUEUES; q++) mark_written[q] = -1;
       for (int l = 0; l < LEVELS; l++) begin
-        for (int w = 0; w < BITMAP_WORDS; w++) level_queues[l][w] = l == 0 ? 64 : 0;
-        level_words[l] = l == 0 ? BITMAP_WORDS : 0;
+        for (int w = 0; w < BITMAP_WORDS; w++) level_queues[l][w] = l == 0 && w < bitmap_words() ? 64 : 0;
+        level_words[l] = l == 0 ? bitmap_words() : 0;
       end
     endfunction
 
@@ -164,6 +167,7 @@ package crq_scoreboard_pkg;
       write.accepted = now;
       write.queue = q;
       writes_due.push_back(write);
+      if (!queue_in_range(q)) range_accepted.push_back(now);
       if (write.change) begin
         last_change_accept = now;
         last_change_queue = q;
@@ -256,7 +260,7 @@ package crq_scoreboard_pkg;
           position -= 15;
         end
         number += delta;
-        if (number >= QUEUES) begin
+        if (number >= queue_count()) begin
           error($sformatf("cell entry %0d runs past the last queue (%0d)", i, number));
           break;
         end
@@ -282,7 +286,7 @@ package crq_scoreboard_pkg;
           fault = model.level0_listing(c.queues[i], c.level, written);
           if (fault != "") error(fault);
         end
-        if (!before_reset && state.listed_by_sweep && slots_at_first < SWEEP_PASS_SLOTS
+        if (!before_reset && state.listed_by_sweep && slots_at_first < state_words()
             && c.queues[i] / 8 > slots_at_first + 2) begin
           error($sformatf("queue %0d listed by the sweep %0d free slots after the reset, before the sweep can reach its word",
                           c.queues[i], slots_at_first));
@@ -327,7 +331,7 @@ package crq_scoreboard_pkg;
       drain_start = when;
       drain_missing = 0;
       new_epoch = epoch_bit(model.epoch_now());
-      for (int q = 0; q < QUEUES; q++) begin
+      for (int q = 0; q < queue_count(); q++) begin
         drain_seen[q] = 0;
         drain_expected[q] = (model.report_epochs[q] & new_epoch) == 0;
         if (drain_expected[q]) drain_missing++;
@@ -337,7 +341,7 @@ package crq_scoreboard_pkg;
     function void drain_report();
       int shown;
       shown = 0;
-      for (int q = 0; q < QUEUES && shown < 10; q++) begin
+      for (int q = 0; q < queue_count() && shown < 10; q++) begin
         if (drain_expected[q] && !drain_seen[q]) begin
           error($sformatf("queue %0d (level %0d) not listed at its level after the final tick", q, model.level[q]));
           shown++;
@@ -362,7 +366,7 @@ package crq_scoreboard_pkg;
                                           sweep_order[i], sweep_order[i - 1]));
         end
       end
-      if (sweep_order.size() != QUEUES) error($sformatf("the sweep pass listed %0d queues", sweep_order.size()));
+      if (sweep_order.size() != queue_count()) error($sformatf("the sweep pass listed %0d queues", sweep_order.size()));
       record_order = 0;
       sweep_order.delete();
     endfunction

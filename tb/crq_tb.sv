@@ -180,6 +180,11 @@ module crq_tb;
 
   // common steps
 
+  // A queue or word number chosen for 16,384 queues, in proportion to the block's queues
+  function automatic int scaled(int value);
+    return int'(longint'(value) * queue_count() / QUEUES);
+  endfunction
+
   task automatic cycles(int count);
     repeat (count) @(posedge clk);
   endtask
@@ -385,11 +390,11 @@ module crq_tb;
       1: u_ring.reg_read(threshold_address(rng.range(0, 7), rng.range(1, 3), rng.range(0, 1)), value);
       2, 3: begin
         q = int'(u_upd.upd_queue);
-        u_ring.state_read(rng.chance(50) ? q : rng.range(0, QUEUES - 1), value);
+        u_ring.state_read(rng.chance(50) ? q : rng.range(0, queue_count() - 1), value);
       end
       4: u_ring.reg_read(REG_UPDATE_COUNT, value);
       5: u_ring.reg_read(REG_STATUS, value);
-      6, 7: set_profile(rng.range(0, QUEUES - 1), rng.range(0, 7));
+      6, 7: set_profile(rng.range(0, queue_count() - 1), rng.range(0, 7));
       8: set_threshold(rng.range(1, 7), rng.range(1, 3), 0, 20'(rng.range(1, 20000)));
       default: u_ring.reg_write(REG_IDLE_CYCLES, 32'(rng.range(1, 80)));
     endcase
@@ -415,7 +420,7 @@ module crq_tb;
     waited = 0;
     expected = sb.drain_missing;
     expected_note = expected * 3 / 4;
-    while (sb.drain_missing > 0 && waited < SWEEP_PASS_SLOTS * 10 + 6000) begin
+    while (sb.drain_missing > 0 && waited < state_words() * 10 + 6000) begin
       @(posedge clk);
       waited++;
       if (sb.drain_missing <= expected_note) begin
@@ -434,7 +439,7 @@ module crq_tb;
     u_ring.reg_read(REG_EPOCH, value);
     u_ring.reg_read(REG_STATUS, value);
     u_ring.reg_read(REG_CONTROL, value);
-    for (int i = 0; i < 6; i++) u_ring.state_read(rng.range(0, QUEUES - 1), value);
+    for (int i = 0; i < 6; i++) u_ring.state_read(rng.range(0, queue_count() - 1), value);
   endtask
 
   task automatic finish_run();
@@ -469,7 +474,7 @@ module crq_tb;
     bit ring_running;
 
     for (int i = 0; i < 3; i++) begin
-      quiet_latency(rng.range(0, QUEUES - 1), latency);
+      quiet_latency(rng.range(0, queue_count() - 1), latency);
     end
 
     u_sink.pattern = READY_RANDOM;
@@ -501,7 +506,7 @@ module crq_tb;
 
     drain();
     for (int i = 0; i < 2; i++) begin
-      quiet_latency(rng.range(0, QUEUES - 1), latency);
+      quiet_latency(rng.range(0, queue_count() - 1), latency);
     end
     foreach (latencies[i]) begin
       if (latencies[i] != latencies[0]) sb.error($sformatf("write latency %0d differs from %0d", latencies[i], latencies[0]));
@@ -533,7 +538,7 @@ module crq_tb;
       while (u_upd.directed.size() < 2) begin
         elapsed = sb.now - ready;
         offset = int'((elapsed / 64) % 7) - 3;
-        word = int'((elapsed / 8 + offset + STATE_WORDS) % STATE_WORDS);
+        word = int'((elapsed / 8 + offset + state_words()) % state_words());
         q = word * 8 + rng.range(0, 7);
         plan(q, other_level(q));
       end
@@ -553,7 +558,7 @@ module crq_tb;
 
     for (int p = 1; p <= 3; p++) program_profile(p, 150 * p + 100);
     for (int i = 0; i < 2; i++) begin
-      words[i] = rng.range(0, STATE_WORDS - 1);
+      words[i] = rng.range(0, state_words() - 1);
       for (int lane = 0; lane < 8; lane++) if (lane % 4 != 0) set_profile(words[i] * 8 + lane, lane % 4);
     end
     wait_driver_idle();
@@ -608,7 +613,7 @@ module crq_tb;
     sync_plan();
     for (int offset = 0; offset < 16; offset++) begin
       for (int variant = 0; variant < 3; variant++) begin
-        base = rng.range(0, QUEUES / 64 - 1) * 64;
+        base = rng.range(0, bitmap_words() - 1) * 64;
         first = base + rng.range(0, 63);
         second = base + ((first - base + rng.range(1, 63)) % 64);
         case (variant)
@@ -641,7 +646,7 @@ module crq_tb;
     // epoch 1 lasts beyond a second visit of every word, so a lost sweep write shows as a second listing
     u_upd.random_stream = 1;
     u_upd.rate_percent = 30;
-    while (sb.now - sb.model.last_tick_time < SWEEP_PASS_SLOTS * 13) @(posedge clk);
+    while (sb.now - sb.model.last_tick_time < state_words() * 13) @(posedge clk);
     u_upd.random_stream = 0;
   endtask
 
@@ -672,7 +677,7 @@ module crq_tb;
     u_ring.reg_write(REG_IDLE_CYCLES, 0);
     u_sink.pattern = READY_RANDOM;
     u_sink.percent = 80;
-    u_upd.queue_high = QUEUES - 1;
+    u_upd.queue_high = queue_count() - 1;
     cycles(2000);
     u_upd.random_stream = 0;
     u_ring.reg_write(REG_IDLE_CYCLES, 64);
@@ -702,8 +707,8 @@ module crq_tb;
     // background traffic on the upper half while we work on the lower half
     u_upd.random_stream = 1;
     u_upd.rate_percent = 40;
-    u_upd.queue_low = QUEUES / 2;
-    u_upd.queue_high = QUEUES - 1;
+    u_upd.queue_low = queue_count() / 2;
+    u_upd.queue_high = queue_count() - 1;
 
     // bad addresses and commands
     foreach (bad[i]) u_ring.reg_read(bad[i], value);
@@ -767,14 +772,14 @@ module crq_tb;
     // a new threshold and a new profile change what later updates do
     wait_driver_idle();
     sync_plan();
-    q = rng.range(0, QUEUES / 2 - 1);
+    q = rng.range(0, queue_count() / 2 - 1);
     set_threshold(0, 2, 0, 20'd500);
     u_upd.push(q, 20'd600);
     wait_driver_idle();
     cycles(10);
     u_ring.state_read(q, value);
     set_threshold(0, 2, 0, 20'd1024);
-    q = rng.range(0, QUEUES / 2 - 1);
+    q = rng.range(0, queue_count() / 2 - 1);
     set_profile(q, 5);
     u_upd.push(q, sb.model.up[5][0] - 1);
     u_upd.push(q, sb.model.up[5][1]);
@@ -784,7 +789,7 @@ module crq_tb;
 
     // software reads an entry, an update changes the level, software writes the profile back
     for (int i = 0; i < 6; i++) begin
-      q = rng.range(0, QUEUES / 2 - 1);
+      q = rng.range(0, queue_count() / 2 - 1);
       sync_plan();
       u_ring.state_read(q, value);
       plan(q, other_level(q), i);
@@ -854,14 +859,14 @@ module crq_tb;
     u_upd.random_stream = 1;
     u_upd.rate_percent = 50;
     u_upd.queue_low = 0;
-    u_upd.queue_high = QUEUES / 2 - 1;
+    u_upd.queue_high = queue_count() / 2 - 1;
     u_sink.pattern = READY_RANDOM;
     u_sink.percent = 85;
 
     for (int trial = 0; trial < 16; trial++) begin
       kind = trial % 4;
       delay = (trial / 4) * 7 + rng.range(0, 6);
-      q = rng.range(QUEUES / 2, QUEUES - 1);
+      q = rng.range(queue_count() / 2, queue_count() - 1);
       fork
         begin
           case (kind)
@@ -901,7 +906,7 @@ module crq_tb;
       u_sink.count_beats(beat);
       // one cell in flight and more waiting behind it
       for (int i = 0; i < 3; i++) begin
-        q = rng.range(0, QUEUES - 1);
+        q = rng.range(0, queue_count() - 1);
         plan(q, other_level(q));
         wait_driver_idle();
         cycles(30);
@@ -924,7 +929,7 @@ module crq_tb;
       tick();
       u_sink.pattern = READY_ALWAYS;
       u_ring.reg_read(REG_STATUS, value);
-      u_ring.state_read(rng.range(0, QUEUES - 1), value);
+      u_ring.state_read(rng.range(0, queue_count() - 1), value);
       wait_for_ready();
       u_ring.reg_read(REG_EPOCH, value);
     end
@@ -937,7 +942,7 @@ module crq_tb;
       u_ring.reg_write(REG_IDLE_CYCLES, 4);
       u_sink.count_beats(3);
       for (int i = 0; i < 3; i++) begin
-        q = rng.range(0, QUEUES - 1);
+        q = rng.range(0, queue_count() - 1);
         plan(q, other_level(q));
         wait_driver_idle();
         cycles(20);
@@ -981,7 +986,7 @@ module crq_tb;
       join
       cycles(2);
       u_ring.reg_read(REG_IDLE_CYCLES, value);
-      u_ring.state_read(rng.range(0, QUEUES - 1), value);
+      u_ring.state_read(rng.range(0, queue_count() - 1), value);
       while (!u_monitor.running) @(posedge clk);
       u_ring.state_read(int'(u_upd.upd_queue), value);
       u_ring.reg_read(REG_UPDATE_COUNT, value);
@@ -998,7 +1003,7 @@ module crq_tb;
     int levels [4];
 
     for (int p = 1; p < PROFILES; p++) program_profile(p, 180 * p);
-    for (int i = 0; i < 24; i++) set_profile(rng.range(0, QUEUES - 1), rng.range(1, 7));
+    for (int i = 0; i < 24; i++) set_profile(rng.range(0, queue_count() - 1), rng.range(1, 7));
     u_upd.random_stream = 1;
     u_upd.rate_percent = 100;
     cycles(4000);
@@ -1006,7 +1011,7 @@ module crq_tb;
     // what the chip keeps of its queues
     u_upd.random_stream = 0;
     wait_driver_idle();
-    for (int q = 0; q < QUEUES; q++) begin
+    for (int q = 0; q < queue_count(); q++) begin
       depth[q] = sb.model.last_depth[q];
       profile[q] = sb.model.profile[q];
     end
@@ -1032,9 +1037,9 @@ module crq_tb;
         end
       end
     end
-    for (int q = 0; q < QUEUES; q++) if (profile[q] != 0) set_profile(q, profile[q]);
+    for (int q = 0; q < queue_count(); q++) if (profile[q] != 0) set_profile(q, profile[q]);
     sb.note("replay of one update per queue");
-    for (int q = 0; q < QUEUES; q++) begin
+    for (int q = 0; q < queue_count(); q++) begin
       u_upd.push(q, depth[q]);
       if (u_upd.directed.size() > 8) @(posedge clk);
       while (u_upd.directed.size() > 8) @(posedge clk);
@@ -1042,7 +1047,7 @@ module crq_tb;
     wait_driver_idle();
     wait_marks_listed(40000);
     for (int l = 0; l < 4; l++) levels[l] = 0;
-    for (int q = 0; q < QUEUES; q++) begin
+    for (int q = 0; q < queue_count(); q++) begin
       levels[sb.model.level[q]]++;
       if (sb.model.level[q] != next_level(depth[q], 2'd0, sb.model.up[profile[q]], sb.model.down[profile[q]])) begin
         sb.error($sformatf("queue %0d replayed to level %0d", q, sb.model.level[q]));
@@ -1070,7 +1075,7 @@ module crq_tb;
     tick();
     sb.drain_begin(sb.now);
     sb.record_order = 1;
-    while (sb.drain_missing > 0 && sb.now - sb.drain_start < SWEEP_PASS_SLOTS * 10) @(posedge clk);
+    while (sb.drain_missing > 0 && sb.now - sb.drain_start < state_words() * 10) @(posedge clk);
     sb.drain_report();
     sb.check_sweep_order();
 
@@ -1095,7 +1100,7 @@ module crq_tb;
 
     // the words visited before the tick are stale again and come round on their next visit
     sb.drain_begin(enabled);
-    while (sb.drain_missing > 0 && sb.now - enabled < SWEEP_PASS_SLOTS * 20 + 4000) @(posedge clk);
+    while (sb.drain_missing > 0 && sb.now - enabled < state_words() * 20 + 4000) @(posedge clk);
     sb.drain_report();
     sb.note($sformatf("every stale queue listed %0d cycles after the sweep was enabled", sb.now - enabled));
     u_ring.reg_read(REG_STATUS, value);
@@ -1120,7 +1125,7 @@ module crq_tb;
     stall_scanner();
     sync_plan();
     q = free_region(rng.range(8, 100) * 64, 64) + rng.range(0, 63);
-    other = free_region(rng.range(110, 200) * 64, 64) + rng.range(0, 63);
+    other = free_region(rng.range(110, scaled(200)) * 64, 64) + rng.range(0, 63);
     u_ring.state_read(q, value);
     kept = value[2:0];
     plan(q, 2'd1);
@@ -1129,7 +1134,7 @@ module crq_tb;
 
     for (int round = 0; round < 3; round++) begin
       tick();
-      cycles(SWEEP_PASS_SLOTS * 8 + 400);
+      cycles(state_words() * 8 + 400);
       u_ring.state_read(q, value);
       if (value[7:6] != 2'd0 || value[2:0] != kept) begin
         sb.error($sformatf("held queue %0d read %h after %0d ticks, expected level 0 and report epoch %0d",
@@ -1146,7 +1151,7 @@ module crq_tb;
     u_sink.pattern = READY_ALWAYS;
     released = sb.now;
     listed = 0;
-    while (!listed && sb.now - released < QUEUES * 2) begin
+    while (!listed && sb.now - released < queue_count() * 2) begin
       @(posedge clk);
       foreach (sb.cell_log[i]) begin
         if (sb.cell_log[i].level == 0 && sb.cell_log[i].first_beat >= released) begin
@@ -1157,7 +1162,7 @@ module crq_tb;
     end
     sb.keep_cells = 0;
     if (!listed) sb.error($sformatf("held queue %0d was not listed after cell_ready returned", q));
-    cycles(SWEEP_PASS_SLOTS * 8 + 400);
+    cycles(state_words() * 8 + 400);
     u_ring.state_read(q, value);
     if (value[2:0] != 3'(sb.model.epoch_now())) begin
       sb.error($sformatf("queue %0d read report epoch %0d a sweep pass after it was listed, expected %0d",
@@ -1175,7 +1180,7 @@ module crq_tb;
     wait_quiet();
     sync_plan();
     while (fillers.size() < 8) begin
-      q = rng.range(QUEUES - 2048, QUEUES - 1);
+      q = rng.range(queue_count() - 2048, queue_count() - 1);
       if (planned[q] == 0) begin
         plan(q, 2'd1);
         fillers.push_back(q);
@@ -1199,7 +1204,7 @@ module crq_tb;
   // in the scanner are such work. A run that must pack without a break has them moved to another level.
   task automatic fillers_away(logic [1:0] run_level);
     if (!sb.model.revision_b0) return;
-    for (int q = QUEUES - 2048; q < QUEUES; q++) begin
+    for (int q = queue_count() - 2048; q < queue_count(); q++) begin
       if (sb.model.pending[q] && sb.model.level[q] == 2'd0) plan(q, run_level == 2'd1 ? 2'd3 : 2'd1);
     end
     wait_driver_idle();
@@ -1238,7 +1243,7 @@ module crq_tb;
   // The first 64-aligned start at or after base whose queues are all at level 0
   function automatic int free_region(int base, int length);
     bit clear;
-    for (int start = base; start + length < QUEUES - 2048; start += 64) begin
+    for (int start = base; start + length < queue_count() - 2048; start += 64) begin
       clear = 1;
       for (int q = start; q < start + length && clear; q++) if (planned[q] != 0) clear = 0;
       if (clear) return start;
@@ -1320,7 +1325,7 @@ module crq_tb;
   // A bitmap word w, w % 32 == phase, with words w - 4 to w all at level 0
   function automatic int order_region(int phase);
     bit clear;
-    for (int word = 32 + phase; word + 1 < (QUEUES - 2048) / 64; word += 32) begin
+    for (int word = 32 + phase; word + 1 < (queue_count() - 2048) / 64; word += 32) begin
       clear = 1;
       for (int q = (word - 4) * 64; q < (word + 1) * 64 && clear; q++) if (planned[q] != 0) clear = 0;
       if (clear) return word;
@@ -1401,7 +1406,7 @@ module crq_tb;
     // idle close at several settings: first beat at acceptance + 12 + IDLE_CYCLES
     foreach (idle_values[i]) begin
       u_ring.reg_write(REG_IDLE_CYCLES, 32'(idle_values[i]));
-      quiet_latency(rng.range(0, QUEUES - 1), latency);
+      quiet_latency(rng.range(0, queue_count() - 1), latency);
       if (latency != WRITE_LATENCY) sb.error($sformatf("IDLE_CYCLES %0d: first beat %0d cycles late", idle_values[i], latency - WRITE_LATENCY));
     end
 
@@ -1413,7 +1418,7 @@ module crq_tb;
         sync_plan();
         sb.cell_log.delete();
         sb.keep_cells = 1;
-        base = free_region(rng.range(0, (QUEUES - 2048) / 64 - 2) * 64, 6);
+        base = free_region(rng.range(0, (queue_count() - 2048) / 64 - 2) * 64, 6);
         plan(base, 2'd2);
         plan(base + 5, 2'd2, apart ? idle_setting() + 6 : idle_setting() - 4);
         wait_quiet();
@@ -1451,7 +1456,7 @@ module crq_tb;
 
     // levels: every level 3 entry first, then level 2, then level 1, and no cell mixes them
     stall_scanner();
-    base = free_region(12000 + rng.range(0, 10) * 64, 300);
+    base = free_region(scaled(12000) + rng.range(0, 10) * 64, 300);
     for (int i = 0; i < 5; i++) plan(base + i, 2'd3);
     for (int i = 0; i < 5; i++) plan(base + 100 + i, 2'd1);
     for (int i = 0; i < 5; i++) plan(base + 200 + i, 2'd2);
@@ -1476,7 +1481,7 @@ module crq_tb;
     for (int trial = 0; trial < 2; trial++) begin
       sync_plan();
       word = order_region(trial == 0 ? 6 : 22);
-      plan(free_region((word + 40) % ((QUEUES - 2048) / 64 - 2) * 64, 1), 2'd3);
+      plan(free_region((word + 40) % ((queue_count() - 2048) / 64 - 2) * 64, 1), 2'd3);
       wait_quiet();
       stall_scanner();
       y = word * 64 + 5;
@@ -1499,7 +1504,7 @@ module crq_tb;
     stall_scanner();
     base = free_region(rng.range(0, 3) * 1024, 600);
     for (int i = 0; i < 600; i++) plan(base + i, 2'd1);
-    for (int i = 0; i < 6; i++) plan(12000 + i * 3, 2'd3);
+    for (int i = 0; i < 6; i++) plan(scaled(12000) + i * 3, 2'd3);
     release_scanner();
     last = 0;
     foreach (sb.cell_log[i]) begin
@@ -1530,7 +1535,7 @@ module crq_tb;
     int order [$];
     sync_plan();
     low = free_region(rng.range(2, 20) * 64, 64) + rng.range(0, 63);
-    high = free_region(rng.range(120, 170) * 64, 64) + rng.range(0, 63);
+    high = free_region(rng.range(scaled(120), scaled(170)) * 64, 64) + rng.range(0, 63);
     plan(low, 2'(5 - level));
     plan(high, level);
     wait_quiet();
@@ -1542,7 +1547,7 @@ module crq_tb;
     end
     wait_driver_idle();
     cycles(10);
-    for (int w = 0; w < (QUEUES - 2048) / 64; w++) begin
+    for (int w = 0; w < (queue_count() - 2048) / 64; w++) begin
       if (w >= start && w < start + 3) continue;
       q = -1;
       for (int k = rng.range(0, 63), n = 0; n < 64 && q < 0; k = (k + 1) % 64, n++) begin
@@ -1580,15 +1585,15 @@ module crq_tb;
   // the sweep's slot. Since the core reset the sweep has taken one slot in eight from word 0, as no
   // state access came, so we wait until it is in the upper half of the queues and mark queues there.
   function automatic int sweep_word();
-    return int'(((sb.now - sb.model.ready_time) / 8) % STATE_WORDS);
+    return int'(((sb.now - sb.model.ready_time) / 8) % state_words());
   endfunction
 
   task automatic latency_phases();
     int latency;
     u_ring.reg_write(REG_IDLE_CYCLES, 4);
-    while (sweep_word() < 1100 || sweep_word() > 1700) @(posedge clk);
+    while (sweep_word() < 1100 || sweep_word() > state_words() - 348) @(posedge clk);
     for (int phase = 0; phase < 8; phase++) begin
-      quiet_latency(rng.range(QUEUES / 2, QUEUES - 2048 - 1), latency, phase);
+      quiet_latency(rng.range(UPPER_HALF, queue_count() - 2048 - 1), latency, phase);
       if (latency != WRITE_LATENCY) begin
         sb.error($sformatf("quiet block cell %0d cycles late for an update %0d cycles after the sweep's slot",
                            latency - WRITE_LATENCY, phase));
@@ -1660,8 +1665,8 @@ module crq_tb;
     cell_t found [$];
     wait_quiet();
     sync_plan();
-    middle = free_region(120 * 64, 64);
-    if (middle > 140 * 64) sb.error($sformatf("no free word near the middle, first at queue %0d", middle));
+    middle = free_region(scaled(120) * 64, 64);
+    if (middle > scaled(140) * 64) sb.error($sformatf("no free word near the middle, first at queue %0d", middle));
     for (int l = 1; l < 4; l++) plan(middle + l, 2'(l));
     plan(middle + 8, 2'd1);
     wait_quiet();
@@ -1673,7 +1678,7 @@ module crq_tb;
     for (int l = 0; l < 4; l++) begin
       low[l] = rng.range(1, 100) * 64 + rng.range(0, 31);
       second[l] = low[l] + rng.range(1, 32);
-      high[l] = (middle / 64 + rng.range(2, 80)) * 64 + rng.range(0, 63);
+      high[l] = (middle / 64 + rng.range(2, scaled(80))) * 64 + rng.range(0, 63);
     end
     sb.keep_cells = 1;
     for (int l = 3; l >= 0; l--) begin
@@ -1720,7 +1725,7 @@ module crq_tb;
     longint accepted;
 
     sync_plan();
-    base = QUEUES / 2 + rng.range(0, QUEUES / 128 - STARVE_WORDS) * 64;
+    base = UPPER_HALF + rng.range(0, (queue_count() - UPPER_HALF) / 64 - STARVE_WORDS) * 64;
     for (int i = 0; i < STARVE_WORDS * 64; i++) begin
       q = base + i;
       if (q % 8 == 0) begin
@@ -1794,7 +1799,7 @@ module crq_tb;
 
     // a level 1 queue in every bitmap word, for the marks at level 0
     sync_plan();
-    for (int w = 0; w < BITMAP_WORDS; w++) begin
+    for (int w = 0; w < bitmap_words(); w++) begin
       spare[w] = w * 64 + rng.range(0, 63);
       plan(spare[w], 2'd1);
       while (u_upd.directed.size() > 8) @(posedge clk);
@@ -1810,7 +1815,7 @@ module crq_tb;
         // the sweep's last word and its next two share a bitmap word
         do @(posedge clk); while (upd_ready !== 1'b0 || refused_slots % 8 < 1 || refused_slots % 8 > 5);
         cycles(phase);
-        next_word = int'(refused_slots % STATE_WORDS);
+        next_word = int'(refused_slots % state_words());
         word = next_word / 8;
         q = spare[word];
         if (targets[t] != 0) begin
@@ -1880,14 +1885,14 @@ module crq_tb;
   // revision B0: the level 0 run counter
 
   // Queues at level 1, listed, whose move to level 0 makes a level 0 mark: five in each bitmap word from
-  // word 150 up, clear of the regions that the runs take for their higher marks
+  // word 150 up (112 at 12,288 queues), clear of the regions that the runs take for their higher marks
   int level1_pool [$];
 
   task automatic fill_level1_pool();
     int q;
     sync_plan();
     level1_pool.delete();
-    for (int word = 150; word < 220; word++) begin
+    for (int word = scaled(150); word < (queue_count() - 2048) / 64 - 4; word++) begin
       for (int k = 0; k < 5; k++) begin
         q = word * 64 + 12 * k + rng.range(0, 11);
         if (planned[q] != 2'd0) continue;
@@ -2200,7 +2205,7 @@ module crq_tb;
     longint stop;
     longint forced;
     sync_plan();
-    base = QUEUES / 2 + rng.range(0, 16) * 64;
+    base = queue_count() / 2 + rng.range(0, scaled(16)) * 64;
     base = free_region(base, 4 * 64);
     for (int i = 0; i < 4 * 64; i++) begin
       busy.push_back(base + i);
@@ -2253,10 +2258,20 @@ module crq_tb;
 
   // revision B0: the overdue flag
 
-  localparam int PASS_CYCLES = SWEEP_PASS_SLOTS * 8;
-  localparam int TICK_TWO_PASSES = 2 * PASS_CYCLES + 400;
-  localparam int OVERDUE_WORDS = 32;
   localparam int OVERDUE_STRIDE = 56;
+
+  function automatic int pass_cycles();
+    return state_words() * 8;
+  endfunction
+
+  function automatic int tick_two_passes();
+    return 2 * pass_cycles() + 400;
+  endfunction
+
+  // 32 words below the fillers, 22 at 12,288 queues
+  function automatic int overdue_words();
+    return (queue_count() - 2048) / 8 / OVERDUE_STRIDE;
+  endfunction
 
   // Core edges from the start of a ring access to the edge that takes it: a request sent from the next
   // ring edge reaches the core from the fifth edge after that, and the core takes it after its
@@ -2329,7 +2344,7 @@ module crq_tb;
     // The core can still take the cut request in the few cycles after its own view of the ring reset ends.
     while (!u_ring.ready_to_send()) @(posedge ring_clk);
 `ifdef CRQ_PROBES
-    taken = u_probes.status_written(first, data[2:0]);
+    taken = u_probes.status_written(first, data[3:0]);
 `endif
   endtask
 
@@ -2341,21 +2356,21 @@ module crq_tb;
     int last_word;
     int ahead;
     last = refused_edge;
-    last_word = int'((refused_slots - 1) % STATE_WORDS);
+    last_word = int'((refused_slots - 1) % state_words());
 `ifdef CRQ_PROBES
     last = u_probes.last_slot_edge;
     last_word = u_probes.last_slot_word;
 `endif
-    ahead = (word - last_word + STATE_WORDS) % STATE_WORDS;
-    if (ahead == 0) ahead = STATE_WORDS;
+    ahead = (word - last_word + state_words()) % state_words();
+    if (ahead == 0) ahead = state_words();
     return last + 8 * ahead;
   endfunction
 
   function automatic int sweep_next_word();
 `ifdef CRQ_PROBES
-    return (u_probes.last_slot_word + 1) % STATE_WORDS;
+    return (u_probes.last_slot_word + 1) % state_words();
 `else
-    return int'(refused_slots % STATE_WORDS);
+    return int'(refused_slots % state_words());
 `endif
   endfunction
 
@@ -2406,7 +2421,7 @@ module crq_tb;
     if (first_pass && sets[order[0]] > sb.now + 200) expect_overdue(0, "the sweep had not yet visited an overdue queue");
     foreach (order[j]) begin
       wait_edge(sets[order[j]] + 2);
-      after = j + 1 < order.size() ? sets[order[j + 1]] : sets[order[0]] + PASS_CYCLES;
+      after = j + 1 < order.size() ? sets[order[j + 1]] : sets[order[0]] + pass_cycles();
       step = first_pass ? j % 4 : 2;
 `ifdef CRQ_PROBES
       if (aimed) begin
@@ -2470,7 +2485,7 @@ module crq_tb;
     stop = sb.now + length;
     while (sb.now < stop - 400) begin
       sync_plan();
-      word = (sweep_next_word() + rng.range(300, 1700)) % STATE_WORDS;
+      word = (sweep_next_word() + rng.range(300, state_words() - 348)) % state_words();
       q = word * 8 + rng.range(0, 7);
       if (q / 8 != spared / 8) plan(q, other_level(q));
       cycles(rng.range(600, 2400));
@@ -2517,7 +2532,7 @@ module crq_tb;
     // queues marked while cell_ready stays low, one in every 56th state word below the fillers
     stall_scanner();
     start = rng.range(0, OVERDUE_STRIDE - 1);
-    for (int k = 0; k < OVERDUE_WORDS; k++) begin
+    for (int k = 0; k < overdue_words(); k++) begin
       words.push_back(start + k * OVERDUE_STRIDE);
       q = words[k] * 8 + rng.range(0, 7);
       queues.push_back(q);
@@ -2529,7 +2544,7 @@ module crq_tb;
 
     // two epochs with ticks two passes apart, and the first visits after the second tick set the flag
     tick();
-    cycles(TICK_TWO_PASSES);
+    cycles(tick_two_passes());
     expect_overdue(0, "marks pending for one epoch");
     tick();
     overdue_pass(words, 1);
@@ -2562,17 +2577,17 @@ module crq_tb;
     b1_queue = -1;
     for (int epoch = 0; epoch < 2; epoch++) begin
       tick();
-      drained_epoch(TICK_TWO_PASSES, b1_queue);
+      drained_epoch(tick_two_passes(), b1_queue);
     end
     tick();
     tick_at = sb.now;
-    b1_queue = ((sweep_next_word() + rng.range(400, 1200)) % STATE_WORDS) * 8 + rng.range(0, 7);
+    b1_queue = ((sweep_next_word() + rng.range(400, 1200)) % state_words()) * 8 + rng.range(0, 7);
     sb.note($sformatf("queue %0d changes level just before each visit of the sweep", b1_queue));
     for (int visit = 0; visit < 2; visit++) begin
       change_before_visit(b1_queue);
       expect_overdue(0, $sformatf("queue %0d pending at visit %0d after the tick, aged 1", b1_queue, visit + 1));
     end
-    wait_edge(tick_at + TICK_TWO_PASSES);
+    wait_edge(tick_at + tick_two_passes());
     tick();
     change_before_visit(b1_queue);
     expect_overdue(1, $sformatf("queue %0d pending at its third visit, aged 2, though its marks were listed", b1_queue));
@@ -2610,11 +2625,386 @@ module crq_tb;
 `endif
   endtask
 
+  // 12K derivative: queue numbers from 12,288 to 16,383, which reach the ports but not the block
+
+  // Numbers beyond the block's queues, and the queues that a fault in the bank or bitmap decode would write for
+  // them (q - 4096, q - 8192 and q - 12288) with the last state word below them
+  int range_queues [$];
+  int range_aliases [$];
+  int range_sent;
+
+  // While such updates are offered, every edge that upd_ready refuses must fall on the slot counter's eighth
+  // slot, as the other refusals do, so that no update is stalled for its number.
+  bit range_watch;
+  longint range_phase;
+  int range_phase_faults;
+
+  always @(negedge clk) begin
+    if (!range_watch || rst_n !== 1'b1 || !u_monitor.running) begin
+      range_phase = -1;
+    end else if (upd_ready === 1'b0) begin
+      if (range_phase < 0) begin
+        range_phase = (sb.now + 1) % 8;
+      end else if ((sb.now + 1) % 8 != range_phase) begin
+        range_phase_faults++;
+        if (range_phase_faults <= 3) begin
+          sb.error($sformatf("upd_ready refused edge %0d outside the eighth slots (edges %0d modulo 8) while updates beyond queue %0d came",
+                             sb.now + 1, range_phase, queue_count() - 1));
+        end
+      end
+    end
+  end
+
+  // A depth that would move one of its aliases, or an extreme one
+  function automatic logic [19:0] range_depth(int q);
+    int alias_queue;
+    case (rng.range(0, 5))
+      0: return 0;
+      1: return 20'hFFFFF;
+      default: begin
+        alias_queue = q - 4096 * rng.range(1, 3);
+        return depth_to(sb.model.profile[alias_queue], planned[alias_queue], other_level(alias_queue));
+      end
+    endcase
+  endfunction
+
+  function automatic int range_pick();
+    return range_queues[rng.range(0, range_queues.size() - 1)];
+  endfunction
+
+  function automatic void range_update(int q, int gap = 0);
+    u_upd.push(q, range_depth(q), gap);
+    range_sent++;
+  endfunction
+
+  task automatic expect_range(int expected, string reason);
+    logic [31:0] value;
+    u_ring.reg_read(REG_STATUS, value);
+    if (value[3] !== 1'(expected)) sb.error($sformatf("STATUS.queue_range read %0d, expected %0d: %s", value[3], expected, reason));
+  endtask
+
+  // The aliases and the last state word at levels 1 to 3, most with a profile of their own, listed and
+  // left alone by the random stream
+  task automatic range_setup();
+    logic [31:0] value;
+    int q;
+    bit seen [QUEUES];
+    range_queues = '{12288, 12289, 13311, 13312, 14336, 15359, 16376, 16383};
+    for (int i = 0; i < 8; i++) range_queues.push_back(rng.range(12288, 16383));
+    for (int p = 1; p < PROFILES; p++) program_profile(p, 150 * p);
+    for (int k = 8; k >= 1; k--) range_aliases.push_back(queue_count() - k);
+    foreach (range_queues[i]) begin
+      for (int k = 1; k <= 3; k++) if (!seen[range_queues[i] - 4096 * k]) range_aliases.push_back(range_queues[i] - 4096 * k);
+      for (int k = 1; k <= 3; k++) seen[range_queues[i] - 4096 * k] = 1;
+    end
+    foreach (range_aliases[i]) begin
+      q = range_aliases[i];
+      if (rng.chance(60)) set_profile(q, rng.range(1, 7));
+      u_upd.locked[q] = 1;
+    end
+    wait_driver_idle();
+    sync_plan();
+    foreach (range_aliases[i]) plan(range_aliases[i], 2'(rng.range(1, 3)));
+    wait_quiet();
+    foreach (range_aliases[i]) u_ring.state_read(range_aliases[i], value);
+    sb.note($sformatf("%0d numbers beyond queue %0d, %0d queues that they could alias", range_queues.size(),
+                      queue_count() - 1, range_aliases.size()));
+  endtask
+
+  // Such updates among random ones, alone, back to back and next to updates of their aliases, under each
+  // cell_ready pattern
+  task automatic range_traffic();
+    pattern_t patterns [] = '{READY_RANDOM, READY_BURSTS, READY_ALTERNATE, READY_HOLD_LOW, READY_ALWAYS};
+    logic [31:0] value;
+    longint stop;
+    longint accepted;
+    int sent;
+    int q;
+    int alias_queue;
+    accepted = sb.range_accepted.size();
+    sent = range_sent;
+    u_upd.random_stream = 1;
+    u_upd.rate_percent = 85;
+    u_sink.percent = 60;
+    u_sink.stall_low = 20;
+    u_sink.stall_high = 300;
+    range_watch = 1;
+    foreach (patterns[i]) begin
+      u_sink.pattern = patterns[i];
+      stop = sb.now + (patterns[i] == READY_HOLD_LOW ? 600 : 1500);
+      while (sb.now < stop) begin
+        q = range_pick();
+        alias_queue = q - 4096 * rng.range(1, 3);
+        case (rng.range(0, 3))
+          0: range_update(q);
+          1: for (int k = rng.range(2, 6); k > 0; k--) range_update(range_pick());
+          2: begin
+            plan(alias_queue, other_level(alias_queue));
+            range_update(q, rng.range(0, 4));
+          end
+          default: begin
+            range_update(q);
+            plan(alias_queue, other_level(alias_queue), rng.range(0, 4));
+          end
+        endcase
+        cycles(rng.range(5, 60));
+      end
+    end
+    u_upd.random_stream = 0;
+    wait_quiet();
+    range_watch = 0;
+    if (sb.range_accepted.size() - accepted != range_sent - sent) begin
+      sb.error($sformatf("%0d updates beyond queue %0d were sent and %0d taken", range_sent - sent, queue_count() - 1,
+                         sb.range_accepted.size() - accepted));
+    end
+    sb.note($sformatf("%0d updates beyond queue %0d among %0d updates", range_sent - sent, queue_count() - 1, u_monitor.transfers));
+    expect_range(1, "after updates beyond the block's queues");
+    u_ring.reg_read(REG_UPDATE_COUNT, value);
+    foreach (range_aliases[i]) u_ring.state_read(range_aliases[i], value);
+  endtask
+
+  // A core reset, after which an update beyond the block's queues waits at the port and is taken on the
+  // first edge on which upd_ready is high. It sets the flag again, and changes none of its aliases.
+  task automatic range_reset(int length, real offset);
+    logic [31:0] value;
+    int q;
+    wait_driver_idle();
+    core_reset(length, offset);
+    sync_plan();
+    q = range_pick();
+    range_update(q);
+    wait_for_ready();
+    wait_driver_idle();
+    if (sb.range_accepted.size() == 0 || sb.range_accepted[$] != sb.model.ready_time) begin
+      sb.error($sformatf("the update of queue %0d was not taken on edge %0d, the first with upd_ready high after the reset",
+                         q, sb.model.ready_time));
+    end
+    cycles(10);
+    expect_range(1, $sformatf("queue %0d updated on the first edge after a core reset", q));
+    u_ring.reg_read(REG_UPDATE_COUNT, value);
+    sync_plan();
+    for (int k = 1; k <= 3; k++) u_ring.state_read(q - 4096 * k, value);
+  endtask
+
+  // The flag's clears: writes of the other bits, a write 1 to clear, ring resets and core resets
+  task automatic range_flag();
+    logic [31:0] value;
+    int taken;
+    int seen [2];
+    u_ring.reg_write(REG_STATUS, 32'hFFFF_FFF7);
+    expect_range(1, "written 1 to every bit but bit 3");
+    u_ring.reg_write(REG_STATUS, 32'h8);
+    expect_range(0, "written 1 to clear");
+    range_update(range_pick());
+    wait_driver_idle();
+    cycles(10);
+    expect_range(1, "set again");
+    ring_reset(4);
+    expect_range(1, "set before a ring reset");
+
+    // A write 1 to clear cut by a ring reset keeps its effect if the core took it.
+    seen = '{0, 0};
+    for (int trial = 0; trial < 10; trial++) begin
+      range_update(range_pick());
+      wait_driver_idle();
+      cycles(10);
+      cut_status_write(32'h8, trial % 9, taken);
+      u_ring.reg_read(REG_STATUS, value);
+      if (taken >= 0) begin
+        seen[taken]++;
+        if (value[3] !== 1'(!taken)) begin
+          sb.error($sformatf("STATUS.queue_range read %0d after a write 1 to clear cut by a ring reset, which the core %s",
+                             value[3], taken ? "took" : "never took"));
+        end
+      end
+    end
+`ifdef CRQ_PROBES
+    sb.note($sformatf("writes 1 to clear of STATUS.queue_range cut by a ring reset: %0d taken by the core, %0d not", seen[1], seen[0]));
+    if (seen[0] == 0 || seen[1] == 0) sb.error("the ring resets did not cut writes 1 to clear on both sides of the core's edge");
+`endif
+
+    // core resets of several lengths, the flag set before each
+    for (int trial = 0; trial < 4; trial++) begin
+      range_update(range_pick());
+      wait_driver_idle();
+      cycles(10);
+      expect_range(1, "set before a core reset");
+      range_reset(trial == 0 ? 2 : rng.range(3, 60), 0.15 + 0.2 * trial);
+    end
+
+    // An update taken a few edges before the core reset is discarded, and cannot set the flag after it.
+    for (int spacing = 0; spacing < 4; spacing++) begin
+      u_ring.reg_write(REG_STATUS, 32'h8);
+      range_update(range_pick());
+      while (u_upd.busy() || u_upd.holding) @(posedge clk);
+      cycles(spacing);
+      core_reset(20, 0.3);
+      wait_for_ready();
+      expect_range(0, "an update beyond the block's queues taken just before a core reset");
+      range_reset(2 + 7 * spacing, 0.4);
+    end
+  endtask
+
+  // With the probes: reads and writes 1 to clear of STATUS taken d edges after the edge A that takes an update
+  // beyond the block's queues, for d from 0 to 7. A read returns the flag as it stood before its edge, so the
+  // reads find the edge A + k that sets the flag, and a write 1 to clear taken on that very edge must leave it
+  // set.
+  task automatic range_clear_edge();
+`ifdef CRQ_PROBES
+    logic [31:0] value;
+    longint taken_at;
+    longint predicted;
+    longint first;
+    int seen [2][8];
+    int d;
+    int target;
+    int set_edge;
+    bit covered;
+    for (int kind = 0; kind < 2; kind++) for (int i = 0; i < 8; i++) seen[kind][i] = -1;
+    status_access(0, 0, value, taken_at);
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int attempt = 0; attempt < 48; attempt++) begin
+        target = -1;
+        for (int i = 7; i >= 0; i--) if (seen[kind][i] < 0) target = i;
+        if (target < 0) break;
+        u_ring.reg_write(REG_STATUS, 32'h8);
+        while (!u_ring.ready_to_send()) @(posedge ring_clk);
+        @(posedge ring_clk);
+        #(0.1);
+        predicted = taken_if_sent_now();
+        first = u_probes.status_count;
+        fork
+          if (kind == 0) u_ring.reg_read(REG_STATUS, value);
+          else u_ring.reg_write(REG_STATUS, 32'h8);
+          begin
+            wait_edge(predicted - (target + attempt % 3) - 2);
+            #(0.1);
+            range_update(range_pick());
+          end
+        join
+        wait_driver_idle();
+        taken_at = u_probes.status_taken(first);
+        cycles(10);
+        if (kind == 1) u_ring.reg_read(REG_STATUS, value);
+        d = int'(taken_at - sb.range_accepted[$]);
+        if (taken_at < 0 || d < 0 || d > 7) continue;
+        if (seen[kind][d] >= 0 && seen[kind][d] != int'(value[3])) begin
+          sb.error($sformatf("STATUS.queue_range %s %0d edges after the update both 0 and 1", kind ? "kept after a write 1 to clear" : "read", d));
+        end
+        seen[kind][d] = int'(value[3]);
+      end
+    end
+
+    covered = 1;
+    for (int kind = 0; kind < 2; kind++) for (int i = 0; i < 8; i++) if (seen[kind][i] < 0) covered = 0;
+    if (!covered) begin
+      sb.error($sformatf("accesses of STATUS aimed at edges A to A + 7 of an update beyond the block's queues missed some: reads %p, writes %p",
+                         seen[0], seen[1]));
+      return;
+    end
+    set_edge = -1;
+    for (int i = 0; i < 8; i++) begin
+      if (seen[0][i] == 1 && set_edge < 0) set_edge = i - 1;
+      if (seen[0][i] == 0 && set_edge >= 0) sb.error($sformatf("STATUS.queue_range read 0 on edge A + %0d after 1 on an earlier edge", i));
+    end
+    sb.note($sformatf("STATUS.queue_range: reads on edges A to A + 7 gave %p, writes 1 to clear left %p, so the flag sets on edge A + %0d",
+                      seen[0], seen[1], set_edge));
+    if (set_edge < 0 || set_edge > WRITE_LATENCY) begin
+      sb.error($sformatf("STATUS.queue_range set on edge A + %0d, not by A + %0d", set_edge, WRITE_LATENCY));
+    end
+    for (int i = 0; i < 8; i++) begin
+      if (seen[1][i] != (seen[0][i] == 0)) begin
+        sb.error($sformatf("STATUS.queue_range %s after a write 1 to clear taken on edge A + %0d, the flag setting on edge A + %0d",
+                           seen[1][i] ? "stayed set" : "was cleared", i, set_edge));
+      end
+    end
+`endif
+  endtask
+
+  // State reads and profile writes of numbers beyond the block's queues, and of its last queue, in traffic, in a
+  // core reset and in the initialisation after it
+  task automatic range_ring();
+    logic [31:0] value;
+    int q;
+    int fixed [] = '{12288, 16383, 12287};
+    u_upd.random_stream = 1;
+    u_upd.rate_percent = 60;
+    u_sink.pattern = READY_RANDOM;
+    u_sink.percent = 70;
+    for (int i = 0; i < 40; i++) begin
+      q = i < fixed.size() ? fixed[i] : rng.chance(15) ? queue_count() - 1 : rng.range(12288, 16383);
+      if (rng.chance(50)) begin
+        u_ring.state_read(q, value);
+      end else if (q < queue_count()) begin
+        set_profile(q, rng.range(0, 7));
+      end else begin
+        value = rng.next();
+        u_ring.profile_write(q, {value[31:3], 3'(rng.range(1, 7))});
+        u_ring.state_read(q - 4096 * rng.range(1, 3), value);
+      end
+    end
+    u_upd.random_stream = 0;
+    wait_driver_idle();
+    foreach (range_aliases[i]) u_ring.state_read(range_aliases[i], value);
+
+    // Long resets, with accesses in them and at a range of times after the release
+    for (int trial = 0; trial < 8; trial++) begin
+      fork
+        core_reset(700, 0.2 + 0.1 * trial);
+        begin
+          cycles(30);
+          u_ring.state_read(range_pick(), value);
+          u_ring.profile_write(range_pick(), 32'(rng.range(1, 7)));
+          u_ring.state_read(queue_count() - 1, value);
+        end
+      join
+      q = range_pick();
+      range_update(q);
+      cycles(20 + 4 * trial);
+      case (trial % 3)
+        0: u_ring.state_read(range_pick(), value);
+        1: u_ring.profile_write(range_pick(), 32'(rng.range(1, 7)));
+        default: u_ring.state_read(queue_count() - 1, value);
+      endcase
+      wait_for_ready();
+      wait_driver_idle();
+      if (sb.range_accepted[$] != sb.model.ready_time) begin
+        sb.error($sformatf("the update of queue %0d was not taken on edge %0d, the first with upd_ready high after the reset",
+                           q, sb.model.ready_time));
+      end
+      u_ring.state_read(range_pick(), value);
+      expect_range(1, $sformatf("queue %0d updated on the first edge after a core reset", q));
+    end
+    sb.note($sformatf("state accesses beyond queue %0d: %0d in a core reset, %0d in the initialisation, %0d running",
+                      queue_count() - 1, sb.model.range_in_reset, sb.model.range_in_init, sb.model.range_running));
+    if (sb.model.range_in_reset == 0 || sb.model.range_in_init == 0 || sb.model.range_running == 0) begin
+      sb.error("state accesses beyond the block's queues did not come in a core reset, in the initialisation and while running");
+    end
+  endtask
+
+  task automatic test_queue_range();
+    if (queue_count() != 12288) begin
+      sb.error($sformatf("the queue_range run is for the 12K derivative (+queues=12288), not for %0d queues", queue_count()));
+      return;
+    end
+    range_sent = 0;
+    range_phase_faults = 0;
+    range_setup();
+    range_traffic();
+    range_flag();
+    range_clear_edge();
+    range_ring();
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test)) test = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("revision=%s", revision)) revision = "A0";
-    watchdog_cycles = test == "epochs" || test == "starve" ? 250000 : test == "b0_overdue" ? 450000 : 150000;
+    watchdog_cycles = test == "epochs" || test == "starve" || test == "queue_range" ? 250000 : test == "b0_overdue" ? 450000 : 150000;
+    if (queue_count_fault() != "") begin
+      $display("BENCH FAIL: %s", queue_count_fault());
+      $fatal(1, "queue count");
+    end
     @(posedge clk);
     if (revision == "B0") sb.model.revision_b0 = 1;
     else if (revision != "A0") sb.error($sformatf("no revision named %s", revision));
@@ -2641,6 +3031,7 @@ module crq_tb;
       "probe_delay": test_probe_delay();
       "b0_run": test_b0_run();
       "b0_overdue": test_b0_overdue();
+      "queue_range": test_queue_range();
       default: sb.error($sformatf("no test named %s", test));
     endcase
     order_checks.run(test);

@@ -47,7 +47,7 @@ module crq_update_driver
     random_stream = 0;
     rate_percent = 100;
     queue_low = 0;
-    queue_high = QUEUES - 1;
+    queue_high = queue_count() - 1;
     near_percent = 10;
     profiled_percent = 15;
     zero_depth = 0;
