@@ -11,9 +11,21 @@ K12_PATCHES = $(B1_PATCHES) $(K12_PATCH)
 K12_RTL     = $(addprefix $(K12_SOURCE)/,$(RTL_FILES))
 K12_MACROS  = fakeregfile_128x64 fakeregfile_64x64
 
+# Testbench runs at 12,288 queues beyond design_12k.json's twelve: the own runs of A0 and B0, and the random
+# run of seed 10, which gives its place in design_12k.json to the out-of-range run. The probes name every
+# state bank, so they are told the bank count.
+K12_OWN_RUNS = +test=starve +seed=12 +revision=B0 +queues=12288; +test=replay +seed=7 +revision=B0 +queues=12288; \
+               +test=random +seed=11 +revision=B0 +queues=12288; +test=random +seed=10 +revision=B0 +queues=12288
+K12_PROBE_RUNS = +test=b0_run +seed=21 +revision=B0 +queues=12288; +test=b0_overdue +seed=22 +revision=B0 +queues=12288; \
+                 +test=queue_range +seed=23 +revision=B0 +queues=12288
+
 K12_MAKE = $(MAKE) --no-print-directory BUILD=$(K12_BUILD) LAYOUT=12k RTL_FILES='$(K12_RTL)' \
            MACRO_MASTERS='$(K12_MACROS)' TB_MACRO_MODELS='$(foreach macro,$(K12_MACROS),macros/$(macro).sv)' \
            TB_DESIGN=design_12k.json TB_RTL='$(K12_RTL)' TB_OWN_RUNS='$(K12_OWN_RUNS)' \
+           TB_DEFINES='+define+CRQ_PROBES +define+CRQ_STATE_BANKS=12' \
+           TB_A0_PROBE_RUNS='$(K12_OWN_RUNS); +test=stalls +seed=3 +revision=B0 +queues=12288' \
+           TB_B0_JSON=design_12k.json TB_B0_RTL='$(K12_RTL)' TB_B0_OWN_RUNS='$(K12_OWN_RUNS)' \
+           TB_B0_PROBE_RUNS='$(K12_PROBE_RUNS)' \
            FEED_CONFIG=signoff/crq_12k_feed.toml SIGNOFF_CONFIG=signoff/crq_12k.toml PICTURE_STEM=crq_12k \
            FLOORPLAN_EDITS='$(wildcard tests/cases/floorplan_12k/*.sed)'
 
