@@ -32,7 +32,7 @@ K12_MAKE = $(MAKE) --no-print-directory BUILD=$(K12_BUILD) LAYOUT=12k RTL_FILES=
 K12_OWN_CHECKS = $(OWN_CHECKS) check-floorplan-edits cell-out-check cell-out-check-cases cell-port-reset \
                  cell-port-reset-netlist
 
-.PHONY: 12k 12k-rtl 12k-own-checks
+.PHONY: 12k 12k-rtl 12k-own-checks 12k-bench-probes
 
 12k: 12k-gds
 
@@ -51,6 +51,10 @@ $(K12_SOURCE)/applied.txt: $(RTL_FILES) $(K12_PATCHES)
 
 12k-own-checks: 12k-rtl
 	@$(K12_MAKE) $(K12_OWN_CHECKS)
+
+# The probe runs' target also copies B0's RTL, which must start from A0's files
+12k-bench-probes: 12k-rtl
+	@$(K12_MAKE) RTL_FILES='$(RTL_FILES)' bench-probes
 
 12k-%: 12k-rtl
 	@$(K12_MAKE) $*
