@@ -11,7 +11,10 @@ and the interface, before its layout scripts were settled. Rows G1 to G6 come fr
 grade's section in the same way, before its layout was closed. Row G7 is the fault that the grade's testbench
 configuration found in A0's cell output stage, and rows G8 to G10 come from a pass over the patch that fixes
 it, which found no fault in the patched RTL. Rows H1 to H5 come from a pass over the specification of revision B1,
-read against the requirements, the interface and B0's routed netlist before B1's layout was closed.
+read against the requirements, the interface and B0's routed netlist before B1's layout was closed. Rows J1 to J16
+come from a pass over the 12K derivative's sections of the specification and the interface, read against the
+requirements, the derivative's floorplan and placement logs and the views of both register files, before its
+sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -466,6 +469,149 @@ read against the requirements, the interface and B0's routed netlist before B1's
      - minor
      - The integration notes say that B1 needs its own capture responses. The project makes no test patterns.
      - none run
+   * - J1
+     - The plan gives two structures for the range test. The section on units sets ``op_outside`` on the accepting
+       edge A with ``op_update`` low, so the compare must sit ahead of the input register, and the flag sets on
+       A + 1. The section on timing computes the compare in P1 from the input register and joins the set term to
+       the status write logic in P3, which sets the flag on A + 3 or A + 4 and leaves ``op_update`` high on edge A.
+       Built the second way, an update of queue 12,300 with depth 2,000 selects no bank, so P2 passes no bank's word (zero, say),
+       P3 quantizes from level 0 to level 2, and P4 writes half 1 of levels 0 and 2 at address ``q[11:6]`` = 0, bit 12. Queue 8,204 is
+       then marked at level 2 and loses its level 0 mark. Every queue from 12,288 up aliases onto queue
+       ``q - 4096`` in this way.
+     - moderate
+     - Done: the timing subsection now places the compare in front of the input register, as the units subsection
+       and the RTL do, and the flag is set on A + 1.
+     - run queue_range (alias queues q - 4096, q - 8192 and q - 12288 unchanged and never listed), in sign-off's
+       bench
+   * - J2
+     - The scanner's assertion "every macro access is to a word the macro has" cannot fail where it matters. Half 1
+       is addressed by ``q[11:6]``, so a stray access to word 192 (queue 12,288) reaches address 0 of the
+       64-word macro, which the macro has. An assertion on the 6-bit macro address never fires on the aliasing of
+       J1.
+     - moderate
+     - Open. The assertion stays on the macro address as the patch has it; the aliasing it cannot see is checked
+       at the ports instead.
+     - run queue_range's alias checks; no assertion on the 8-bit word
+   * - J3
+     - The interface sets ``STATUS[3]`` "no later than edge A + 5" and lets a set win over a clear on the same
+       edge, but a testbench never sees the edge on which the core takes a ring write. With an out-of-range update
+       accepted a few cycles before or after a write 1 to clear reaches the node, the interface does not decide
+       whether the flag reads 1 afterwards. State reads have such a rule in port terms, and the flag has none.
+     - moderate
+     - Done: the interface gives the window in port terms, and the model leaves the flag open inside it.
+     - run queue_range, reads and clears of STATUS around out-of-range updates
+   * - J4
+     - The ring node sees the core reset through its own synchronizer, so it answers status 1 by itself until two
+       to four ``ring_clk`` cycles (16 to 32 ns) after ``rst_n`` rises. The core leaves reset two to four
+       ``clk`` cycles after the release and starts the initialization at once. A state read of 12,288 that arrives
+       about 10 ``clk`` cycles after the release falls in the initialization, where the interface promises status
+       2, and gets status 1.
+     - moderate
+     - Done: the interface allows status 1 for up to four ring_clk cycles after rst_n rises.
+     - run queue_range, state accesses out of range in reset, across the release and in the initialization
+   * - J5
+     - The interface sets ``tick_early`` when fewer than 1,536 sweep words were granted "since the previous tick",
+       without naming the edges. With ticks 12,287 cycles apart and the sweep in every eighth slot, the window holds
+       1,535 or 1,536 grants, depending on whether a grant on the tick's own edge counts for the old epoch or the
+       new one. A counter that clears on the tick and drops the grant of that edge also reports a short epoch for
+       ticks exactly 12,288 cycles apart in one phase of eight. This holds for every design, at 2,047 and 2,048
+       words.
+     - moderate
+     - Open, for every design: the interface does not name the edges of the counting window, and the testbench
+       does not aim ticks at the boundary.
+     - none; the epochs run ticks far from the boundary
+   * - J6
+     - The plan sizes a pair's channel at 6.5 um (five hold buffers on each of 292 inputs, about 130 um2 at 60%
+       density along 33.6 um), and the compact derivative's check fails below 5.3 um for that reason. The 12K
+       derivative's script and check fail a channel only below 2 um, so an edit of the layout file that shrinks
+       the north channels to 3 um passes the floorplan stage. The present 8.38 and 10.81 um pass either way.
+     - moderate
+     - Done: the derivative's layout settings and floorplan targets fail any channel below 5.3 um.
+     - the floorplan check, and its bad edit north_channel_narrow.sed
+   * - J7
+     - The integration notes give the pins of A0 and of the compact derivative only. The chip needs the 12K
+       derivative's die (168.156 x 129.330 um), pin spans (west from y 57.612, east from y 39.372, north from
+       x 106.284 at 0.192 um, south from x 51.948), its 30 and 31 fed M9 straps, ``STATUS[3]`` and the replay of
+       12,288 updates.
+     - moderate
+     - Done: the integration notes have a section on the 12K derivative with its pins, supply pins, clock figures
+       and STATUS[3].
+     - none; the notes' figures name run k-1 and so-12k-1
+   * - J8
+     - The text says north macros align their tops to the core's top edge and that a half 1 macro leaves a 5.6 um
+       notch. In the floorplan the north large macros end at y 126.48, 0.69 um below the core's top at 127.17,
+       and bitmaps 1 and 3 stand at 97.2 to 125.2 um. So the north notches are 4.32 um high, with a 1.97 um strip
+       of seven rows above each half 1 macro. Only the south notches are 5.6 um. The 2.16 um grid is not what
+       puts the M4 pins on track either, since any multiple of 0.048 um does.
+     - minor
+     - Done: the specification gives both notches and the strip above the north row.
+     - the floorplan check's macro positions; global route overflow 0 in run k-1
+   * - J9
+     - Three figures are wrong. The ``fakeregfile_64x64`` LEF has 144 inputs, not 145 (6 and 6 address bits, 64
+       data, 64 mask, two enables, two clocks). Two pairs west of the keep-out need 55.6 um (four macros of
+       8.36 um, two channels of 10.81 um and the 0.55 um back gap), not 55.1 um. A0's ``clk`` chains are 686 or
+       687 flops long, not 688.
+     - minor
+     - Done: the three figures are corrected; the conclusions stand.
+     - none needed
+   * - J10
+     - At 48% the cells and macros (9,817.9 um2) need 20,454 um2 of core, not 20,481. The 20,481 um2 is the core
+       after rounding up to 463 rows and 3,034 sites, and it starts at 47.94%. With the outline held, the window
+       of 48 +- 1% admits 4,195 to 4,605 um2 of cells, so it catches a netlist that grows by more than 5.0%, not
+       "about 2%".
+     - minor
+     - Done: the specification gives the rounding, 47.94% and the 5% growth.
+     - the floorplan check's utilization item
+   * - J11
+     - The spare share is given as "about 3%" of "about 29,000 logic instances". The 1,100 spare cells are 3.8% of
+       the 29,071 instances of the synthesis, which count the 20 macros, while A0's 2.9% is over the routed block
+       without taps and fill. The placed block has 73 modules on the grid and 27 at the hot spots (A0 77 and
+       23), while the rule as written moves every grid point that falls on a macro into a channel. The plan does
+       not say what becomes of a point that no channel is near or that falls in the keep-out, and gives no
+       figure for the farthest logic cell from a spare.
+     - minor
+     - Done: the specification gives the rule for dropped grid points, 73 and 27 modules, 3.35% and 10.3 um.
+     - the floorplan check's spare-share and spare-distance items on the routed block
+   * - J12
+     - The timing section says the sweep counter loses one bit and that every path the queue count changes gets
+       shorter or stays. Words 0 to 1,535 need 11 bits, as 0 to 2,047 do, and the counter gains a compare with
+       1,535 for its wrap. The scanner's pointer and prefetch keep 8 bits and gain a compare with 191. Only the
+       tick counter (1,536 against 2,048) loses a bit.
+     - minor
+     - Done: the timing subsection says which counters gain a wrap compare and which loses a bit.
+     - sign-off's timing, run so-12k-1
+   * - J13
+     - With ``QUEUES`` at 16,384 "synthesis gives B1's netlist apart from the 24 macro instance names". B1's netlist
+       is B0's routed netlist with spare gates rewired by an ECO, which no synthesis of RTL reproduces, so the
+       claim cannot be checked as written.
+     - minor
+     - Done: the sentence now names the netlist of B1's RTL, build/b1/synth/crq.v, which is synthesized from B1's
+       RTL and is not the ECO's routed netlist.
+     - the comparison of the two synthesized netlists, which differ in the 24 macro names alone
+   * - J14
+     - "The pointer, the prefetch and the wrap stop at word 191" does not say that the pointer goes to word 0 after
+       word 191, as A0's 8-bit pointer goes to 0 after 255, nor that a search from the pointer sees words 192 to
+       255 as empty. With level 2 marks at words 191 and 5, the order in which a new mark on word 191, made after
+       that word was taken up, and the mark on word 5 are listed depends on the pointer's value.
+     - minor
+     - Done: the specification gives word 0 as the successor of word 191 and treats the missing summary bits as
+       clear.
+     - the final listing of every run at 12,288 queues; no run aims marks at words 191, 0 and 5
+   * - J15
+     - The specification cites run k-1 for the routed setup slack of +22.3 ps and for a global route with no
+       overflow round the notches, but the run table has no row k-1 and runs/ no record of it.
+     - minor
+     - Done: run k-1 is in the run table, with its record.
+     - the run table
+   * - J16
+     - The specification's section on verification does not say how the reference model and the testbench take
+       the queue count, nor which runs cover queue numbers 12,288 to 16,383, the sweep's wrap at word 1,535,
+       ticks at 1,535 and 1,536 words and ring accesses above 12,287. The interface's table also names a largest
+       ``W`` "in the scanner's bound", which the interface never gives.
+     - minor
+     - Done: the specification's section gives the model's plusarg and the runs, and the interface's table no
+       longer names W.
+     - the derivative's testbench configuration
 
 Checked and found to hold: the throughput of 787.5 M updates per second against 781.25 M needed, the five-cycle
 bound, the code space (89 short codes in 445 bits, deltas of 16, 17 and 16,383), the port budgets against a
@@ -488,3 +634,11 @@ that also drives three other gates' SE pins and stays on them, and the four spar
 one-edge comparison over all 256 combinations of the stage's state and inputs, with ``scan_en`` low, found B0's
 gates equal to A0's RTL and B1's equal to the patched RTL, and found four mismatches with the SE change left out,
 all in the fixed case with ``cell_ready`` high; that comparison is not kept in the project.
+
+Checked in the 12K derivative's pass and found to hold: queue 12,287 through every unit (bank 11, word 127, lane 7,
+bitmap half 1 address 63 bit 63, summary bit 191, the packer's header and deltas, the ring), queue 12,288 and up
+(no bank, counted, never listed), the flag's clear by a core reset and its set on A + 1 after an initialization,
+the sweep's wrap and pass times, the tick counter's width, the summary search over twelve groups, back-to-back
+updates of one word in bank 11, half 1 addressing and the initialization's writes, the macro areas, the outline,
+keep-out, channels, band and pins against the floorplan log, channel capacity beside macros of two heights, the IR
+estimate with 12 macros north and 8 south, and the scan chain lengths.

@@ -499,10 +499,15 @@ never lets them touch another queue:
 * It sets ``STATUS[3]``, the sticky ``queue_range`` flag, no later than edge ``A + 5`` for an update accepted on
   edge ``A`` (the edge on which an update in range writes its state). Writing 1 to ``STATUS[3]`` clears it. A set
   on the edge of the clear wins, a core reset clears it, and a ring reset leaves it. This holds for an update
-  accepted on the first edge after a core reset's initialization, as for any other.
+  accepted on the first edge after a core reset's initialization, as for any other. In port terms, a read or a
+  write 1 to clear of ``STATUS`` sees the flag set by every such update accepted before the request's last word
+  reached the node. An update accepted after the response's first word has left sets the flag after a clear. For
+  an update accepted between the two, either outcome is allowed.
 * A state read or profile write whose queue number (word 1, bits [13:0]) is 12,288 or more is answered with status
   2 and read data zero, and changes nothing. While the core is in reset it is answered with status 1, as every
-  request is. During the initialization it is answered with status 2.
+  request is, and so it may be for up to four ``ring_clk`` cycles after ``rst_n`` rises, while the ring node
+  still sees the reset through its synchronizer. From then on, in the initialization too, it is answered with
+  status 2.
 
 ``STATUS[3]`` reads as zero in A0, B0, B1, the compact derivative and the 1.0 GHz grade.
 
@@ -524,7 +529,7 @@ The numbers of the sections above scale with the queue count:
    * - sweep pass, normally and at most
      - 16,384 and 21,846 cycles
      - 12,288 and 16,384 cycles
-   * - bitmap words of one level (largest ``W`` in the scanner's bound)
+   * - bitmap words of one level
      - 256
      - 192
    * - updates to replay after a core reset

@@ -1135,8 +1135,9 @@ that number. The derivative's patch makes the count a parameter, ``QUEUES``, on 
 derivative, and only 12,288 and 16,384 are accepted. Any other value stops elaboration with the message "crq: QUEUES must be
 12288 or 16384", because the macro arrangement below is worked out for those two alone. The released RTL stays as it is, so that A0, B0, B1, the
 compact derivative and the grade rebuild byte for byte, and the patches of ``eco/`` apply to it unchanged. With
-``QUEUES`` at 16,384 the patched RTL behaves as B1's: B1's testbench runs give the same logs on it, and synthesis
-gives B1's netlist apart from the 24 macro instance names, which gain the wrapper's generate block. That difference
+``QUEUES`` at 16,384 the patched RTL behaves as B1's: B1's testbench runs give the same logs on it, and its synthesis
+gives the netlist of B1's RTL (the one that equivalence checks B1's routed netlist against) apart from the 24 macro
+instance names, which gain the wrapper's generate block. That difference
 is why the parameter lives in the patch and not in ``rtl/``: with it in ``rtl/``, the released netlists and routed
 DEFs would change in those names, and the patches of ``eco/`` would no longer apply.
 
@@ -1209,8 +1210,9 @@ Sweep
 Scanner
   Each level's summary has 192 bits, one for each bitmap word, and the search for the next set word at or after the
   pointer covers them in the same groups of 16 as in A0, twelve groups instead of sixteen. The pointer, the prefetch
-  and the wrap stop at word 191. Half 1 is words 128 to 191, read and cleared at address ``q[11:6]``. The bounds of
-  the starvation run hold with ``W`` at most 192.
+  go from word 191 to word 0, and the search treats the summary bits of words 192 to 255, which do not exist, as
+  clear. Half 1 is words 128 to 191, read and cleared at address ``q[11:6]``. The bounds of the starvation run hold
+  with ``W`` at most 192.
 
 Queue numbers out of range
   The port carries 14 bits, so a chip can send queue numbers 12,288 to 16,383, which the slice does not have. A
@@ -1232,6 +1234,19 @@ Register map
   ``STATUS[3]`` is ``queue_range``, write 1 to clear. It reads as zero in every other design of this block. Nothing
   else in the register map changes.
 
+Verification
+~~~~~~~~~~~~
+
+The reference model and the testbench take the queue count from the plusarg ``+queues`` (12,288 or 16,384, and
+16,384 without it), and everything the count sets follows from it. ``design_12k.json`` runs the runs of
+``design_b0.json`` at 12,288 queues, but for the random run of seed 10, which gives its place to the run
+``queue_range`` under sign-off's limit of twelve runs and runs among the derivative's own runs instead.
+``queue_range`` sends queue numbers 12,288 to 16,383 among ordinary traffic and on the first edge after each core
+reset's initialization, and ring state reads and profile writes of 12,287 to 16,383 in reset, in the
+initialization and in normal operation, and checks the interface's rules with the model. The sweep's wrap, the tick
+threshold and the search at word 191 are covered by the final listing of every run, which ticks the epoch and
+waits until every stale queue has been listed. ``make 12k-bench-probes`` runs the probe runs at 12,288 queues.
+
 Outline
 ~~~~~~~
 
@@ -1239,9 +1254,10 @@ The outline follows from utilization, as A0's does: the standard-cell area of th
 spares included, plus the macro area, over the core area, at 48%, with the die 1.3 times as wide as tall round a
 2.16 um margin. The derivative's synthesis gives 29,071 cells (A0 31,621) and 4,387 um2 of cells at the
 floorplan (A0 4,730 um2). The 16 large macros take 16 x 8.36 x 33.6 = 4,494.3 um2 and the four small ones
-4 x 8.36 x 28.0 = 936.3 um2, 5,430.7 um2 in all. At 48% the core needs 20,481 um2, so the core is
+4 x 8.36 x 28.0 = 936.3 um2, 5,430.7 um2 in all. At 48% the core needs 20,454 um2. Rounded up to whole rows and sites (463 rows, 3,034 sites) the core is
 163.836 x 125.010 um and the die 168.156 x 129.330 um, 21,748 um2, 0.86 of A0's. The floorplan check holds the starting utilization to
-48 +- 1%, so a netlist that grows by more than about 2% is caught at the floorplan. These are the figures at this
+48 +- 1% and the derivative starts at 47.94%, so, with the outline held, a netlist whose cell area grows by more than
+5% is caught at the floorplan. These are the figures at this
 job's RTL freeze, and the sign-off configuration holds the die's width and height to them.
 
 The keep-out is 24 x 24 um, centred a third of the core in from the west and a third up from the south, at
@@ -1257,12 +1273,14 @@ bitmap macros feed the scanner, so the banks stand west and the bitmap macros ea
 A0, west macro mirrored (MY), east macro in R0, pins facing one channel. The north row keeps A0's twelve macros,
 banks 0 to 7 and the bitmaps of levels 0 and 1, with A0's pin gap after bank 7 for the ring ports. The south row
 loses A0's banks 12 to 15. With a core 163.8 um wide, the room west of the keep-out (42.6 um less the
-2 um clearance) takes one pair and not two (55.1 um), so banks 8 and 9 stand there and banks 10 and 11 move east of
+2 um clearance) takes one pair and not two (55.6 um), so banks 8 and 9 stand there and banks 10 and 11 move east of
 the keep-out, beside the bitmaps of levels 2 and 3.
 
-Each level's bitmap pair is its half 0 macro (MY) and its half 1 macro (R0), which are of two heights. North macros
-align their tops to the core's top edge and south macros their bottoms to the core's bottom edge, each on the
-2.16 um grid that puts every M4 pin on a track, so a half 1 macro leaves a notch of 5.6 um on the band's side. The
+Each level's bitmap pair is its half 0 macro (MY) and its half 1 macro (R0), which are of two heights. Every macro
+stands on a 2.16 um grid from the core's bottom edge, which keeps its M4 pins on their tracks. South macros sit on
+the core's bottom edge, so a half 1 macro leaves a notch of 5.6 um on the band's side. North macros stand as high
+as the grid allows: the large ones end 0.69 um below the core's top edge and the half 1 macros 1.97 um below it,
+so a north half 1 macro leaves a notch of 4.32 um on the band's side and a strip of seven rows above it. The
 band is bounded by the large macros: it is 57.1 um high (A0 67.8 um). The notches take buffers and spares like the
 band, and global route saw no overflow round them (run k-1).
 
@@ -1287,10 +1305,10 @@ band, and global route saw no overflow round them (run k-1).
      - 10.81 um
 
 A pair's channel is sized as in A0 for 146 inputs a macro with up to five hold buffers each, 6.5 um at 60% density
-along 33.6 um, and 10.8 um was the aim. The half 1 macro has 145 inputs and the same 64 outputs, so its pair's
+along 33.6 um, and 10.8 um was the aim. The half 1 macro has 144 inputs and the same 64 outputs, so its pair's
 channel needs no more. The north channels are narrower than A0's 10.54 um because the core is narrower, and stay
 above the 5.46 um with which A0's south-west pairs closed. The floorplan script and check fail any channel below
-2 um and any clearance to the keep-out below 2 um, as for A0.
+5.3 um, as for the compact derivative, and any clearance to the keep-out below 2 um.
 
 Pins
 ~~~~
@@ -1340,20 +1358,25 @@ Scan, clock tree and spares
 
 The chains are A0's: eight on ``clk`` and one on ``ring_clk``, stitched by placement, with no lockup latch, and
 no chain ending on a synchronizer's first stage. The summary loses 256 flops, so the eight ``clk`` chains are
-about 654 flops long (A0 688). The tree and the macro clock gates are built as in A0, with 40 macro clock gates (a
+654 or 655 flops long (A0 686 or 687). The tree and the macro clock gates are built as in A0, with 40 macro clock gates (a
 read and a write gate a macro) sized up before the tree. The spare modules are A0's 100, placed by the same rule
 on the derivative's core: a 10 x 8 grid scaled to the core, points on a macro moved into the nearest channel, and
-the two hot spots at A0's core fractions. With about 29,000 logic instances they make about 3% of them.
+the two hot spots at A0's core fractions. A grid point that falls on a macro or in the keep-out with no free column within half a grid pitch is dropped, and
+the hot spots take the modules left over, so 73 modules stand on the grid and 27 at the hot spots (A0 77 and 23). Counted as in A0, over the placed block's
+instances without taps and fill, they make 3.35% of them, and the farthest logic cell stands 10.3 um from a spare
+cell (run k-1).
 
 Timing
 ~~~~~~
 
 Clocks, modes, uncertainty, port budgets and exceptions are A0's, in the same constraint files. The paths that the
 queue count changes all get shorter or stay: P2's bank select has 12 inputs instead of 16, one level of a 4:1 tree
-less for four of its groups; the summary search covers twelve groups of 16 instead of sixteen; the sweep counter
-and the tick compare lose one bit. The new logic is small: the range compare is an AND of ``q[13:12]``, computed in
-P1 from the input register and carried as one bit, and the flag's set term joins the status register's write logic
-in P3. The ring's range compare sits on the request's held address, which the synchronized request qualifies, so it
+less for four of its groups; the summary search covers twelve groups of 16 instead of sixteen; the tick counter loses one
+bit. The sweep address keeps its 11 bits and the scanner's pointer and prefetch their 8 bits, and each gains a
+compare with its last word for the wrap, in its next-state logic and off the summary search's worst path. The new
+logic is small: the range compare is an AND of ``upd_queue[13:12]`` in front of the input register, beside the
+valid and ready terms of ``op_update``, and sets the one flop ``op_outside`` on the accepting edge, which sets the
+flag on the next. The ring's range compare sits on the request's held address, which the synchronized request qualifies, so it
 adds nothing to the crossing. The band is shorter than A0's (57.1 um against 67.8 um) and narrower, so the
 state pipeline's wires from the banks and the scanner's from the bitmap macros are no longer. The first layout met
 setup with +22.3 ps after routing (run k-1).

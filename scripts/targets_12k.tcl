@@ -9,7 +9,7 @@ set target_keep_out_centre {0.3333333 0.3333333}
 set keep_out_position_tolerance 0.5
 set target_keep_out_layers {M1 M2 M3 M4}
 set target_clearance 2.0
-set target_channel_min 2.0
+set target_channel_min 5.3
 set target_macro_count 20
 set target_macro_masters {fakeregfile_128x64 16 fakeregfile_64x64 4}
 set target_spare_share 0.015

@@ -11,9 +11,11 @@ set die_aspect_ratio 1.3
 # macro rows
 # Each row: edge, west and east ends (core edge or keep-out side), the end it
 # aligns to, its macros as state banks and bitmaps, and the pair after which a
-# pin gap of at least the given width opens (-1 for none). The north row keeps
+# pin gap of at least the given width opens (-1 for none). No channel may
+# fall below the 5.3 um that the compact derivative holds. The north row keeps
 # A0's order, and the south row loses banks 12 to 15, so that only the pair of
 # banks 8 and 9 stands west of the keep-out.
+set macro_channel_min 5.3
 set macro_rows {
   north core     core     west {bank 0 7 bitmap 0 3}  3 10.8
   south core     keep-out west {bank 8 9}             -1 0
