@@ -16,6 +16,23 @@ crq,setup_slack_ns,0.047094
 crq,synth_cells,31621
 crq,timed_endpoints,28369
 crq,wire_length_um,364494
+crq_12k,bench_sustained_end_ns,23029
+crq_12k,bench_sustained_start_ns,784
+crq_12k,bench_update_mps,787.5
+crq_12k,bench_write_latency_cycles,5
+crq_12k,cell_area_um2,4953.66
+crq_12k,core_area_um2,20481.1
+crq_12k,die_area_um2,21747.6
+crq_12k,excepted_endpoints,325
+crq_12k,exceptions,14
+crq_12k,hold_slack_ns,0.01061
+crq_12k,max_delays_ns,11.111
+crq_12k,period_ns,1.111
+crq_12k,power_mw,41.1369
+crq_12k,setup_slack_ns,0.022308
+crq_12k,synth_cells,29051
+crq_12k,timed_endpoints,26615
+crq_12k,wire_length_um,301088
 crq_b0,bench_sustained_end_ns,23029
 crq_b0,bench_sustained_start_ns,784
 crq_b0,bench_update_mps,787.5
