@@ -363,3 +363,81 @@ the chains and their order are B0's, but a test pattern set made for B0 needs B1
 setup slack of +33.4 ps at SS and a hold slack of +11.5 ps at FF in run so-b1-1, as in B0's run so-b0-1, with the
 same clock insertion delay at ``clk`` (242.5 ps mean at SS) and 46.4 mW on the sustained workload.
 
+12K derivative
+--------------
+
+The 12K derivative is the block for a chip whose ingress slices hold 12,288 queues. Its ports, clocks, modes,
+port budgets, constraint files, registers and cycle timing are B1's, and everything that the CRQ interface and the
+sections above say of them holds, for queue numbers 0 to 12,287. It has its own outline, pins and supply pins, and
+20 register files. Its measured figures name the layout of run k-1 and its sign-off run so-12k-1.
+
+The die is 168.156 x 129.330 um, 21,748 um2, with the core at (2.160, 2.160) um, 163.836 x 125.010 um. The keep-out
+spans x 44.772 to 68.772 um and y 31.830 to 55.830 um, and the nearest register file stands 13.5 um away. As in A0
+the north pins stand in a gap of the north macro row.
+
+.. table:: Signal pins of the 12K derivative in the layout of run k-1, centres in um
+
+   =====  =====  ====  ====================  =====  =========================================
+   edge   layer  pins  span                  pitch  ports, in A0's order from the low end
+   =====  =====  ====  ====================  =====  =========================================
+   west   M4     36    y 57.612 to 71.052    0.384  the ``upd_*`` ports
+   east   M4     131   y 39.372 to 89.292    0.384  the ``cell_*`` ports
+   north  M5     37    x 106.284 to 113.196  0.192  ``epoch_tick`` and the ring ports
+   south  M5     22    x 51.948 to 60.012    0.384  ``clk``, ``rst_n``, the scan ports
+   =====  =====  ====  ====================  =====  =========================================
+
+.. table:: Register files of the 12K derivative
+
+   ========================  =====  ===============================================================
+   master                    count  use
+   ========================  =====  ===============================================================
+   ``fakeregfile_128x64``    16     state banks 0 to 11, bitmap half 0 of each level (queues 0 to 8,191)
+   ``fakeregfile_64x64``     4      bitmap half 1 of each level (queues 8,192 to 12,287)
+   ========================  =====  ===============================================================
+
+Both have a typical timing view only, which sign-off derates by 10%, and both are black boxes in the GDS. The chip's
+GDS merge must supply both layouts.
+
+A queue number of 12,288 to 16,383 on ``upd_queue`` is accepted without a stall and changes nothing but
+``STATUS[3]``, the sticky ``queue_range`` flag, which software clears by writing 1. A ring state read or profile
+write of such a queue number is answered with status 2 and data zero. After a core reset the chip replays 12,288
+updates, about 16 us. ``STATUS[3]`` reads 0 in every other design of the block, so software written for the
+derivative can run on the others.
+
+The supply pins are 1.6 um squares at both ends of the M9 straps, as in A0, and the chip must feed every one.
+
+.. table:: Supply pins of the 12K derivative in the layout of run k-1, centres in um
+
+   =======  ======  =======  ================  =====  ===============================
+   net      straps  squares  x of first, last  pitch  y of the squares
+   =======  ======  =======  ================  =====  ===============================
+   ``VDD``  30      60       6.360, 162.960    5.4    2.951 (south), 126.379 (north)
+   ``VSS``  31      62       3.660, 165.660    5.4    2.951 (south), 126.379 (north)
+   =======  ======  =======  ================  =====  ===============================
+
+.. table:: Static drop and power of the 12K derivative on the sustained workload at TT
+
+   =======  ===============  =======  ========
+   rail     drop             power    run
+   =======  ===============  =======  ========
+   ``VDD``  6.23 mV (0.89%)  41.1 mW  so-12k-1
+   ``VSS``  6.20 mV (0.89%)  41.1 mW  so-12k-1
+   =======  ===============  =======  ========
+
+With the block's own drop, the chip's grid may lose at most 7.7 mV on ``VDD`` and 7.8 mV on ``VSS`` up to the
+squares if the total is to stay within 14 mV.
+
+.. table:: Clock insertion delay and skew of the 12K derivative at the registers, the layout of run k-1, in ps
+
+   ============  ======  ===============  =====  =====
+   clock         corner  insertion delay  mean   skew
+   ============  ======  ===============  =====  =====
+   ``clk``       SS      229.4 to 250.9   238.8  21.5
+   ``clk``       FF      130.1 to 148.7   138.8  18.6
+   ``ring_clk``  SS      144.8 to 154.2   150.6  9.4
+   ``ring_clk``  FF      82.7 to 88.5     85.9   5.8
+   ============  ======  ===============  =====  =====
+
+``make 12k-views`` writes the derivative's views into ``build/12k/views`` and reads each one back, as for A0: the
+LEF, Liberty of the func and shift modes at SS, TT and FF, each written in a session of its own, the netlist, SPEF,
+GDS and a standalone SDC for each mode.
