@@ -605,3 +605,48 @@ commit 5d417ab took the last of them.
      -
      -
      - :doc:`drc-draws`
+   * - rel-6
+     - 4c6bddd (release 1.3)
+     - clean build of A0, B0, B1, the compact derivative and the grade to GDS with their syntheses, at 8 threads, in
+       235 s: the checksums of ``runs/release-1.3.sha256``
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`12k-signoff`
+   * - k-1
+     - b7e8a76 (RTL of df55130)
+     - 12K derivative, own floorplan at 48%, to GDS
+     - +25.5
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 5,081.1
+     - 39,412
+     - :doc:`12k-floorplan`
+   * - so-12k-p1
+     - b7e8a76 (layout of k-1)
+     - 12K derivative sign-off, logic, layout and timing groups only: 19 passed
+     - +22.3
+     - 0
+     - +10.6
+     - 0
+     -
+     - 4,953.7
+     - 29,051 synth
+     - :doc:`12k-signoff`
+   * - so-12k-1
+     - c2c82f4 (layout of k-1)
+     - 12K derivative sign-off, recorded: SIGNOFF PASS, 28 checks
+     - +22.3
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 4,953.7
+     - 29,051 synth
+     - :doc:`12k-signoff`
