@@ -1260,6 +1260,10 @@ floorplan (A0 4,730 um2). The 16 large macros take 16 x 8.36 x 33.6 = 4,494.3 um
 5% is caught at the floorplan. These are the figures at this
 job's RTL freeze, and the sign-off configuration holds the die's width and height to them.
 
+The derivative was planned at about 40,000 cells as placed. Its first synthesis gave 29,071 cells, 92% of A0's
+31,621, and the routed block holds 39,412 standard cells (run k-1), so the planned size stands and is not
+corrected.
+
 The keep-out is 24 x 24 um, centred a third of the core in from the west and a third up from the south, at
 x 44.772 to 68.772 um and y 31.830 to 55.830 um. As in A0 the rows are split round it, no follow-pin rail enters it, and the floorplan stage fails on any
 supply shape below M5 inside it.
