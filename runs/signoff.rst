@@ -298,3 +298,33 @@ all modules and the pointer's reset of the control set (105 in A0, the derivativ
    SIGNOFF PASS crq_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    PASS  record       19 of 19 items passed
    SIGNOFF PASS crq_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.4 rebuild
+-------------------
+
+Run rel-7: ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` in a fresh clone of commit c5794b3, release 1.4, with
+an empty build folder and an empty ``HOME``. It took 5,797 s (97 minutes) at 8 threads, its last hour beside the
+12K derivative's further DRC draws (two at 3 jobs each): synthesis, layout to GDS and own checks with their bad
+cases for A0, B0, B1, the compact derivative, the 1.0 GHz grade and the 12K derivative, the comparison of the five
+released designs with release 1.3, and the six sign-offs with the release bars. The synthesized netlists and routed
+DEFs of A0, B0, B1, the derivative and the grade equal release 1.3's (``make released-check`` against the checksums
+of run rel-6 in ``runs/release-1.3.sha256``), and the changed sum of its bad case failed as it must. The 12K
+derivative's netlist and DEF equal those of run k-1 in the working build. A0, the compact derivative, the grade and
+the 12K derivative ended in SIGNOFF PASS, each with its record check finding all 19 figures equal to its recorded
+run. B0 and B1 each passed 29 checks, their record checks included, and failed only on the open frozen row; the
+command, still version 1.6d, reports the V1 pads under ``layer/M1`` as before (153 for B0, 173 for B1). The mutant
+reports name the same survivors as the records: numbers 4 and 11 over all modules and 105 (107 in B0 and B1) in
+control logic for the released designs, and numbers 4 and 5 over all modules for the 12K derivative.
+
+.. code-block:: text
+
+   SIGNOFF PASS crq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+           fail layer/M1: 153 changes: _00237_ (VIA12 new at 169.965 44.235), ...
+   SIGNOFF FAIL crq_b0 (not signed off): 29 passed; failed: frozen; not applicable: antenna, rebuilt, levels, faults
+           fail layer/M1: 173 changes: _00001_ (VIA12 new at 165.699 63.801), ...
+   SIGNOFF FAIL crq_b1 (not signed off): 29 passed; failed: frozen; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS crq_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS crq_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS crq_12k: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   sign-off failed: crq_b0 crq_b1
+

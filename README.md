@@ -87,6 +87,24 @@ mutants of each set (design review rows H1 to H5 cover the B1 plan). Twelve furt
 the cell output fault of A0, B0 and the compact derivative, which are frozen, the DRC windows that no draw reached,
 and the items of the sign-off records' notes.
 
+Release 1.4 is commit c5794b3. It adds the 12K derivative. `make signoff THREADS=8 SIGNOFF_FLAGS=--release` in a
+clean clone of it, with an empty build folder and `HOME`, rebuilt A0, B0, B1, the compact derivative, the grade and
+the 12K derivative in 97 minutes at 8 threads (run rel-7), found the five released designs' synthesized netlists and
+routed DEFs equal to release 1.3's by checksum, and repeated all six records: A0, the compact derivative, the grade
+and the 12K derivative passed with the release bars, and B0 and B1 failed them on their frozen M1 rows alone. Later
+commits add records and notes, and change no layout.
+
+Closed in release 1.4: the 12K derivative, B1's function for 12,288 queues with 12 state banks and 16 large and 4
+small register files. Its queue count is a parameter of its own RTL patch (`derivatives/queues_12k.patch`), while
+`rtl/` stays as released, since the wrapper's choice of macro renames the macro instances. Queue numbers 12,288 and
+up are accepted without effect and set `STATUS[3]`, and ring state accesses to them answer status 2. Its plan is in
+the specification and its review in rows J1 to J16 of the design review, its layout comes from its own settings
+with A0's scripts, its own checks pass with their bad cases, its whole sign-off passed (run so-12k-1, SIGNOFF PASS),
+its views are written and read back, and CI runs a fourth lane for it. The testbench and model take the queue count
+from `+queues` and give release 1.3's results at 16,384. Still open: the frozen M1 rows of B0 and B1, the cell output
+fault of A0, B0 and the compact derivative, review rows J2 and J5, the 12K derivative's surviving mutant of the
+sweep's pass compare, the DRC windows that no draw reached, and the items of the sign-off records' notes.
+
 ## Targets and results
 
 Figures name the run that made them (the run table in `runs/`) and the commit of the design. A0 is the layout of
