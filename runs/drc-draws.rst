@@ -45,6 +45,10 @@ ran at 4 jobs, every other draw at 3, up to six side by side, and each took 16 t
      - 1 to 12
      - 54 of 266
      - PASS in each, no violation beyond the rules that stock blocks break
+   * - 12K derivative
+     - 1 to 12
+     - 45 of 221
+     - PASS in each, no violation beyond the rules that stock blocks break
 
 .. code-block:: text
 
@@ -76,3 +80,15 @@ The grade's last draw, as the run printed it:
    PASS  drc          3 of 3 items passed, 1712 s
            note: black boxes with no layout, taken as their LEF pins: fakeregfile_128x64
            note: the deck ran on 54 of the die's 266 windows; --seed draws others
+
+The 12K derivative's layout of run k-1 got the same twelve draws with ``signoff run signoff/crq_12k.toml --only drc
+--seed N -j 3 --out build/signoff/drc-12k-N``, two side by side at 3 jobs each, beside the release 1.4 rebuild
+(run rel-7) and then alone, each taking 534 to 857 s. Its last draw:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 533 s
+           note: black boxes with no layout, taken as their LEF pins: fakeregfile_128x64, fakeregfile_64x64
+           note: the deck ran on 45 of the die's 221 windows; --seed draws others
+           note: 50689 markers lie in 15 rules that stock blocks break too, and are not judged
+
