@@ -100,7 +100,7 @@ small register files. Its queue count is a parameter of its own RTL patch (`deri
 up are accepted without effect and set `STATUS[3]`, and ring state accesses to them answer status 2. Its plan is in
 the specification and its review in rows J1 to J16 of the design review, its layout comes from its own settings
 with A0's scripts, its own checks pass with their bad cases, its whole sign-off passed (run so-12k-1, SIGNOFF PASS),
-its views are written and read back, and CI runs a fourth lane for it. The testbench and model take the queue count
+its views are written and read back, CI runs a fourth lane for it, and twelve further DRC draws on it all passed. The testbench and model take the queue count
 from `+queues` and give release 1.3's results at 16,384. Still open: the frozen M1 rows of B0 and B1, the cell output
 fault of A0, B0 and the compact derivative, review rows J2 and J5, the 12K derivative's surviving mutant of the
 sweep's pass compare, the DRC windows that no draw reached, and the items of the sign-off records' notes.
