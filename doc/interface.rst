@@ -384,6 +384,11 @@ table reads as zero with status 2, and a write to it changes nothing.
      - RO
      - 0
      - entries packed into cells, modulo 2^32
+   * - 0x008 to 0x00D
+     - ``LEVEL0_COUNT`` to ``LEVEL3_COUNT``, ``FORCED_COUNT``, ``OVERDUE_COUNT``
+     - RO
+     - 0
+     - revision C0 only, see below; bad addresses in the other designs
    * - 0x040 to 0x07F
      - ``THRESHOLD``
      - RW
@@ -485,6 +490,40 @@ it, so that no new cell is started, as the section on resets above requires.
 For example, with a reset of 8 cycles and ``cell_ready`` low from before the reset until 60 cycles after its
 release, A0 and B0 send the held last beat and then the four beats of the next cell, and B1 sends the held beat
 alone. The first cell after the initialization then has sequence number 0 in B1.
+
+Revision C0
+-----------
+
+C0 keeps every port, pin, timing and behaviour of B1 and adds six read-only counters in the core domain. Each is 32
+bits wide and counts modulo 2^32, so software reads it twice and takes the difference modulo 2^32 as the events
+between the two reads. A core reset clears them, and a ring reset leaves them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - address
+     - name
+     - counts
+   * - 0x008 to 0x00B
+     - ``LEVEL0_COUNT`` to ``LEVEL3_COUNT``
+     - entries packed into cells of level 0, 1, 2 and 3. They count on the edges on which ``ENTRY_COUNT`` counts,
+       so the four add up to ``ENTRY_COUNT`` at every edge, modulo 2^32.
+   * - 0x00C
+     - ``FORCED_COUNT``
+     - entries listed from level 0 because of the level 0 rule of B0, that is, while a level from 1 to 3 had
+       marks that the block would otherwise have listed first
+   * - 0x00D
+     - ``OVERDUE_COUNT``
+     - sweep visits that find an overdue queue, each of the events that set ``STATUS[1]``, whether the flag was
+       already set or not
+
+A read returns the count as it stood before the core took the read, and a write is answered with status 0 and
+changes nothing. The level counts are complete once the cells that list the entries have left, so after the
+update stream has stopped and the last cell has been sent, ``LEVELn_COUNT`` equals the entries of level ``n`` in
+the cells sent since the last core reset, modulo 2^32. A forced entry also counts in ``LEVEL0_COUNT`` once it is
+packed. In the other designs the
+six addresses read as zero with status 2.
 
 12K derivative
 --------------

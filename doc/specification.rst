@@ -1384,3 +1384,146 @@ flag on the next. The ring's range compare sits on the request's held address, w
 adds nothing to the crossing. The band is shorter than A0's (57.1 um against 67.8 um) and narrower, so the
 state pipeline's wires from the banks and the scanner's from the bitmap macros are no longer. The first layout met
 setup with +22.3 ps after routing (run k-1).
+
+Revision C0
+-----------
+
+C0 is B1 with six read-only counters for the credit that each level releases, added as a base-layer ECO on B1's
+routed database. Its RTL is A0's with the four patches of ``eco/``, applied in order: B0's two, the cell output
+stage's fix, and ``eco4_level_counters.patch``. The patch adds the module ``crq_level_counters`` inside
+``u_regs``, two outputs of the scanner and five inputs of ``crq_regs``. Every B1 port, pin, register, mode and
+timing stays, and no crossing is added.
+
+The counters
+~~~~~~~~~~~~
+
+Each counter is 32 bits wide, counts modulo 2^32, clears during a core reset and holds through a ring reset. Every
+event is taken from a register that B1 already has, so the counters add loads only to settled nets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - counter
+     - address
+     - counts, on each ``clk`` edge outside a core reset
+   * - ``LEVEL0_COUNT`` to ``LEVEL3_COUNT``
+     - 0x008 to 0x00B
+     - one when ``entry_packed`` is high and ``packed_level`` is the counter's level
+   * - ``FORCED_COUNT``
+     - 0x00C
+     - one when ``peel_seen`` and ``forced_peel`` are both high
+   * - ``OVERDUE_COUNT``
+     - 0x00D
+     - one when ``overdue_seen`` is high
+
+``entry_packed`` is the packer's register of the entry it took on the previous edge, and ``ENTRY_COUNT`` counts on
+the same condition. The level of that entry stood in the scanner's ``entry_level`` register on the edge of the
+take, so ``packed_level`` is ``entry_level`` registered once. The four level counts therefore add up to
+``ENTRY_COUNT`` after every edge, modulo 2^32.
+
+A forced entry is one that the scanner peels from level 0 while the run counter's override holds the select on
+level 0 and a higher level has work. The scanner gives out ``run_override`` and ``level_select_next`` (as
+``select_override`` and ``select_next``), and the counters form ``select_forced``, which is ``run_override && level_select_next != 0``, the condition under which the
+override changes the select. It is registered on the same
+edge as ``level_select`` (``forced_select``, cleared in a core reset as the select is) and once more
+(``forced_peel``), so that it stands beside ``peel_seen``, which is ``peel_any`` one edge late. For a select loaded
+by the override on edge ``E``, the peel in the following cycle hands its entry to the packer on ``E + 1`` and
+``FORCED_COUNT`` counts it on ``E + 2``. A select forced while level 0's held word is still empty peels nothing and
+counts nothing, and a select that the override loads with level 0 when level 0 is the highest level with work
+anyway is not forced. Forced entries are also counted in ``LEVEL0_COUNT`` once packed, one edge or more
+after ``FORCED_COUNT`` counts them, depending on when the packer takes them.
+
+``overdue_seen`` is B0's registered find of an overdue lane in a sweep word, so ``OVERDUE_COUNT`` counts on edge
+``A + 4`` of every sweep word with an overdue lane, the edge on which ``STATUS[1]`` sets. It counts whether the flag
+is already set or not, and a write 1 to clear on the same edge does not stop the count.
+
+The read path
+~~~~~~~~~~~~~
+
+The counters decode the captured address themselves (``access_address[15:3]`` at 1 and ``[2:1]`` not 3). On the
+edge that takes a register read of a counter (``access_live`` and ``register_read``), the response register loads
+the counter in place of the zero that B1 loads, and the status register loads 0 in place of 2. A register write to
+a counter address is answered with status 0 and changes nothing, as for ``ENTRY_COUNT``. In front of each of the
+32 data and 2 status response flops sits a 2:1 selection between B1's answer and the counters' answer
+(``capture_data``, ``capture_status``), and the selection opens only on an edge on which the response registers'
+clock gate is open, because ``access_live`` with a register read or write moves the access to its answer.
+
+A read returns the count as it stood before the edge that takes the read, so an event on that edge shows in the
+next read. A read taken during a core reset is answered with status 1 as every register read is, since
+``access_live`` is low then, and a read taken on the first edge after the reset returns 0 or the events counted
+since. A ring reset leaves the counters alone and only abandons the access, as for every register.
+
+The ECO
+~~~~~~~
+
+The counters are synthesized alone, with A0's libraries, cell restrictions, clock gate and register settings and a
+constraint file for the module's boundary (``constraints/crq_level_counters.sdc``), so their cells are what A0's
+synthesis would make of them. Each instance and net takes the prefix ``u_regs.u_level_counters.``, which gives the
+registers the names that a synthesis of the whole C0 RTL gives them. ``make c0-synth`` makes that whole netlist too,
+as the reference of the equivalence check and of sign-off's synthesis figures.
+
+``flow/crq/eco_c0.tcl`` starts from B1's routed database and finds every B1 object by query. Each input of the
+module is joined to a B1 net:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - input
+     - B1 net
+   * - ``clk``
+     - the nearest leaf net of the core clock tree
+   * - ``reset_core``
+     - the nearest copy of the core reset of the same polarity, through B1's buffers and inverters
+   * - ``scan_en``
+     - the test enable net of B1's inferred clock gates
+   * - ``entry_packed``, ``entry_level[1:0]``
+     - the QN nets of ``u_packer.entry_packed`` and ``u_scanner.entry_level``, inverted
+   * - ``peel_seen``, ``overdue_seen``
+     - the QN nets of spare module 89's flop 0 and module 42's flop 1, which hold their values inverted
+   * - ``select_override``, ``select_next[1:0]``
+     - ``eco1.override``, and the D nets of ``u_scanner.level_select[1:0]``
+   * - ``access_address[15:0]``
+     - the QN nets of ``u_regs.access_address``, inverted
+   * - ``access_live``, ``register_read``, ``register_write``
+     - the kept nets of those names in ``u_regs``
+   * - ``answer_data``, ``answer_status``
+     - the nets on the D pins of ``u_regs.core_read_data`` and ``u_regs.core_status``, whose D pins move to
+       ``capture_data`` and ``capture_status``
+
+The D nets of the select hold ``level_select_next`` cleared by the core reset,
+because B0 moved the override onto the select flops' scan multiplexer, and ``forced_select`` clears in a core reset
+anyway. Where B1 has only the opposite polarity of a net, the ECO takes an existing copy of the wanted polarity
+behind B1's inverters, or adds an inverter beside the counters.
+
+Placement. Every B1 instance is locked, and the fill and decap cells are removed. Each new cell starts at the mean
+position of the pins that it connects to, B1's pins first and the new cells' after a few passes, and detailed
+placement then moves only the new cells into free sites. Fill and decap cells go back into every site left free.
+No B1 cell moves, and the outline, pins and macros stay.
+
+Clock and scan. The module's six clock gates and its four ungated flops hang on the nearest leaves of B1's core clock
+tree, and each clock gate drives its 32 flops directly, or through one new leaf buffer where the slew limit needs
+it. The counters' flops become their scan twins, as the flow's flop swap makes them, take ``scan_en`` on SE, and
+join chains 0 to 7: each chain is cut between the two of its flops nearest the counters and takes 24 or 25 new
+flops, ordered by position, so the eight ``clk`` chains grow from 686 or 687 flops to 710 to 712.
+
+Routing. The new nets, the moved D pins' nets and every tapped net are routed again by the incremental global
+route and the detailed router, with B1's other wires in place. The router may push neighbouring wires aside, so the
+masks of M2 and above change near the counters, and M1 changes where the new cells stand. Hold and slew are
+repaired on the new nets only, with B1's cells held as they are, and the block is filled again.
+
+Size and timing
+~~~~~~~~~~~~~~~
+
+The counters take 196 flops (six counts, ``packed_level``, ``forced_select`` and ``forced_peel``), six clock gates,
+about 450 gates of incrementers, about 200 of the read selection and 34 of the 2:1 selection, and up to 25 tap
+inverters: about 900 cells before hold buffers, against B1's 43,345 routed cells (run b1-2).
+
+Every tap is a register's output, a kept net of the access state machine, or the select's D nets. The select's D
+nets and ``eco1.override`` are the end of the select path, which is computed a cycle ahead of the peel loop, and
+each gains one gate input. The peel loop itself (``level_select`` to ``peel_any``) and the
+packer's offset and close loop are not touched, since ``peel_seen``, ``entry_level`` and ``entry_packed`` are taken
+at their flops' outputs. Each count's own path is an increment of 32 bits, about 350 ps at SS. The read selection
+adds one gate between B1's answer and the response registers. The new clock gates add about 40 ps to their flops' clock, which helps setup from the taps and costs hold,
+so the taps that reach a count through one or two gates take hold buffers where the fast corner needs them.

@@ -92,3 +92,9 @@ min = 780
 [[goal]]
 figure = "bench_write_latency_cycles"
 max = 5
+
+# outline from 48% starting utilization of the frozen 12,288-queue RTL, 1.3 to 1
+[[goal]]
+figure = "die_area_um2"
+min = 21700
+max = 21800
