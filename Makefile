@@ -30,6 +30,7 @@ include flow/b1.mk
 include flow/compact.mk
 include flow/fast.mk
 include flow/12k.mk
+include flow/c0.mk
 include tb/bench.mk
 
 # Sign-off

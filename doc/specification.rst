@@ -169,6 +169,18 @@ Each lane's age is a three-bit subtraction in P3. The eight age nets, the eight 
 "pending and age at least 2" are kept through synthesis. The metal-only revision ORs the eight products, qualified
 by a sweep operation, into a sticky overdue flag and reports it in the reserved ``STATUS`` bit.
 
+``STATUS.tick_early`` tells software that an epoch was shorter than a pass. The sweep unit registers
+``epoch_tick`` on the edge T that samples it, and on edge T + 1 advances the epoch and clears an 11-bit word
+count ``swept_words`` and its flag ``pass_done``. Each sweep grant after that edge adds one to the count until the
+2048th grant sets ``pass_done``. The next tick, sampled on edge T', sets ``tick_early`` on edge T' + 1 if
+``pass_done`` is still clear. The clear on T + 1 takes priority over a grant on that edge, and the flag is judged
+on T' + 1 from the count before that edge, so the window of the tick on T' is the grants on edges T + 2 to T'. The
+grant on an edge that advances the epoch counts for neither epoch. It still carries the old epoch, and a tick on the
+edge before it cannot see it. After a core reset ``pass_done`` starts set, so the first tick never sets the flag.
+With the sweep in every eighth slot, ticks 8 x 2048 = 16,384 cycles apart leave 2047 grants in the window when the
+grants fall on the edges that advance the epoch, one phase in eight, and 2048 in the other seven. So 16,385 cycles
+is the least spacing that never sets the flag. The interface gives the window in port terms, with an example.
+
 Scanner
 -------
 
@@ -1192,7 +1204,9 @@ level (odd ``k``) is addressed by the low six bits of the bitmap word. No unit a
 the scanner and the sweep stop at word 191 of a level, and the initialization, which walks addresses 0 to 127 of
 every macro in its 128 cycles, holds a 64-word macro's write enable low for addresses 64 to 127, so its gated write
 clock does not pulse for them. An assertion in the scanner checks that every macro access is to a word the macro
-has.
+has, on the seven-bit address before the cut to six bits, and further assertions check the whole bitmap word (below
+192) of every mark, read, probe and clear and the state word (below 1,536) of every pipeline operation.
+Synthesis ignores assertions, and the derivative's netlist is the same with them as without.
 
 Units
 ~~~~~
@@ -1204,8 +1218,9 @@ State pipeline
 Sweep
   The sweep visits words 0 to 1,535 and starts again after word 1,535. Its address and its summary lookahead go
   back to 0 after the last word, where at 16,384 queues the counters wrap by themselves. ``STATUS.tick_early`` counts up to 1,536
-  sweep words. A pass normally takes 12,288 cycles, 13.7 us, and up to 16,384 cycles, 18.2 us, with the scanner's
-  relief slots.
+  sweep words, in the window of Sweep and epochs: grants on edges T + 2 to T', so ticks 12,289 cycles apart or more
+  never set it and ticks 12,288 cycles apart set it in one phase of eight. A pass normally takes 12,288 cycles,
+  13.7 us, and up to 16,384 cycles, 18.2 us, with the scanner's relief slots.
 
 Scanner
   Each level's summary has 192 bits, one for each bitmap word, and the search for the next set word at or after the
@@ -1243,9 +1258,11 @@ The reference model and the testbench take the queue count from the plusarg ``+q
 ``queue_range`` under sign-off's limit of twelve runs and runs among the derivative's own runs instead.
 ``queue_range`` sends queue numbers 12,288 to 16,383 among ordinary traffic and on the first edge after each core
 reset's initialization, and ring state reads and profile writes of 12,287 to 16,383 in reset, in the
-initialization and in normal operation, and checks the interface's rules with the model. The sweep's wrap, the tick
-threshold and the search at word 191 are covered by the final listing of every run, which ticks the epoch and
-waits until every stale queue has been listed. ``make 12k-bench-probes`` runs the probe runs at 12,288 queues.
+initialization and in normal operation, and checks the interface's rules with the model. The sweep's wrap and the
+search at word 191 are covered by the final listing of every run, which ticks the epoch and waits until every stale
+queue has been listed. The tick threshold is tested at both edges of its window by the ``epochs`` run, which ends
+with ticks aimed at the sweep's grants (1,535 words must set ``STATUS.tick_early``, 1,536 must not).
+``make 12k-bench-probes`` runs the probe runs at 12,288 queues.
 
 Outline
 ~~~~~~~
@@ -1423,11 +1440,13 @@ take, so ``packed_level`` is ``entry_level`` registered once. The four level cou
 ``ENTRY_COUNT`` after every edge, modulo 2^32.
 
 A forced entry is one that the scanner peels from level 0 while the run counter's override holds the select on
-level 0 and a higher level has work. The scanner gives out ``run_override`` and ``level_select_next`` (as
-``select_override`` and ``select_next``), and the counters form ``select_forced``, which is ``run_override && level_select_next != 0``, the condition under which the
-override changes the select. It is registered on the same
-edge as ``level_select`` (``forced_select``, cleared in a core reset as the select is) and once more
-(``forced_peel``), so that it stands beside ``peel_seen``, which is ``peel_any`` one edge late. For a select loaded
+level 0 and a higher level has work, that is, on a select loaded while ``run_override`` is high and
+``level_select_next`` is not 0. ``level_select_next`` is not 0 exactly when ``pending[1]``, ``pending[2]`` or
+``pending[3]`` is high. The select's inputs settle too late in the cycle for a gate after them, so the counters
+register ``run_override``, ``pending[3:1]`` and the core reset on the edge that loads the select
+(``override_seen``, ``pending_seen``, ``reset_seen``). One edge later ``forced_select``, which is ``!reset_seen &&
+override_seen && pending_seen != 0``, says whether the select was forced, and it is registered once more
+(``forced_peel``, cleared in a core reset) to stand beside ``peel_seen``, which is ``peel_any`` one edge late. For a select loaded
 by the override on edge ``E``, the peel in the following cycle hands its entry to the packer on ``E + 1`` and
 ``FORCED_COUNT`` counts it on ``E + 2``. A select forced while level 0's held word is still empty peels nothing and
 counts nothing, and a select that the override loads with level 0 when level 0 is the highest level with work
@@ -1441,13 +1460,20 @@ is already set or not, and a write 1 to clear on the same edge does not stop the
 The read path
 ~~~~~~~~~~~~~
 
-The counters decode the captured address themselves (``access_address[15:3]`` at 1 and ``[2:1]`` not 3). On the
-edge that takes a register read of a counter (``access_live`` and ``register_read``), the response register loads
-the counter in place of the zero that B1 loads, and the status register loads 0 in place of 2. A register write to
-a counter address is answered with status 0 and changes nothing, as for ``ENTRY_COUNT``. In front of each of the
-32 data and 2 status response flops sits a 2:1 selection between B1's answer and the counters' answer
-(``capture_data``, ``capture_status``), and the selection opens only on an edge on which the response registers'
-clock gate is open, because ``access_live`` with a register read or write moves the access to its answer.
+The counters decode the captured address themselves: a counter is hit when ``access_address[15:3]`` equals 1
+(0x008 to 0x00F) and ``access_address[2:1]`` is not 3. On the edge that takes a register read of a counter
+(``access_live`` and ``register_read``), the response register loads the counter in place of the zero that B1
+loads (``read_take``), and the status register loads 0 in place of 2. A register write to a counter address is
+answered with status 0 and read data 0 and changes nothing, as for ``ENTRY_COUNT`` (``status_take`` covers reads
+and writes, ``read_take`` reads only). Both takes imply an edge on which the response registers' clock gate is
+open, because ``access_live`` with a register read or write moves the access to its answer.
+
+B1's worst setup path in sign-off ends on ``u_regs.core_read_data[18]`` (+33.4 ps, run so-b1-1), so nothing may
+be added between B1's answer and the response registers' D pins. The counters' answer enters through the
+response flops' scan multiplexers instead, as ECO 1 brought the override into the select register: each of the 34
+flops keeps its D net, its SE pin takes ``scan_en || read_take`` (``status_take`` for the two status flops), and
+its SI pin takes ``scan_en ? chain : count bit`` (``scan_en && chain`` for the status flops, whose take loads 0).
+In mission mode ``scan_en`` is low, so SE is the take. In shift SE and SI pass the chain as in B1.
 
 A read returns the count as it stood before the edge that takes the read, so an event on that edge shows in the
 next read. A read taken during a core reset is answered with status 1 as every register read is, since
@@ -1458,7 +1484,7 @@ The ECO
 ~~~~~~~
 
 The counters are synthesized alone, with A0's libraries, cell restrictions, clock gate and register settings and a
-constraint file for the module's boundary (``constraints/crq_level_counters.sdc``), so their cells are what A0's
+constraint file for the module's boundary (``constraints/c0/crq_level_counters.sdc``), so their cells are what A0's
 synthesis would make of them. Each instance and net takes the prefix ``u_regs.u_level_counters.``, which gives the
 registers the names that a synthesis of the whole C0 RTL gives them. ``make c0-synth`` makes that whole netlist too,
 as the reference of the equivalence check and of sign-off's synthesis figures.
@@ -1482,19 +1508,14 @@ module is joined to a B1 net:
      - the QN nets of ``u_packer.entry_packed`` and ``u_scanner.entry_level``, inverted
    * - ``peel_seen``, ``overdue_seen``
      - the QN nets of spare module 89's flop 0 and module 42's flop 1, which hold their values inverted
-   * - ``select_override``, ``select_next[1:0]``
-     - ``eco1.override``, and the D nets of ``u_scanner.level_select[1:0]``
+   * - ``select_override``, ``select_pending[2:0]``
+     - ``eco1.override``, and the kept nets ``u_scanner.pending[3:1]``
    * - ``access_address[15:0]``
      - the QN nets of ``u_regs.access_address``, inverted
    * - ``access_live``, ``register_read``, ``register_write``
      - the kept nets of those names in ``u_regs``
-   * - ``answer_data``, ``answer_status``
-     - the nets on the D pins of ``u_regs.core_read_data`` and ``u_regs.core_status``, whose D pins move to
-       ``capture_data`` and ``capture_status``
 
-The D nets of the select hold ``level_select_next`` cleared by the core reset,
-because B0 moved the override onto the select flops' scan multiplexer, and ``forced_select`` clears in a core reset
-anyway. Where B1 has only the opposite polarity of a net, the ECO takes an existing copy of the wanted polarity
+Where B1 has only the opposite polarity of a net, the ECO takes an existing copy of the wanted polarity
 behind B1's inverters, or adds an inverter beside the counters.
 
 Placement. Every B1 instance is locked, and the fill and decap cells are removed. Each new cell starts at the mean
@@ -1502,11 +1523,10 @@ position of the pins that it connects to, B1's pins first and the new cells' aft
 placement then moves only the new cells into free sites. Fill and decap cells go back into every site left free.
 No B1 cell moves, and the outline, pins and macros stay.
 
-Clock and scan. The module's six clock gates and its four ungated flops hang on the nearest leaves of B1's core clock
-tree, and each clock gate drives its 32 flops directly, or through one new leaf buffer where the slew limit needs
-it. The counters' flops become their scan twins, as the flow's flop swap makes them, take ``scan_en`` on SE, and
+Clock and scan. The module's clock gates and its ungated flops hang on the nearest leaves of B1's core clock tree,
+and each clock gate drives its flops directly. The counters' flops become their scan twins, as the flow's flop swap makes them, take ``scan_en`` on SE, and
 join chains 0 to 7: each chain is cut between the two of its flops nearest the counters and takes 24 or 25 new
-flops, ordered by position, so the eight ``clk`` chains grow from 686 or 687 flops to 710 to 712.
+flops, ordered by position, so the eight ``clk`` chains grow from 688 or 689 flops to 713 or 714.
 
 Routing. The new nets, the moved D pins' nets and every tapped net are routed again by the incremental global
 route and the detailed router, with B1's other wires in place. The router may push neighbouring wires aside, so the
@@ -1516,14 +1536,17 @@ repaired on the new nets only, with B1's cells held as they are, and the block i
 Size and timing
 ~~~~~~~~~~~~~~~
 
-The counters take 196 flops (six counts, ``packed_level``, ``forced_select`` and ``forced_peel``), six clock gates,
-about 450 gates of incrementers, about 200 of the read selection and 34 of the 2:1 selection, and up to 25 tap
-inverters: about 900 cells before hold buffers, against B1's 43,345 routed cells (run b1-2).
+The counters take 200 flops (six counts, ``packed_level``, ``override_seen``, ``pending_seen``, ``reset_seen`` and
+``forced_peel``),
+the incrementers and the read selection, and up to 25 tap inverters. Their synthesis gave 969 cells with 30 clock
+gates (it gates each count in groups), and the scan multiplexer inputs take 37 gates more, against B1's 43,369
+instances without fill (run c0-1).
 
-Every tap is a register's output, a kept net of the access state machine, or the select's D nets. The select's D
-nets and ``eco1.override`` are the end of the select path, which is computed a cycle ahead of the peel loop, and
-each gains one gate input. The peel loop itself (``level_select`` to ``peel_any``) and the
+Every tap is a register's output, a kept net of the access state machine, ``eco1.override`` (two gates after the
+run counter's spare flops) or a ``pending`` net. Each ``pending`` net gains one flop's D pin and nothing else,
+ahead of the select's priority logic. The peel loop itself (``level_select`` to ``peel_any``) and the
 packer's offset and close loop are not touched, since ``peel_seen``, ``entry_level`` and ``entry_packed`` are taken
-at their flops' outputs. Each count's own path is an increment of 32 bits, about 350 ps at SS. The read selection
-adds one gate between B1's answer and the response registers. The new clock gates add about 40 ps to their flops' clock, which helps setup from the taps and costs hold,
+at their flops' outputs. Each count's own path is an increment of 32 bits, about 350 ps at SS. The read path adds no gate between B1's
+answer and the response registers: its take reaches the SE pins from ``access_live`` through the counters'
+decode and one OR gate, and the count reaches the SI pins through the counters' selection and one AO22 gate. The new clock gates add about 40 ps to their flops' clock, which helps setup from the taps and costs hold,
 so the taps that reach a count through one or two gates take hold buffers where the fast corner needs them.

@@ -1,12 +1,12 @@
 diff -ruN a/rtl/crq.sv b/rtl/crq.sv
 --- a/rtl/crq.sv	2026-12-23 00:18:51.902414807 +0000
-+++ b/rtl/crq.sv	2026-12-23 00:19:59.560426014 +0000
++++ b/rtl/crq.sv	2026-12-23 00:33:40.570143357 +0000
 @@ -248,6 +248,8 @@
    logic [3:0] run_count_next;
    logic       run_peel;
    logic       run_level0;
 +  logic       select_override;
-+  logic [1:0] select_next;
++  logic [2:0] select_pending;
  
    assign run_count = {spare_flop_qn[RUN_SPARE_HIGH], spare_flop_qn[RUN_SPARE_LOW]};
    assign spare_flop_d[RUN_SPARE_LOW] = ~run_count_next[1:0];
@@ -15,7 +15,7 @@ diff -ruN a/rtl/crq.sv b/rtl/crq.sv
      .run_peel      (run_peel),
      .run_level0    (run_level0),
 +    .select_override(select_override),
-+    .select_next   (select_next),
++    .select_pending(select_pending),
      .entry_valid   (entry_valid),
      .entry_queue   (entry_queue),
      .entry_level   (entry_level),
@@ -26,18 +26,18 @@ diff -ruN a/rtl/crq.sv b/rtl/crq.sv
 +    .entry_level         (entry_level),
 +    .peel_seen           (spare_flop_qn[RUN_SPARE_SEEN][0]),
 +    .select_override     (select_override),
-+    .select_next         (select_next),
++    .select_pending      (select_pending),
 +    .overdue_seen        (overdue_seen),
      .cell_sent           (cell_sent),
      .sweep_enable        (sweep_enable),
      .idle_cycles         (idle_cycles),
 diff -ruN a/rtl/crq_level_counters.sv b/rtl/crq_level_counters.sv
 --- a/rtl/crq_level_counters.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/crq_level_counters.sv	2026-12-23 00:19:59.561189696 +0000
-@@ -0,0 +1,103 @@
++++ b/rtl/crq_level_counters.sv	2026-12-23 00:33:40.571199006 +0000
+@@ -0,0 +1,105 @@
 +// Per-level entry counters of revision C0, read from the ring.
-+// Every event is taken from a register that B1 already has, and the counts join the read data and status in
-+// front of the response registers, so the base-layer ECO adds loads only on settled nets.
++// Every event is taken from a register or a settled net that B1 already has. The response registers take the
++// count and status 0 in place of B1's answer when read_take and status_take say so.
 +module crq_level_counters (
 +  input  logic        clk,
 +  input  logic        reset_core,
@@ -46,24 +46,26 @@ diff -ruN a/rtl/crq_level_counters.sv b/rtl/crq_level_counters.sv
 +  input  logic [1:0]  entry_level,
 +  input  logic        peel_seen,
 +  input  logic        select_override,
-+  input  logic [1:0]  select_next,
++  input  logic [2:0]  select_pending,
 +  input  logic        overdue_seen,
 +  input  logic [15:0] access_address,
 +  input  logic        access_live,
 +  input  logic        register_read,
 +  input  logic        register_write,
-+  input  logic [31:0] answer_data,
-+  input  logic [1:0]  answer_status,
-+  output logic [31:0] capture_data,
-+  output logic [1:0]  capture_status
++  output logic        read_take,
++  output logic        status_take,
++  output logic [31:0] read_value
 +);
 +
-+  localparam logic [1:0] STATUS_DONE = 2'd0;
-+
 +  // Events
-+  // The scanner's entry level is one edge ahead of entry_packed, and a select that the run counter forces away
-+  // from a busier level is two edges ahead of the peel_seen that it stands for, so both are delayed here.
++  // The scanner's entry level is one edge ahead of entry_packed, so it is delayed here. A select that the run
++  // counter forces away from a busier level is known one edge after the select register loads it, from
++  // registered copies of the override, of the pending bits of levels 1 to 3 and of the core reset, since the
++  // select's own inputs settle too late for any gate after them. forced_peel then stands beside peel_seen.
 +  logic [1:0] packed_level;
++  logic       override_seen;
++  logic [2:0] pending_seen;
++  logic       reset_seen;
 +  logic       forced_select;
 +  logic       forced_peel;
 +  logic [3:0] level_event;
@@ -71,14 +73,17 @@ diff -ruN a/rtl/crq_level_counters.sv b/rtl/crq_level_counters.sv
 +
 +  always_ff @(posedge clk) begin
 +    packed_level <= entry_level;
++    override_seen <= select_override;
++    pending_seen <= select_pending;
++    reset_seen <= reset_core;
 +  end
++
++  assign forced_select = !reset_seen && override_seen && pending_seen != 3'd0;
 +
 +  always_ff @(posedge clk) begin
 +    if (reset_core) begin
-+      forced_select <= 1'b0;
 +      forced_peel <= 1'b0;
 +    end else begin
-+      forced_select <= select_override && select_next != 2'd0;
 +      forced_peel <= forced_select;
 +    end
 +  end
@@ -117,30 +122,27 @@ diff -ruN a/rtl/crq_level_counters.sv b/rtl/crq_level_counters.sv
 +
 +  // Read
 +  // Addresses 0x008 to 0x00D. A write is answered with status 0 and changes nothing, as for ENTRY_COUNT.
-+  logic        counter_hit;
-+  logic [31:0] counter_value;
++  logic counter_hit;
 +
 +  assign counter_hit = access_address[15:3] == 13'd1 && access_address[2:1] != 2'b11;
++  assign read_take = access_live && register_read && counter_hit;
++  assign status_take = counter_hit && (register_write || (access_live && register_read));
 +
 +  always_comb begin
 +    case (access_address[2:0])
-+      3'd0: counter_value = level0_count;
-+      3'd1: counter_value = level1_count;
-+      3'd2: counter_value = level2_count;
-+      3'd3: counter_value = level3_count;
-+      3'd4: counter_value = forced_count;
-+      default: counter_value = overdue_count;
++      3'd0: read_value = level0_count;
++      3'd1: read_value = level1_count;
++      3'd2: read_value = level2_count;
++      3'd3: read_value = level3_count;
++      3'd4: read_value = forced_count;
++      default: read_value = overdue_count;
 +    endcase
 +  end
-+
-+  assign capture_data = access_live && register_read && counter_hit ? counter_value : answer_data;
-+  assign capture_status = counter_hit && (register_write || (access_live && register_read)) ? STATUS_DONE
-+                                                                                            : answer_status;
 +
 +endmodule
 diff -ruN a/rtl/crq_regs.sv b/rtl/crq_regs.sv
 --- a/rtl/crq_regs.sv	2026-12-23 00:18:51.902349214 +0000
-+++ b/rtl/crq_regs.sv	2026-12-23 00:19:59.560949856 +0000
++++ b/rtl/crq_regs.sv	2026-12-23 00:33:40.570741107 +0000
 @@ -29,6 +29,11 @@
    output logic                       tick_early_clear,
    input  logic                       update_accepted,
@@ -148,29 +150,30 @@ diff -ruN a/rtl/crq_regs.sv b/rtl/crq_regs.sv
 +  input  logic [1:0]                 entry_level,
 +  input  logic                       peel_seen,
 +  input  logic                       select_override,
-+  input  logic [1:0]                 select_next,
++  input  logic [2:0]                 select_pending,
 +  input  logic                       overdue_seen,
    input  logic                       cell_sent,
    output logic                       sweep_enable,
    output logic [7:0]                 idle_cycles,
-@@ -208,10 +213,14 @@
+@@ -208,10 +213,15 @@
      end
    end
  
-+  // Answer with the entry counters of revision C0
-+  logic [31:0] capture_data;
-+  logic [1:0]  capture_status;
++  // A read of a counter of revision C0 answers with the count, and any access to one with status 0
++  logic        counter_read_take;
++  logic        counter_status_take;
++  logic [31:0] counter_value;
 +
    always_ff @(posedge clk) begin
      if (access_state != ACCESS_ANSWER && next_state == ACCESS_ANSWER) begin
 -      core_status <= answer_status;
 -      core_read_data <= answer_data;
-+      core_status <= capture_status;
-+      core_read_data <= capture_data;
++      core_status <= counter_status_take ? STATUS_DONE : answer_status;
++      core_read_data <= counter_read_take ? counter_value : answer_data;
      end
    end
  
-@@ -236,6 +245,27 @@
+@@ -236,6 +246,26 @@
    assign tick_early_clear = register_write && status_selected && access_data[2];
    assign overdue_clear = register_write && status_selected && access_data[1];
  
@@ -183,16 +186,15 @@ diff -ruN a/rtl/crq_regs.sv b/rtl/crq_regs.sv
 +    .entry_level    (entry_level),
 +    .peel_seen      (peel_seen),
 +    .select_override(select_override),
-+    .select_next    (select_next),
++    .select_pending (select_pending),
 +    .overdue_seen   (overdue_seen),
 +    .access_address (access_address),
 +    .access_live    (access_live),
 +    .register_read  (register_read),
 +    .register_write (register_write),
-+    .answer_data    (answer_data),
-+    .answer_status  (answer_status),
-+    .capture_data   (capture_data),
-+    .capture_status (capture_status)
++    .read_take      (counter_read_take),
++    .status_take    (counter_status_take),
++    .read_value     (counter_value)
 +  );
 +
    always_ff @(posedge clk) begin
@@ -200,13 +202,13 @@ diff -ruN a/rtl/crq_regs.sv b/rtl/crq_regs.sv
        sweep_enable <= 1'b1;
 diff -ruN a/rtl/crq_scanner.sv b/rtl/crq_scanner.sv
 --- a/rtl/crq_scanner.sv	2026-12-23 00:18:51.900665186 +0000
-+++ b/rtl/crq_scanner.sv	2026-12-23 00:19:59.559738765 +0000
++++ b/rtl/crq_scanner.sv	2026-12-23 00:33:40.569306147 +0000
 @@ -26,6 +26,8 @@
    output logic [3:0]      run_count_next,
    output logic            run_peel,
    output logic            run_level0,
 +  output logic            select_override,
-+  output logic [1:0]      select_next,
++  output logic [2:0]      select_pending,
    output logic            entry_valid,
    output logic [13:0]     entry_queue,
    output logic [1:0]      entry_level,
@@ -215,7 +217,7 @@ diff -ruN a/rtl/crq_scanner.sv b/rtl/crq_scanner.sv
    assign run_count_next = run_clear ? 4'd0 : run_count + {3'd0, peel_seen};
    assign run_override = level0_seen && run_count >= 4'd13;
 +  assign select_override = run_override;
-+  assign select_next = level_select_next;
++  assign select_pending = pending[3:1];
  
    always_ff @(posedge clk) begin
      if (reset_core) begin
