@@ -14,7 +14,8 @@ it, which found no fault in the patched RTL. Rows H1 to H5 come from a pass over
 read against the requirements, the interface and B0's routed netlist before B1's layout was closed. Rows J1 to J16
 come from a pass over the 12K derivative's sections of the specification and the interface, read against the
 requirements, the derivative's floorplan and placement logs and the views of both register files, before its
-sign-off.
+sign-off. Rows K1 to K14 come from a pass over revision C0's sections of the specification and the interface, read
+against the requirements and B1's run records before C0's ECO scripts were settled.
 
 .. list-table::
    :header-rows: 1
@@ -489,9 +490,14 @@ sign-off.
        64-word macro, which the macro has. An assertion on the 6-bit macro address never fires on the aliasing of
        J1.
      - moderate
-     - Open. The assertion stays on the macro address as the patch has it; the aliasing it cannot see is checked
-       at the ports instead.
-     - run queue_range's alias checks; no assertion on the 8-bit word
+     - Done. The failing case does not hold for the patch as written: its assertion compares the seven-bit word
+       address before the wrapper cuts it to six bits, so word 192 reaches it as address 64 and it fires. The patch
+       now also asserts on the whole word, below 192 for every mark, read, probe and clear of a bitmap
+       (``a_mark_word``, ``a_bitmap_word``) and below 1,536 for every state pipeline operation
+       (``a_state_word``). Synthesis ignores assertions, and the derivative's netlist keeps its checksum.
+     - run queue_range's alias checks; the bad case ``queue_alias.sed`` of ``make 12k-bench-derivative-selftest``,
+       which lets updates beyond the slice into the pipeline, fails on ``a_mark_word``, ``a_state_word`` and the
+       macro address assertion; ``make 12k-synth`` gives the netlist of run k-1 by sha256
    * - J3
      - The interface sets ``STATUS[3]`` "no later than edge A + 5" and lets a set win over a clear on the same
        edge, but a testbench never sees the edge on which the core takes a ring write. With an out-of-range update
@@ -499,7 +505,10 @@ sign-off.
        whether the flag reads 1 afterwards. State reads have such a rule in port terms, and the flag has none.
      - moderate
      - Done: the interface gives the window in port terms, and the model leaves the flag open inside it.
-     - run queue_range, reads and clears of STATUS around out-of-range updates
+     - run queue_range, reads and clears of STATUS around out-of-range updates, in sign-off's bench. That a set
+       wins over a clear on the same edge is checked in the probe build only (``make 12k-bench-probes``): the
+       updates that could show it are exactly those the port rule leaves open, so only the core's edge of the
+       access, which sign-off's bench may not reach, tells which way a read must go
    * - J4
      - The ring node sees the core reset through its own synchronizer, so it answers status 1 by itself until two
        to four ``ring_clk`` cycles (16 to 32 ns) after ``rst_n`` rises. The core leaves reset two to four
@@ -517,9 +526,13 @@ sign-off.
        ticks exactly 12,288 cycles apart in one phase of eight. This holds for every design, at 2,047 and 2,048
        words.
      - moderate
-     - Open, for every design: the interface does not name the edges of the counting window, and the testbench
-       does not aim ticks at the boundary.
-     - none; the epochs run ticks far from the boundary
+     - Done, for every design: the interface and the specification name the window. A tick sampled on edge T counts
+       the words granted on edges P + 2 to T after the tick of edge P, so the grant on an edge that advances the
+       epoch counts for neither epoch, and ticks 8 W + 1 cycles apart (16,385 or 12,289) never set the flag.
+     - bench run epochs, which ends with ticks aimed at the sweep's grants at 16,384 and 12,288 queues: W - 1
+       words with grants on both edges that advance the epoch must set the flag, and W words from the window's
+       first edge to its last must not; bench cases ``sweep_pass_short.sed`` (A0) and ``sweep_pass_1279.sed`` (12K
+       derivative); sign-off's mutant 5 of the 12K derivative caught by the epochs run (run mu-12k-1)
    * - J6
      - The plan sizes a pair's channel at 6.5 um (five hold buffers on each of 292 inputs, about 130 um2 at 60%
        density along 33.6 um), and the compact derivative's check fails below 5.3 um for that reason. The 12K
@@ -612,6 +625,177 @@ sign-off.
      - Done: the specification's section gives the model's plusarg and the runs, and the interface's table no
        longer names W.
      - the derivative's testbench configuration
+   * - K1
+     - The read selection puts a 2:1 gate in front of every response flop, and the section on revision C0 says only
+       that it adds one gate. B1's worst setup path in sign-off ends at one of these flops: the core reset register to
+       ``u_regs.core_read_data[18]``, +33.4 ps at SS (run so-b1-1). In run b1-2's path at SS an INVx1 took 54 ps and
+       an AO22x1 99 ps, so the selection alone takes the path to between about -20 and -65 ps, and the ECO holds B1's
+       cells as they are. The counters' reset taps the same reset tree, which the worst path starts from, and the
+       select's D nets, which the section places off the peel loop, end the registered level select path that had
+       +58.0 ps in A0's path report. No slack is given for any of them. The section also says that every event is
+       taken from a register, while ``select_next`` and ``select_override`` are gate outputs.
+     - serious
+     - Done: the counters' answer enters the 34 response flops through their scan multiplexers (SE takes ``scan_en``
+       or the take, SI the count or the chain), so B1's D paths gain no gate. Every tap, the reset's too, hangs on
+       a new buffer or inverter beside its source, the reset from the copy with the most setup slack, and the
+       select's D nets are no longer tapped: the counters register ``pending[3:1]`` and the override instead. The
+       specification says which taps are registers and which are nets.
+     - C0's sign-off setup at SS (worst path ``reset_core`` to ``u_regs.core_read_data[18]`` as in B1)
+   * - K2
+     - ``packed_level`` is ``entry_level`` registered once, which is the level of the entry taken only if the packer
+       takes each entry on the edge after its peel. The specification gives the packer a two-entry skid buffer, and
+       the section itself says that the take may come later. With ``cell_ready`` low, the 15th level 2 entry of a run
+       and the forced level 0 entry after it are both peeled into the skid buffer, and ``entry_level`` then holds 0.
+       When ``cell_ready`` rises the packer takes the level 2 entry with ``packed_level`` at 0, so ``LEVEL0_COUNT``
+       gains one and ``LEVEL2_COUNT`` loses one, while the cells carry one entry of each. The sum still equals
+       ``ENTRY_COUNT``, so no sum check sees it. Under back-pressure this can happen at every level change, and B0's
+       rule makes one about every 16 entries while level 0 has work.
+     - serious
+     - Not a fault: the scanner peels only when its entry register is free (``!entry_valid || entry_ready``), so
+       ``entry_level`` holds a waiting entry's level until the packer takes it. The two-entry skid buffer of the
+       specification is the cell output stage's, not the packer's. The specification now says so in the section on
+       revision C0.
+     - the stalls run of C0's testbench, which holds ``cell_ready`` low across level changes and compares each
+       ``LEVELn_COUNT`` with the cells once drained
+   * - K3
+     - The interface says that after the update stream has stopped and the last cell has gone, ``LEVELn_COUNT`` equals
+       the entries of level n in the cells sent since the last core reset. A core reset that comes while
+       ``cell_ready`` holds back the first beat of a cell of 90 level 3 entries clears the counts, and that cell is
+       then sent after the release. Its entries were counted before the clear, so ``LEVEL3_COUNT`` ends 90 below the
+       rule in any run that resets in mid-traffic.
+     - moderate
+     - Done: the interface counts the cells numbered from sequence number 0 after the last core reset, and says
+       that a cell already offered when the reset came keeps its old number and is not in the counts.
+     - the core reset runs of C0's testbench
+   * - K4
+     - The interface counts "sweep visits that find an overdue queue", and the section on revision B0 of the interface
+       sets the flag on the visit of a queue. The counter counts ``overdue_seen``, the OR of the eight lanes of a
+       sweep word. Eight queues of one state word (8k to 8k + 7) that stay marked while ``cell_ready`` is low for two
+       epochs count 1 at the next visit, where a testbench or driver written from the interface expects 8.
+     - moderate
+     - Done: the interface says that a visit covers one state word, the queues ``8k`` to ``8k + 7``, and counts
+       once however many of them are overdue.
+     - the b0_overdue run of C0's testbench, which reads the count after its aimed visits
+   * - K5
+     - The interface calls an entry forced when a level from 1 to 3 had marks that the block would otherwise have
+       listed first, which a checker at the ports can follow only through marks. The counter uses the select's view,
+       in which a level has work while its held word or a summary bit is not empty. The pipeline's write only sets
+       summary bits, and on the documents a bit clears only when the scanner reads its word. With the run counter at
+       13 and level 2's last mark withdrawn from a word not yet read, the select still shows level 2, the override
+       loads level 0, and the next level 0 entry counts as forced although no higher level has a mark. The interface
+       gives no cycle rule from which a testbench could predict ``FORCED_COUNT``.
+     - moderate
+     - Done in part: the interface defines a forced entry by the rule as the scanner applies it, says that work is
+       the scanner's view (a withdrawn mark counts until the scanner reads its word back) and that a testbench can
+       only bound the count at the ports. No cycle bound on a withdrawn mark's life is given, so the bench checks
+       bounds, not the exact count.
+     - the b0_run run of C0's testbench, with the bounds of the interface; an exact check needs the scanner's
+       internal view and is not made
+   * - K6
+     - The section puts about 40 ps on the counters' clock behind gates that drive 32 flops each, directly or through
+       one leaf buffer. Run cts-1 measured an ICGx1 at about 175 ps at SS into 25 fF, about the load of 32 scan flop
+       clock pins and their wire, and an ICGx4 (LVT) at 55 ps. Synthesized with A0's settings the gates come out small
+       (B1's ``clockgate$_109`` is an ICGx1), so the counts can be clocked up to about 175 ps late at SS and about 100
+       ps at FF, against B1's registers at 132.3 to 153.2 ps at FF and a worst hold of +11.5 ps. The hold cost falls
+       on the scan input of each chain's first counter flop and on the core reset into the counts. The taps reach only
+       the clock gates' enables and the four ungated flops, which sit at leaf latency. Repair on new nets only cannot
+       buffer a B1 net such as the cut flop's output. No gate size, slew limit, FF latency or skew is given.
+     - moderate
+     - Done in part: the clock gates are sized to ICGx2, not ICGx4, and stay on leaves, because hanging them a level
+       higher moved B1's leaves by up to 35 ps. Their flops are clocked about 45 ps after their neighbours, and
+       hold is repaired on the routed block, to 30 ps on the counters' endpoints (scan inputs, the taps' paths and
+       the chain cuts), with buffers allowed on the new branches of tapped nets. No limit of new sinks on a leaf is
+       set; the run record gives the sinks per leaf, latency and skew.
+     - the run record's clock report of the new sinks at SS and FF; C0's sign-off hold at FF in func and shift
+   * - K7
+     - The ECO places about 900 cells, about 150 um2 (196 scan flops at about 0.3 um2 and some 700 gates at B1's mean
+       of 0.126 um2), at the mean position of their pins, between the response flops under the north gap and the
+       select in the middle of the band. The documents give B1's free area only as a block average (5,439 um2 of cells
+       in about 16,550 um2 of rows outside the macros and the keep-out, 33%). The gap is 11.03 um wide, about 370 um2
+       beside the north macros, and the registers' 48 thresholds alone are 960 flops, about 290 um2, so the sites near
+       ``u_regs`` are likely taken. Neither the free area within reach nor a limit on how far detailed placement may
+       carry a new cell is given, and a cell carried 20 um adds wire to the paths of K1.
+     - moderate
+     - Done in part: the global placer spreads the new cells at a density of 0.6 over the free sites around their
+       start with every B1 cell fixed, and the run record gives the free area that the ECO found and the largest
+       distance of a new cell from the response registers. The ECO does not fail on a distance, since the tap
+       cells stand beside their sources by design.
+     - the ECO's placement report in the run record; the floorplan check on C0's routed block
+   * - K8
+     - Each chain is cut between its two flops nearest the counters. The chains are stitched by placement, so a chain
+       that runs far from ``u_regs`` is cut far from the counters, and the new scan nets run from the cut flop's
+       output, which is also a functional net of B1 (the scan flops have only a QN output). That wire is not timed in
+       the section. The section gives the chains as 710 to 712 without saying which take 25 flops, and since the
+       chains invert at each flop, a chain of 686 that takes 25 changes its overall polarity, so the scan shift check
+       cannot take its expected lengths and polarities from the documents.
+     - minor
+     - Done: each cut takes a new buffer beside the cut flop, so the B1 net gains one input and the strip's wire
+       hangs on the buffer. Every chain takes 25 flops (713 or 714 in all), and the ECO prints each cut and its
+       distance. Cut flops are not chosen by slack; sign-off's setup covers the cut nets.
+     - the scan shift simulation through all nine chains on C0's routed netlist, with its bad cases
+   * - K9
+     - Two taps are named by description where B1 has more than one candidate. The test enable nets of B1's inferred
+       clock gates are several nets of the ``scan_en`` tree, and since B1 one of them is ``scan_en || drop``
+       (``clockgate$_109``). Taken from that gate, the counters' SE pins follow ``drop`` in mission mode, so in a core
+       reset with the cell port held on its last beat the counts load their scan inputs instead of clearing until the
+       last reset edge, which an equivalence check with ``scan_en`` at 0 rejects. "The nearest copy of the core reset"
+       can also be a copy of ``reset_early``, one edge earlier, on which the level counts clear an edge before
+       ``ENTRY_COUNT`` and the sum fails on that edge. The 202 new SE and test enable pins get no buffer.
+     - minor
+     - Done: the scan enable comes from the nearest net of the ``scan_en`` port's buffer tree whose driver traces
+       back to the port through buffers only, and the reset from copies of the ``reset_core`` register's output.
+       The ECO fails when it finds no such net. The new SE pins spread over the copies by distance, and
+       sign-off's electrical item judges their slew and fanout.
+     - the equivalence check of C0's routed netlist against its RTL; sign-off's electrical item
+   * - K10
+     - The section describes one selection in front of the 32 data and 2 status flops, opened on an edge that answers
+       a register read or write. A write to 0x008 must answer status 0 where B1 answers 2, so the status selection
+       opens on writes. If the data selection opens with it, the response carries the count in its data words, where
+       the interface requires zero for a write. The section does not say which. The decode "``access_address[15:3]``
+       at 1" also reads as all thirteen bits high.
+     - minor
+     - Done: the data take opens on a counter read only and the status take on a read or a write, and the
+       specification writes the decode as ``access_address[15:3]`` equal to 1. The interface says that a write
+       answers status 0 and read data 0.
+     - the ring run of C0's testbench
+   * - K11
+     - The interface has software take the difference of two reads modulo 2^32. That is right across a wrap (a read of
+       0xFFFFFFFF and then of 0x00000002 gives 3), but only while fewer than 2^32 events fall between the reads. At
+       one entry a cycle a level count wraps in 4.77 s, and the interface gives no longest interval between reads.
+     - minor
+     - Done: the interface gives the longest interval between reads, 4.7 s for the level counts and
+       ``FORCED_COUNT`` and 38 s for ``OVERDUE_COUNT``.
+     - none run: no bench run reaches a wrap; the equivalence check covers the 32-bit increment
+   * - K12
+     - The interface gives a read's window only as "before the core took the read" and the sum of the level counts "at
+       every edge". Software reads one register an access, and one access takes about 12 ring cycles (seven frame
+       words and five to seven cycles of latency), about 86 core cycles. Four level reads and an ``ENTRY_COUNT`` read
+       in traffic can then differ by a few hundred entries, and unlike the 12K derivative's flag no window in port
+       terms is given against which a testbench can check a read.
+     - minor
+     - Done: the interface gives the window of a read in port terms and says that the sum and the exact counts
+       hold only with the block quiet.
+     - the end-of-run reads of C0's testbench in a quiet block, and its reads in traffic against bounds
+   * - K13
+     - The section gives no power or IR figure for C0 and does not say how much decap the ECO takes out. An estimate
+       of ten sinks clocked every cycle and at most one 32-bit count clocked per entry gives well under 0.1 mW,
+       against B1's 46.4 mW and 6.88 mV (0.98%), so the static drop stays near 0.98%. The decap in the sites that the
+       new cells take (up to about 150 um2, beside the response flops) is lost to dynamic supply noise, which sign-off
+       does not judge.
+     - minor
+     - Done in part: the specification gives the estimate, and the run record gives the power, the drop and the
+       decap removed and put back.
+     - C0's sign-off power and IR checks
+   * - K14
+     - The section names no sign-off configuration for C0, no ``[frozen]`` table and no check that no B1 cell moved.
+       B1's frozen table compares with A0's DEF and lets only V1, M2 and above change, which C0 breaks by design, so
+       that no B1 cell moves and that only the listed nets are routed again rests on the ECO script alone, while the
+       router may push B1 wires aside and hold repair cannot touch them.
+     - minor
+     - Done: ``signoff/crq_c0.toml`` includes B1's limits and feed file and has a ``[frozen]`` table against B1's
+       routed DEF that keeps ports, placement, pins, pin order and outline. The clock tree is not kept, since the
+       counters' clock pins join B1's leaves, and the routed nets are given by the ECO's log, not the check.
+     - C0's sign-off frozen check; a bad case for sign-off's own check is not the project's to write
 
 Checked and found to hold: the throughput of 787.5 M updates per second against 781.25 M needed, the five-cycle
 bound, the code space (89 short codes in 445 bits, deltas of 16, 17 and 16,383), the port budgets against a

@@ -244,8 +244,18 @@ from edge T + 2 on. A tick while the core is in reset or initialising
 is ignored. Ticks should be at least a sweep pass apart: 2048 sweep slots, normally 16,384 cycles (18.2 us at
 900 MHz), and up to 21,846 cycles (24.3 us) when the scanner takes relief slots under a sustained stream of level
 changes between two levels of one half.
-If fewer than 2048 sweep words were granted since the previous tick, a tick sets ``STATUS.tick_early``. The first
-tick after a core reset never sets it.
+If fewer than 2048 sweep words were granted in its counting window, a tick sampled on edge T sets
+``STATUS.tick_early`` on edge T + 1, with the epoch. A sweep word is granted on the edge that ends the cycle of
+the sweep's slot, a cycle in which ``upd_ready`` is low (such a cycle can also be a ring access's or a relief
+slot's). The window of the tick on edge T holds the words granted on edges P + 2 to T, both included, where P is
+the edge that sampled the previous tick that the core took. The word granted on edge P + 1, where the epoch
+advances, counts for neither epoch. The first tick after a core reset never sets the flag.
+
+While the sweep has every eighth slot, ticks sampled 16,385 cycles apart or more never set the flag, and ticks
+exactly 16,384 cycles apart set it in one phase of eight. For example, with sweep words granted on edges 9, 17, 25
+and so on, a tick on edge 8 and the next on edge 16,392 leave the words of edges 17 to 16,385 in the window, 2047
+words, so the second tick sets the flag. Sampled on edge 16,393, it would take the word of that edge as well and
+leave the flag clear.
 
 The sweep visits the 2048 state words, one in each slot it gets, from word 0 up, and starts again after word 2047.
 A core reset starts it again from word 0.
@@ -362,7 +372,8 @@ table reads as zero with status 2, and a write to it changes nothing.
      - RO, W1C
      - 0
      - [0] ``init_busy`` (read-only), [1] ``overdue`` in B0 (write 1 to clear), reserved and 0 in A0,
-       [2] ``tick_early`` (write 1 to clear), [3] ``queue_range`` in the 12K derivative (write 1 to clear),
+       [2] ``tick_early``, set by a tick whose window held fewer sweep words than a pass (section Epoch tick;
+       write 1 to clear), [3] ``queue_range`` in the 12K derivative (write 1 to clear),
        reserved and 0 in the others
    * - 0x003
      - ``EPOCH``
@@ -496,7 +507,9 @@ Revision C0
 
 C0 keeps every port, pin, timing and behaviour of B1 and adds six read-only counters in the core domain. Each is 32
 bits wide and counts modulo 2^32, so software reads it twice and takes the difference modulo 2^32 as the events
-between the two reads. A core reset clears them, and a ring reset leaves them.
+between the two reads. That holds while fewer than 2^32 events fall between the reads: at most one entry a cycle
+counts, so the level counts and ``FORCED_COUNT`` need a read at least every 4.7 s at 900 MHz, and ``OVERDUE_COUNT``,
+at most one a sweep slot, every 38 s. A core reset clears them, and a ring reset leaves them.
 
 .. list-table::
    :header-rows: 1
@@ -511,19 +524,30 @@ between the two reads. A core reset clears them, and a ring reset leaves them.
        so the four add up to ``ENTRY_COUNT`` at every edge, modulo 2^32.
    * - 0x00C
      - ``FORCED_COUNT``
-     - entries listed from level 0 because of the level 0 rule of B0, that is, while a level from 1 to 3 had
-       marks that the block would otherwise have listed first
+     - entries listed from level 0 because of the level 0 rule of B0: entries that the block takes from level 0
+       while the rule holds its selection on level 0 and a level from 1 to 3 still has work in the scanner
    * - 0x00D
      - ``OVERDUE_COUNT``
      - sweep visits that find an overdue queue, each of the events that set ``STATUS[1]``, whether the flag was
-       already set or not
+       already set or not. A visit covers one state word, the eight queues ``8k`` to ``8k + 7``, and counts once
+       however many of them are overdue.
 
-A read returns the count as it stood before the core took the read, and a write is answered with status 0 and
-changes nothing. The level counts are complete once the cells that list the entries have left, so after the
-update stream has stopped and the last cell has been sent, ``LEVELn_COUNT`` equals the entries of level ``n`` in
-the cells sent since the last core reset, modulo 2^32. A forced entry also counts in ``LEVEL0_COUNT`` once it is
-packed. In the other designs the
-six addresses read as zero with status 2.
+A read returns the count as it stood before the core took the read. A write is answered with status 0 and read
+data 0 and changes nothing. In the other designs the six addresses read as zero with status 2.
+
+The level counts are complete once the cells that list the entries have left. In port terms, a read counts every
+entry of every cell whose first beat left after the last core reset and before the request's last word reached
+the node, and no entry packed after the response's first word has left. So with the update stream stopped and the
+last cell sent, ``LEVELn_COUNT`` equals the entries of level ``n`` in the cells numbered from sequence number 0
+after the last core reset, modulo 2^32. A cell whose first beat was already offered when the reset came keeps its
+old sequence number and is sent after the release, and its entries are not in the counts. In traffic the four reads
+and a read of ``ENTRY_COUNT`` are taken at different times, so their sum is exact only with the block quiet.
+
+Whether a level from 1 to 3 still has work is the scanner's view: marks held in its words or shown by the summary
+of its bitmaps, including a mark withdrawn by a level change that the scanner has not yet read back. The ports show
+marks and cells only, so a testbench can bound ``FORCED_COUNT`` but not predict it: it is at most
+``LEVEL0_COUNT`` plus the one level 0 entry that may wait between the scanner and the packer, and it stays 0 while
+level 0 never waits behind higher levels. A forced entry also counts in ``LEVEL0_COUNT`` once it is packed.
 
 12K derivative
 --------------
@@ -565,6 +589,10 @@ The numbers of the sections above scale with the queue count:
    * - sweep words below which a tick sets ``STATUS.tick_early``
      - 2048
      - 1536
+   * - tick spacing that never sets ``STATUS.tick_early`` with the sweep in every eighth slot, and the spacing
+       that sets it in one phase of eight
+     - 16,385 and 16,384 cycles
+     - 12,289 and 12,288 cycles
    * - sweep pass, normally and at most
      - 16,384 and 21,846 cycles
      - 12,288 and 16,384 cycles

@@ -175,11 +175,12 @@ count ``swept_words`` and its flag ``pass_done``. Each sweep grant after that ed
 2048th grant sets ``pass_done``. The next tick, sampled on edge T', sets ``tick_early`` on edge T' + 1 if
 ``pass_done`` is still clear. The clear on T + 1 takes priority over a grant on that edge, and the flag is judged
 on T' + 1 from the count before that edge, so the window of the tick on T' is the grants on edges T + 2 to T'. The
-grant on an edge that advances the epoch counts for neither epoch. It still carries the old epoch, and a tick on the
-edge before it cannot see it. After a core reset ``pass_done`` starts set, so the first tick never sets the flag.
-With the sweep in every eighth slot, ticks 8 x 2048 = 16,384 cycles apart leave 2047 grants in the window when the
-grants fall on the edges that advance the epoch, one phase in eight, and 2048 in the other seven. So 16,385 cycles
-is the least spacing that never sets the flag. The interface gives the window in port terms, with an example.
+grant on an edge that advances the epoch counts for neither epoch: it comes too late for the tick that ends the old
+one, and the clear on that edge drops it from the new count. After a core reset ``pass_done`` starts set, so the
+first tick never sets the flag. With the sweep in every eighth slot, ticks 8 x 2048 = 16,384 cycles apart leave
+2047 grants in the window when the grants fall on the edges that advance the epoch, one phase in eight, and 2048 in
+the other seven. So 16,385 cycles is the least spacing that never sets the flag. The 12K derivative counts to 1,536
+in the same window (see its section). The interface gives the window in port terms, with an example.
 
 Scanner
 -------
@@ -1485,12 +1486,16 @@ The ECO
 
 The counters are synthesized alone, with A0's libraries, cell restrictions, clock gate and register settings and a
 constraint file for the module's boundary (``constraints/c0/crq_level_counters.sdc``), so their cells are what A0's
-synthesis would make of them. Each instance and net takes the prefix ``u_regs.u_level_counters.``, which gives the
-registers the names that a synthesis of the whole C0 RTL gives them. ``make c0-synth`` makes that whole netlist too,
-as the reference of the equivalence check and of sign-off's synthesis figures.
+synthesis would make of them. That file asks for a 600 ps clock: at the block's 1,111 ps synthesis built each
+32-bit increment as a ripple of 28 gates, which took 1.2 ns once its cells were spread among B1's. Each instance
+and net takes the prefix ``u_regs.u_level_counters.``, and each register takes the name that a synthesis of the
+whole C0 RTL gives it. ``make c0-synth`` makes that whole netlist too, as the reference of the equivalence check
+and of sign-off's synthesis figures.
 
 ``flow/crq/eco_c0.tcl`` starts from B1's routed database and finds every B1 object by query. Each input of the
-module is joined to a B1 net:
+module is joined to a B1 net through a new buffer or inverter placed beside that net's driver, so that the B1 net
+gains one small input and the wire to the counters hangs on the new cell. In the first trials, taps that branched
+off existing copies slowed B1's read paths by up to 50 ps.
 
 .. list-table::
    :header-rows: 1
@@ -1499,11 +1504,14 @@ module is joined to a B1 net:
    * - input
      - B1 net
    * - ``clk``
-     - the nearest leaf net of the core clock tree
+     - the nearest leaf net of the core clock tree: a net of ``clk``'s tree after its last buffer and before any
+       clock gate
    * - ``reset_core``
-     - the nearest copy of the core reset of the same polarity, through B1's buffers and inverters
+     - the copy of the ``reset_core`` register's output, through B1's buffers and inverters and of the true
+       polarity, with the most setup slack
    * - ``scan_en``
-     - the test enable net of B1's inferred clock gates
+     - the nearest net of the ``scan_en`` port's buffer tree (a net whose driver traces back to the port through
+       buffers only, so never ``eco3.gate_enable``)
    * - ``entry_packed``, ``entry_level[1:0]``
      - the QN nets of ``u_packer.entry_packed`` and ``u_scanner.entry_level``, inverted
    * - ``peel_seen``, ``overdue_seen``
@@ -1515,38 +1523,60 @@ module is joined to a B1 net:
    * - ``access_live``, ``register_read``, ``register_write``
      - the kept nets of those names in ``u_regs``
 
-Where B1 has only the opposite polarity of a net, the ECO takes an existing copy of the wanted polarity
-behind B1's inverters, or adds an inverter beside the counters.
+The level of a packed entry is exact because the scanner peels only when its entry register is free
+(``!entry_valid || entry_ready``), so ``entry_level`` holds a waiting entry's level until the packer takes it, and
+``packed_level`` samples it on that edge.
 
 Placement. Every B1 instance is locked, and the fill and decap cells are removed. Each new cell starts at the mean
-position of the pins that it connects to, B1's pins first and the new cells' after a few passes, and detailed
-placement then moves only the new cells into free sites. Fill and decap cells go back into every site left free.
-No B1 cell moves, and the outline, pins and macros stay.
+position of the pins that it shares a net with, with the response registers' centre counted as one more pin, so the
+counts stay together near their reads. The tap cells are legalized beside their sources and held there. The
+global placer then spreads the other new cells by their nets over the free sites around that start, at a density
+of 0.6, with every B1 cell fixed, and detailed placement moves only the new cells. Each clock gate then stands in
+the middle of its flops. Fill and decap cells go back into every site left free. No B1 cell moves, and the outline,
+pins and macros stay.
 
-Clock and scan. The module's clock gates and its ungated flops hang on the nearest leaves of B1's core clock tree,
-and each clock gate drives its flops directly. The counters' flops become their scan twins, as the flow's flop swap makes them, take ``scan_en`` on SE, and
-join chains 0 to 7: each chain is cut between the two of its flops nearest the counters and takes 24 or 25 new
-flops, ordered by position, so the eight ``clk`` chains grow from 688 or 689 flops to 713 or 714.
+Clock. Every new clock pin, the clock gates' and the ungated flops', hangs on the nearest leaf net of the core tree.
+The clock gates are sized from ICGx1 to ICGx2, since their flops spread over several rows. Hanging the gates one
+level higher, in place of a leaf buffer, balanced the counts with their neighbours but moved B1's leaves under
+those nets by up to 35 ps, so the gates stay on the leaves, and their flops are clocked about 45 ps after their
+neighbours.
 
-Routing. The new nets, the moved D pins' nets and every tapped net are routed again by the incremental global
+Scan. The counters' flops become their scan twins, as the flow's flop swap makes them, and take ``scan_en`` on SE
+from the nearest copy. The new flops are cut into eight strips from west to east, each ordered south to north, and
+each strip goes into one of chains 0 to 7, in front of the chain flop nearest its end, behind any hold buffers that
+feed that flop. A flop whose scan input comes through B0's gated inputs (``eco1.select0_si``) is never a place to
+cut. A new buffer beside the cut takes the strip, since the net at the cut is the functional output of a B1 flop.
+Each chain takes 25 flops, so the eight ``clk`` chains grow from 688 or 689 flops, as the ECO counts them through
+the port buffers, B0's gated inputs and the repair's inverter pairs, to 713 or 714. The cuts and their distances
+are in the ECO's log and the run record.
+
+Routing and repair. The new nets and every net that gained or lost a pin are routed again by the incremental global
 route and the detailed router, with B1's other wires in place. The router may push neighbouring wires aside, so the
-masks of M2 and above change near the counters, and M1 changes where the new cells stand. Hold and slew are
-repaired on the new nets only, with B1's cells held as they are, and the block is filled again.
+masks of M2 and above change near the counters, and M1 changes where the new cells stand. Setup and slew are
+repaired at placement on the new cells and nets only. ``flow/crq/eco_c0_fix.tcl`` then repairs hold on the routed
+database with every B1 cell held (repairs may add buffers but size or move no B1 cell). It brings every endpoint to
+the flow's margin of 5 ps, and the endpoints of the counters to 30 ps, repairing for the second margin only nets
+that a new cell drives or that end on a new flop's D or SI pin. The flow reads one set of extracted wires at both
+corners, and sign-off's fast corner, with its own minimum-RC extraction, read 43 ps less hold on a counter's scan
+input than the flow did (run so-c0-p1). The block is then filled again and routed once more for the decaps' M1.
 
 Size and timing
 ~~~~~~~~~~~~~~~
 
 The counters take 200 flops (six counts, ``packed_level``, ``override_seen``, ``pending_seen``, ``reset_seen`` and
-``forced_peel``),
-the incrementers and the read selection, and up to 25 tap inverters. Their synthesis gave 969 cells with 30 clock
-gates (it gates each count in groups), and the scan multiplexer inputs take 37 gates more, against B1's 43,369
-instances without fill (run c0-1).
+``forced_peel``), the incrementers, the read selection and 30 clock gates. Their synthesis gave 933 cells at the
+600 ps constraint, the taps take 29 buffers and inverters, the scan multiplexer inputs 37 gates and the scan cuts
+8 buffers. The cells added in all, with the repairs' buffers, and their share of the block are given in the run
+record, against B1's 43,369 instances without fill.
 
 Every tap is a register's output, a kept net of the access state machine, ``eco1.override`` (two gates after the
-run counter's spare flops) or a ``pending`` net. Each ``pending`` net gains one flop's D pin and nothing else,
-ahead of the select's priority logic. The peel loop itself (``level_select`` to ``peel_any``) and the
-packer's offset and close loop are not touched, since ``peel_seen``, ``entry_level`` and ``entry_packed`` are taken
-at their flops' outputs. Each count's own path is an increment of 32 bits, about 350 ps at SS. The read path adds no gate between B1's
-answer and the response registers: its take reaches the SE pins from ``access_live`` through the counters'
-decode and one OR gate, and the count reaches the SI pins through the counters' selection and one AO22 gate. The new clock gates add about 40 ps to their flops' clock, which helps setup from the taps and costs hold,
-so the taps that reach a count through one or two gates take hold buffers where the fast corner needs them.
+run counter's spare flops) or a ``pending`` net, and each gains one buffer input. Each ``pending`` net is read by
+its tap buffer and a flop of the counters only, ahead of the select's priority logic. The peel loop itself
+(``level_select`` to ``peel_any``) and the packer's offset and close loop are not touched, since ``peel_seen``,
+``entry_level`` and ``entry_packed`` are taken at their flops' outputs. The read path adds no gate between B1's
+answer and the response registers: its take reaches the SE pins from ``access_live`` through the counters' decode
+and one OR gate, and the count reaches the SI pins through the counters' selection and one AO22 gate. The new
+clock gates put their flops after their neighbours, which helps setup from the taps and costs hold, so hold
+buffers sit on the counters' scan inputs and on the taps' short paths. The power of about 1,000 small cells, most
+of them clocked only on an event, is well under 0.1 mW against B1's 46.4 mW, and the static drop stays at B1's.
+The run record gives the power, the drop and the decap area removed and put back.

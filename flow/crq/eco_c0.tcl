@@ -573,6 +573,7 @@ foreach inst $new_flops {
 set flop_points [lsort -real -index 0 $flop_points]
 set total [llength $flop_points]
 set taken_chains {}
+set scan_cuts {}
 for {set strip 0} {$strip < $clk_chains} {incr strip} {
   set members [lsort -real -index 1 \
     [lrange $flop_points [expr {$strip * $total / $clk_chains}] [expr {($strip + 1) * $total / $clk_chains - 1}]]]
@@ -593,8 +594,18 @@ for {set strip 0} {$strip < $clk_chains} {incr strip} {
   }
   lassign $best chain to
   lappend taken_chains $chain
+  # The cut's net is the functional output of a B1 flop, so a buffer beside the cut takes the new segment
   set to_si [$to findITerm SI]
-  set previous_net [$to_si getNet]
+  set cut [odb::dbInst_create $block [$db findMaster $buffer_master] "scan_cut_c0_$chain"]
+  [$cut findITerm A] connect [$to_si getNet]
+  set previous_net [odb::dbNet_create $block "scan_cut_c0_${chain}_net"]
+  [$cut findITerm Y] connect $previous_net
+  lassign [inst_centre $to] cut_x cut_y
+  $cut setLocation $cut_x $cut_y
+  $cut setPlacementStatus PLACED
+  lappend new_insts $cut
+  lappend scan_cuts $cut
+  touch [$to_si getNet]
   touch $previous_net
   foreach entry $members {
     set inst [lindex $entry 2]
