@@ -116,16 +116,57 @@ stage's clock gate is longer: the cell port's pins stand 39 to 89 um up the east
 Mutants and coverage
 --------------------
 
-Two of the 30 mutants over all modules survive, none of the 20 in control logic. Number 4 is A0's survivor 4, the
-sweep term of the state write enable stuck at 1 (``lane_sweep_mark != 8'd0`` in ``u_state_pipe.p3_write``), which
-writes back an unchanged word and which no port shows. In A0 the testbench's own build kills it at the register
-file wrapper, where sign-off's bench may not reach; that was not rerun on the derivative's RTL. Number 5 is new: bit 8 of the constant 1,535
-inverted in the sweep's pass compare (``swept_words == 11'(STATE_WORDS - 1)``), so the pass ends after 1,280
-words. A tick between 1,280 and 1,535 sweep words would then not set ``STATUS.tick_early``. No run ticks in that
-window: the testbench sets ``tick_early`` with two ticks while the sweep is off, so no sweep word is granted
-between them, and a run aimed at the window would be a new case beyond what this release may add to the testbench
-(review row J5 leaves the window's edges unspecified too). It stays a listed
-survivor. Coverage leaves 12 lines and 7 branches, in ``crq_regs`` among others, as for A0.
+In run so-12k-1 two of the 30 mutants over all modules survived, none of the 20 in control logic. Number 4 is A0's
+survivor 4, the sweep term of the state write enable stuck at 1 (``lane_sweep_mark != 8'd0`` in
+``u_state_pipe.p3_write``), which writes back an unchanged word and which no port shows. Number 5 was new: bit 8 of
+the constant 1,535 inverted in the sweep's pass compare (``swept_words == 11'(STATE_WORDS - 1)``), so the pass ends
+after 1,280 words and a tick after 1,280 to 1,535 words does not set ``STATUS.tick_early``. No run of that
+testbench ticked in that window, since it set ``tick_early`` only with two ticks while the sweep was off. Coverage
+leaves 12 lines and 7 branches, in ``crq_regs`` among others, as for A0.
+
+The ``epochs`` run now ends with ticks aimed at the sweep's grants (review row J5), after its summary line, so its
+earlier lines are unchanged. A window of 1,535 words with grants on both edges that advance the epoch must set the
+flag, so mutant 5 fails the run. Run mu-12k-1 is the mutants check alone with that testbench,
+``signoff run signoff/crq_12k.toml --only mutants -j 4``, on the RTL of so-12k-1 (``build/12k/source`` from the
+patch of commit df55130; the check drops assertions, so the whole-word assertions of review row J2 make no
+difference). It took 193 s on four cores and caught mutant 5 in ``test=epochs,seed=8,revision=B0,queues=12288``:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 193 s
+           note: survivor 4 (all): .../12k/source/rtl/crq_state_pipe.sv:271: 'lane_sweep_mark != 8'd0' stuck at 1
+           in 'level_change || profile_change || lane_sweep_mark != 8'd0', in the logic of u_state_pipe.p3_write
+
+.. list-table:: Mutants of the 12K derivative
+   :header-rows: 1
+
+   * - run
+     - over all modules
+     - in control logic
+     - survivors
+   * - so-12k-1
+     - 28 of 30
+     - 20 of 20
+     - 4 and 5
+   * - mu-12k-1
+     - 29 of 30 (one more proved equivalent)
+     - 20 of 20
+     - 4
+
+Survivor 4 dies in the testbench's own build, as in A0. There the probes check at the register file wrapper of
+every state bank that an update accepted on edge A writes its bank on edge A + 5 exactly when it changes the
+queue's level. ``make 12k-bench-derivative-selftest`` applies the patch of A0's bad case (every operation writes
+its word back, which is mutant 4) to the derivative's state pipeline and runs ``stalls`` at 12,288 queues with the
+probes in the four-state simulator. The run fails from the first update that keeps its level:
+
+.. code-block:: text
+
+   ERROR 1 at cycle 295: state banks 0000000000000010 written on edge 296 for queue 1655, accepted on edge 291,
+   which keeps its level
+   BENCH FAIL: 31 errors, stopped early
+
+Sign-off's bench may not reach the wrapper, so number 4 stays a listed survivor of the sign-off report. Coverage
+was not rerun with the longer ``epochs`` run.
 
 Left out or estimated
 ---------------------

@@ -662,4 +662,15 @@ commit 5d417ab took the last of them.
      - 5,312.7 / 5,312.7 / 5,312.7 / 5,381.0 / 5,288.3 / 4,953.7
      - as recorded
      - :doc:`signoff`
+   * - mu-12k-1
+     - 69e4da0 and the tick window of the epochs run (RTL of so-12k-1)
+     - sign-off, mutants check alone: 29 of 30 and 20 of 20, survivor 4 named in the record
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`12k-signoff`
 
