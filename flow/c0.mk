@@ -125,3 +125,257 @@ bench-c0-cases: $(TB_BUILD)/runs.txt $(TB_BUILD)/files.f
 
 c0-%: c0-rtl $(C0_PNR_DIR)/6_final.odb
 	@$(C0_MAKE) $*
+
+# Own checks
+# The checks of A0's layout and B1's own checks on C0's routed block, with B1's layout settings (A0's). The
+# ECO's results, B1's and A0's are taken as they stand: a missing file fails the check, and no target here
+# names them as prerequisites, since that would let make run the ECO or synthesis again.
+C0_CHECKS     = $(C0_BUILD)/checks
+C0_CHECK_ENV  = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT=a0 CHECK_SETTINGS=flow/crq/setup.tcl \
+                CHECK_TARGETS=scripts/targets_a0.tcl CHECK_FLOORPLAN_DEF=$(PNR_DIR)/1_floorplan.def
+
+C0_OWN_CHECKS      = c0-check-final c0-slvt-share c0-feed-check c0-scan-shift c0-x-reset c0-cell-out \
+                     c0-cell-port-reset
+C0_OWN_CHECK_CASES = $(addsuffix -cases,$(C0_OWN_CHECKS))
+
+.PHONY: $(C0_OWN_CHECKS) $(C0_OWN_CHECK_CASES) c0-own-checks c0-own-checks-cases c0-spares c0-spares-cases \
+        c0-masks c0-masks-cases c0-checks
+
+# c0_inputs: files that must be there
+define c0_inputs
+	@for file in $(1); do \
+	  test -s $$file || { echo "$$file is missing, so the check cannot run"; exit 1; }; \
+	done
+endef
+
+c0-own-checks: $(C0_OWN_CHECKS)
+c0-own-checks-cases: $(C0_OWN_CHECK_CASES)
+c0-checks: c0-spares c0-spares-cases c0-masks c0-masks-cases c0-own-checks c0-own-checks-cases
+
+# Floorplan and scan targets on the routed block
+# The utilization is taken at A0's floorplan, which B0, B1 and C0 keep.
+c0-check-final:
+	$(call c0_inputs,$(C0_PNR_DIR)/final.def $(PNR_DIR)/1_floorplan.def)
+	@mkdir -p $(C0_CHECKS)/floorplan
+	@$(C0_CHECK_ENV) CHECK_PLACED_DEF=$(C0_PNR_DIR)/final.def $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(C0_CHECKS)/floorplan/final.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|check_floorplan)' $(C0_CHECKS)/floorplan/final.log; exit $$status
+
+# A0's bad floorplans, and edits of C0's routed DEF that must fail with the text of their "Fails with" line
+C0_FLOORPLAN_EDITS ?= $(sort $(wildcard tests/cases/floorplan_c0/*.sed))
+
+c0-check-final-cases:
+	$(call c0_inputs,$(C0_PNR_DIR)/final.def $(PNR_DIR)/1_floorplan.def $(C0_FLOORPLAN_EDITS))
+	@$(MAKE) --no-print-directory check-floorplan-cases BUILD=$(C0_CHECKS)/floorplan
+	@for edit in $(C0_FLOORPLAN_EDITS); do \
+	  name=$$(basename $$edit .sed); copy=$(C0_CHECKS)/floorplan/$$name.def; \
+	  sed -f $$edit $(C0_PNR_DIR)/final.def > $$copy; \
+	  if cmp -s $(C0_PNR_DIR)/final.def $$copy; then echo "$$edit: changed nothing"; exit 1; fi; \
+	  expected=$$(sed -n 's/^# Fails with: //p' $$edit); \
+	  test -n "$$expected" || { echo "$$edit: no 'Fails with' line"; exit 1; }; \
+	  $(C0_CHECK_ENV) CHECK_PLACED_DEF=$$copy $(OPENROAD) scripts/check_floorplan.tcl > $$copy.log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|check_floorplan)' $$copy.log | cut -c1-300; \
+	  if [ $$status -eq 0 ]; then echo "$$edit: passed, but must fail"; exit 1; fi; \
+	  if ! grep -qF "$$expected" $$copy.log; then echo "$$edit: failed, but without '$$expected'"; exit 1; fi; \
+	  echo "$$edit: failed as it must (exit $$status)"; \
+	  rm -f $$copy; \
+	done
+
+# SLVT share of the routed block's cells
+c0-slvt-share:
+	$(call c0_inputs,$(C0_PNR_DIR)/final.v)
+	@mkdir -p $(C0_CHECKS)
+	$(PYTHON) scripts/count_cells.py $(C0_PNR_DIR)/final.v --top crq --max-slvt $(MAX_SLVT_PCT) -o $(C0_CHECKS)/final_cells.txt
+
+# A0's netlist cases, and C0's netlist with every RVT cell made SLVT
+c0-slvt-share-cases:
+	$(call c0_inputs,$(C0_PNR_DIR)/final.v)
+	@$(MAKE) --no-print-directory slvt-share-cases BUILD=$(C0_BUILD)
+	@sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $(C0_PNR_DIR)/final.v > $(C0_CHECKS)/all_slvt.v
+	@if $(PYTHON) scripts/count_cells.py $(C0_CHECKS)/all_slvt.v --top crq --max-slvt $(MAX_SLVT_PCT) \
+	     -o $(C0_CHECKS)/all_slvt.txt > $(C0_CHECKS)/all_slvt.log 2>&1; then \
+	  echo "C0 netlist made SLVT: passed, but must fail"; exit 1; \
+	elif ! grep -qF 'SLVT share' $(C0_CHECKS)/all_slvt.log; then \
+	  cat $(C0_CHECKS)/all_slvt.log; echo "C0 netlist made SLVT: failed, but not on the SLVT share"; exit 1; \
+	else echo "C0 netlist made SLVT: failed as it must ($$(grep -m 1 'SLVT share' $(C0_CHECKS)/all_slvt.log))"; fi
+	@rm -f $(C0_CHECKS)/all_slvt.v
+
+# Feed points of the routed block's supply pins against B1's feed file, which is A0's
+C0_FEED_POINTS = $(C0_CHECKS)/feed/feed_points.tsv
+
+c0-feed-check:
+	$(call c0_inputs,$(C0_PNR_DIR)/final.def)
+	@mkdir -p $(C0_CHECKS)/feed
+	$(PYTHON) scripts/def_feed_points.py $(C0_PNR_DIR)/final.def -o $(C0_FEED_POINTS)
+	@$(MAKE) --no-print-directory feed-check FEED_POINTS=$(C0_FEED_POINTS) FEED_CONFIG=signoff/crq_feed.toml \
+	  CHECK_DIR=$(C0_CHECKS)
+
+# A0's cases, and a copy of C0's routed DEF with one supply pin moved
+c0-feed-check-cases: c0-feed-check
+	@$(MAKE) --no-print-directory feed-check-cases FEED_POINTS=$(C0_FEED_POINTS) FEED_CONFIG=signoff/crq_feed.toml \
+	  CHECK_DIR=$(C0_CHECKS)
+	@sed -f tests/cases/feed/supply_pin_moved.sed $(C0_PNR_DIR)/final.def > $(C0_CHECKS)/feed/supply_pin_moved.def
+	@if cmp -s $(C0_PNR_DIR)/final.def $(C0_CHECKS)/feed/supply_pin_moved.def; then \
+	  echo "tests/cases/feed/supply_pin_moved.sed: changed nothing"; exit 1; fi
+	@$(PYTHON) scripts/def_feed_points.py $(C0_CHECKS)/feed/supply_pin_moved.def -o $(C0_CHECKS)/feed/supply_pin_moved.tsv
+	@if $(MAKE) --no-print-directory feed-check FEED_POINTS=$(C0_CHECKS)/feed/supply_pin_moved.tsv \
+	     FEED_CONFIG=signoff/crq_feed.toml CHECK_DIR=$(C0_CHECKS)/feed/supply_pin_moved \
+	     > $(C0_CHECKS)/feed/supply_pin_moved.log 2>&1; then \
+	  echo "tests/cases/feed/supply_pin_moved.sed: passed, but must fail"; exit 1; \
+	else echo "tests/cases/feed/supply_pin_moved.sed: failed as it must"; fi
+	@rm -f $(C0_CHECKS)/feed/supply_pin_moved.def
+
+# Scan shift through every chain, at C0's chain lengths: the eight clk chains 713 or 714 flops, and the
+# ring_clk chain 105 as in B1
+C0_CLK_CHAIN_LENGTHS = 713 714
+C0_RING_CHAIN_LENGTH = 105
+
+# c0_chain_lengths: log of the scan shift
+c0_chain_lengths = awk -v lengths='$(C0_CLK_CHAIN_LENGTHS)' -v ring=$(C0_RING_CHAIN_LENGTH) ' \
+	  $$1 ~ /^[0-9]+$$/ && $$2 ~ /^(ring_)?clk$$/ { \
+	    chains++; wanted = ($$2 == "clk") ? lengths : ring; \
+	    if (index(" " wanted " ", " " $$3 " ") == 0) { print "chain " $$1 " on " $$2 " has " $$3 " flops, not " wanted; bad = 1 } } \
+	  END { if (chains != 9) { print chains + 0 " chains listed, not 9"; bad = 1 } \
+	        if (!bad) print "chain lengths as C0 has them: clk $(C0_CLK_CHAIN_LENGTHS), ring_clk $(C0_RING_CHAIN_LENGTH)"; \
+	        exit bad }' $(1)
+
+c0-scan-shift:
+	$(call c0_inputs,$(C0_PNR_DIR)/final.v)
+	@mkdir -p $(C0_CHECKS)/scan
+	$(SCAN_SHIFT) --work $(C0_CHECKS)/scan $(C0_PNR_DIR)/final.v > $(C0_CHECKS)/scan/shift.log 2>&1; status=$$?; \
+	  cat $(C0_CHECKS)/scan/shift.log; exit $$status
+	@$(call c0_chain_lengths,$(C0_CHECKS)/scan/shift.log)
+
+# A0's and B0's scan cases and C0's own must fail on C0's netlist, and B1's netlist must fail C0's lengths
+C0_SCAN_CASES ?= $(sort $(wildcard tests/cases/scan/*.sed tests/cases/scan_b0/*.sed tests/cases/scan_c0/*.sed))
+
+c0-scan-shift-cases:
+	$(call c0_inputs,$(C0_PNR_DIR)/final.v $(B1_PNR_DIR)/final.v $(C0_SCAN_CASES))
+	@mkdir -p $(C0_CHECKS)/cases
+	@for case in $(C0_SCAN_CASES); do \
+	  name=$$(basename $$(dirname $$case))_$$(basename $$case .sed); copy=$(C0_CHECKS)/cases/$$name.v; \
+	  sed -f $$case $(C0_PNR_DIR)/final.v > $$copy; \
+	  if cmp -s $$copy $(C0_PNR_DIR)/final.v; then echo "$$case: changed nothing"; exit 1; fi; \
+	  if $(SCAN_SHIFT) --work $(C0_CHECKS)/cases/scan_$$name $$copy > $$copy.log 2>&1; then \
+	    echo "$$case: passed, but must fail"; exit 1; \
+	  else echo "$$case: failed as it must ($$(grep -m 1 'fault:' $$copy.log | sed 's/^ *//' | cut -c1-200))"; fi; \
+	  rm -f $$copy; \
+	done
+	@$(SCAN_SHIFT) --work $(C0_CHECKS)/cases/scan_b1 $(B1_PNR_DIR)/final.v > $(C0_CHECKS)/cases/scan_b1.log 2>&1 \
+	  || { tail -n 12 $(C0_CHECKS)/cases/scan_b1.log; echo "B1's netlist failed the scan shift itself"; exit 1; }
+	@if $(call c0_chain_lengths,$(C0_CHECKS)/cases/scan_b1.log) > $(C0_CHECKS)/cases/scan_b1_lengths.log; then \
+	  echo "B1's chain lengths: passed, but must fail"; exit 1; \
+	else echo "B1's chain lengths: failed as they must ($$(head -n 1 $(C0_CHECKS)/cases/scan_b1_lengths.log))"; fi
+
+# Unknown values after each reset, on the routed netlist and the RTL
+c0-x-reset: c0-rtl
+	$(call c0_inputs,$(C0_PNR_DIR)/final.v)
+	$(X_NETLIST) --work $(C0_CHECKS)/xreset --netlist $(C0_PNR_DIR)/final.v
+	$(X_RTL) --work $(C0_CHECKS)/xreset_rtl --rtl $(C0_RTL)
+
+C0_XRESET_NETLIST = $(C0_CHECKS)/cases/cell_valid_netlist.v
+C0_XRESET_RTL     = $(C0_CHECKS)/cases/rtl/crq_cell_out.sv
+
+c0-x-reset-cases: c0-rtl
+	$(call c0_inputs,$(C0_PNR_DIR)/final.v)
+	@mkdir -p $(C0_CHECKS)/cases/rtl
+	sed -f tests/cases/xreset/cell_valid_netlist.sed $(C0_PNR_DIR)/final.v > $(C0_XRESET_NETLIST)
+	$(call expect_failure,tests/cases/xreset/cell_valid_netlist.sed,$(C0_PNR_DIR)/final.v,$(C0_XRESET_NETLIST),\
+	  $(X_NETLIST) --work $(C0_CHECKS)/cases/xreset_netlist --netlist $(C0_XRESET_NETLIST))
+	@rm -f $(C0_XRESET_NETLIST)
+	sed -f tests/cases/xreset/cell_valid_rtl.sed $(C0_CELL_OUT) > $(C0_XRESET_RTL)
+	$(call expect_failure,tests/cases/xreset/cell_valid_rtl.sed,$(C0_CELL_OUT),$(C0_XRESET_RTL),\
+	  $(X_RTL) --work $(C0_CHECKS)/cases/xreset_rtl --rtl $(patsubst $(C0_CELL_OUT),$(C0_XRESET_RTL),$(C0_RTL)))
+
+# The cell output stage's unit testbench, on C0's stage and on C0's stage without the fix
+C0_UNFIXED_RTL      = $(patsubst $(C0_CELL_OUT),$(C0_CHECKS)/cases/unfixed/crq_cell_out.sv,$(C0_RTL))
+C0_UNFIXED_CELL_OUT = $(C0_CHECKS)/cases/unfixed/crq_cell_out.sv
+
+c0-cell-out: c0-rtl
+	$(call cell_out_runs,$(C0_CELL_OUT),$(C0_CHECKS)/cell_out,UNIT PASS)
+
+c0-cell-out-cases: $(C0_UNFIXED_CELL_OUT)
+	$(call cell_out_runs,$(C0_UNFIXED_CELL_OUT),$(C0_CHECKS)/cases/cell_out_unfixed,UNIT FAIL)
+
+$(C0_UNFIXED_CELL_OUT): c0-rtl
+	@mkdir -p $(@D)
+	@cp $(C0_CELL_OUT) $@
+	@patch -R --fuzz=0 --no-backup-if-mismatch -d $(@D) $(@F) < $(B1_FIX) > $(@D)/patch.log \
+	  || { cat $(@D)/patch.log; echo "$(B1_FIX) does not come off C0's stage"; rm -f $@; exit 1; }
+
+# Core reset at the cell port, on C0's RTL and routed netlist
+c0-cell-port-reset: c0-rtl
+	$(call c0_inputs,$(C0_PNR_DIR)/final.v)
+	$(CELL_PORT_RESET) --sim '$(SIM) $(SIM_RTL_OPTIONS)' --work $(C0_CHECKS)/cell_port/rtl --expect pass --rtl $(C0_RTL)
+	$(CELL_PORT_RESET) --sim '$(SIM) $(SIM_NETLIST_OPTIONS)' --work $(C0_CHECKS)/cell_port/netlist --expect pass \
+	  --netlist $(C0_PNR_DIR)/final.v
+
+# A0's RTL, C0's RTL without the fix and B0's routed netlist must fail, in group (a) at least
+c0-cell-port-reset-cases: $(C0_UNFIXED_CELL_OUT)
+	$(call c0_inputs,$(B0_PNR_DIR)/final.v)
+	@$(MAKE) --no-print-directory cell-port-reset-cases CELL_PORT_WORK=$(C0_CHECKS)/cell_port
+	$(CELL_PORT_RESET) --sim '$(SIM) $(SIM_RTL_OPTIONS)' --work $(C0_CHECKS)/cell_port/cases_unfixed --expect fail \
+	  --failing a --rtl $(C0_UNFIXED_RTL)
+	$(CELL_PORT_RESET) --sim '$(SIM) $(SIM_NETLIST_OPTIONS)' --work $(C0_CHECKS)/cell_port/cases_b0_netlist \
+	  --expect fail --failing a --netlist $(B0_PNR_DIR)/final.v
+
+# Spare use of each change against A0, and B1's bad cases and C0's own on C0's netlist
+C0_SPARE_CASES ?= $(sort $(wildcard tests/cases/spares_b1/*.sed tests/cases/spares_c0/*.sed))
+
+c0-spares:
+	$(call c0_inputs,$(PNR_DIR)/final.v $(C0_PNR_DIR)/final.v)
+	@mkdir -p $(C0_CHECKS)
+	@$(PYTHON) scripts/count_spares.py $(PNR_DIR)/final.v $(C0_PNR_DIR)/final.v > $(C0_CHECKS)/spares.txt; status=$$?; \
+	  cat $(C0_CHECKS)/spares.txt; exit $$status
+
+c0-spares-cases:
+	$(call c0_inputs,$(PNR_DIR)/final.v $(C0_PNR_DIR)/final.v)
+	@mkdir -p $(C0_CHECKS)/spares_cases
+	@test -n "$(C0_SPARE_CASES)" || { echo "c0-spares-cases: no cases"; exit 1; }
+	@for case in $(C0_SPARE_CASES); do \
+	  copy=$(C0_CHECKS)/spares_cases/$$(basename $$case .sed).v; \
+	  sed -f $$case $(C0_PNR_DIR)/final.v > $$copy; \
+	  if cmp -s $$copy $(C0_PNR_DIR)/final.v; then echo "$$case: changed nothing"; exit 1; fi; \
+	  if $(PYTHON) scripts/count_spares.py $(PNR_DIR)/final.v $$copy > $$copy.log 2>&1; then \
+	    echo "$$case: passed, but must fail"; exit 1; \
+	  else echo "$$case: failed as it must ($$(grep -m 1 '^FAIL' $$copy.log))"; fi; \
+	  rm -f $$copy; \
+	done
+
+# Masks of B1 and C0 on every layer, for the record: the layers that changed and the area that the changes
+# cover. A difference is what the ECO is for, so only a comparison that cannot be made fails.
+C0_MASKS_DIR    = $(C0_CHECKS)/masks
+C0_MASKS_A     ?= $(B1_BUILD)/final/crq.gds
+C0_MASKS_B     ?= $(C0_BUILD)/final/crq.gds
+C0_MASKS_REPORT = $(C0_MASKS_DIR)/compare.txt
+
+c0-masks:
+	$(call c0_inputs,$(C0_MASKS_A) $(C0_MASKS_B))
+	@mkdir -p $(dir $(C0_MASKS_REPORT))
+	@$(KLAYOUT_PYTHON) scripts/compare_masks.py --top crq --every-layer --threads $(MASKS_THREADS) $(C0_MASKS_A) \
+	  $(C0_MASKS_B) > $(C0_MASKS_REPORT) 2>&1; status=$$?; cat $(C0_MASKS_REPORT); test $$status -le 1
+
+# B1 against itself must report no change, against a copy with one M2 shape moved that M2 alone changed, and
+# a cut-off copy must fail the target
+C0_MASK_CASES = $(C0_MASKS_DIR)/cases
+
+c0-masks-cases:
+	$(call c0_inputs,$(C0_MASKS_A))
+	@mkdir -p $(C0_MASK_CASES)
+	@$(KLAYOUT_PYTHON) tests/cases/masks/make_cases.py $(C0_MASKS_A) $(C0_MASK_CASES) > $(C0_MASK_CASES)/make_cases.log \
+	  || { cat $(C0_MASK_CASES)/make_cases.log; echo "c0-masks-cases: the copies were not written"; exit 1; }
+	@$(MAKE) --no-print-directory c0-masks C0_MASKS_B=$(C0_MASKS_A) C0_MASKS_REPORT=$(C0_MASK_CASES)/same.txt \
+	  > /dev/null || { echo "B1 against itself: the comparison failed"; exit 1; }
+	@grep -qx 'no layer changed' $(C0_MASK_CASES)/same.txt \
+	  || { echo "B1 against itself: a change reported, see $(C0_MASK_CASES)/same.txt"; exit 1; }
+	@echo "B1 against itself: no layer changed, as it must"
+	@$(MAKE) --no-print-directory c0-masks C0_MASKS_B=$(C0_MASK_CASES)/m2_moved.gds \
+	  C0_MASKS_REPORT=$(C0_MASK_CASES)/m2_moved.txt > /dev/null || { echo "m2_moved: the comparison failed"; exit 1; }
+	@grep -qx '1 layer changed: M2' $(C0_MASK_CASES)/m2_moved.txt \
+	  || { grep -E 'changed|touched' $(C0_MASK_CASES)/m2_moved.txt; echo "m2_moved: not reported as M2 alone"; exit 1; }
+	@echo "m2_moved: $$(grep '^area touched' $(C0_MASK_CASES)/m2_moved.txt | cut -d, -f1), M2 alone, as it must"
+	@if $(MAKE) --no-print-directory c0-masks C0_MASKS_B=$(C0_MASK_CASES)/cut_off.gds \
+	     C0_MASKS_REPORT=$(C0_MASK_CASES)/cut_off.txt > /dev/null 2>&1; then \
+	  echo "cut_off: passed, but must fail"; exit 1; \
+	else echo "cut_off: failed as it must ($$(head -n 1 $(C0_MASK_CASES)/cut_off.txt | cut -c1-120))"; fi
+	@rm -f $(C0_MASK_CASES)/*.gds

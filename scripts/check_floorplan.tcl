@@ -488,8 +488,101 @@ judge spare-clocks $faults "$spare_flops spare flops on ungated clock nets"
 
 # scan chains, traced from each scan input to its scan output
 
+# Level of a net while scan_en is high: 1, 0, or "" when it does not follow
+# from scan_en or a tie cell through buffers, inverters and OR gates
+proc shift_level {net {depth 0}} {
+  if {$net eq "NULL" || $depth > 64} {
+    return ""
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $::scan_enable_port} {
+      return 1
+    }
+  }
+  set driver ""
+  foreach candidate [$net getITerms] {
+    if {[$candidate isOutputSignal]} {
+      set driver [$candidate getInst]
+      break
+    }
+  }
+  if {$driver eq ""} {
+    return ""
+  }
+  set master [[$driver getMaster] getName]
+  set levels [dict create]
+  if {[regexp {^(BUF|HB|INV|OR|AO22)} $master]} {
+    foreach iterm [$driver getITerms] {
+      if {![$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        dict set levels [[$iterm getMTerm] getName] [shift_level [$iterm getNet] [expr {$depth + 1}]]
+      }
+    }
+  }
+  switch -glob $master {
+    TIELO* { return 0 }
+    TIEHI* { return 1 }
+    BUF* - HB* {
+      return [expr {[dict exists $levels A] ? [dict get $levels A] : ""}]
+    }
+    INV* {
+      set level [expr {[dict exists $levels A] ? [dict get $levels A] : ""}]
+      return [expr {$level eq "" ? "" : 1 - $level}]
+    }
+    OR* {
+      return [expr {1 in [dict values $levels] ? 1 : ""}]
+    }
+    AO22* {
+      foreach {first second} {A1 A2 B1 B2} {
+        if {[dict exists $levels $first] && [dict exists $levels $second]
+            && [dict get $levels $first] eq 1 && [dict get $levels $second] eq 1} {
+          return 1
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# A change may put a gate in front of a scan input that passes the chain
+# while scan_en is high: an AND2 with scan_en, or an AO22 whose other product
+# is low in shift
+proc passes_in_shift {iterm} {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  set pin [[$iterm getMTerm] getName]
+  if {[string match AND2* $master]} {
+    set products [list [list A B]]
+  } elseif {[string match AO22* $master]} {
+    set products [list [list A1 A2] [list B1 B2]]
+  } else {
+    return 0
+  }
+  set passed 0
+  foreach product $products {
+    set index [lsearch -exact $product $pin]
+    if {$index < 0} {
+      set levels {}
+      foreach other $product {
+        set other_term [$inst findITerm $other]
+        lappend levels [expr {$other_term eq "NULL" ? "" : [shift_level [$other_term getNet]]}]
+      }
+      if {0 ni $levels} {
+        return 0
+      }
+      continue
+    }
+    set partner [$inst findITerm [lindex $product [expr {1 - $index}]]]
+    if {$partner eq "NULL" || [shift_level [$partner getNet]] ne 1} {
+      return 0
+    }
+    set passed 1
+  }
+  return $passed
+}
+
 # From a net, the next flop's SI pin or the scan output, looking through
-# buffers and inverters that repair may have put on the way
+# buffers and inverters that repair may have put on the way, and through
+# gates that pass the chain in shift
 proc next_in_chain {net port_name} {
   set level [list $net]
   for {set depth 0} {$depth < 8 && [llength $level] > 0} {incr depth} {
@@ -505,7 +598,7 @@ proc next_in_chain {net port_name} {
         set pin [[$iterm getMTerm] getName]
         if {$pin eq "SI"} {
           lappend found $iterm
-        } elseif {$pin eq "A" && ![$iterm isOutputSignal]} {
+        } elseif {![$iterm isOutputSignal] && ($pin eq "A" || [passes_in_shift $iterm])} {
           foreach out [[$iterm getInst] getITerms] {
             if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
               lappend next_level [$out getNet]
@@ -605,7 +698,8 @@ foreach inst [$block getInsts] {
   if {![dict exists $chained $inst]} {
     lappend faults "[plain_name [$inst getName]] is in no chain"
   }
-  if {[source_port_of [$inst findITerm SE]] ne $scan_enable_port} {
+  set enable [$inst findITerm SE]
+  if {[source_port_of $enable] ne $scan_enable_port && [shift_level [$enable getNet]] ne 1} {
     lappend faults "[plain_name [$inst getName]] has SE off $scan_enable_port"
   }
 }
@@ -613,7 +707,8 @@ set clock_gates 0
 foreach inst [$block getInsts] {
   if {[is_clock_gate $inst]} {
     incr clock_gates
-    if {[source_port_of [$inst findITerm SE]] ne $scan_enable_port} {
+    set enable [$inst findITerm SE]
+    if {[source_port_of $enable] ne $scan_enable_port && [shift_level [$enable getNet]] ne 1} {
       lappend faults "clock gate [plain_name [$inst getName]] has SE off $scan_enable_port"
     }
   }

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Compare two GDS files on M1 and every layer beneath it, flattened from the top cell."""
+"""Compare two GDS files on M1 and every layer beneath it, flattened from the top cell, or on every layer."""
 
 import argparse
 import collections
+import math
 import sys
 import time
 
@@ -22,6 +23,7 @@ ABOVE_M1 = {
 PURPOSES = {0: "", 2: "label", 3: "net", 4: "blockage", 251: "pin"}
 
 TILE_UM = 20.0
+CHANGE_TILE_UM = 10.0
 
 # A V1 via carries its own M1 pad, which changes with V1. Such pads count in the mask (the XOR of the merged
 # layers) but not shape for shape, so a metal-only change may move vias whose pads lie inside the unchanged M1.
@@ -33,7 +35,7 @@ class CompareError(Exception):
 
 
 def layer_name(layer, datatype):
-    base = BENEATH_M1.get(layer, f"unmapped {layer}")
+    base = BENEATH_M1.get(layer) or ABOVE_M1.get(layer, f"unmapped {layer}")
     purpose = PURPOSES.get(datatype, f"dt {datatype}")
     return f"{base} {purpose}".strip()
 
@@ -113,9 +115,9 @@ def compare_layer(sides, key, common_dbu, threads):
     if not any(present):
         return None
     if not present[1]:
-        return counts, "DIFFER: only in A", False
+        return counts, "DIFFER: only in A", False, only_side(sides[0], key)
     if not present[0]:
-        return counts, "DIFFER: only in B", False
+        return counts, "DIFFER: only in B", False, only_side(sides[1], key)
 
     notes = []
     inputs = [(top.begin_shapes_rec(layout.find_layer(*key)), scale) for layout, top, scale in sides]
@@ -133,10 +135,69 @@ def compare_layer(sides, key, common_dbu, threads):
     if labels[0] != labels[1]:
         notes.append(f"{sum(((labels[0] - labels[1]) + (labels[1] - labels[0])).values())} labels")
     if notes:
-        return counts, "DIFFER: " + ", ".join(notes), False
+        return counts, "DIFFER: " + ", ".join(notes), False, difference
     if pads[0] != pads[1]:
-        return counts, f"equal, V1 via pads {pads[0]} and {pads[1]} inside it", True
-    return counts, "equal", True
+        return counts, f"equal, V1 via pads {pads[0]} and {pads[1]} inside it", True, difference
+    return counts, "equal", True, difference
+
+
+def only_side(side, key):
+    """The shapes of a layer that only one file has, which are all of its change."""
+    layout, top, scale = side
+    region = db.Region(top.begin_shapes_rec(layout.find_layer(*key))).transformed(scale)
+    region.merge()
+    return region
+
+
+def stack_order(key):
+    stack = list(BENEATH_M1) + list(ABOVE_M1)
+    return (stack.index(key[0]) if key[0] in stack else len(stack),) + key
+
+
+def change_report(rows, changes, die, common_dbu):
+    """Each layer's XOR and the area that the changes of all layers cover together."""
+    lines = ["", "changed area by layer (XOR of the masks)"]
+    width = max(len(row[0]) for row in rows + [("layer",)])
+    lines.append(f"{'layer':<{width}}  {'gds':>7}  {'polygons':>9}  {'area um2':>11}  extent um")
+    touched = db.Region()
+    changed = []
+    for name, gds, *_ in rows:
+        difference = changes.get(gds)
+        if difference is None or difference.is_empty():
+            continue
+        box = difference.bbox().to_dtype(common_dbu)
+        lines.append(f"{name:<{width}}  {gds:>7}  {difference.count():>9}  "
+                     f"{difference.area() * common_dbu ** 2:>11.3f}  "
+                     f"({box.left:.3f}, {box.bottom:.3f}; {box.right:.3f}, {box.top:.3f})")
+        touched += difference
+        changed.append(name)
+    if not changed:
+        lines.append("no layer changed")
+        return lines
+    touched.merge()
+    box = touched.bbox().to_dtype(common_dbu)
+    die_area = die.width() * die.height()
+
+    # Tiles of the die that hold a change, for how far the change spreads
+    tiles = db.Region()
+    tiles.merged_semantics = False
+    step = round(CHANGE_TILE_UM / common_dbu)
+    for column in range(math.ceil(die.width() / CHANGE_TILE_UM)):
+        for row in range(math.ceil(die.height() / CHANGE_TILE_UM)):
+            left = round(die.left / common_dbu) + column * step
+            bottom = round(die.bottom / common_dbu) + row * step
+            tiles.insert(db.Box(left, bottom, left + step, bottom + step))
+    hit = tiles.interacting(touched).count()
+
+    lines.append("")
+    lines.append(f"{len(changed)} layer{'s' if len(changed) != 1 else ''} changed: {', '.join(changed)}")
+    lines.append(f"area touched: {touched.area() * common_dbu ** 2:.3f} um2 of changed shapes on all layers together, "
+                 f"within ({box.left:.3f}, {box.bottom:.3f}; {box.right:.3f}, {box.top:.3f}), "
+                 f"{box.width():.3f} x {box.height():.3f} um, {box.width() * box.height():.1f} um2 "
+                 f"({100 * box.width() * box.height() / die_area:.1f}% of the die)")
+    lines.append(f"tiles of {CHANGE_TILE_UM:g} x {CHANGE_TILE_UM:g} um with a change: {hit} of {tiles.count()} "
+                 f"({100 * hit / tiles.count():.1f}%)")
+    return lines
 
 
 def black_box_placements(layout, top, name):
@@ -167,6 +228,8 @@ def main():
     parser.add_argument("gds_b")
     parser.add_argument("--top", help="top cell of both files; by default the only top cell of A")
     parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--every-layer", action="store_true",
+                        help="compare M2 and above too, and report each changed layer with its area")
     args = parser.parse_args()
     start = time.time()
 
@@ -182,13 +245,17 @@ def main():
         compared = sorted((key for key in keys if key[0] not in ABOVE_M1),
                           key=lambda key: (list(BENEATH_M1).index(key[0]) if key[0] in BENEATH_M1 else 999,) + key)
         skipped = sorted(key for key in keys if key[0] in ABOVE_M1)
+        if args.every_layer:
+            compared, skipped = sorted(keys, key=stack_order), []
 
         rows = []
+        changes = {}
         for key in compared:
             result = compare_layer(sides, key, common_dbu, args.threads)
             if result is not None:
-                counts, verdict, same = result
+                counts, verdict, same, difference = result
                 rows.append((layer_name(*key), f"{key[0]}/{key[1]}", counts[0], counts[1], verdict, same))
+                changes[f"{key[0]}/{key[1]}"] = difference
 
         # Cells without layout (the register files) stand for masks that are merged
         # later, so their placements must match too
@@ -219,9 +286,13 @@ def main():
     print(f"{'layer':<{width}}  {'gds':>7}  {'shapes A':>9}  {'shapes B':>9}  result")
     for name, gds, count_a, count_b, verdict, _ in rows:
         print(f"{name:<{width}}  {gds:>7}  {count_a:>9}  {count_b:>9}  {verdict}")
-    print("\nnot compared (V1, M2 and above, text, die area): "
-          + (" ".join(f"{key[0]}/{key[1]}" for key in skipped) or "none"))
-    print(f"compared in {time.time() - start:.0f} s with {args.threads} threads\n")
+    if args.every_layer:
+        print("\n".join(change_report(rows, changes, top_a.dbbox(), common_dbu)))
+        print(f"\nevery layer compared in {time.time() - start:.0f} s with {args.threads} threads\n")
+    else:
+        print("\nnot compared (V1, M2 and above, text, die area): "
+              + (" ".join(f"{key[0]}/{key[1]}" for key in skipped) or "none"))
+        print(f"compared in {time.time() - start:.0f} s with {args.threads} threads\n")
 
     failed = sum(1 for row in rows if not row[5])
     if failed:

@@ -39,6 +39,7 @@ def main():
 
     used = {}
     faults = []
+    restitched = []
     for name, cell in sorted(spares.items()):
         before, after = a0[name][1], b0[name][1]
         if b0[name][0] != cell:
@@ -47,6 +48,12 @@ def main():
         if before == after:
             continue
         flop = "CLK" in after
+        # A later change that cuts a chain or buffers it for hold gives a spare flop a new scan input. Its data,
+        # enable and clock stay as they were, so it is still a spare.
+        changed = {pin for pin in set(before) | set(after) if before.get(pin) != after.get(pin)}
+        if flop and changed == {"SI"}:
+            restitched.append(name)
+            continue
         # A gate belongs to the change that names its output; a flop to the change whose gate drives its D pin
         net = after.get("D") if flop else after.get("Y")
         match = CHANGE.match(net or "")
@@ -63,6 +70,8 @@ def main():
         print(f"{verdict}  change {change}: {len(gates)} spare gates (at most {args.max_gates}), {len(flops)} spare flops")
         if len(gates) > args.max_gates:
             faults.append(f"change {change} uses {len(gates)} spare gates")
+    if restitched:
+        print(f"note  {len(restitched)} spare flops with a new scan input alone, still spares: {', '.join(restitched)}")
     for fault in faults:
         print(f"FAIL  {fault}")
     print("SPARES FAIL" if faults else "SPARES PASS")

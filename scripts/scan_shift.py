@@ -250,9 +250,24 @@ class Tracer:
         kind, name, inversions = self.source(net)
         return kind == "port" and name == self.scan_enable and inversions % 2 == 0
 
+    def is_disable(self, net):
+        kind, name, inversions = self.source(net)
+        return kind == "port" and name == self.scan_enable and inversions % 2 == 1
+
     def shift_gate(self, cell, pins):
-        """For an AO22 wired as AND or OR with the scan enable: the net it passes in shift, or "high"."""
-        if not base_cell(cell).startswith("AO22") or not {"A1", "A2", "B1", "B2"} <= pins.keys():
+        """For a gate wired with the scan enable: the net it passes in shift, or "high"."""
+        base = base_cell(cell)
+        if base.startswith(("AND2", "OR2")) and {"A", "B"} <= pins.keys():
+            # A later change may gate a scan input with an AND2, or take a scan enable through an OR2
+            a, b = pins["A"], pins["B"]
+            if base.startswith("OR2"):
+                return "high" if self.is_enable(a) or self.is_enable(b) else None
+            if self.is_enable(a):
+                return b
+            if self.is_enable(b):
+                return a
+            return None
+        if not base.startswith("AO22") or not {"A1", "A2", "B1", "B2"} <= pins.keys():
             return None
         a1, a2, b1, b2 = (pins[pin] for pin in ("A1", "A2", "B1", "B2"))
         if self.is_low(b1) and self.is_low(b2):
@@ -262,6 +277,11 @@ class Tracer:
                 return a2
         if a1 == a2 and b1 == b2 and (self.is_enable(a1) or self.is_enable(b1)):
             return "high"
+        # A multiplexer on the scan enable: one product takes it, the other its inverse
+        for (enable, passed), other in (((a1, a2), (b1, b2)), ((a2, a1), (b1, b2)),
+                                        ((b1, b2), (a1, a2)), ((b2, b1), (a1, a2))):
+            if self.is_enable(enable) and any(self.is_disable(net) or self.is_low(net) for net in other):
+                return passed
         return None
 
 
