@@ -379,3 +379,25 @@ c0-masks-cases:
 	  echo "cut_off: passed, but must fail"; exit 1; \
 	else echo "cut_off: failed as it must ($$(head -n 1 $(C0_MASK_CASES)/cut_off.txt | cut -c1-120))"; fi
 	@rm -f $(C0_MASK_CASES)/*.gds
+
+# Records of the ECO: the added cells over the layout, and the clock latency of the added flops at each corner
+.PHONY: c0-picture c0-sink-latency c0-sink-latency-case
+
+c0-picture: $(C0_PNR_DIR)/final.def
+	@mkdir -p runs/images
+	$(PYTHON) scripts/added_cells_picture.py $(B1_PNR_DIR)/final.def $(C0_PNR_DIR)/final.def -o runs/images/c0_added_cells.png
+
+C0_SINK_LATENCY = PLATFORM_DIR=$(PLATFORM_DIR) CHECK_SETTINGS=flow/crq/setup.tcl SINK_DB=$(C0_PNR_DIR)/6_final.odb \
+                  SINK_SPEF=$(C0_PNR_DIR)/final.spef SINK_SDC=$(SDC) THREADS=$(THREADS)
+
+c0-sink-latency: $(C0_PNR_DIR)/6_final.odb
+	@$(C0_SINK_LATENCY) SINK_CELLS=$(C0_PNR_DIR)/c0_cells.txt $(PNR) scripts/sink_latency.tcl \
+	  > $(C0_BUILD)/sink_latency.log 2>&1; status=$$?; grep -E '^(Latency|FAIL)' $(C0_BUILD)/sink_latency.log; \
+	  exit $$status
+
+# A list of added cells that names none must fail
+c0-sink-latency-case: $(C0_PNR_DIR)/6_final.odb
+	@: > $(C0_BUILD)/sink_latency_empty.txt
+	@if $(C0_SINK_LATENCY) SINK_CELLS=$(C0_BUILD)/sink_latency_empty.txt $(PNR) scripts/sink_latency.tcl \
+	     > $(C0_BUILD)/sink_latency_case.log 2>&1; then echo "an empty list passed, but must fail"; exit 1; \
+	  else echo "an empty list fails as it must: $$(grep -m 1 '^FAIL' $(C0_BUILD)/sink_latency_case.log)"; fi

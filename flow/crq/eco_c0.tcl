@@ -185,7 +185,11 @@ proc best_copy {label net inverted} {
   if {$best eq ""} {
     fail_stage "tap $label: no copy of [$net getName]"
   }
-  puts [format "ECO tap %s: %s, setup slack %.1f ps" $label [$best getName] [sta::time_sta_ui $best_slack]]
+  if {$best_slack > 1e-6} {
+    puts "ECO tap $label: [$best getName], on no timed path"
+  } else {
+    puts [format "ECO tap %s: %s, setup slack %.1f ps" $label [$best getName] [sta::time_sta_ui $best_slack]]
+  }
   return $best
 }
 
