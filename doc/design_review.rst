@@ -701,11 +701,12 @@ against the requirements and B1's run records before C0's ECO scripts were settl
        the clock gates' enables and the four ungated flops, which sit at leaf latency. Repair on new nets only cannot
        buffer a B1 net such as the cut flop's output. No gate size, slew limit, FF latency or skew is given.
      - moderate
-     - Done in part: the clock gates are sized to ICGx2, not ICGx4, and stay on leaves, because hanging them a level
-       higher moved B1's leaves by up to 35 ps. Their flops are clocked about 45 ps after their neighbours, and
-       hold is repaired on the routed block, to 30 ps on the counters' endpoints (scan inputs, the taps' paths and
-       the chain cuts), with buffers allowed on the new branches of tapped nets. No limit of new sinks on a leaf is
-       set; the run record gives the sinks per leaf, latency and skew.
+     - Done: the clock gates are sized to the macros' gate (ICGx4, LVT), stand beside the buffer of a leaf among
+       the earliest quarter, and each B1 leaf takes at most three new clock pins. Hanging them a level higher moved
+       B1's leaves by up to 35 ps, so they stay on leaves. The flow's clock report keeps skew and clock pin slew
+       within 60 ps, and hold is repaired on the routed block, to 30 ps on the counters' endpoints (scan inputs,
+       the taps' paths and the chain cuts), with buffers allowed on the new branches of tapped nets. The run
+       record gives latency and skew.
      - the run record's clock report of the new sinks at SS and FF; C0's sign-off hold at FF in func and shift
    * - K7
      - The ECO places about 900 cells, about 150 um2 (196 scan flops at about 0.3 um2 and some 700 gates at B1's mean

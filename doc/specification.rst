@@ -1535,11 +1535,13 @@ of 0.6, with every B1 cell fixed, and detailed placement moves only the new cell
 the middle of its flops. Fill and decap cells go back into every site left free. No B1 cell moves, and the outline,
 pins and macros stay.
 
-Clock. Every new clock pin, the clock gates' and the ungated flops', hangs on the nearest leaf net of the core tree.
-The clock gates are sized from ICGx1 to ICGx2, since their flops spread over several rows. Hanging the gates one
-level higher, in place of a leaf buffer, balanced the counts with their neighbours but moved B1's leaves under
-those nets by up to 35 ps, so the gates stay on the leaves, and their flops are clocked about 45 ps after their
-neighbours.
+Clock. Every new clock pin, the clock gates' and the ungated flops', hangs on a leaf net of the core tree, at
+most three on one leaf: with up to ten, B1's flops on the most loaded leaves saw 100 ps of clock slew. A clock
+gate takes the nearest leaf among the earliest quarter of the leaves at SS and moves beside that leaf's buffer, so
+that the wire to its flops hangs on the gate, and it is sized to the macros' gate, ICGx4 in LVT. A flop takes the
+nearest leaf. As ICGx2 on any leaf the gates put their flops 80 ps after B1's earliest, and as ICGx3 on the
+earlier half 74 ps, over the flow's skew limit of 60 ps. Hanging the gates one level higher, in place of a leaf
+buffer, balanced them but moved B1's leaves below by up to 35 ps.
 
 Scan. The counters' flops become their scan twins, as the flow's flop swap makes them, and take ``scan_en`` on SE
 from the nearest copy. The new flops are cut into eight strips from west to east, each ordered south to north, and
@@ -1576,7 +1578,8 @@ its tap buffer and a flop of the counters only, ahead of the select's priority l
 ``entry_level`` and ``entry_packed`` are taken at their flops' outputs. The read path adds no gate between B1's
 answer and the response registers: its take reaches the SE pins from ``access_live`` through the counters' decode
 and one OR gate, and the count reaches the SI pins through the counters' selection and one AO22 gate. The new
-clock gates put their flops after their neighbours, which helps setup from the taps and costs hold, so hold
+clock gates put their flops after their neighbours (the run record gives by how much), which helps setup from the
+taps and costs hold, so hold
 buffers sit on the counters' scan inputs and on the taps' short paths. The power of about 1,000 small cells, most
 of them clocked only on an event, is well under 0.1 mW against B1's 46.4 mW, and the static drop stays at B1's.
 The run record gives the power, the drop and the decap area removed and put back.

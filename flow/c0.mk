@@ -81,7 +81,7 @@ $(C0_PNR_DIR)/6_4_eco.odb: $(C0_PNR_DIR)/6_4_eco.sum
 	echo "C0 ECO: exit $$status after $$(( $$(date +%s) - start )) s"; \
 	test $$status -eq 0 -a -f $@
 
-$(C0_PNR_DIR)/6_final.odb: $(C0_PNR_DIR)/6_4_eco.odb flow/crq/eco_c0_fix.tcl
+$(C0_PNR_DIR)/6_final.odb: $(C0_PNR_DIR)/6_4_eco.odb flow/crq/eco_c0_fix.tcl scripts/clock_report.tcl
 	@rm -f $@
 	@echo "C0 ECO repair: flow/crq/eco_c0_fix.tcl, log in $(C0_PNR_DIR)/6_final.log"
 	@start=$$(date +%s); \

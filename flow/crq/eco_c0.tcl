@@ -81,6 +81,34 @@ proc inst_centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Leaf nets of the core clock: nets of clk's tree after its last buffer and before any clock gate that clock
+# B1's flops, with their latency at SS as B1 has it
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]] ||
+      [source_port_of $driver] ne "clk" || [clock_path_is_gated $driver]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [is_scan_flop [$iterm getInst]]} {
+      set pin [get_pins "[string map {\\ {}} [[$iterm getInst] getName]]/CLK"]
+      set latency [pin_latency $pin clk slow]
+      if {$latency eq ""} {
+        fail_stage "no arrival of clk at [get_full_name $pin]"
+      }
+      lappend leaves [list $net {*}[inst_centre [$driver getInst]] $latency]
+      break
+    }
+  }
+}
+if {[llength $leaves] == 0} {
+  fail_stage "no leaf net of clk found"
+}
+
 # B1 as it stands: every instance is held in place, and the fill goes
 set b1_insts {}
 set removed_fill 0
@@ -473,37 +501,59 @@ foreach iterm $scan_enable_sinks {
 puts "ECO: [llength $scan_enable_sinks] test enable pins on copies of scan_en"
 
 # Clock
-# Each new clock pin hangs on the nearest leaf net of the core clock tree: a net of clk's tree, after its last
-# buffer and before any clock gate, that clocks B1's flops directly. Hanging the clock gates one level higher,
-# in place of a leaf buffer, balanced the counters but moved B1's leaves under those nets by up to 35 ps.
-set leaves {}
-foreach net [$block getNets] {
-  if {![dict exists $b1_nets [$net getName]] || [$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set driver [net_driver $net]
-  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]] ||
-      [source_port_of $driver] ne "clk" || [clock_path_is_gated $driver]} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [is_scan_flop [$iterm getInst]]} {
-      lappend leaves [list $net {*}[inst_centre [$driver getInst]]]
-      break
+# Each new clock pin hangs on a leaf net of the core clock tree, at most three on one leaf, so that no B1 leaf
+# loses its edge: with up to ten, B1's flops on the most loaded leaves saw 100 ps of clock slew. A clock gate
+# goes on the nearest leaf among the earliest quarter and moves beside that leaf's buffer, so its flops, one gate
+# behind, stay within the flow's skew limit, and the wire to them hangs on the gate. A flop goes on the nearest
+# leaf. Hanging the gates one level higher, in place of a leaf buffer, moved B1's leaves below by up to 35 ps.
+set leaf_limit 3
+set sorted_latencies [lsort -real [lmap leaf $leaves {lindex $leaf 3}]]
+set early_latency [lindex $sorted_latencies [expr {[llength $sorted_latencies] / 4}]]
+set leaf_use [dict create]
+proc take_leaf {candidates x y} {
+  global leaf_use leaf_limit
+  set best ""
+  set best_distance -1
+  foreach leaf $candidates {
+    lassign $leaf net lx ly
+    if {[dict exists $leaf_use [$net getName]] && [dict get $leaf_use [$net getName]] >= $leaf_limit} {
+      continue
+    }
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
     }
   }
+  if {$best eq ""} {
+    fail_stage "no leaf of clk with room for another new clock pin"
+  }
+  dict incr leaf_use [[lindex $best 0] getName]
+  return $best
 }
-if {[llength $leaves] == 0} {
-  fail_stage "no leaf net of clk found"
-}
-set leaf_use [dict create]
+set early_leaves [lmap leaf $leaves {expr {[lindex $leaf 3] <= $early_latency ? $leaf : [continue]}}]
+set gate_sinks {}
+set flop_sinks {}
 foreach iterm $clock_sinks {
-  set best [nearest_copy $leaves {*}[inst_centre [$iterm getInst]]]
-  $iterm connect $best
-  touch $best
-  dict incr leaf_use [$best getName]
+  if {[is_clock_gate [$iterm getInst]]} {
+    lappend gate_sinks $iterm
+  } else {
+    lappend flop_sinks $iterm
+  }
 }
-puts "ECO: [llength $clock_sinks] clock pins on [dict size $leaf_use] of [llength $leaves] leaf nets of clk"
+foreach iterm [concat $gate_sinks $flop_sinks] {
+  set gate [is_clock_gate [$iterm getInst]]
+  lassign [take_leaf [expr {$gate ? $early_leaves : $leaves}] {*}[inst_centre [$iterm getInst]]] net lx ly
+  $iterm connect $net
+  touch $net
+  if {$gate} {
+    [$iterm getInst] setLocation [expr {round($lx)}] [expr {round($ly)}]
+  }
+}
+detailed_placement
+check_placement -verbose
+puts [format "ECO: %d clock pins on %d of %d leaf nets of clk, clock gates on leaves up to %.1f ps at SS" \
+  [llength $clock_sinks] [dict size $leaf_use] [llength $leaves] $early_latency]
 foreach inst $new_insts {
   if {[is_clock_gate $inst]} {
     set gated [[$inst findITerm GCLK] getNet]
@@ -632,11 +682,11 @@ write_db $pnr_dir/6_1_wired.odb
 
 # Setup, hold and slew on the new nets only
 # B1's cells and untouched nets are held as they are, so repairs size and buffer only the counters' cells and
-# nets and the tapped nets' new branches. The counters' clock gates drive flops spread over several rows, so they
-# start one size up.
+# nets and the tapped nets' new branches. The counters' clock gates stand beside their leaf buffers, away from
+# their flops, so they take the macros' gate (ICGx4, LVT): as ICGx3 their flops came 74 ps after B1's earliest.
 foreach inst $new_insts {
   if {[is_clock_gate $inst]} {
-    $inst swapMaster [$db findMaster [regsub {ICGx1_} [[$inst getMaster] getName] {ICGx2_}]]
+    $inst swapMaster [$db findMaster $macro_clock_gate_master]
   }
 }
 foreach inst $b1_insts {

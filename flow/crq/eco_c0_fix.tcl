@@ -115,6 +115,7 @@ if {$setup_slack < 0} {
 c0_hold_round func $pnr_dir/6_5_func_drc.rpt
 extract_for_corners $pnr_dir/6_5_func.spef
 report_corner_timing repaired_c0
+source $script_dir/../../scripts/clock_report.tcl
 
 # Shift
 set_mode shift
