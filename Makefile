@@ -13,13 +13,14 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 .PHONY: all early function function-bench ci signoff own-checks clean
 
-all: gds b0-gds b1-gds compact-gds fast-gds 12k-gds
+all: gds b0-gds b1-gds compact-gds fast-gds 12k-gds c0-gds
 	@$(MAKE) --no-print-directory views
 	@$(MAKE) --no-print-directory b0-views
 	@$(MAKE) --no-print-directory b1-views
 	@$(MAKE) --no-print-directory compact-views
 	@$(MAKE) --no-print-directory fast-views
 	@$(MAKE) --no-print-directory 12k-views
+	@$(MAKE) --no-print-directory c0-views
 
 include tools/tools.mk
 include flow/flow.mk
@@ -56,10 +57,11 @@ own-checks: $(OWN_CHECKS)
 # SIGNOFF_FLAGS=--release applies the release bars to every run. Each design gets its run even when
 # an earlier one fails, and the target fails if any did.
 SIGNOFF_FLAGS ?=
-SIGNOFF_DESIGNS = crq crq_b0 crq_b1 crq_compact crq_fast crq_12k
+SIGNOFF_DESIGNS = crq crq_b0 crq_b1 crq_compact crq_fast crq_12k crq_c0
 
 signoff: gds own-checks b0-synth b0-gds b0-checks b1-synth b1-gds b1-checks compact-gds compact-own-checks fast-gds fast-own-checks \
-         12k-gds 12k-own-checks released-check released-check-cases
+         12k-gds 12k-own-checks c0-synth c0-gds c0-checks c0-equiv-case c0-sink-latency-case released-check \
+         released-check-cases
 	@failed=""; \
 	for design in $(SIGNOFF_DESIGNS); do \
 	  echo "$(SIGNOFF) run signoff/$$design.toml $(SIGNOFF_FLAGS)"; \
@@ -67,12 +69,13 @@ signoff: gds own-checks b0-synth b0-gds b0-checks b1-synth b1-gds b1-checks comp
 	done; \
 	test -z "$$failed" || { echo "sign-off failed:$$failed"; exit 1; }
 
-# The released designs against release 1.3, by checksum of each synthesized netlist and routed DEF
-RELEASED_SUMS ?= runs/release-1.3.sha256
+# The released designs against release 1.4, by checksum of each synthesized netlist and routed DEF
+RELEASED_SUMS ?= runs/release-1.4.sha256
 
 .PHONY: released-check released-check-cases
 
-released-check: synth b0-synth b1-synth compact-synth fast-synth gds b0-gds b1-gds compact-gds fast-gds
+released-check: synth b0-synth b1-synth compact-synth fast-synth 12k-synth gds b0-gds b1-gds compact-gds fast-gds \
+                12k-gds
 	@grep -v '^#' $(RELEASED_SUMS) | sed 's|  build/|  $(BUILD)/|' | sha256sum --check --strict -
 
 # A sum with one digit changed must fail

@@ -1430,7 +1430,7 @@ event is taken from a register that B1 already has, so the counters add loads on
      - one when ``entry_packed`` is high and ``packed_level`` is the counter's level
    * - ``FORCED_COUNT``
      - 0x00C
-     - one when ``peel_seen`` and ``forced_peel`` are both high
+     - one when ``entry_new`` and ``forced_peel`` are both high
    * - ``OVERDUE_COUNT``
      - 0x00D
      - one when ``overdue_seen`` is high
@@ -1447,7 +1447,12 @@ level 0 and a higher level has work, that is, on a select loaded while ``run_ove
 register ``run_override``, ``pending[3:1]`` and the core reset on the edge that loads the select
 (``override_seen``, ``pending_seen``, ``reset_seen``). One edge later ``forced_select``, which is ``!reset_seen &&
 override_seen && pending_seen != 0``, says whether the select was forced, and it is registered once more
-(``forced_peel``, cleared in a core reset) to stand beside ``peel_seen``, which is ``peel_any`` one edge late. For a select loaded
+(``forced_peel``, cleared in a core reset) to stand beside ``entry_new``. ``entry_new`` says that the scanner's
+entry register took an entry on the edge before: the register holds one (``entry_valid``) and was free one edge
+earlier (``!entry_valid || entry_ready``, registered as ``entry_free_seen``), and the scanner peels exactly on the
+edges on which it is free. B0's ``peel_seen`` says the same, but it sits in a spare flop, and the two simulators
+order the kit's flop model differently against the RTL's registers on one edge, so in Verilator a count taken from
+it slipped by an edge against ``forced_peel``. For a select loaded
 by the override on edge ``E``, the peel in the following cycle hands its entry to the packer on ``E + 1`` and
 ``FORCED_COUNT`` counts it on ``E + 2``. A select forced while level 0's held word is still empty peels nothing and
 counts nothing, and a select that the override loads with level 0 when level 0 is the highest level with work
@@ -1456,7 +1461,9 @@ after ``FORCED_COUNT`` counts them, depending on when the packer takes them.
 
 ``overdue_seen`` is B0's registered find of an overdue lane in a sweep word, so ``OVERDUE_COUNT`` counts on edge
 ``A + 4`` of every sweep word with an overdue lane, the edge on which ``STATUS[1]`` sets. It counts whether the flag
-is already set or not, and a write 1 to clear on the same edge does not stop the count.
+is already set or not, and a write 1 to clear on the same edge does not stop the count. ``overdue_seen`` sits in a spare flop as
+``peel_seen`` does, so in Verilator's RTL runs the count may move by an edge against the flag. Only a read taken on
+that edge could see it, and the gate-level netlist has kit cells on both sides.
 
 The read path
 ~~~~~~~~~~~~~
@@ -1514,8 +1521,10 @@ off existing copies slowed B1's read paths by up to 50 ps.
        buffers only, so never ``eco3.gate_enable``)
    * - ``entry_packed``, ``entry_level[1:0]``
      - the QN nets of ``u_packer.entry_packed`` and ``u_scanner.entry_level``, inverted
-   * - ``peel_seen``, ``overdue_seen``
-     - the QN nets of spare module 89's flop 0 and module 42's flop 1, which hold their values inverted
+   * - ``entry_valid``, ``entry_ready``
+     - the QN nets of ``u_scanner.entry_valid`` and ``u_packer.entry_ready``, inverted
+   * - ``overdue_seen``
+     - the QN net of spare module 42's flop 1, which holds its value inverted
    * - ``select_override``, ``select_pending[2:0]``
      - ``eco1.override``, and the kept nets ``u_scanner.pending[3:1]``
    * - ``access_address[15:0]``
@@ -1538,8 +1547,8 @@ pins and macros stay.
 Clock. Every new clock pin, the clock gates' and the ungated flops', hangs on a leaf net of the core tree, at
 most three on one leaf: with up to ten, B1's flops on the most loaded leaves saw 100 ps of clock slew. A clock
 gate takes the nearest leaf among the earliest quarter of the leaves at SS and moves beside that leaf's buffer, so
-that the wire to its flops hangs on the gate, and it is sized to the macros' gate, ICGx4 in LVT. A flop takes the
-nearest leaf. As ICGx2 on any leaf the gates put their flops 80 ps after B1's earliest, and as ICGx3 on the
+that the wire to its flops hangs on the gate, and it is sized to the macros' gate, ICGx4 in LVT. The ungated flops reach a leaf of the earlier half through new buffers (BUFx4, LVT) beside the leaf's own, up to
+four flops a buffer within 15 um, so that each leaf carries one short branch for them. As ICGx2 on any leaf the gates put their flops 80 ps after B1's earliest, and as ICGx3 on the
 earlier half 74 ps, over the flow's skew limit of 60 ps. Hanging the gates one level higher, in place of a leaf
 buffer, balanced them but moved B1's leaves below by up to 35 ps.
 
@@ -1565,8 +1574,8 @@ input than the flow did (run so-c0-p1). The block is then filled again and route
 Size and timing
 ~~~~~~~~~~~~~~~
 
-The counters take 200 flops (six counts, ``packed_level``, ``override_seen``, ``pending_seen``, ``reset_seen`` and
-``forced_peel``), the incrementers, the read selection and 30 clock gates. Their synthesis gave 933 cells at the
+The counters take 201 flops (six counts, ``packed_level``, ``entry_free_seen``, ``override_seen``,
+``pending_seen``, ``reset_seen`` and ``forced_peel``), the incrementers, the read selection and 30 clock gates. Their synthesis gave 933 cells at the
 600 ps constraint, the taps take 29 buffers and inverters, the scan multiplexer inputs 37 gates and the scan cuts
 8 buffers. The cells added in all, with the repairs' buffers, and their share of the block are given in the run
 record, against B1's 43,369 instances without fill.
@@ -1574,8 +1583,9 @@ record, against B1's 43,369 instances without fill.
 Every tap is a register's output, a kept net of the access state machine, ``eco1.override`` (two gates after the
 run counter's spare flops) or a ``pending`` net, and each gains one buffer input. Each ``pending`` net is read by
 its tap buffer and a flop of the counters only, ahead of the select's priority logic. The peel loop itself
-(``level_select`` to ``peel_any``) and the packer's offset and close loop are not touched, since ``peel_seen``,
-``entry_level`` and ``entry_packed`` are taken at their flops' outputs. The read path adds no gate between B1's
+(``level_select`` to ``peel_any``) and the packer's offset and close loop gain no gate: ``entry_valid``,
+``entry_ready``, ``entry_level`` and ``entry_packed`` are taken at their flops' outputs, and ``entry_valid`` and
+``entry_ready``, which start the loop's ``entry_free`` term, gain one inverter input each. The read path adds no gate between B1's
 answer and the response registers: its take reaches the SE pins from ``access_live`` through the counters' decode
 and one OR gate, and the count reaches the SI pins through the counters' selection and one AO22 gate. The new
 clock gates put their flops after their neighbours (the run record gives by how much), which helps setup from the

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/crq.sv b/rtl/crq.sv
---- a/rtl/crq.sv	2026-12-23 00:18:51.902414807 +0000
-+++ b/rtl/crq.sv	2026-12-23 00:33:40.570143357 +0000
+--- a/rtl/crq.sv	2026-12-23 02:44:11.058274961 +0000
++++ b/rtl/crq.sv	2026-12-23 02:44:17.299160527 +0000
 @@ -248,6 +248,8 @@
    logic [3:0] run_count_next;
    logic       run_peel;
@@ -19,12 +19,13 @@ diff -ruN a/rtl/crq.sv b/rtl/crq.sv
      .entry_valid   (entry_valid),
      .entry_queue   (entry_queue),
      .entry_level   (entry_level),
-@@ -391,6 +395,11 @@
+@@ -391,6 +395,12 @@
      .tick_early_clear    (tick_early_clear),
      .update_accepted     (op_update),
      .entry_packed        (entry_packed),
 +    .entry_level         (entry_level),
-+    .peel_seen           (spare_flop_qn[RUN_SPARE_SEEN][0]),
++    .entry_valid         (entry_valid),
++    .entry_ready         (entry_ready),
 +    .select_override     (select_override),
 +    .select_pending      (select_pending),
 +    .overdue_seen        (overdue_seen),
@@ -33,8 +34,8 @@ diff -ruN a/rtl/crq.sv b/rtl/crq.sv
      .idle_cycles         (idle_cycles),
 diff -ruN a/rtl/crq_level_counters.sv b/rtl/crq_level_counters.sv
 --- a/rtl/crq_level_counters.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/crq_level_counters.sv	2026-12-23 00:33:40.571199006 +0000
-@@ -0,0 +1,105 @@
++++ b/rtl/crq_level_counters.sv	2026-12-23 02:44:17.299508570 +0000
+@@ -0,0 +1,113 @@
 +// Per-level entry counters of revision C0, read from the ring.
 +// Every event is taken from a register or a settled net that B1 already has. The response registers take the
 +// count and status 0 in place of B1's answer when read_take and status_take say so.
@@ -44,7 +45,8 @@ diff -ruN a/rtl/crq_level_counters.sv b/rtl/crq_level_counters.sv
 +  input  logic        scan_en,
 +  input  logic        entry_packed,
 +  input  logic [1:0]  entry_level,
-+  input  logic        peel_seen,
++  input  logic        entry_valid,
++  input  logic        entry_ready,
 +  input  logic        select_override,
 +  input  logic [2:0]  select_pending,
 +  input  logic        overdue_seen,
@@ -58,11 +60,16 @@ diff -ruN a/rtl/crq_level_counters.sv b/rtl/crq_level_counters.sv
 +);
 +
 +  // Events
-+  // The scanner's entry level is one edge ahead of entry_packed, so it is delayed here. A select that the run
-+  // counter forces away from a busier level is known one edge after the select register loads it, from
-+  // registered copies of the override, of the pending bits of levels 1 to 3 and of the core reset, since the
-+  // select's own inputs settle too late for any gate after them. forced_peel then stands beside peel_seen.
++  // The scanner's entry level is one edge ahead of entry_packed, so it is delayed here. An entry is new in the
++  // scanner's entry register when the register holds one and was free on the edge before, which is the edge of
++  // its peel. A select that the run counter forces away from a busier level is known one edge after the select
++  // register loads it, from registered copies of the override, of the pending bits of levels 1 to 3 and of the
++  // core reset, since the select's own inputs settle too late for any gate after them. forced_peel then stands
++  // beside the new entry. Both come from the design's own registers: B0's registered peel sits in a spare flop,
++  // whose kit model the simulators order differently against the RTL's registers on one edge.
 +  logic [1:0] packed_level;
++  logic       entry_free_seen;
++  logic       entry_new;
 +  logic       override_seen;
 +  logic [2:0] pending_seen;
 +  logic       reset_seen;
@@ -73,6 +80,7 @@ diff -ruN a/rtl/crq_level_counters.sv b/rtl/crq_level_counters.sv
 +
 +  always_ff @(posedge clk) begin
 +    packed_level <= entry_level;
++    entry_free_seen <= !entry_valid || entry_ready;
 +    override_seen <= select_override;
 +    pending_seen <= select_pending;
 +    reset_seen <= reset_core;
@@ -92,7 +100,8 @@ diff -ruN a/rtl/crq_level_counters.sv b/rtl/crq_level_counters.sv
 +    assign level_event[level] = entry_packed && packed_level == 2'(level);
 +  end
 +
-+  assign forced_event = peel_seen && forced_peel;
++  assign entry_new = entry_valid && entry_free_seen;
++  assign forced_event = entry_new && forced_peel;
 +
 +  // Counts
 +  logic [31:0] level0_count;
@@ -141,21 +150,22 @@ diff -ruN a/rtl/crq_level_counters.sv b/rtl/crq_level_counters.sv
 +
 +endmodule
 diff -ruN a/rtl/crq_regs.sv b/rtl/crq_regs.sv
---- a/rtl/crq_regs.sv	2026-12-23 00:18:51.902349214 +0000
-+++ b/rtl/crq_regs.sv	2026-12-23 00:33:40.570741107 +0000
-@@ -29,6 +29,11 @@
+--- a/rtl/crq_regs.sv	2026-12-23 02:44:11.058122956 +0000
++++ b/rtl/crq_regs.sv	2026-12-23 02:44:17.299368768 +0000
+@@ -29,6 +29,12 @@
    output logic                       tick_early_clear,
    input  logic                       update_accepted,
    input  logic                       entry_packed,
 +  input  logic [1:0]                 entry_level,
-+  input  logic                       peel_seen,
++  input  logic                       entry_valid,
++  input  logic                       entry_ready,
 +  input  logic                       select_override,
 +  input  logic [2:0]                 select_pending,
 +  input  logic                       overdue_seen,
    input  logic                       cell_sent,
    output logic                       sweep_enable,
    output logic [7:0]                 idle_cycles,
-@@ -208,10 +213,15 @@
+@@ -208,10 +214,15 @@
      end
    end
  
@@ -173,7 +183,7 @@ diff -ruN a/rtl/crq_regs.sv b/rtl/crq_regs.sv
      end
    end
  
-@@ -236,6 +246,26 @@
+@@ -236,6 +247,27 @@
    assign tick_early_clear = register_write && status_selected && access_data[2];
    assign overdue_clear = register_write && status_selected && access_data[1];
  
@@ -184,7 +194,8 @@ diff -ruN a/rtl/crq_regs.sv b/rtl/crq_regs.sv
 +    .scan_en        (scan_en),
 +    .entry_packed   (entry_packed),
 +    .entry_level    (entry_level),
-+    .peel_seen      (peel_seen),
++    .entry_valid    (entry_valid),
++    .entry_ready    (entry_ready),
 +    .select_override(select_override),
 +    .select_pending (select_pending),
 +    .overdue_seen   (overdue_seen),
@@ -201,8 +212,8 @@ diff -ruN a/rtl/crq_regs.sv b/rtl/crq_regs.sv
      if (reset_core) begin
        sweep_enable <= 1'b1;
 diff -ruN a/rtl/crq_scanner.sv b/rtl/crq_scanner.sv
---- a/rtl/crq_scanner.sv	2026-12-23 00:18:51.900665186 +0000
-+++ b/rtl/crq_scanner.sv	2026-12-23 00:33:40.569306147 +0000
+--- a/rtl/crq_scanner.sv	2026-12-23 02:44:11.056358748 +0000
++++ b/rtl/crq_scanner.sv	2026-12-23 02:44:11.061832472 +0000
 @@ -26,6 +26,8 @@
    output logic [3:0]      run_count_next,
    output logic            run_peel,

@@ -120,7 +120,9 @@ C0_BENCH_CASES ?= $(sort $(wildcard tests/cases/bench/c0/*.sed))
 c0-bench-cases: c0-rtl
 	@$(C0_MAKE) bench-c0-cases
 
-bench-c0-cases: $(TB_BUILD)/runs.txt $(TB_BUILD)/files.f
+# The bench's files are named in tb/bench.mk, which the Makefile includes after this file, so they are made here
+bench-c0-cases:
+	@$(MAKE) --no-print-directory $(TB_BUILD)/runs.txt $(TB_BUILD)/files.f
 	$(call tb_cases,$(C0_BENCH_CASES),$(TB_BUILD))
 
 c0-%: c0-rtl $(C0_PNR_DIR)/6_final.odb
@@ -401,3 +403,8 @@ c0-sink-latency-case: $(C0_PNR_DIR)/6_final.odb
 	@if $(C0_SINK_LATENCY) SINK_CELLS=$(C0_BUILD)/sink_latency_empty.txt $(PNR) scripts/sink_latency.tcl \
 	     > $(C0_BUILD)/sink_latency_case.log 2>&1; then echo "an empty list passed, but must fail"; exit 1; \
 	  else echo "an empty list fails as it must: $$(grep -m 1 '^FAIL' $(C0_BUILD)/sink_latency_case.log)"; fi
+
+# The testbench alone, as sign-off runs it, for C0's lane of CI: it needs C0's RTL only
+.PHONY: c0-function-bench
+c0-function-bench: c0-rtl
+	@$(C0_MAKE) function-bench

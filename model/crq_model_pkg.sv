@@ -50,6 +50,22 @@ package crq_model_pkg;
   localparam int LEVEL0_RUN_LIMIT = 15;
   localparam int LEVEL0_FORCED_FROM = 13;
 
+  // Revision C0: six read-only counters, and the most level 0 entries that one forced turn can take
+  localparam logic [15:0] REG_LEVEL0_COUNT = 16'h008;
+  localparam logic [15:0] REG_FORCED_COUNT = 16'h00C;
+  localparam logic [15:0] REG_OVERDUE_COUNT = 16'h00D;
+  localparam int FORCED_TURN_LIMIT = 3;
+
+  function automatic bit is_counter_address(logic [15:0] address);
+    return address >= REG_LEVEL0_COUNT && address <= REG_OVERDUE_COUNT;
+  endfunction
+
+  function automatic string counter_name(logic [15:0] address);
+    if (address == REG_FORCED_COUNT) return "FORCED_COUNT";
+    if (address == REG_OVERDUE_COUNT) return "OVERDUE_COUNT";
+    return $sformatf("LEVEL%0d_COUNT", address - REG_LEVEL0_COUNT);
+  endfunction
+
   // Queues of the block under test, 16,384 or 12,288 (+queues). The 12K derivative has queues 0 to 12,287,
   // and the port can still carry the numbers above them.
   int queue_total = 0;
@@ -231,6 +247,54 @@ package crq_model_pkg;
     int short_turn_queue;
     int short_turn_after;
 
+    // Revision C0. The level counts are judged by the cells completed since the core reset, kept as the edge,
+    // level and entries of each cell.
+    bit revision_c0;
+    longint counted_edge [$];
+    logic [1:0] counted_level [$];
+    int counted_entries [$];
+    longint level_total [LEVELS];
+
+    // FORCED_COUNT. A forced turn follows at least 13 entries from levels 1 to 3 in a row and takes at most
+    // three level 0 entries, which bounds the count from above. The scanner takes an entry up only after its
+    // mark is written, and in the order of the cells, so it takes a level 0 entry up after the latest known
+    // mark of the entries listed so far. Higher entries listed later whose marks were written by then waited
+    // while level 0 was let in. The level select sees a level's work in its held word and its summary only,
+    // and with the held word empty two more words can sit in the prefetched word and a read in flight, so a
+    // level 0 entry is proven forced once marks of one higher level in three bitmap words waited so. We keep
+    // the level 0 entries with that edge until they are proven, and the cell edges of the proven ones.
+    localparam int WAITING_SLOTS = 256;
+    localparam int PROOF_WORDS = 3;
+    int higher_in_row;
+    int forced_turn_left;
+    longint forced_possible;
+    longint listed_latest;
+    bit waiting_live [WAITING_SLOTS];
+    longint waiting_latest [WAITING_SLOTS];
+    longint waiting_edge [WAITING_SLOTS];
+    int waiting_word [WAITING_SLOTS][3][PROOF_WORDS];
+    int waiting_count [WAITING_SLOTS][3];
+    int waiting_next;
+    longint waiting_max;
+    longint proven_edge [$];
+
+    // OVERDUE_COUNT counts on the edge that sets STATUS.overdue, so STATUS reads show stretches of edges with
+    // no event (the flag read 0 since it was last known clear) and stretches with one at least (read 1 since
+    // the last clear or reset). A clear's own edge is not known, so the next read fixes where quiet starts.
+    longint overdue_quiet_from;
+    bit overdue_quiet_open;
+    bit overdue_proof_due;
+    longint quiet_first [$];
+    longint quiet_last [$];
+    longint proof_last [$];
+
+    // Counter reads since the core reset, judged when it ends, and what they found wrong
+    logic [15:0] read_address [$];
+    logic [31:0] read_value [$];
+    longint read_request [$];
+    longint read_response [$];
+    string counter_faults [$];
+
     function new();
       revision_b0 = 0;
       reset(0);
@@ -240,6 +304,7 @@ package crq_model_pkg;
 
     // Core reset: registers to defaults, every entry to level 0, profile 0, epoch 0, no marks
     function void reset(longint now);
+      counter_reset(now);
       for (int q = 0; q < QUEUES; q++) begin
         level[q] = 0;
         profile[q] = 0;
@@ -700,6 +765,7 @@ package crq_model_pkg;
     endfunction
 
     function logic [1:0] register_status(logic [15:0] address);
+      if (revision_c0 && is_counter_address(address)) return STATUS_DONE;
       return is_register_address(address) ? STATUS_DONE : STATUS_BAD;
     endfunction
 
@@ -767,6 +833,7 @@ package crq_model_pkg;
           if (data[2] && tick_early == FLAG_SET) tick_early = FLAG_EITHER;
           if (data[1] && overdue == FLAG_SET) overdue = FLAG_EITHER;
           if (data[3] && queue_range == FLAG_SET) queue_range = FLAG_EITHER;
+          if (data[1] && revision_c0) overdue_quiet_open = 1;
         end else if (address == REG_CONTROL || address == REG_IDLE_CYCLES || is_threshold_address(address)) begin
           register_either[address] = either | (previous ^ data);
         end
@@ -779,6 +846,10 @@ package crq_model_pkg;
         REG_STATUS: begin
           if (data[2]) tick_early = FLAG_CLEAR;
           if (data[1] && revision_b0) overdue = FLAG_CLEAR;
+          if (data[1] && revision_c0) begin
+            overdue_quiet_open = 1;
+            overdue_proof_due = 1;
+          end
           // a set still on its way may come on or after the clear's edge, and then wins
           if (data[3]) queue_range = queue_range_due >= when ? FLAG_EITHER : FLAG_CLEAR;
         end
@@ -794,6 +865,236 @@ package crq_model_pkg;
 
     function logic [19:0] threshold(int p, int boundary, int direction);
       return direction ? down[p][boundary - 1] : up[p][boundary - 1];
+    endfunction
+
+    // Revision C0: the counters
+
+    // A core reset judges the reads taken since the last one, and the counts start again from zero
+    function void counter_reset(longint now);
+      if (revision_c0) counter_close(1);
+      counted_edge.delete();
+      counted_level.delete();
+      counted_entries.delete();
+      for (int l = 0; l < LEVELS; l++) level_total[l] = 0;
+      higher_in_row = 0;
+      forced_turn_left = 0;
+      forced_possible = 0;
+      listed_latest = -1;
+      for (int slot = 0; slot < WAITING_SLOTS; slot++) waiting_live[slot] = 0;
+      waiting_next = 0;
+      waiting_max = -1;
+      proven_edge.delete();
+      overdue_quiet_from = now;
+      overdue_quiet_open = 0;
+      overdue_proof_due = 1;
+      quiet_first.delete();
+      quiet_last.delete();
+      proof_last.delete();
+      read_address.delete();
+      read_value.delete();
+      read_request.delete();
+      read_response.delete();
+    endfunction
+
+    // An entry of a cell completed on edge now, whose mark was written on edge written (-1 where not known)
+    function void counter_entry(int q, logic [1:0] at_level, longint written, longint now);
+      int slot;
+      int index;
+      int word;
+      bit seen;
+      if (!revision_c0) return;
+      if (counted_edge.size() != 0 && counted_edge[$] == now) begin
+        counted_entries[counted_entries.size() - 1]++;
+      end else begin
+        counted_edge.push_back(now);
+        counted_level.push_back(at_level);
+        counted_entries.push_back(1);
+      end
+      level_total[at_level]++;
+      if (written > listed_latest) listed_latest = written;
+
+      if (at_level == 2'd0) begin
+        if (higher_in_row >= LEVEL0_FORCED_FROM) forced_turn_left = FORCED_TURN_LIMIT;
+        if (forced_turn_left > 0) begin
+          forced_possible++;
+          forced_turn_left--;
+        end
+        higher_in_row = 0;
+        if (listed_latest >= 0) begin
+          // the oldest entry gives up its slot when all are taken, which only weakens the lower bound
+          slot = waiting_next;
+          waiting_next = (waiting_next + 1) % WAITING_SLOTS;
+          waiting_live[slot] = 1;
+          waiting_latest[slot] = listed_latest;
+          waiting_edge[slot] = now;
+          for (int l = 0; l < 3; l++) waiting_count[slot][l] = 0;
+          if (listed_latest > waiting_max) waiting_max = listed_latest;
+        end
+        return;
+      end
+
+      higher_in_row++;
+      forced_turn_left = 0;
+      if (written < 0 || written > waiting_max) return;
+      index = int'(at_level) - 1;
+      word = q / 64;
+      waiting_max = -1;
+      for (slot = 0; slot < WAITING_SLOTS; slot++) begin
+        if (!waiting_live[slot]) continue;
+        if (waiting_latest[slot] >= written) begin
+          seen = 0;
+          for (int k = 0; k < waiting_count[slot][index]; k++) if (waiting_word[slot][index][k] == word) seen = 1;
+          if (!seen) begin
+            waiting_word[slot][index][waiting_count[slot][index]] = word;
+            waiting_count[slot][index]++;
+          end
+          if (waiting_count[slot][index] == PROOF_WORDS) begin
+            proven_edge.push_back(waiting_edge[slot]);
+            waiting_live[slot] = 0;
+            continue;
+          end
+        end
+        if (waiting_latest[slot] > waiting_max) waiting_max = waiting_latest[slot];
+      end
+    endfunction
+
+    // Entries of one level in the cells completed up to an edge
+    function longint level_total_at(int at_level, longint last_edge);
+      longint total;
+      total = level_total[at_level];
+      for (int i = counted_edge.size() - 1; i >= 0 && counted_edge[i] > last_edge; i--) begin
+        if (counted_level[i] == at_level) total -= counted_entries[i];
+      end
+      return total;
+    endfunction
+
+    // Level 0 entries proven forced, from cells completed up to an edge
+    function longint forced_proven_at(longint last_edge);
+      longint total;
+      total = 0;
+      foreach (proven_edge[i]) if (proven_edge[i] <= last_edge) total++;
+      return total;
+    endfunction
+
+    // Whether no overdue event can come on the edges from first to last. None comes before the epoch of the
+    // second tick after the core reset reaches a sweep word, or in a stretch that a STATUS read of 0 showed.
+    function bit overdue_quiet(longint first, longint last);
+      longint position;
+      bit moved;
+      position = first;
+      if (epoch_change_time.size() < 3) return 1;
+      if (position <= epoch_change_time[2] + 4) position = epoch_change_time[2] + 5;
+      do begin
+        moved = 0;
+        foreach (quiet_first[i]) begin
+          if (quiet_first[i] <= position && quiet_last[i] >= position) begin
+            position = quiet_last[i] + 1;
+            moved = 1;
+          end
+        end
+      end while (moved && position <= last);
+      return position > last;
+    endfunction
+
+    // Bounds of an OVERDUE_COUNT read whose request reached the node at request and whose response left at
+    // response. Each stretch that a STATUS read showed to hold an event, and that ended before the request,
+    // counts one. Above, the count is zero over quiet edges, else at most one a sweep slot, and the sweep
+    // gets one slot in eight at most.
+    function void overdue_bounds(longint request, longint response, output longint low, output longint high);
+      longint start;
+      low = 0;
+      foreach (proof_last[i]) if (proof_last[i] <= request) low++;
+      if (overdue_quiet(reset_time, response)) begin
+        high = 0;
+        return;
+      end
+      start = epoch_change_time[2] + 1;
+      high = sweep_cycles(start, response) / 8 + 1;
+    endfunction
+
+    // A register read answered with status 0. A STATUS read adds to what is known of the overdue events. A
+    // counter read must not go back from the last read of the same counter, and a level count must lie
+    // between the entries of the cells completed by the request and those completed by the response, plus
+    // the three cells that the packer and the cell buffers can hold.
+    function string counter_read(logic [15:0] address, logic [31:0] value, longint request, longint response);
+      logic [31:0] step;
+      longint low;
+      longint high;
+      int at_level;
+      if (!revision_c0) return "";
+      if (overdue_quiet_open) begin
+        overdue_quiet_from = request;
+        overdue_quiet_open = 0;
+      end
+      if (address == REG_STATUS) begin
+        if (!value[1]) begin
+          quiet_first.push_back(overdue_quiet_from);
+          quiet_last.push_back(request - 1);
+        end else if (overdue_proof_due) begin
+          proof_last.push_back(response);
+          overdue_proof_due = 0;
+        end
+        return "";
+      end
+      if (!is_counter_address(address)) return "";
+
+      for (int i = read_address.size() - 1; i >= 0; i--) begin
+        if (read_address[i] == address) begin
+          step = value - read_value[i];
+          if (step[31]) begin
+            return $sformatf("%s read %0d after %0d on the read before, with no core reset between",
+                             counter_name(address), value, read_value[i]);
+          end
+          break;
+        end
+      end
+      read_address.push_back(address);
+      read_value.push_back(value);
+      read_request.push_back(request);
+      read_response.push_back(response);
+
+      if (address < REG_FORCED_COUNT) begin
+        at_level = int'(address - REG_LEVEL0_COUNT);
+        low = level_total_at(at_level, request);
+        high = level_total_at(at_level, response) + 3 * CELL_ENTRIES;
+        if (longint'(value) < low || longint'(value) > high) begin
+          return $sformatf("%s read %0d, expected %0d to %0d from the cells of level %0d since the core reset",
+                           counter_name(address), value, low, high, at_level);
+        end
+      end
+      return "";
+    endfunction
+
+    // FORCED_COUNT and OVERDUE_COUNT reads are judged once their stretch between core resets has ended, since
+    // later cells and STATUS reads still tell about them. A core reset can leave the entries of up to three
+    // cells unlisted, and their forced entries with them.
+    function void counter_close(bit by_reset);
+      longint low;
+      longint high;
+      foreach (read_address[i]) begin
+        if (read_address[i] == REG_FORCED_COUNT) begin
+          low = forced_proven_at(read_request[i]);
+          high = forced_possible + (by_reset ? 3 * CELL_ENTRIES : 0);
+        end else if (read_address[i] == REG_OVERDUE_COUNT) begin
+          overdue_bounds(read_request[i], read_response[i], low, high);
+        end else begin
+          continue;
+        end
+        if (longint'(read_value[i]) < low) begin
+          counter_faults.push_back($sformatf("%s read %0d between edges %0d and %0d, below the %0d events that the ports prove",
+                                             counter_name(read_address[i]), read_value[i], read_request[i],
+                                             read_response[i], low));
+        end
+        if (longint'(read_value[i]) > high) begin
+          counter_faults.push_back($sformatf("%s read %0d between edges %0d and %0d, above the %0d events that can have come",
+                                             counter_name(read_address[i]), read_value[i], read_request[i],
+                                             read_response[i], high));
+        end
+      end
+      read_address.delete();
+      read_value.delete();
+      read_request.delete();
+      read_response.delete();
     endfunction
 
   endclass

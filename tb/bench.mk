@@ -34,8 +34,10 @@ TB_CELL_DIR ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 TB_CELLS    ?= $(wildcard $(TB_CELL_DIR)/asap7sc7p5t_SEQ_RVT_*.v $(TB_CELL_DIR)/asap7sc7p5t_SIMPLE_RVT_*.v \
                           $(TB_CELL_DIR)/asap7sc7p5t_INVBUF_RVT_*.v $(TB_CELL_DIR)/asap7sc7p5t_AO_RVT_*.v)
 
-# Unknown bits start as random values, as in sign-off's runs
-TB_VERILATOR_FLAGS ?= --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+# Unknown bits start as random values, as in sign-off's runs. An elaboration-time $fatal or $error, such as
+# the 12K derivative's check of its queue count, stops the build although other warnings do not.
+TB_VERILATOR_FLAGS ?= --binary --timing --timescale 1ns/1ps -Wno-fatal -Werror-USERFATAL -Werror-USERERROR \
+                      -Wno-lint -Wno-style -Wno-ZERODLY \
                       --x-initial unique --x-assign unique -j $(TB_THREADS) --output-split-cfuncs 1000 \
                       -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
 
@@ -109,6 +111,8 @@ define tb_cases
 	@for case in $(1); do \
 	  name=$$(basename $$case .sed); dir=$(2)/selftest/$$name; mkdir -p $$dir; \
 	  target=$$(sed -n '1s/^# \([^:]*\): .*/\1/p' $$case | sed 's|^build/b0/source/|$(or $(B0_SOURCE),build/b0/source)/|'); \
+	  if [ -n "$$target" ] && ! grep -qxF "$$target" $(2)/files.f; then \
+	    target=$$(grep "/$${target#build/}$$" $(2)/files.f | head -n 1); fi; \
 	  args=$$(sed -n '1s/^# [^:]*: \(.*\) must fail with .*/\1/p' $$case); \
 	  expect=$$(sed -n '1s/.* must fail with "\(.*\)"$$/\1/p' $$case); \
 	  patched=$$dir/$$(basename $$target); \
@@ -158,7 +162,10 @@ TB_B0_CASES    ?= $(wildcard tests/cases/bench/b0/*.sed)
 # list follows BUILD when the top Makefile sets it.
 ifdef B0_SOURCE
 TB_B0_RTL := $(patsubst build/b0/source/%,$(B0_SOURCE)/%,$(TB_B0_RTL))
-$(TB_B0_RTL): $(B0_SOURCE)/applied.txt
+
+# Only B0's own copy waits for b0-rtl. The 12K derivative names its own RTL here, which b0-rtl would patch
+# again and fail on in a clean build folder.
+$(filter $(B0_SOURCE)/%,$(TB_B0_RTL)): $(B0_SOURCE)/applied.txt
 endif
 
 tb_b0_rtl_check = @for file in $(TB_B0_RTL); do \
@@ -230,3 +237,51 @@ bench-probes: b0-rtl $(TB_BUILD)/files.f $(TB_B0_BUILD)/files.f
 	$(call tb_probe_notes,$(TB_PROBE_BUILD)/a0,'state writes of updates checked')
 	$(call tb_runs,sim,$(SIM) $(SIM_RTL_OPTIONS) --top-module $(TB_TOP) -f $(TB_B0_BUILD)/files.f,$(TB_PROBE_BUILD)/b0)
 	$(call tb_probe_notes,$(TB_PROBE_BUILD)/b0,'state writes of updates checked' 'level 0 runs: at most')
+
+# Bad cases of the 12K derivative, as make 12k-bench-derivative-selftest. Each case in tests/cases/bench/12k/
+# patches one file of the derivative's RTL and names a run at 12,288 queues, with the probes. Then the queue
+# count case sets the parameter to a value the RTL refuses, which must stop the bench's build in Verilator and
+# in the four-state simulator alike.
+TB_DERIVATIVE_CASES ?= $(wildcard tests/cases/bench/12k/*.sed)
+TB_QUEUES_CASE      ?= tests/cases/queues_14336.sed
+
+.PHONY: bench-derivative-selftest bench-lines bench-lines-cases
+
+bench-derivative-selftest: $(TB_BUILD)/files.f
+	$(call tb_cases,$(TB_DERIVATIVE_CASES),$(TB_BUILD))
+	@dir=$(TB_BUILD)/selftest/queues; rm -rf $$dir; mkdir -p $$dir; \
+	top=$$(grep '/crq\.sv$$' $(TB_BUILD)/files.f | head -n 1); \
+	expect=$$(sed -n '1s/.* must fail with "\(.*\)"$$/\1/p' $(TB_QUEUES_CASE)); \
+	sed -f $(TB_QUEUES_CASE) $$top > $$dir/crq.sv; \
+	if [ -z "$$top" ] || [ -z "$$expect" ] || cmp -s $$dir/crq.sv $$top; then \
+	  echo "FAIL  $(TB_QUEUES_CASE) does not apply to $$top"; exit 1; fi; \
+	sed "s#^$$top\$$#$$dir/crq.sv#" $(TB_BUILD)/files.f > $$dir/files.f; \
+	verilator $(TB_VERILATOR_FLAGS) --top-module $(TB_TOP) -Mdir $$dir/verilator -f $$dir/files.f > $$dir/verilator.log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "$$expect" $$dir/verilator.log; then \
+	  echo "pass  the Verilator build stops at the queue count: $$expect"; \
+	else echo "FAIL  the Verilator build did not stop as expected (exit $$status), see $$dir/verilator.log"; exit 1; fi; \
+	$(SIM) $(TB_SIM_FLAGS) --top-module $(TB_TOP) --timescale 1ns/1ps -f $$dir/files.f +test=workload +seed=1 \
+	  +period_ns=$(TB_PERIOD) > $$dir/sim.log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "$$expect" $$dir/sim.log && ! grep -q 'BENCH PASS' $$dir/sim.log; then \
+	  echo "pass  the four-state simulator stops at the queue count: $$expect"; \
+	else echo "FAIL  the four-state simulator did not stop as expected (exit $$status), see $$dir/sim.log"; exit 1; fi
+
+# Result lines of the runs against those of a reference build folder, such as a release's clone, where only
+# added lines may differ
+BENCH_REFERENCE ?=
+
+bench-lines:
+	@test -d "$(BENCH_REFERENCE)" || { echo "FAIL  BENCH_REFERENCE names no folder of reference logs"; exit 1; }
+	$(PYTHON) scripts/compare_bench_lines.py $(BENCH_REFERENCE) $(TB_BUILD)
+
+# The comparison must fail on logs that lost or changed a line
+bench-lines-cases:
+	@mkdir -p $(TB_BUILD)/selftest
+	@if $(PYTHON) scripts/compare_bench_lines.py tests/cases/bench_lines/reference tests/cases/bench_lines/changed \
+	    > $(TB_BUILD)/selftest/bench_lines.log 2>&1; then \
+	  echo "FAIL  the line comparison passed logs that lost a line"; exit 1; \
+	elif grep -q 'is missing' $(TB_BUILD)/selftest/bench_lines.log; then \
+	  echo "pass  the line comparison fails on logs that lost a line: $$(grep -c '^FAIL' $(TB_BUILD)/selftest/bench_lines.log) failed"; \
+	else echo "FAIL  the line comparison failed without naming a missing line, see $(TB_BUILD)/selftest/bench_lines.log"; exit 1; fi

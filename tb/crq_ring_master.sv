@@ -292,6 +292,7 @@ module crq_ring_master
     logic [31:0] expected;
     logic [31:0] either;
     byte epochs;
+    string fault;
     access(CMD_REG_READ, address, 0, 0, r);
     value = r.data;
     if (!r.answered) return;
@@ -310,6 +311,11 @@ module crq_ring_master
     end
     // a core reset during the access may come before or after the read
     if (sb.model.reset_time >= r.request_time) return;
+    if (sb.model.revision_c0) begin
+      fault = sb.model.counter_read(address, r.data, r.request_time, r.response_time);
+      if (fault != "") sb.error(fault);
+      if (is_counter_address(address)) return;
+    end
     case (address)
       REG_EPOCH: begin
         epochs = sb.model.epochs_between(r.request_time, r.response_time);

@@ -285,6 +285,7 @@ package crq_scoreboard_pkg;
           end
           fault = model.level0_listing(c.queues[i], c.level, written);
           if (fault != "") error(fault);
+          model.counter_entry(c.queues[i], c.level, written, now);
         end
         if (!before_reset && state.listed_by_sweep && slots_at_first < state_words()
             && c.queues[i] / 8 > slots_at_first + 2) begin

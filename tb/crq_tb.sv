@@ -442,6 +442,23 @@ module crq_tb;
     for (int i = 0; i < 6; i++) u_ring.state_read(rng.range(0, queue_count() - 1), value);
   endtask
 
+  // Checks that a configuration binds into the bench from files of its own run after the summary. Each one
+  // counts itself in extension_count at time zero and in extensions_done when it has finished.
+  int extension_count = 0;
+  int extensions_done = 0;
+  bit extensions_due = 0;
+
+  // Revision C0's counter addresses, read, written and read again after the ring run's summary. The other
+  // revisions answer them as bad addresses.
+  task automatic counter_addresses();
+    logic [31:0] value;
+    for (int address = 8; address <= 13; address++) begin
+      u_ring.reg_read(16'(address), value);
+      u_ring.reg_write(16'(address), ~value);
+      u_ring.reg_read(16'(address), value);
+    end
+  endtask
+
   task automatic finish_run();
 `ifdef CRQ_PROBES
     sb.note($sformatf("%0d state writes of updates checked", u_probes.state_writes_checked));
@@ -455,6 +472,18 @@ module crq_tb;
 `endif
     $display("SUMMARY test %s: %0d updates, %0d cells, %0d entries, %0d ring accesses, %0d cycles, %0d errors",
              test, u_monitor.transfers, sb.cells, sb.entries, u_ring.accesses, sb.now, sb.errors);
+    if (test == "epochs" && sb.errors == 0) begin
+      tick_window();
+      $display("SUMMARY test %s with the tick window: %0d ring accesses, %0d cycles, %0d errors",
+               test, u_ring.accesses, sb.now, sb.errors);
+    end
+    if (test == "ring" && sb.errors == 0) begin
+      counter_addresses();
+      $display("SUMMARY test %s with the counter addresses: %0d ring accesses, %0d cycles, %0d errors",
+               test, u_ring.accesses, sb.now, sb.errors);
+    end
+    extensions_due = 1;
+    wait (extensions_done == extension_count);
     if (sb.errors == 0) begin
       $display("BENCH PASS");
       $finish;
@@ -1167,6 +1196,106 @@ module crq_tb;
     if (value[2:0] != 3'(sb.model.epoch_now())) begin
       sb.error($sformatf("queue %0d read report epoch %0d a sweep pass after it was listed, expected %0d",
                          q, value[2:0], sb.model.epoch_now()));
+    end
+  endtask
+
+  // Edges of the tick_early window
+
+  // The sweep's grants while the window phase watches, by the edge that takes each. With no update, no ring
+  // state access and no waiting clear, every slot that upd_ready refuses is the sweep's.
+  bit window_watch;
+  longint window_grants [$];
+
+  // The watcher is started by the phase alone. A process of its own from time 0 reorders the simulator's
+  // events and moves a cell across the summary line of another run.
+  task automatic watch_grants();
+    while (window_watch) begin
+      @(negedge clk);
+      if (window_watch && u_monitor.running && upd_ready === 1'b0) window_grants.push_back(sb.now + 1);
+    end
+  endtask
+
+  function automatic int grants_between(longint first, longint last);
+    int count;
+    count = 0;
+    foreach (window_grants[i]) if (window_grants[i] >= first && window_grants[i] <= last) count++;
+    return count;
+  endfunction
+
+  function automatic bit granted_on(longint target);
+    foreach (window_grants[i]) if (window_grants[i] == target) return 1;
+    return 0;
+  endfunction
+
+  // epoch_tick high for the one edge given
+  task automatic tick_on(longint target);
+    @(posedge clk);
+    #(0.1);
+    while (sb.now < target - 1) begin
+      @(posedge clk);
+      #(0.1);
+    end
+    if (sb.now != target - 1) sb.error($sformatf("the tick aimed at edge %0d came on edge %0d", target, sb.now + 1));
+    sb.note($sformatf("epoch tick sampled on edge %0d", target));
+    epoch_tick = 1;
+    @(posedge clk);
+    #(0.1) epoch_tick = 0;
+  endtask
+
+  // Appended to the epochs run, after its summary, so that the run's earlier lines stay as they were. A tick
+  // sampled on edge T counts the words granted on edges P + 2 to T after the tick of edge P. The first pair of
+  // ticks is 8 W cycles apart with grants on both edges P + 1 and T + 1, which count for neither epoch, so the
+  // window holds W - 1 words and the flag must set. The last pair is 8 W - 6 cycles apart with grants on edges
+  // P + 2 and T, so it holds all W words and must not.
+  task automatic tick_window();
+    logic [31:0] value;
+    longint ticks [4];
+    int words;
+    int counted;
+    bit early;
+
+    words = state_words();
+    sb.note($sformatf("tick window: ticks aimed at the sweep's grants, %0d words a pass", words));
+    wait_driver_idle();
+    u_ring.reg_write(REG_STATUS, 4);
+    window_grants.delete();
+    window_watch = 1;
+    fork
+      watch_grants();
+    join_none
+    while (window_grants.size() == 0) @(posedge clk);
+
+    ticks[0] = window_grants[0] + 31;
+    ticks[1] = ticks[0] + 8 * words;
+    ticks[2] = ticks[1] + 8 * 128 + 7;
+    ticks[3] = ticks[2] + 8 * words - 6;
+    tick_on(ticks[0]);
+    u_ring.reg_write(REG_STATUS, 4);
+
+    for (int i = 1; i < 4; i++) begin
+      tick_on(ticks[i]);
+      cycles(2);
+      u_ring.reg_read(REG_STATUS, value);
+      counted = grants_between(ticks[i - 1] + 2, ticks[i]);
+      early = counted < words;
+      sb.note($sformatf("tick window: %0d words granted on edges %0d to %0d, STATUS.tick_early %0d",
+                        counted, ticks[i - 1] + 2, ticks[i], value[2]));
+      if (value[2] !== early) begin
+        sb.error($sformatf("STATUS.tick_early read %0d after %0d of %0d sweep words between the ticks of edges %0d and %0d",
+                           value[2], counted, words, ticks[i - 1], ticks[i]));
+      end
+      if (value[2]) u_ring.reg_write(REG_STATUS, 4);
+    end
+    window_watch = 0;
+
+    // the aim itself
+    if (grants_between(ticks[0] + 2, ticks[1]) != words - 1 || !granted_on(ticks[0] + 1) || !granted_on(ticks[1] + 1)) begin
+      sb.error($sformatf("tick window: the ticks of edges %0d and %0d missed the grants on the edges after them",
+                         ticks[0], ticks[1]));
+    end
+    if (grants_between(ticks[2] + 2, ticks[3]) != words || !granted_on(ticks[2] + 2) || !granted_on(ticks[3])) begin
+      sb.error($sformatf("tick window: the ticks of edges %0d and %0d missed the grants on edges %0d and %0d",
+                         ticks[2], ticks[3], ticks[2] + 2, ticks[3]));
     end
   endtask
 
@@ -3006,6 +3135,11 @@ module crq_tb;
       $fatal(1, "queue count");
     end
     @(posedge clk);
+    // C0 runs with B0's rules and adds its counters
+    if (revision == "C0") begin
+      sb.model.revision_c0 = 1;
+      revision = "B0";
+    end
     if (revision == "B0") sb.model.revision_b0 = 1;
     else if (revision != "A0") sb.error($sformatf("no revision named %s", revision));
 `ifdef CRQ_PROBES

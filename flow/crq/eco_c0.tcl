@@ -231,7 +231,8 @@ for {set bit 0} {$bit < 2} {incr bit} {
   dict set taps "entry_level\[$bit\]" [tap_net entry_level_$bit \
     [pin_net [register_inst "u_scanner.entry_level\[$bit\]"] QN] 1]
 }
-dict set taps peel_seen [tap_net peel_seen [pin_net [find_inst {g_spare[89].u_spare.g_pair[0].u_flop}] QN] 0]
+dict set taps entry_valid [tap_net entry_valid [pin_net [register_inst u_scanner.entry_valid] QN] 1]
+dict set taps entry_ready [tap_net entry_ready [pin_net [register_inst u_packer.entry_ready] QN] 1]
 dict set taps overdue_seen [tap_net overdue_seen [pin_net [find_inst {g_spare[42].u_spare.g_pair[1].u_flop}] QN] 0]
 dict set taps select_override [tap_net select_override [kept_net eco1.override] 0]
 for {set bit 0} {$bit < 3} {incr bit} {
@@ -501,14 +502,13 @@ foreach iterm $scan_enable_sinks {
 puts "ECO: [llength $scan_enable_sinks] test enable pins on copies of scan_en"
 
 # Clock
-# Each new clock pin hangs on a leaf net of the core clock tree, at most three on one leaf, so that no B1 leaf
+# Each new clock pin hangs on a leaf net of the core clock tree, at most two on one leaf, so that no B1 leaf
 # loses its edge: with up to ten, B1's flops on the most loaded leaves saw 100 ps of clock slew. A clock gate
-# goes on the nearest leaf among the earliest quarter and moves beside that leaf's buffer, so its flops, one gate
-# behind, stay within the flow's skew limit, and the wire to them hangs on the gate. A flop goes on the nearest
-# leaf. Hanging the gates one level higher, in place of a leaf buffer, moved B1's leaves below by up to 35 ps.
-set leaf_limit 3
+# goes on the nearest leaf among the earliest eighth and moves beside that leaf's buffer, so its flops, one gate
+# behind, stay within the flow's skew limit, and the wire to them hangs on the gate. Hanging the gates one level higher, in place of a leaf buffer, moved B1's leaves below by up to 35 ps.
+set leaf_limit 2
 set sorted_latencies [lsort -real [lmap leaf $leaves {lindex $leaf 3}]]
-set early_latency [lindex $sorted_latencies [expr {[llength $sorted_latencies] / 4}]]
+set early_latency [lindex $sorted_latencies [expr {[llength $sorted_latencies] / 8}]]
 set leaf_use [dict create]
 proc take_leaf {candidates x y} {
   global leaf_use leaf_limit
@@ -532,6 +532,8 @@ proc take_leaf {candidates x y} {
   return $best
 }
 set early_leaves [lmap leaf $leaves {expr {[lindex $leaf 3] <= $early_latency ? $leaf : [continue]}}]
+set median_latency [lindex $sorted_latencies [expr {[llength $sorted_latencies] / 2}]]
+set half_leaves [lmap leaf $leaves {expr {[lindex $leaf 3] <= $median_latency ? $leaf : [continue]}}]
 set gate_sinks {}
 set flop_sinks {}
 foreach iterm $clock_sinks {
@@ -541,19 +543,65 @@ foreach iterm $clock_sinks {
     lappend flop_sinks $iterm
   }
 }
-foreach iterm [concat $gate_sinks $flop_sinks] {
-  set gate [is_clock_gate [$iterm getInst]]
-  lassign [take_leaf [expr {$gate ? $early_leaves : $leaves}] {*}[inst_centre [$iterm getInst]]] net lx ly
+foreach iterm $gate_sinks {
+  lassign [take_leaf $early_leaves {*}[inst_centre [$iterm getInst]]] net lx ly
   $iterm connect $net
   touch $net
-  if {$gate} {
-    [$iterm getInst] setLocation [expr {round($lx)}] [expr {round($ly)}]
+  [$iterm getInst] setLocation [expr {round($lx)}] [expr {round($ly)}]
+}
+
+# The ungated flops reach a leaf of the earlier half through a new buffer beside the leaf's own, up to four a buffer within
+# 15 um, so that the leaf carries one short branch for them and the buffer's delay keeps them within the skew
+# limit
+set flop_buffers [dict create]
+set clock_buffer_master [lindex $clock_buffers 0]
+foreach iterm $flop_sinks {
+  lassign [inst_centre [$iterm getInst]] x y
+  set best ""
+  set best_distance -1
+  dict for {name entry} $flop_buffers {
+    lassign $entry buffer output count bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$count < 4 && $distance < [dbu 15] && ($best_distance < 0 || $distance < $best_distance)} {
+      set best $name
+      set best_distance $distance
+    }
   }
+  set leaf [lindex [lsort -real -index 0 [lmap leaf $half_leaves {
+    lassign $leaf net lx ly
+    if {[dict exists $leaf_use [$net getName]] && [dict get $leaf_use [$net getName]] >= $leaf_limit} {
+      continue
+    }
+    list [expr {abs($lx - $x) + abs($ly - $y)}] $leaf
+  }]] 0]
+  if {$best eq "" && $leaf ne ""} {
+    lassign [lindex $leaf 1] net lx ly
+    dict incr leaf_use [$net getName]
+    set buffer [odb::dbInst_create $block [$db findMaster $clock_buffer_master] "clkbuf_c0_[dict size $flop_buffers]"]
+    set output [odb::dbNet_create $block "clknet_c0_[dict size $flop_buffers]"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $output setSigType CLOCK
+    $buffer setLocation [expr {round($lx)}] [expr {round($ly)}]
+    $buffer setPlacementStatus PLACED
+    lappend new_insts $buffer
+    touch $net
+    touch $output
+    set best [$output getName]
+    dict set flop_buffers $best [list $buffer $output 0 $lx $ly]
+  }
+  if {$best eq ""} {
+    fail_stage "no leaf of clk with room for a buffer of the new flops"
+  }
+  lassign [dict get $flop_buffers $best] buffer output count bx by
+  $iterm connect $output
+  dict set flop_buffers $best [list $buffer $output [expr {$count + 1}] $bx $by]
 }
 detailed_placement
 check_placement -verbose
-puts [format "ECO: %d clock pins on %d of %d leaf nets of clk, clock gates on leaves up to %.1f ps at SS" \
-  [llength $clock_sinks] [dict size $leaf_use] [llength $leaves] $early_latency]
+puts [format "ECO: %d clock gates and %d flops on %d of %d leaf nets of clk, %d of the flops through %d new buffers,\
+  clock gates on leaves up to %.1f ps at SS" [llength $gate_sinks] [llength $flop_sinks] [dict size $leaf_use] \
+  [llength $leaves] [llength $flop_sinks] [dict size $flop_buffers] $early_latency]
 foreach inst $new_insts {
   if {[is_clock_gate $inst]} {
     set gated [[$inst findITerm GCLK] getNet]
