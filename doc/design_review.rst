@@ -731,7 +731,7 @@ against the requirements and B1's run records before C0's ECO scripts were settl
        cannot take its expected lengths and polarities from the documents.
      - minor
      - Done: each cut takes a new buffer beside the cut flop, so the B1 net gains one input and the strip's wire
-       hangs on the buffer. Every chain takes 25 flops (713 or 714 in all), and the ECO prints each cut and its
+       hangs on the buffer. Every chain takes 25 or 26 flops (713 to 715 in all), and the ECO prints each cut and its
        distance. Cut flops are not chosen by slack; sign-off's setup covers the cut nets.
      - the scan shift simulation through all nine chains on C0's routed netlist, with its bad cases
    * - K9

@@ -1557,8 +1557,8 @@ from the nearest copy. The new flops are cut into eight strips from west to east
 each strip goes into one of chains 0 to 7, in front of the chain flop nearest its end, behind any hold buffers that
 feed that flop. A flop whose scan input comes through B0's gated inputs (``eco1.select0_si``) is never a place to
 cut. A new buffer beside the cut takes the strip, since the net at the cut is the functional output of a B1 flop.
-Each chain takes 25 flops, so the eight ``clk`` chains grow from 688 or 689 flops, as the ECO counts them through
-the port buffers, B0's gated inputs and the repair's inverter pairs, to 713 or 714. The cuts and their distances
+Each chain takes 25 or 26 of the 201 flops, so the eight ``clk`` chains grow from 688 or 689 flops, as the ECO
+counts them through the port buffers, B0's gated inputs and the repair's inverter pairs, to 713 to 715. The cuts and their distances
 are in the ECO's log and the run record.
 
 Routing and repair. The new nets and every net that gained or lost a pin are routed again by the incremental global

@@ -227,9 +227,10 @@ c0-feed-check-cases: c0-feed-check
 	else echo "tests/cases/feed/supply_pin_moved.sed: failed as it must"; fi
 	@rm -f $(C0_CHECKS)/feed/supply_pin_moved.def
 
-# Scan shift through every chain, at C0's chain lengths: the eight clk chains 713 or 714 flops, and the
+# Scan shift through every chain, at C0's chain lengths: the eight clk chains 713 to 715 flops (B1's 688 or 689 and 25
+# or 26 of the counters' 201), and the
 # ring_clk chain 105 as in B1
-C0_CLK_CHAIN_LENGTHS = 713 714
+C0_CLK_CHAIN_LENGTHS = 713 714 715
 C0_RING_CHAIN_LENGTH = 105
 
 # c0_chain_lengths: log of the scan shift

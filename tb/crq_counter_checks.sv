@@ -283,4 +283,3 @@ module crq_counter_checks;
 
 endmodule
 
-bind crq_tb crq_counter_checks counter_checks ();

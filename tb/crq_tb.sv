@@ -130,6 +130,11 @@ module crq_tb;
   // Order checks after a core reset
   crq_order_checks order_checks ();
 
+`ifdef CRQ_COUNTER_CHECKS
+  // Revision C0's counters, in its configuration only
+  crq_counter_checks counter_checks ();
+`endif
+
   // Time of the last core edge, to place ring accesses against core edges
   realtime core_edge_time;
 

@@ -289,7 +289,8 @@ foreach port $eco_ports {
 }
 
 # The counters' cells
-# Flops become their scan twins, as the flow's swap makes them, with scan_en on SE.
+# Names keep their brackets escaped, as the netlist reader stores them, so that sign-off's parasitics find the
+# pins of the new flops. Flops become their scan twins, as the flow's swap makes them, with scan_en on SE.
 set touched [dict create]
 proc touch {net} {
   global touched
@@ -317,7 +318,7 @@ foreach cell $eco_cells {
   if {$master eq "NULL"} {
     fail_stage "no master $master_name"
   }
-  set inst [odb::dbInst_create $block $master $name]
+  set inst [odb::dbInst_create $block $master [db_name $name]]
   lappend new_insts $inst
   if {[is_scan_flop $inst]} {
     lappend new_flops $inst
@@ -340,13 +341,13 @@ foreach cell $eco_cells {
       set net [dict get $taps $net_name]
     } elseif {[lsearch -exact $output_names [regsub {\[[0-9]+\]$} $net_name {}]] >= 0} {
       if {![dict exists $output_nets $net_name]} {
-        dict set output_nets $net_name [odb::dbNet_create $block "u_regs.counter_$net_name"]
+        dict set output_nets $net_name [odb::dbNet_create $block [db_name "u_regs.counter_$net_name"]]
       }
       set net [dict get $output_nets $net_name]
     } else {
       set net [$block findNet [db_name $net_name]]
       if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block $net_name]
+        set net [odb::dbNet_create $block [db_name $net_name]]
       }
     }
     $iterm connect $net
@@ -493,13 +494,37 @@ foreach inst $movable {
 }
 puts [format "ECO: new cells placed up to %.1f um from the response registers" [micron $displacement]]
 
-# Test enable from the nearest copy of scan_en
-foreach iterm $scan_enable_sinks {
-  set net [nearest_copy $scan_enable_copies {*}[inst_centre [$iterm getInst]]]
-  $iterm connect $net
-  touch $net
+# Test enable
+# The new SE pins stand together, so they take scan_en through new buffers of up to 16 pins each, cut from the
+# pins sorted west to east and then south to north, each fed from the nearest copy of scan_en. On the copies
+# themselves the clock gates' SE pins saw 469 ps of slew at SS.
+set scan_enable_buffers 0
+set points [lsort -real -index 0 [lmap iterm $scan_enable_sinks {list {*}[inst_centre [$iterm getInst]] $iterm}]]
+for {set first 0} {$first < [llength $points]} {incr first 16} {
+  set group [lsort -real -index 1 [lrange $points $first [expr {$first + 15}]]]
+  set x 0
+  set y 0
+  foreach entry $group {
+    set x [expr {$x + [lindex $entry 0] / double([llength $group])}]
+    set y [expr {$y + [lindex $entry 1] / double([llength $group])}]
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster $buffer_master] "scan_en_c0_$scan_enable_buffers"]
+  set output [odb::dbNet_create $block "scan_en_c0_${scan_enable_buffers}_net"]
+  set source [nearest_copy $scan_enable_copies $x $y]
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  lappend new_insts $buffer
+  touch $source
+  touch $output
+  foreach entry $group {
+    [lindex $entry 2] connect $output
+  }
+  incr scan_enable_buffers
 }
-puts "ECO: [llength $scan_enable_sinks] test enable pins on copies of scan_en"
+detailed_placement
+puts "ECO: [llength $scan_enable_sinks] test enable pins on $scan_enable_buffers new buffers of scan_en"
 
 # Clock
 # Each new clock pin hangs on a leaf net of the core clock tree, at most two on one leaf, so that no B1 leaf
