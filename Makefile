@@ -91,13 +91,15 @@ released-check-cases: released-check
 
 # The test command of CI: the bench, the core reset test at the cell port on B1's RTL and its bad case on A0's,
 # the flow through placement and its checks, for A0, the compact derivative, the 1.0 GHz speed grade and the
-# 12K derivative, with the 12K derivative's testbench. The other designs' steps write only into their own build
+# 12K derivative, with the 12K derivative's testbench, and C0's testbench and its bad cases on its RTL. The other
+# designs' steps write only into their own build
 # folders, so they run beside A0's, and their logs follow A0's.
 CI_STEPS         ?= function bench-probes b1-cell-port-reset cell-port-reset-cases place equiv early check-floorplan \
                     check-floorplan-cases
 CI_COMPACT_STEPS ?= compact-place compact-early compact-check-floorplan compact-check-floorplan-edits
 CI_FAST_STEPS    ?= fast-place fast-early fast-check-floorplan fast-check-pins-placed fast-check-pins-cases
 CI_12K_STEPS     ?= 12k-place 12k-early 12k-check-floorplan 12k-check-floorplan-edits 12k-function-bench
+CI_C0_STEPS      ?= c0-function-bench c0-bench-cases
 
 ci_steps = for step in $(1); do \
 	  echo "== $$step"; \
@@ -106,18 +108,19 @@ ci_steps = for step in $(1); do \
 
 ci:
 	@mkdir -p $(BUILD)
-	@rm -f $(BUILD)/ci_compact.log $(BUILD)/ci_fast.log $(BUILD)/ci_12k.log
+	@rm -f $(BUILD)/ci_compact.log $(BUILD)/ci_fast.log $(BUILD)/ci_12k.log $(BUILD)/ci_c0.log
 	@( $(call ci_steps,$(CI_COMPACT_STEPS)) ) > $(BUILD)/ci_compact.log 2>&1 & compact=$$!; \
 	( $(call ci_steps,$(CI_FAST_STEPS)) ) > $(BUILD)/ci_fast.log 2>&1 & fast=$$!; \
 	( $(call ci_steps,$(CI_12K_STEPS)) ) > $(BUILD)/ci_12k.log 2>&1 & twelve=$$!; \
+	( $(call ci_steps,$(CI_C0_STEPS)) ) > $(BUILD)/ci_c0.log 2>&1 & counters=$$!; \
 	( $(call ci_steps,$(CI_STEPS)) ) | tee $(BUILD)/ci_a0.log; \
-	wait $$compact $$fast $$twelve; \
-	cat $(BUILD)/ci_compact.log $(BUILD)/ci_fast.log $(BUILD)/ci_12k.log; \
-	logs="$(BUILD)/ci_a0.log $(BUILD)/ci_compact.log $(BUILD)/ci_fast.log $(BUILD)/ci_12k.log"; \
+	wait $$compact $$fast $$twelve $$counters; \
+	cat $(BUILD)/ci_compact.log $(BUILD)/ci_fast.log $(BUILD)/ci_12k.log $(BUILD)/ci_c0.log; \
+	logs="$(BUILD)/ci_a0.log $(BUILD)/ci_compact.log $(BUILD)/ci_fast.log $(BUILD)/ci_12k.log $(BUILD)/ci_c0.log"; \
 	passed=$$(cat $$logs | grep -c '^== passed '); \
 	failures=$$(cat $$logs | sed -n 's/^== failed //p' | tr '\n' ' '); \
 	failed=$$(echo $$failures | wc -w); \
-	steps=$$(echo $(CI_STEPS) $(CI_COMPACT_STEPS) $(CI_FAST_STEPS) $(CI_12K_STEPS) | wc -w); \
+	steps=$$(echo $(CI_STEPS) $(CI_COMPACT_STEPS) $(CI_FAST_STEPS) $(CI_12K_STEPS) $(CI_C0_STEPS) | wc -w); \
 	test -z "$$failures" || echo "failed: $$failures"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0 -a $$passed -eq $$steps
