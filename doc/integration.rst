@@ -363,6 +363,49 @@ the chains and their order are B0's, but a test pattern set made for B0 needs B1
 setup slack of +33.4 ps at SS and a hold slack of +11.5 ps at FF in run so-b1-1, as in B0's run so-b0-1, with the
 same clock insertion delay at ``clk`` (242.5 ps mean at SS) and 46.4 mW on the sustained workload.
 
+Revision C0
+-----------
+
+C0 is B1 with six read-only counters, added as a base-layer ECO on B1's routed database, and it takes B1's place
+in the same slot. Outline, signal pins, supply squares, the keep-out, the register files and every B1 cell are
+B1's: sign-off's frozen check found no B1 cell moved or removed and the ports, pins, pin order and outline
+unchanged (run so-c0-1). The 1,508 cells added stand in sites that were free, and the masks change on every layer
+up to M7 around them (``make c0-masks``), so C0 needs a full mask set, unlike B0 and B1. M8, M9 and the supply
+squares are B1's. The ports, budgets, constraints and reset rules are B1's, and at the ports C0 behaves as B1 but
+for the six registers.
+
+.. table:: Counters of revision C0, read-only, cleared by a core reset
+
+   =========  ==================  ============================================================
+   address    register            counts
+   =========  ==================  ============================================================
+   0x008      ``LEVEL0_COUNT``    entries packed into cells of level 0
+   0x009      ``LEVEL1_COUNT``    entries packed into cells of level 1
+   0x00A      ``LEVEL2_COUNT``    entries packed into cells of level 2
+   0x00B      ``LEVEL3_COUNT``    entries packed into cells of level 3
+   0x00C      ``FORCED_COUNT``    entries taken from level 0 by the level 0 rule of B0
+   0x00D      ``OVERDUE_COUNT``   sweep visits of a state word with an overdue queue
+   =========  ==================  ============================================================
+
+Software reads a counter twice and takes the difference modulo 2^32 as the events in between, which holds while
+the reads are less than 4.7 s apart (38 s for ``OVERDUE_COUNT``). The four level counts add up to
+``ENTRY_COUNT``, and the credit that level ``n`` released over an interval is the difference of ``LEVELn_COUNT``
+across it. A read returns the count as it stood before the core took the read. The CRQ interface, section
+Revision C0, gives the counting windows in port terms. In A0, B0, B1 and the derivatives the six addresses answer
+status 2.
+
+The counters' flops hang one clock gate or one buffer behind the leaves of the core clock tree, so C0's clock
+figures differ from B1's at the registers but not at the ports: the mean insertion delay of ``clk`` is 244.2 ps at
+SS (B1 242.5 ps), the skew at the registers 58.2 ps (B1 22.0 ps), and the port registers' skew 10.2 ps at SS, so
+the port budgets hold as in B1 (run so-c0-1). Sign-off measured a setup slack of +24.0 ps at SS, a hold slack of
++11.6 ps at FF, 46.8 mW on the sustained workload and a static drop of 0.98% on ``VDD`` and 1.00% on ``VSS``. The
+chip may lose at most 7.1 mV on ``VDD`` and 7.0 mV on ``VSS`` up to the squares if the total is to stay within 14 mV.
+
+In shift the eight ``clk`` chains hold 713 to 715 flops (B1 688 or 689), since each takes 25 or 26 of the counters'
+flops, so C0 needs test patterns of its own. ``make c0-views`` writes C0's views into ``build/c0/views``, as for
+the other layouts: the LEF, whose pins and outline are B1's, Liberty of the func and shift modes at SS, TT and FF,
+each written in a session of its own, the netlist, SPEF, GDS and a standalone SDC for each mode, each read back.
+
 12K derivative
 --------------
 

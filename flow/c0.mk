@@ -106,8 +106,15 @@ c0-views: $(C0_PNR_DIR)/6_final.odb $(C0_BUILD)/final/crq.gds
 c0-equiv: $(C0_PNR_DIR)/final.v $(C0_NETLIST)
 	@$(C0_MAKE) equiv
 
-c0-equiv-case: $(B1_PNR_DIR)/final.v $(C0_NETLIST)
-	@$(C0_MAKE) equiv-differs EQUIV_NETLIST=$(B1_PNR_DIR)/final.v EQUIV_DIR=$(C0_BUILD)/equiv_b1
+# B1's netlist lacks the counters' registers, so the checker has nothing to pair and cannot decide; the bad case
+# is a copy of C0's netlist with one count bit swapped at the response registers, which must differ
+C0_EQUIV_CASE = tests/cases/equiv_c0/read_bit_swapped.sed
+
+c0-equiv-case: $(C0_PNR_DIR)/final.v $(C0_NETLIST)
+	@mkdir -p $(C0_BUILD)/equiv_case
+	@sed -f $(C0_EQUIV_CASE) $(C0_PNR_DIR)/final.v > $(C0_BUILD)/equiv_case/final.v
+	@if cmp -s $(C0_BUILD)/equiv_case/final.v $(C0_PNR_DIR)/final.v; then echo "$(C0_EQUIV_CASE): changed nothing"; exit 1; fi
+	@$(C0_MAKE) equiv-differs EQUIV_NETLIST=$(C0_BUILD)/equiv_case/final.v EQUIV_DIR=$(C0_BUILD)/equiv_case/check
 
 # The testbench in design_c0.json: B1's runs on C0's RTL in C0 mode, with B0's own runs beside them
 c0-bench: c0-rtl

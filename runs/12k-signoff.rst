@@ -8,6 +8,12 @@ PASS with 28 checks passed and wrote the derivative's figures to ``runs/signoff.
 settings later gained the channel floor of 5.3 um (review row J6); the flow rebuilt the same synthesized netlist and
 routed DEF, byte for byte, so the run stands for the committed settings.
 
+Run so-12k-2 recorded the derivative again at commit 5c666ee, with the testbench of release 1.5 (the tick window
+phase of the ``epochs`` run, C0's counter addresses after the ``ring`` run, the assertions on the whole word in the
+patch), on the same synthesized netlist and routed DEF, in 8.5 minutes. It ended in SIGNOFF PASS with 28 checks
+passed and the same 17 figures in ``runs/signoff.csv``. Its mutants check caught 29 of 30 over all modules and 20
+of 20 in control logic; survivor 4 is the only one left, as in run mu-12k-1 below.
+
 .. code-block:: text
 
    PASS  bench        16 of 16 items passed, 96 s

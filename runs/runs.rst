@@ -673,4 +673,50 @@ commit 5d417ab took the last of them.
      -
      -
      - :doc:`12k-signoff`
-
+   * - c0-1
+     - 93b0639 (ECO on B1's routed database of b1-2)
+     - C0: counters synthesized alone at 600 ps, added in free sites with every B1 cell held, repair stage with hold
+       to 5 ps on B1's endpoints and 30 ps on the counters'; clock skew 59.6 ps, clock pin slew 59.1 ps at SS in the
+       flow's report
+     - +10.7 flow
+     - 0
+     - +12.2 flow
+     - 0
+     - 0
+     - 5,511.7
+     - 1,508 added
+     - :doc:`eco-c0`
+   * - so-c0-p1, so-c0-p2, so-c0-p3
+     - 69e4da0 to 93b0639
+     - partial sign-offs of C0 while the ECO was settled (slack, frozen, equivalence, electrical, clocks, bench): the
+       first read 43 ps less hold at FF than the flow, then a bench build without ``bind``
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`eco-c0`
+   * - so-c0-1
+     - 93b0639 (layout of c0-1)
+     - C0 sign-off, recorded: SIGNOFF PASS, 29 checks
+     - +24.0
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 5,511.7
+     - 32,623 synth
+     - :doc:`eco-c0`
+   * - so-12k-2
+     - 5c666ee (layout of k-1)
+     - 12K derivative sign-off, recorded again with the tick window phase: SIGNOFF PASS, 28 checks, 29 of 30 mutants
+     - +22.3
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 4,953.7
+     - 29,051 synth
+     - :doc:`12k-signoff`

@@ -67,6 +67,23 @@ crq_b1,setup_slack_ns,0.033359
 crq_b1,synth_cells,31487
 crq_b1,timed_endpoints,28386
 crq_b1,wire_length_um,366485
+crq_c0,bench_sustained_end_ns,23029
+crq_c0,bench_sustained_start_ns,784
+crq_c0,bench_update_mps,787.5
+crq_c0,bench_write_latency_cycles,5
+crq_c0,cell_area_um2,5511.68
+crq_c0,core_area_um2,23867.5
+crq_c0,die_area_um2,25233.1
+crq_c0,excepted_endpoints,325
+crq_c0,exceptions,14
+crq_c0,hold_slack_ns,0.0116
+crq_c0,max_delays_ns,11.111
+crq_c0,period_ns,1.111
+crq_c0,power_mw,46.7762
+crq_c0,setup_slack_ns,0.024015
+crq_c0,synth_cells,32623
+crq_c0,timed_endpoints,29270
+crq_c0,wire_length_um,375672
 crq_compact,bench_sustained_end_ns,23029
 crq_compact,bench_sustained_start_ns,784
 crq_compact,bench_update_mps,787.5
