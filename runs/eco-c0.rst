@@ -240,11 +240,14 @@ Own checks
    * - cell output stage and the core reset at the cell port
      - unit testbench passes; 110 cases pass on the RTL and the routed netlist, and fail on A0's RTL, on C0's without
        the fix and on B0's netlist
-   * - equivalence (``c0-equiv-case``)
-     - a copy with one count bit swapped at the response registers must differ
+   * - equivalence (``c0-equiv``)
+     - the routed netlist proved equal to C0's RTL with ``scan_en`` at 0 (verdict EQUIVALENT)
 
-B1's netlist cannot serve as the equivalence check's bad case: it lacks the counters' registers, so the checker
-pairs none of them and ends undecided.
+The equivalence check has no bad case that ends in a verdict of difference. B1's netlist lacks the counters'
+registers, and a copy of C0's netlist with one count bit swapped at the response registers gave the checker no
+relation between the registers: both runs ended INCONCLUSIVE, which fails the check but is not the verdict of
+difference that ``make c0-equiv-case`` asks for, so that target fails and stays out of ``make signoff``. Sign-off's
+own equivalence and RTL checks proved the netlist in run so-c0-1.
 
 Left out or estimated
 ---------------------

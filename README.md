@@ -191,7 +191,7 @@ edits, and its testbench in sign-off beside A0's.
 | `make b0-gds`, `make b0-checks` | B0: patched RTL, its synthesis, the ECO on A0's routed database, GDS; spare count, mask comparison, scan and X checks, with bad cases |
 | `make b1-gds`, `make b1-checks` | B1: A0's RTL with the three patches of `eco/`, its synthesis, the ECO on B0's routed database, GDS; spare count, mask comparison against A0, proof of the routed netlist against B1's RTL (and B0's netlist as its bad case), scan and X checks, the cell output stage's testbench and the core reset test at the cell port, with bad cases; any other target runs for it as `make b1-TARGET`, the testbench too (`make b1-bench`) |
 | `make compact-gds`, `make compact-own-checks` | the compact derivative: its own synthesis and layout in `build/compact`, and A0's own checks with the derivative's targets and four bad edits of its floorplan; any flow target runs for it as `make compact-TARGET` |
-| `make c0-gds`, `make c0-checks` | C0: B1's RTL with `eco/eco4_level_counters.patch`, its synthesis and the counters' own, the ECO and its repair stage on B1's routed database in `build/c0`, GDS; the own checks with their bad cases (floorplan and spares, feed points, scan shift at C0's chain lengths, X after reset, SLVT share, the cell output stage's testbench, the core reset test at the cell port) and a mask comparison with B1 on every layer; `make c0-equiv` proves the routed netlist against C0's RTL, and `c0-equiv-case` must find a copy with one count bit swapped different; any other target runs for it as `make c0-TARGET`, the testbench too (`make c0-bench`, `make c0-bench-cases`) |
+| `make c0-gds`, `make c0-checks` | C0: B1's RTL with `eco/eco4_level_counters.patch`, its synthesis and the counters' own, the ECO and its repair stage on B1's routed database in `build/c0`, GDS; the own checks with their bad cases (floorplan and spares, feed points, scan shift at C0's chain lengths, X after reset, SLVT share, the cell output stage's testbench, the core reset test at the cell port) and a mask comparison with B1 on every layer; `make c0-equiv` proves the routed netlist against C0's RTL (its bad case, `c0-equiv-case`, ends undecided, not different: listed in the C0 record); any other target runs for it as `make c0-TARGET`, the testbench too (`make c0-bench`, `make c0-bench-cases`) |
 | `make 12k-gds`, `make 12k-own-checks` | the 12K derivative: B1's RTL with `derivatives/queues_12k.patch` in a copy, its synthesis and layout in `build/12k`, A0's own checks with its targets and six bad edits of its floorplan, the cell output stage's testbench and the core reset test at the cell port; any target runs for it as `make 12k-TARGET`, the testbench too (`make 12k-bench`, `make 12k-bench-probes` at 12,288 queues) |
 | `make released-check` | the synthesized netlists and routed DEFs of A0, B0, B1, the compact derivative, the grade and the 12K derivative against release 1.4's checksums in `runs/release-1.4.sha256`, with a bad case |
 | `make fast-gds`, `make fast-own-checks` | the 1.0 GHz grade: A0's RTL with the cell output fix of `eco/` in a copy, its synthesis and layout in `build/fast`, A0's own checks with the grade's targets, the pin comparison with A0's, a random testbench of the fixed cell output stage and the core reset test at the cell port; any target runs for it as `make fast-TARGET`, the testbench too (`make fast-bench-verilator`, at 1.111 ns with `FAST_TB_PERIOD=1.111`) |
