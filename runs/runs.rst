@@ -720,3 +720,15 @@ commit 5d417ab took the last of them.
      - 4,953.7
      - 29,051 synth
      - :doc:`12k-signoff`
+   * - rel-8
+     - 2d0bf82 (release 1.5)
+     - clean rebuild of A0, B0, B1, the compact derivative, the 1.0 GHz grade, the 12K derivative and C0,
+       comparison with release 1.4, release sign-off
+     - +47.1 / +33.4 / +33.4 / +35.5 / +32.9 / +22.3 / +24.0
+     - 0
+     - +11.5 / +11.5 / +11.5 / +12.4 / +11.3 / +10.6 / +11.6
+     - 0
+     - 0
+     - 5,312.7 / 5,312.7 / 5,312.7 / 5,381.0 / 5,288.3 / 4,953.7 / 5,511.7
+     - as recorded
+     - :doc:`signoff`

@@ -328,3 +328,38 @@ control logic for the released designs, and numbers 4 and 5 over all modules for
    SIGNOFF PASS crq_12k: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    sign-off failed: crq_b0 crq_b1
 
+Release 1.5 rebuild
+-------------------
+
+Run rel-8: ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` in a fresh clone of commit 2d0bf82, release 1.5, with
+an empty build folder and an empty ``HOME``. It took 6,719 s (112 minutes) at 8 threads, its first half beside a
+run of every release 1.4 bench configuration at 3 threads and a CI run: synthesis, layout to GDS and own checks
+with their bad cases for A0, B0, B1, the compact derivative, the 1.0 GHz grade, the 12K derivative and C0, the
+comparison of the six released designs with release 1.4, and the seven sign-offs with the release bars. The
+synthesized netlists and routed DEFs of A0, B0, B1, the derivative, the grade and the 12K derivative equal release
+1.4's (``make released-check`` against the checksums of run rel-7 in ``runs/release-1.4.sha256``), and the changed
+sum of its bad case failed as it must. C0's netlist and DEF equal the working build's of run c0-1, and
+``runs/release-1.5.sha256`` holds all seven designs' sums from this run. A0, the compact derivative, the grade, the
+12K derivative and C0 ended in SIGNOFF PASS, each with its record check finding all 19 figures equal to its
+recorded run. B0 and B1 each passed 29 checks, their record checks included, and failed only on the open frozen
+row; the command, still version 1.6d, reports the V1 pads under ``layer/M1`` as before (153 for B0, 173 for B1).
+The mutant reports name the same survivors as the records: numbers 4 and 11 over all modules and 105 (107 in B0
+and B1) in control logic for the released designs, number 4 alone for the 12K derivative, and 4, 12 and 108 for C0.
+
+.. code-block:: text
+
+   SIGNOFF PASS crq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL crq_b0 (not signed off): 29 passed; failed: frozen; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF FAIL crq_b1 (not signed off): 29 passed; failed: frozen; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS crq_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS crq_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS crq_12k: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS crq_c0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   sign-off failed: crq_b0 crq_b1
+
+The bench run beside it took the final ``tb/`` and ``model/`` through the benches of ``design.json``,
+``design_b0.json``, ``design_b1.json``, ``design_fast.json`` and ``design_12k.json``, their own runs and their probe
+runs, at 16,384 and 12,288 queues, in both simulators, and ``scripts/compare_bench_lines.py`` against a clean build
+of commit c5794b3 found 159 logs: 139 the same, 20 with added lines only (the ``epochs`` run's tick window phase and
+the ``ring`` run's counter addresses), and none with a lost or changed NOTE, ERROR, FIGURE, SUMMARY or BENCH line.
+

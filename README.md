@@ -106,7 +106,11 @@ from `+queues` and give release 1.3's results at 16,384. Still open: the frozen 
 fault of A0, B0 and the compact derivative, review rows J2 and J5, the 12K derivative's surviving mutant of the
 sweep's pass compare, the DRC windows that no draw reached, and the items of the sign-off records' notes.
 
-Release 1.5 adds C0.
+Release 1.5 is commit 2d0bf82. It adds C0. `make signoff THREADS=8 SIGNOFF_FLAGS=--release` in a clean clone of
+it, with an empty build folder and `HOME`, rebuilt all seven designs in 112 minutes at 8 threads (run rel-8), found
+the six released designs' synthesized netlists and routed DEFs equal to release 1.4's by checksum, and repeated all
+seven records: A0, the compact derivative, the grade, the 12K derivative and C0 passed with the release bars, and
+B0 and B1 failed them on their frozen M1 rows alone. Later commits add records and notes, and change no layout.
 
 Closed in release 1.5: C0, B1 with six read-only counters (four level counts, forced entries and overdue visits at
 0x008 to 0x00D), as `eco/eco4_level_counters.patch` on B1's RTL and a base-layer ECO on B1's routed database in two
@@ -177,14 +181,15 @@ The build needs the sign-off command `signoff`, the four tools named in the tool
 route, simulation, equivalence), OpenROAD, KLayout with its Python module, Verilator, Python 3, GNU make and
 `patch`, and the ASAP7 platform under `$FLOW_HOME`. `build/` holds every result and may be a link to a cache folder.
 Every make target that runs the layout keeps `THREADS` at 8 unless told otherwise, and a stage reruns when the
-content of its inputs or the thread count changes. `.ci/run`, which calls `make ci`, took 5.4 minutes (324 s) in a
-clean clone of commit c5794b3 with an empty `HOME` at 8 threads, its four lanes side by side (23 steps passed). The
-12K derivative's lane runs its flow through placement with the early sign-off, the floorplan check with its bad
-edits, and its testbench in sign-off beside A0's.
+content of its inputs or the thread count changes. `.ci/run`, which calls `make ci`, took 6.6 minutes (394 s) in a
+clean clone of commit b7c4397 with an empty `HOME` at 8 threads, its five lanes side by side (25 steps passed),
+and 8.3 minutes at commit d791dfc beside the release rebuild. The 12K derivative's lane runs its flow through
+placement with the early sign-off, the floorplan check with its bad edits, and its testbench in sign-off beside
+A0's, and C0's lane runs its testbench in sign-off and its 18 bad cases.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench and mutants, the probe runs, the core reset test at the cell port on B1's RTL and its bad case on A0's, A0, the compact derivative, the 1.0 GHz grade and the 12K derivative through placement with the early sign-off and the floorplan check and its bad cases, the grade's pins against A0's with their bad cases, equivalence of A0's placed netlist, the 12K derivative's testbench in sign-off |
+| `make ci` | the test command: C0's testbench in sign-off and its bad cases, bench and mutants, the probe runs, the core reset test at the cell port on B1's RTL and its bad case on A0's, A0, the compact derivative, the 1.0 GHz grade and the 12K derivative through placement with the early sign-off and the floorplan check and its bad cases, the grade's pins against A0's with their bad cases, equivalence of A0's placed netlist, the 12K derivative's testbench in sign-off |
 | `make synth` | synthesis and the cell count by class |
 | `make place`, `make gds` | the A0 layout flow to placement or to GDS, a database per stage |
 | `make own-checks` | floorplan, feed points, scan shift, X-after-reset and SLVT checks of the routed A0 block, each with its bad case |
