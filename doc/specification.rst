@@ -1593,3 +1593,197 @@ taps and costs hold, so hold
 buffers sit on the counters' scan inputs and on the taps' short paths. The power of about 1,000 small cells, most
 of them clocked only on an event, is well under 0.1 mW against B1's 46.4 mW, and the static drop stays at B1's.
 The run record gives the power, the drop and the decap area removed and put back.
+
+Terabit grade
+-------------
+
+The terabit grade is revision C0's function for the line card whose slices buffer 1.0 Tb/s in 256-byte cells.
+That needs about 977 M enqueue and dequeue updates per second, and with updates in seven slots of eight the core
+clock must run at 1.116 GHz or faster. The grade is closed at 888 ps (1.126 GHz), which gives 985.4 M updates/s.
+Its RTL is A0's with the four patches of ``eco/`` (B0's run counter and overdue flag, B1's cell output fix and
+C0's level counters), so ports, registers and cycle timing are C0's: one update a cycle, the sweep and
+configuration one slot in eight, at most 5 cycles from an update to its state and dirty write, and the six
+counters at 0x008 to 0x00D. It is synthesized for the 888 ps clock and laid out anew in A0's slot, with A0's die,
+pins, keep-out and supply pins. Its sign-off configuration is ``signoff/crq_terabit.toml``, its testbench
+configuration ``design_terabit.json`` (every run of C0's, at an 888 ps core clock) and its build folder
+``build/terabit``.
+
+The grade's constraint file sets the core clock's period to 888 ps and reads A0's mission-mode file, so
+uncertainty, port budgets, drivers, loads and exceptions are A0's, and the reset, crossing and scan-out bounds
+follow the period. The ring clock stays at 8 ns and the shift mode is A0's. The port budgets stay at 450 and 560
+ps, because the chip's interface timing does not change with the grade. The macros' power scales with the clock
+to 1.252 mW each.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The layout settings name A0's die (181.116 x 139.32 um) as the slot, as the 1.0 GHz grade's do, and derive the
+keep-out, macro rows, channels, pins and grid from it as in A0. The grade uses A0's feed point list. The starting
+utilization is what the grade's netlist gives in that die: 4,908.9 um2 of cells in the scan netlist and 6,741.5
+um2 of macros over a core of 23,867.5 um2 give 48.81%, against A0's 48.06%. The floorplan check holds it to 48
++- 1%, which admits up to 4,954 um2 of cells, so the netlist can grow by another 45 um2 (0.9%) before the check
+fails. A pin check compares every pin of the routed layout with A0's.
+
+Where the time goes at 888 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The starting point is two routed layouts timed again with the grade's constraint file by the flow's timer, which
+read within 1 ps of sign-off's on the worst path of the grade's first layout. The 1.0 GHz grade's layout (run f-3)
+has A0's function and was synthesized for 1,000 ps, and C0's layout was synthesized for 1,111 ps. Taking 112 ps
+off the 1.0 GHz grade's slacks gives its column. C0 adds two classes, the counters' read into the response
+registers and the counters' own 32-bit increments, and the 1.0 GHz grade's report adds two more that were not
+named at 1,000 ps: the state pipeline's forwarding into P3 and the cell port's ready.
+
+.. list-table:: Path classes at 888 ps at SS, slack in ps
+   :header-rows: 1
+
+   * - class
+     - path
+     - 1.0 GHz grade at 1,000 ps
+     - 1.0 GHz grade at 888 ps
+     - C0 at 888 ps
+   * - refill
+     - ``mark_word`` to ``held_bits`` and ``held_word``
+     - +24.8
+     - -87.2
+     - -189.5
+   * - state forwarding
+     - ``p2_forward`` to ``p3_lanes``
+     - not named
+     - -84.8
+     - -175.1
+   * - summary search
+     - ``pointer`` to ``search_word``
+     - +30.6
+     - -81.4
+     - -174.3
+   * - cell port ready
+     - ``cell_ready`` to the cell output stage's clock gates and registers
+     - not named
+     - -68.2
+     - -161.1
+   * - registered level select
+     - ``mark_word`` or ``mark_valid`` to ``level_select_valid``
+     - +44.4
+     - -67.6
+     - -170.1
+   * - register read
+     - ``access_address`` or ``reset_core`` to ``core_read_data``
+     - not named
+     - -56.9
+     - -214.7
+   * - ring entry counter
+     - ``entry_count`` to itself, 32 bits
+     - +60.9
+     - -51.1
+     - -145.1
+   * - level counters
+     - a count to itself, 32 bits
+     - none
+     - none
+     - -132.2
+   * - peel loop
+     - ``held_bits`` to itself
+     - +168.5
+     - +56.5
+     - -67.1
+   * - macro write pins
+     - ``mark_set`` or ``mark_clear`` to the bitmap's ``wmask_in``
+     - +202.9
+     - +90.9
+     - +70.7
+
+The state read from the banks and the packer's offset loop keep more than 200 ps in both layouts. Each class has a
+budget of 888 ps less the capture flop's setup time, the 30 ps of uncertainty and the 5% OCV derate on its data
+path, with the skew between its registers on top. The flow repairs to a margin of 10 ps after the tree and 5 ps in
+the ECO, so from the 1.0 GHz grade's layout the refill must gain 97 ps, the state forwarding 95, the summary search
+91, the cell port 78, the level select 78, the register read 67 and the entry counter 61. The peel loop keeps 56
+ps, which bounds any later clock on the refill's endpoints, since they launch the loop.
+
+The cell port differs from the others because its budget does not shrink with the period. ``cell_ready`` arrives
+560 ps after the mean clock, and it enables the clock gates of the cell output stage's registers, whose enable is
+checked at the gate's clock pin, about 105 ps before the registers' clock. With the RVT gate's setup of about 67 ps
+at SS, the port buffer and its four or five gates have 888 - 560 - 30 - 105 - 67 = 126 ps. The update port's
+inputs at 450 ps reach registers only and keep about 100 ps, and the outputs (``upd_ready`` at 450 ps and
+``cell_*`` at 560 ps) leave flops through one port buffer. The ring's 3.2 ns in 8 ns keeps several nanoseconds.
+
+Levers
+~~~~~~
+
+The levers are tried in this order. Each is judged at placement and global route by the worst path of each class,
+the SLVT share and the overflow by layer, and a class counts as closed only on the routed and extracted layout.
+
+#. Cell choice within the SLVT cap. Synthesis maps for 888 ps from the same constraint files with A0's threshold
+   order (RVT flops and clock gates, LVT and SLVT logic where the clock needs them). Repair may take SLVT in this
+   grade, which A0's settings forbid. The named endpoints get LVT: the clock gates whose enable an input port of
+   the core clock reaches in the cycle, which are ``cell_ready``'s, take the LVT flavour of their size before the
+   tree is built, so the tree builder balances the registers behind them. LVT flops are not used elsewhere, since
+   in the 1.0 GHz grade they cost more hold buffers than they saved. SLVT must stay at most 25% of the cells
+   (about 11,000 of 45,000), and LVT is free.
+#. Placement and macro pin access, for the classes that cross the band and the channels (refill, level select,
+   macro write pins): the P4 registers placed nearer the scanner, and the channels' buffers in front of the bitmap
+   write pins. The macros may be moved inside the outline only where a path report shows a channel crossing
+   limiting a class.
+#. Clock skew, only for a named register group with a written reason: for the refill, its endpoints clocked later
+   by at most the peel loop's slack less 10 ps and by the hold slack of the paths into them at FF, scan hops
+   included; for the cell port, the port clock gates fed from a later branch of the tree.
+#. RTL restructuring, only where a report shows that a class cannot close by the first three. For the refill this
+   is the mark compare moved one stage earlier, as planned for the 1.0 GHz grade, in a patch in ``derivatives/``
+   that make applies to a copy after the four of ``eco/``. The cell port has no such lever, because the interface
+   has the stage act on ``cell_ready`` in the cycle it is seen.
+
+What the levers bought
+~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis for 888 ps with A0's settings closed every internal class and left the cell port 23.3 ps short after
+routing (run t-1). The LVT port clock gates and SLVT in repair closed it, and together they gave the port 22.8 ps
+to spare (run t-2b), so the second to fourth levers were not used and the RTL is C0's unchanged. In t-2b the register read keeps
++74.4 ps, the level counters +54.9 and the state forwarding +45.2. The run record of
+the grade's closure gives each lever alone. Sign-off's timer read +24.4 ps of setup and +11.8 ps of hold on run
+t-2b.
+
+.. list-table:: Path classes of the grade at 888 ps at SS, slack in ps, routed
+   :header-rows: 1
+
+   * - class
+     - t-1, synthesis for 888 ps
+     - t-2b, with SLVT repair and LVT port gates
+   * - refill
+     - +34.5
+     - +28.0
+   * - summary search
+     - +15.3
+     - +16.4
+   * - cell port ready
+     - -23.3
+     - +22.8
+   * - registered level select
+     - +40.6
+     - +46.1
+   * - ring entry counter
+     - +26.7
+     - +60.5
+   * - peel loop
+     - +141.7
+     - +131.9
+   * - macro write pins
+     - +66.2
+     - +87.6
+
+Synthesis gives 32,829 cells and 11,089.6 um2 against C0's 32,647 cells and 11,056.4 um2 at 1,111 ps, so the
+faster clock costs 182 cells (0.6%), and no logic is added. It puts 3,576 cells (10.9%) in SLVT. Placement repair
+resizes some of them into LVT and RVT, and the routed block has 3,312 SLVT cells, 7.4% of 44,883.
+
+Hold, power and IR drop
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold is checked at SS and FF in both modes with 8 ps of uncertainty. The closest hold paths are the scan hops
+between neighbouring flops and the ring's inputs, which do not depend on the period. The LVT port gates are
+swapped before the tree is built, so their faster clock-to-output is balanced like any other gate's, and the
+flow repairs hold to 8 ps after the tree and 5 ps in the ECO. The grade's mean clock arrival at ``clk`` is held to
+A0's 242.5 +- 5 ps at SS, as the 1.0 GHz grade's is, so that a chip top built around A0's slot takes the grade's
+Liberty with the same insertion delay.
+
+Dynamic power scales with the clock by 1.111 / 0.888 = 1.25. C0 drew 46.8 mW on the sustained workload at TT, so
+the grade should draw about 58.6 mW, plus the leakage of its SLVT cells, with the macros at 1.252 mW each (30.0 mW
+in all). The static drop scales from C0's 1.00% to about 1.25% per rail, against the limit of 2%.
