@@ -13,7 +13,7 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 .PHONY: all early function function-bench ci signoff own-checks clean
 
-all: gds b0-gds b1-gds compact-gds fast-gds 12k-gds c0-gds
+all: gds b0-gds b1-gds compact-gds fast-gds 12k-gds c0-gds terabit-gds
 	@$(MAKE) --no-print-directory views
 	@$(MAKE) --no-print-directory b0-views
 	@$(MAKE) --no-print-directory b1-views
@@ -21,6 +21,7 @@ all: gds b0-gds b1-gds compact-gds fast-gds 12k-gds c0-gds
 	@$(MAKE) --no-print-directory fast-views
 	@$(MAKE) --no-print-directory 12k-views
 	@$(MAKE) --no-print-directory c0-views
+	@$(MAKE) --no-print-directory terabit-views
 
 include tools/tools.mk
 include flow/flow.mk
@@ -32,6 +33,7 @@ include flow/compact.mk
 include flow/fast.mk
 include flow/12k.mk
 include flow/c0.mk
+include flow/terabit.mk
 include tb/bench.mk
 
 # Sign-off
@@ -57,11 +59,11 @@ own-checks: $(OWN_CHECKS)
 # SIGNOFF_FLAGS=--release applies the release bars to every run. Each design gets its run even when
 # an earlier one fails, and the target fails if any did.
 SIGNOFF_FLAGS ?=
-SIGNOFF_DESIGNS = crq crq_b0 crq_b1 crq_compact crq_fast crq_12k crq_c0
+SIGNOFF_DESIGNS = crq crq_b0 crq_b1 crq_compact crq_fast crq_12k crq_c0 crq_terabit
 
 signoff: gds own-checks b0-synth b0-gds b0-checks b1-synth b1-gds b1-checks compact-gds compact-own-checks fast-gds fast-own-checks \
-         12k-gds 12k-own-checks c0-synth c0-gds c0-checks c0-sink-latency-case released-check \
-         released-check-cases
+         12k-gds 12k-own-checks c0-synth c0-gds c0-checks c0-sink-latency-case terabit-gds terabit-own-checks \
+         released-check released-check-cases
 	@failed=""; \
 	for design in $(SIGNOFF_DESIGNS); do \
 	  echo "$(SIGNOFF) run signoff/$$design.toml $(SIGNOFF_FLAGS)"; \
@@ -69,13 +71,13 @@ signoff: gds own-checks b0-synth b0-gds b0-checks b1-synth b1-gds b1-checks comp
 	done; \
 	test -z "$$failed" || { echo "sign-off failed:$$failed"; exit 1; }
 
-# The released designs against release 1.4, by checksum of each synthesized netlist and routed DEF
-RELEASED_SUMS ?= runs/release-1.4.sha256
+# The released designs against release 1.5, by checksum of each synthesized netlist and routed DEF
+RELEASED_SUMS ?= runs/release-1.5.sha256
 
 .PHONY: released-check released-check-cases
 
-released-check: synth b0-synth b1-synth compact-synth fast-synth 12k-synth gds b0-gds b1-gds compact-gds fast-gds \
-                12k-gds
+released-check: synth b0-synth b1-synth compact-synth fast-synth 12k-synth c0-synth gds b0-gds b1-gds compact-gds \
+                fast-gds 12k-gds c0-gds
 	@grep -v '^#' $(RELEASED_SUMS) | sed 's|  build/|  $(BUILD)/|' | sha256sum --check --strict -
 
 # A sum with one digit changed must fail
@@ -90,8 +92,9 @@ released-check-cases: released-check
 	else echo "a changed sum fails as it must: $$(grep FAILED $(BUILD)/checks/released_bad.log | head -n 1)"; fi
 
 # The test command of CI: the bench, the core reset test at the cell port on B1's RTL and its bad case on A0's,
-# the flow through placement and its checks, for A0, the compact derivative, the 1.0 GHz speed grade and the
-# 12K derivative, with the 12K derivative's testbench, and C0's testbench and its bad cases on its RTL. The other
+# the flow through placement and its checks, for A0, the compact derivative, the 1.0 GHz speed grade, the
+# 12K derivative and the terabit grade, with the 12K derivative's testbench, and C0's testbench and its bad
+# cases on its RTL. The other
 # designs' steps write only into their own build
 # folders, so they run beside A0's, and their logs follow A0's.
 CI_STEPS         ?= function bench-probes b1-cell-port-reset cell-port-reset-cases place equiv early check-floorplan \
@@ -100,6 +103,7 @@ CI_COMPACT_STEPS ?= compact-place compact-early compact-check-floorplan compact-
 CI_FAST_STEPS    ?= fast-place fast-early fast-check-floorplan fast-check-pins-placed fast-check-pins-cases
 CI_12K_STEPS     ?= 12k-place 12k-early 12k-check-floorplan 12k-check-floorplan-edits 12k-function-bench
 CI_C0_STEPS      ?= c0-function-bench c0-bench-cases
+CI_TERABIT_STEPS ?= terabit-place terabit-early terabit-check-floorplan terabit-check-pins-placed
 
 ci_steps = for step in $(1); do \
 	  echo "== $$step"; \
@@ -108,19 +112,21 @@ ci_steps = for step in $(1); do \
 
 ci:
 	@mkdir -p $(BUILD)
-	@rm -f $(BUILD)/ci_compact.log $(BUILD)/ci_fast.log $(BUILD)/ci_12k.log $(BUILD)/ci_c0.log
+	@rm -f $(BUILD)/ci_compact.log $(BUILD)/ci_fast.log $(BUILD)/ci_12k.log $(BUILD)/ci_c0.log $(BUILD)/ci_terabit.log
 	@( $(call ci_steps,$(CI_COMPACT_STEPS)) ) > $(BUILD)/ci_compact.log 2>&1 & compact=$$!; \
 	( $(call ci_steps,$(CI_FAST_STEPS)) ) > $(BUILD)/ci_fast.log 2>&1 & fast=$$!; \
 	( $(call ci_steps,$(CI_12K_STEPS)) ) > $(BUILD)/ci_12k.log 2>&1 & twelve=$$!; \
 	( $(call ci_steps,$(CI_C0_STEPS)) ) > $(BUILD)/ci_c0.log 2>&1 & counters=$$!; \
+	( $(call ci_steps,$(CI_TERABIT_STEPS)) ) > $(BUILD)/ci_terabit.log 2>&1 & terabit=$$!; \
 	( $(call ci_steps,$(CI_STEPS)) ) | tee $(BUILD)/ci_a0.log; \
-	wait $$compact $$fast $$twelve $$counters; \
-	cat $(BUILD)/ci_compact.log $(BUILD)/ci_fast.log $(BUILD)/ci_12k.log $(BUILD)/ci_c0.log; \
-	logs="$(BUILD)/ci_a0.log $(BUILD)/ci_compact.log $(BUILD)/ci_fast.log $(BUILD)/ci_12k.log $(BUILD)/ci_c0.log"; \
+	wait $$compact $$fast $$twelve $$counters $$terabit; \
+	cat $(BUILD)/ci_compact.log $(BUILD)/ci_fast.log $(BUILD)/ci_12k.log $(BUILD)/ci_c0.log $(BUILD)/ci_terabit.log; \
+	logs="$(BUILD)/ci_a0.log $(BUILD)/ci_compact.log $(BUILD)/ci_fast.log $(BUILD)/ci_12k.log $(BUILD)/ci_c0.log \
+	      $(BUILD)/ci_terabit.log"; \
 	passed=$$(cat $$logs | grep -c '^== passed '); \
 	failures=$$(cat $$logs | sed -n 's/^== failed //p' | tr '\n' ' '); \
 	failed=$$(echo $$failures | wc -w); \
-	steps=$$(echo $(CI_STEPS) $(CI_COMPACT_STEPS) $(CI_FAST_STEPS) $(CI_12K_STEPS) $(CI_C0_STEPS) | wc -w); \
+	steps=$$(echo $(CI_STEPS) $(CI_COMPACT_STEPS) $(CI_FAST_STEPS) $(CI_12K_STEPS) $(CI_C0_STEPS) $(CI_TERABIT_STEPS) | wc -w); \
 	test -z "$$failures" || echo "failed: $$failures"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0 -a $$passed -eq $$steps

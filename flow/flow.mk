@@ -81,7 +81,7 @@ define run_stage
 	@echo "$(notdir $@): $(1), log in $(PNR_DIR)/$(2).log"
 	@start=$$(date +%s); \
 	$(PNR_ENV) $(PNR) $(1) > $(PNR_DIR)/$(2).log 2>&1; status=$$?; \
-	grep -E '^(Scan|Outline|Keep-out|Macros|Macro clock|Pins|Spares|Port buffers|Feed point|Clock|Timing|Cells|Routing|Antennas|Fill|FAIL|ECO|worst slack|tns|STAGE FAILED|Error)' $(PNR_DIR)/$(2).log; \
+	grep -E '^(Scan|Outline|Keep-out|Macros|Macro clock|Pins|Spares|Port buffers|Port clock|Feed point|Clock|Timing|Cells|Routing|Antennas|Fill|FAIL|ECO|worst slack|tns|STAGE FAILED|Error)' $(PNR_DIR)/$(2).log; \
 	echo "$(notdir $@): exit $$status after $$(( $$(date +%s) - start )) s"; \
 	test $$status -eq 0 -a -f $@
 endef

@@ -267,6 +267,26 @@ foreach entry $chain_report {
 }
 write_db $pnr_dir/2_global_place.odb
 
+# clock gates behind the input ports
+# A layout may give the clock gates that an input port enables within the cycle a faster flavour of their
+# size. Their enable is checked a tree level before the registers' clock, and the port budget is fixed.
+if {[info exists port_clock_gate_ports]} {
+  set port_gates 0
+  foreach pin [get_fanout -from [get_ports $port_clock_gate_ports] -endpoints_only -flat] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![is_clock_gate $inst] || [get_property $pin lib_pin_name] ne "ENA"} {
+      continue
+    }
+    set master [regsub {_75t_[A-Z]+$} [[$inst getMaster] getName] "_75t_$port_clock_gate_flavour"]
+    if {[$db findMaster $master] eq "NULL"} {
+      fail_stage "no clock gate master $master"
+    }
+    $inst swapMaster [$db findMaster $master]
+    incr port_gates
+  }
+  puts "Port clock gates: $port_gates now of flavour $port_clock_gate_flavour"
+}
+
 # repair and detailed placement
 # A layout may bound every net's fanout, which repair then keeps to
 if {[info exists repair_max_fanout]} {
