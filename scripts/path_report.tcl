@@ -86,7 +86,20 @@ if {$mode eq "func"} {
     "summary search (pointer to search word)" \
       [list -from [get_cells -quiet {u_scanner.pointer*}] -to [get_cells -quiet {u_scanner.search_word*}]] \
     "ring entry counter" \
-      [list -from [get_cells -quiet {u_regs.entry_count*}] -to [get_cells -quiet {u_regs.entry_count*}]]]
+      [list -from [get_cells -quiet {u_regs.entry_count*}] -to [get_cells -quiet {u_regs.entry_count*}]] \
+    "state forwarding (P2 to P3 lanes)" \
+      [list -from [get_cells -quiet {u_state_pipe.p2_forward*}] -to [get_cells -quiet {u_state_pipe.p3_lanes*}]] \
+    "cell port ready" \
+      [list -from [get_ports cell_ready]] \
+    "register read (to the response registers)" \
+      [list -to [get_cells -quiet {u_regs.core_read_data*}]]]
+
+  # C0's counters, where the design has them
+  if {[llength [get_cells -quiet {u_regs.u_level_counters.*}]] > 0} {
+    lappend named "level counters" [list -to [get_cells -quiet {u_regs.u_level_counters.*count*}]]
+  } else {
+    puts "Paths: level counters, none in this design"
+  }
   foreach {title options} $named {
     report_group "$title, worst at SS" \
       [find_timing_paths -path_delay max -scene slow -group_path_count 1 {*}$options] 1
