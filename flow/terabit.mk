@@ -17,7 +17,8 @@ TERABIT_TB_PERIOD ?= 0.888
 TERABIT_MAKE = $(MAKE) --no-print-directory BUILD=$(TERABIT_BUILD) LAYOUT=terabit \
                RTL_FILES='$(TERABIT_RTL)' SDC=$(TERABIT_SDC) SYNTH_SDC=$(TERABIT_SDC) \
                TB_DESIGN=design_terabit.json TB_RTL='$(TERABIT_RTL)' TB_PERIOD=$(TERABIT_TB_PERIOD) \
-               TB_OWN_RUNS='$(TB_C0_OWN_RUNS)' SIGNOFF_CONFIG=signoff/crq_terabit.toml PICTURE_STEM=crq_terabit
+               TB_OWN_RUNS='$(TB_C0_OWN_RUNS)' SIGNOFF_CONFIG=signoff/crq_terabit.toml PICTURE_STEM=crq_terabit \
+               EQUIV_NETLIST=$(TERABIT_BUILD)/pnr/final.v
 
 TERABIT_OWN_CHECKS = $(OWN_CHECKS) check-pins check-pins-cases cell-out-check cell-out-check-cases cell-port-reset \
                      cell-port-reset-netlist

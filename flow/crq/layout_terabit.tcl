@@ -11,8 +11,8 @@ set die_aspect_ratio 1.3
 
 # clock gates behind the core clock's input ports
 # The cell port's ready enables the cell output stage's gates, whose enable check comes about 100 ps
-# before the registers' clock. The port budgets stay A0's, so these gates take LVT, with about 16 ps
-# less setup at SS.
+# before the registers' clock. The port budgets stay A0's, so these gates take LVT, with about 27 ps
+# less setup at SS on that path.
 set port_clock_gate_ports {upd_valid upd_queue[*] upd_depth[*] epoch_tick cell_ready}
 set port_clock_gate_flavour L
 
