@@ -15,7 +15,9 @@ read against the requirements, the interface and B0's routed netlist before B1's
 come from a pass over the 12K derivative's sections of the specification and the interface, read against the
 requirements, the derivative's floorplan and placement logs and the views of both register files, before its
 sign-off. Rows K1 to K14 come from a pass over revision C0's sections of the specification and the interface, read
-against the requirements and B1's run records before C0's ECO scripts were settled.
+against the requirements and B1's run records before C0's ECO scripts were settled. Rows L1 to L10 come from a
+pass over the terabit grade's section of the specification, its constraints, layout settings and sign-off
+configuration, and the logs and timing reports of its first layouts, before its sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -797,6 +799,123 @@ against the requirements and B1's run records before C0's ECO scripts were settl
        routed DEF that keeps ports, placement, pins, pin order and outline. The clock tree is not kept, since the
        counters' clock pins join B1's leaves, and the routed nets are given by the ECO's log, not the check.
      - C0's sign-off frozen check; a bad case for sign-off's own check is not the project's to write
+   * - L1
+     - The planned refill change does not take the refill path off the mark. Case: level 1's held word W holds only
+       queue q's bit, and the prefetched word is W'. Update A, in P4, moves q out of level 1, so ``held_clear``
+       empties the held word, ``keep`` falls and ``held_word`` reloads from W' on that edge. Update B, one edge
+       behind in P3, marks a queue of W'. B's registered held-word match must be the compare with W', and which word
+       the held register will hold is known only after A's clear has passed the 8-bit compare with ``held_word``,
+       the 64-bit mask, ``held_any``, ``keep`` and ``from_prefetch`` in that same cycle. The match flop's D path is
+       therefore today's refill path (mark to ``held_word``, +28.0 ps in t-2b, -87.2 ps for the 1.0 GHz grade's
+       layout at 888 ps) plus a word multiplexer and an 8-bit compare with ``p3_word``, so the 97 ps that the
+       section asks of the lever cannot come from it.
+     - moderate
+     - Done in the plan: the specification's refill change now registers a compare with each word a register can
+       take on the next edge and picks the bit in P4 by the registered source. The change was not needed, since
+       the refill keeps +28.0 ps in run t-2b, and was not built.
+     - the planned bench assertion against A0's compare, the hazards run with A's clear emptying the held word on
+       the edge before B's mark on the prefetched word, and the path report's refill class ending at the new flops
+   * - L2
+     - The refill change does not fit the outline window. The grade starts at 4,908.9 um2 of cells (48.81%), and the
+       floorplan check stops at 49%, 4,954 um2, so 45 um2 are left. The change as planned adds 272 flops, about
+       99 um2 by the 1.0 GHz grade's own estimate, which gives 5,008 um2 and 49.2%, and the floorplan check fails
+       before the lever can be judged. The outline is fixed by the slot, so the window cannot move.
+     - moderate
+     - Done in the plan: the specification gives the 45 um2 left under the window and the smaller change (one
+       shared clear mask, about 110 flops, 48.98%). Not built.
+     - the floorplan check on the patched netlist, whose utilization line must stay at or below 49%
+   * - L3
+     - The skew lever is bounded by the wrong path. The peel loop runs from ``held_bits`` to ``held_bits``, so a later
+       clock on the refill's endpoints moves its launch and capture alike and leaves its slack as it is. The paths
+       that lose the skew leave the group for registers outside it (``held_bits`` through ``peel_bit`` to
+       ``entry_queue``, ``held_live`` through ``pending`` to the select and C0's ``pending_seen``), and no report
+       gives their slack. The bound that does apply is hold: the scan hop from ``u_packer.fill_codes[135]`` to
+       ``u_scanner.held_bits[3][61]`` has +12.8 ps at FF in t-2b, so with the ECO's 5 ps margin about 8 ps at FF,
+       about 15 ps at SS, can be spent before hold buffers are needed. The section's bound (the peel loop's 56 ps
+       less 10) would put about 23 ps at FF on that hop, 10 ps past zero.
+     - minor
+     - Done in the plan: the specification bounds the skew by the paths from the group to registers outside it and
+       by the hold slack into it at FF (+12.8 ps on the scan hop). Skew was not used.
+     - the path report with the two new groups, and sign-off's hold at FF in both modes
+   * - L4
+     - The cell port is sign-off's worst path and has nothing left in cell choice. In t-2b it runs from
+       ``cell_ready`` at 823.8 ps through the port buffer and five gates, all SLVT, to ``clockgate$_101``'s enable
+       at 959.0 ps, checked at the gate's clock pin at 164.8 ps (early) against the reference register's 263.8 ps
+       (late), with the LVT gate's setup of 39.4 ps, +24.4 ps. The RVT gate's setup in t-1 was 66.8 ps, so LVT saves
+       27.4 ps, not the 16 ps that the layout settings state. The section rules out an RTL lever because the stage
+       must act on ``cell_ready`` in the cycle it is seen, but that needs no clock gate. The 22 gates hold only the
+       128 ``cell_data`` flops, and with those flops ungated (a hold multiplexer in front of D) the check moves to
+       the flops' clock, about 99 ps later, for a multiplexer and the flop's setup in place of the gate's. Port
+       behaviour and cycle timing stay as they are.
+     - moderate
+     - Done: the settings' comment and the records give 27.4 ps (66.9 to 39.5 ps at the path's slews), and the
+       specification names the ungated ``cell_data`` registers as the cell port's RTL lever. Not needed, since
+       sign-off reads +24.4 ps on the path (run so-tb-1).
+     - sign-off's setup at SS on ``cell_ready``, the cells and stalls runs of the testbench at 888 ps, and the
+       equivalence proof of the netlist
+   * - L5
+     - The supply does not drop into A0's slot. C0 measured 7.03 mV (1.00%) at 46.8 mW, so the grade's static
+       drop is about 8.7 to 8.8 mV. The integration notes let a chip's grid lose 7.1 mV up to the squares with A0,
+       and that grid now carries about 25% more of this block's current, about 8.9 mV, so a top built for A0's slot
+       reaches about 17.6 mV against the limit of 14 mV (2.5%). The power estimate also scales leakage with the
+       clock: C0's 46.8 mW holds 3.1 mW of leakage, so the estimate is about 57.7 mW, not 58.6 mW, and the 3,312
+       SLVT cells add about 0.04 mW at TT. Neither the power nor the IR check was run on t-2b.
+     - serious
+     - Done: sign-off measured 57.5 mW and 8.68 mV (1.24%) on ``VDD``, 7.90 mV on ``VSS`` (run so-tb-1). The
+       specification corrects the estimate to 57.7 mW, and the integration notes give the chip's allowance at the
+       grade's current (5.3 mV on ``VDD``, 6.1 mV on ``VSS``) and say that a grid built for A0 must be checked again.
+     - sign-off's power and IR checks on the grade, and the figure in the integration notes
+   * - L6
+     - Nothing holds the mean clock arrival at ``clk`` to 242.5 +- 5 ps. The layout settings and clock stage have no
+       target for it. In t-2b the tree stage measured a mean of 247.4 ps at SS, 0.1 ps inside the goal, and routing
+       moved it to 241.2 ps, a 6.2 ps move. A rebuild with another tree can land outside and fail sign-off's
+       clock-arrival goal at the end of the flow, with no step that can steer it.
+     - moderate
+     - Done in part: sign-off's goal judges the mean arrival (241.3 ps in run so-tb-1), and the sign-off record
+       says that no stage steers it. No flow check or root adjustment was added, so a layout with another tree can
+       still land outside the goal and fail sign-off.
+     - the new check and its bad case, and sign-off's clock-arrival goal
+   * - L7
+     - The class figures cannot be reproduced from the path report. It has no class for state forwarding, the cell
+       port, the register read or the level counters, so the +45.2, +22.8, +74.4 and +54.9 ps given for t-2b come
+       from no make target, and the t-2b table leaves three of those four out. The flow's timer and sign-off's
+       also part by more than the 1 ps stated. The flow's worst path in t-2b is the summary search at +16.4 ps, while
+       sign-off's worst is the cell port at +24.4 ps, so sign-off reads the summary search at least 8 ps better.
+     - minor
+     - Done: the path report has the state forwarding, cell port, register read and level counter classes
+       (the last only where the design has the counters), and the sign-off record gives every class from ``make
+       terabit-path-report`` and the two timers' readings of the worst paths.
+     - ``make path-report`` on the grade, with no class missing
+   * - L8
+     - The grade's bench comparison cannot fail for the period. The grade's RTL and C0's are the same four patches
+       on the same sources, so comparing the grade's bench with C0's RTL at 888 ps compares a build with itself. The
+       period changes the stimulus, as the 1.0 GHz grade found with the random run of seed 10, and the aimed cases
+       can then be missed. Case: the core_reset run draws one reset of 3 to 30 cycles and starts a counter read 2
+       cycles into it. At 888 ps that is 2.7 to 26.6 ns, while the read's request frame is four 8 ns ring words
+       and the node's view of the reset ends about two ring cycles after the release, so for resets under about
+       20 cycles the read arrives after the reset. Whether the status 1 answer is exercised depends on that draw
+       and on the period, and no line of the run says which happened.
+     - moderate
+     - Still open, listed: the testbench is locked, so no aimed-case line was added, and the comparison with C0's
+       RTL stays a comparison of one RTL with itself while the grade has no RTL patch. The sign-off record lists
+       it.
+     - the grade's testbench configuration at 888 ps, with every aimed line present
+   * - L9
+     - The SLVT share counts physical cells in its base. The routed figure of 3,312 of 44,883 (7.4%) counts the 24
+       macros and 6,202 tie, tap and other physical cells. Over the 38,657 logic cells it is 8.6%, and the 10.9% of
+       synthesis has no taps in its base, so the two shares are not comparable. The cap is met either way.
+     - minor
+     - Done: the specification and the sign-off record give both shares (7.4% of all cells, 8.6% of logic cells).
+     - the SLVT share check on the routed netlist
+   * - L10
+     - The section reads as closed on a partial sign-off. Run t-2b ran the slack, clock, electrical and constraint
+       checks only. Equivalence, the bench and gate-level runs, crossings, placement, routing, power, IR drop, DRC,
+       LVS and the goals were not run. The 22 LVT gates are swapped into the placed netlist after the scan chains
+       are stitched, so the routed netlist differs from synthesis's in those masters, and no proof covers it.
+     - moderate
+     - Done: run so-tb-1 is the whole sign-off (SIGNOFF PASS, 28 checks, equivalence and the bench at 888 ps
+       among them), and ``make terabit-equiv`` proved the routed netlist with the LVT gates equal to the RTL.
+     - the grade's full sign-off run, with equivalence and the bench at 888 ps
 
 Checked and found to hold: the throughput of 787.5 M updates per second against 781.25 M needed, the five-cycle
 bound, the code space (89 short codes in 445 bits, deltas of 16, 17 and 16,383), the port budgets against a
@@ -827,3 +946,9 @@ the sweep's wrap and pass times, the tick counter's width, the summary search ov
 updates of one word in bank 11, half 1 addressing and the initialization's writes, the macro areas, the outline,
 keep-out, channels, band and pins against the floorplan log, channel capacity beside macros of two heights, the IR
 estimate with 12 macros north and 8 south, and the scan chain lengths.
+
+Checked in the terabit grade's pass and found to hold: the grade's RTL equal to C0's file for file, the level
+counters' independence of the period and the crossings between the 8 ns ring clock and the 888 ps core clock, the
+budget arithmetic (126 ps for the cell port's logic, 1.252 mW a macro, 985.4 M updates per second), hold at FF
+(+11.8 ps, all hold buffers RVT), the output and ring budgets (+114.7 ps on the cell outputs, 3.93 ns on the
+ring), and the clock gate swap, which keeps the test enable and touches only the 22 gates behind ``cell_ready``.

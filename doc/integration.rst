@@ -484,3 +484,43 @@ squares if the total is to stay within 14 mV.
 ``make 12k-views`` writes the derivative's views into ``build/12k/views`` and reads each one back, as for A0: the
 LEF, Liberty of the func and shift modes at SS, TT and FF, each written in a session of its own, the netlist, SPEF,
 GDS and a standalone SDC for each mode.
+
+Terabit grade
+-------------
+
+The terabit grade is revision C0's function for a chip whose slices buffer 1.0 Tb/s, with the core clock at 888
+ps. Its outline, keep-out, signal pins and supply squares are A0's: the pin check finds all 356 pin ports of the
+routed grade equal to A0's in layer, shape, position and orientation (``make terabit-check-pins``), and the supply
+squares are those of the table above. Ports, registers, modes, port budgets in ps and the ring clock are C0's, so
+the level counters at 0x008 to 0x00D, B0's run counter and overdue flag and B1's cell output fix are all in it,
+and everything the CRQ interface says of C0 holds.
+
+What differs for the chip:
+
+* ``clk`` runs at 888 ps (1.126 GHz), and the block takes 985.4 M updates/s. The reset, crossing and scan-out bounds
+  follow the period. The Liberty of the func mode at SS gives a minimum period of 871.6 ps and a latest
+  clock-to-output of 540.0 ps.
+* The sustained workload draws 57.5 mW at TT (run so-tb-1) with 1.252 mW a register file, 3.1 mW of it leakage,
+  so each rail carries about 82 mA against A0's 66 mA. The static drop at the supply squares is 8.68 mV (1.24%) on
+  ``VDD`` and 7.90 mV (1.13%) on ``VSS``, so the chip's grid may lose at most 5.3 mV on ``VDD`` and 6.1 mV on
+  ``VSS`` up to the squares at the grade's current. A chip grid sized for A0's 7.1 mV at A0's current must be
+  checked again, because the same grid loses about 25% more with this block in the slot.
+* 7.4% of the routed block's cells are SLVT (8.6% of its logic cells), against A0's 0.1%. They are inverters and
+  small AND, OR and AO gates on the scanner's search, the refill and the cell port.
+* The timing models come from the grade's own layout, ``build/terabit/views``, made by ``make terabit-views``: the
+  LEF, Liberty of both modes at SS, TT and FF, the netlist, SPEF, GDS and a standalone SDC for each mode, each
+  read back.
+
+.. table:: Clock insertion delay and skew of the terabit grade at the registers, the layout of run t-2b, in ps
+
+   ============  ======  ===============  =====  =====
+   clock         corner  insertion delay  mean   skew
+   ============  ======  ===============  =====  =====
+   ``clk``       SS      230.7 to 256.0   241.2  25.3
+   ``clk``       FF      135.3 to 151.4   141.7  16.2
+   ``ring_clk``  SS      141.5 to 145.6   143.2  4.1
+   ``ring_clk``  FF      82.2 to 88.6     84.9   6.4
+   ============  ======  ===============  =====  =====
+
+Sign-off measured a mean arrival at ``clk`` of 241.3 ps at SS, 1.2 ps earlier than A0's, and the grade's sign-off
+holds it within 5 ps of A0's, as for the 1.0 GHz grade.

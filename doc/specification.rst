@@ -1628,7 +1628,8 @@ Where the time goes at 888 ps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The starting point is two routed layouts timed again with the grade's constraint file by the flow's timer, which
-read within 1 ps of sign-off's on the worst path of the grade's first layout. The 1.0 GHz grade's layout (run f-3)
+read within 1.1 ps of sign-off's on the worst path of the grade's first layout, but 8 ps or more apart on the
+summary search of the final one. The 1.0 GHz grade's layout (run f-3)
 has A0's function and was synthesized for 1,000 ps, and C0's layout was synthesized for 1,111 ps. Taking 112 ps
 off the 1.0 GHz grade's slacks gives its column. C0 adds two classes, the counters' read into the response
 registers and the counters' own 32-bit increments, and the 1.0 GHz grade's report adds two more that were not
@@ -1724,13 +1725,28 @@ the SLVT share and the overflow by layer, and a class counts as closed only on t
    macro write pins): the P4 registers placed nearer the scanner, and the channels' buffers in front of the bitmap
    write pins. The macros may be moved inside the outline only where a path report shows a channel crossing
    limiting a class.
-#. Clock skew, only for a named register group with a written reason: for the refill, its endpoints clocked later
-   by at most the peel loop's slack less 10 ps and by the hold slack of the paths into them at FF, scan hops
-   included; for the cell port, the port clock gates fed from a later branch of the tree.
+#. Clock skew, only for a named register group with a written reason: for the refill, its endpoints clocked later.
+   The peel loop runs from ``held_bits`` to itself and keeps its slack under such a skew, so the bound is the
+   setup slack of the paths from the group to registers outside it (``held_bits`` through the peel to
+   ``entry_queue``, the held words through ``pending`` to the select and the counters) and the hold slack of the
+   paths into the group at FF, scan hops included (+12.8 ps into ``held_bits`` in run t-2b, so about 8 ps at FF
+   before hold buffers are needed). For the cell port, the port clock gates fed from a later branch of the tree.
 #. RTL restructuring, only where a report shows that a class cannot close by the first three. For the refill this
    is the mark compare moved one stage earlier, as planned for the 1.0 GHz grade, in a patch in ``derivatives/``
-   that make applies to a copy after the four of ``eco/``. The cell port has no such lever, because the interface
-   has the stage act on ``cell_ready`` in the cycle it is seen.
+   that make applies to a copy after the four of ``eco/``. For the cell port it is the cell output stage's 128
+   ``cell_data`` registers taken out of clock gating, with their enable as a multiplexer in front of D. The check
+   then moves from the gates' enable to the registers' clock, about 100 ps later, and no port behaviour or cycle
+   count changes.
+
+The planned refill change needs two corrections at this period. A registered match bit must not depend on the
+mark ahead of it: when one update's clear empties the held word and it reloads from the prefetched word on that
+edge, the next update's match must be the compare with the prefetched word, which is known only after the
+first clear's compare and mask. So P3 registers a compare of ``p3_word`` with each word that a register can take
+on the next edge, and P4 picks the bit by the registered source, a choice of three flops in place of a compare.
+The change must also fit the utilization window. The grade starts at 4,908.9 um2 of cells and the floorplan
+check stops at 4,954 um2, so 45 um2 are left, while the change as planned for the 1.0 GHz grade adds about 99
+um2. Since an update's clear withdraws one queue, one decoded 64-bit mask and a clear bit for each level serve
+all four levels, which with the match bits comes to about 110 flops (about 40 um2, 48.98%).
 
 What the levers bought
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1772,7 +1788,8 @@ t-2b.
 
 Synthesis gives 32,829 cells and 11,089.6 um2 against C0's 32,647 cells and 11,056.4 um2 at 1,111 ps, so the
 faster clock costs 182 cells (0.6%), and no logic is added. It puts 3,576 cells (10.9%) in SLVT. Placement repair
-resizes some of them into LVT and RVT, and the routed block has 3,312 SLVT cells, 7.4% of 44,883.
+resizes some of them into LVT and RVT, and the routed block has 3,312 SLVT cells, 7.4% of 44,883. That base
+holds the 24 macros and 6,202 tie, tap and physical cells, and over the 38,657 logic cells the share is 8.6%.
 
 Hold, power and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1784,6 +1801,9 @@ flow repairs hold to 8 ps after the tree and 5 ps in the ECO. The grade's mean c
 A0's 242.5 +- 5 ps at SS, as the 1.0 GHz grade's is, so that a chip top built around A0's slot takes the grade's
 Liberty with the same insertion delay.
 
-Dynamic power scales with the clock by 1.111 / 0.888 = 1.25. C0 drew 46.8 mW on the sustained workload at TT, so
-the grade should draw about 58.6 mW, plus the leakage of its SLVT cells, with the macros at 1.252 mW each (30.0 mW
-in all). The static drop scales from C0's 1.00% to about 1.25% per rail, against the limit of 2%.
+Dynamic power scales with the clock by 1.111 / 0.888 = 1.25, and leakage does not. C0 drew 46.8 mW on the
+sustained workload at TT with 3.1 mW of leakage, so the grade should draw about 57.7 mW, with the macros at 1.252
+mW each. The static drop scales from C0's 1.00% to about 1.25% per rail, against the limit of 2%, and sign-off
+measured 57.5 mW and 1.24% (run so-tb-1). The chip's grid then carries about 25% more of this block's current
+than with A0, so a chip that takes the grade must check its own drop up to the supply squares again: with the
+block's 8.7 mV it may lose at most 5.3 mV on ``VDD``, against 7.1 mV with A0.

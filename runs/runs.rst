@@ -732,3 +732,91 @@ commit 5d417ab took the last of them.
      - 5,312.7 / 5,312.7 / 5,312.7 / 5,381.0 / 5,288.3 / 4,953.7 / 5,511.7
      - as recorded
      - :doc:`signoff`
+   * - t-0
+     - ee56560 (layouts of f-3 and c0-1)
+     - timing only: the 1.0 GHz grade's and C0's routed databases timed at 888 ps
+     - -87.2 / -214.7
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`terabit-closure`
+   * - t-1
+     - 1cd16c7 without the two cell levers
+     - GDS; terabit grade, C0's RTL synthesized for 888 ps with A0's settings
+     - -23.3
+     - -410.5
+     - +12.2
+     - 0
+     - 0
+     - 5,674.2
+     - 45,179
+     - :doc:`terabit-closure`
+   * - st-t1
+     - (layout of t-1)
+     - sign-off, timing checks only
+     - -24.4
+     - -426
+     - +11.6
+     -
+     -
+     -
+     -
+     - :doc:`terabit-closure`
+   * - t-2a
+     - 1cd16c7 without SLVT repair
+     - GDS; LVT clock gates behind ``cell_ready``
+     - +0.5
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 5,696.1
+     - 44,920
+     - :doc:`terabit-closure`
+   * - t-2c
+     - 1cd16c7 without the LVT port gates, 4 threads
+     - GDS; SLVT allowed in repair
+     - +5.0
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 5,638.8
+     - 44,985
+     - :doc:`terabit-closure`
+   * - t-2b
+     - 1cd16c7
+     - GDS; terabit grade with both levers
+     - +16.4
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 5,623.6
+     - 44,859
+     - :doc:`terabit-closure`
+   * - st-t2b
+     - 1cd16c7 (layout of t-2b)
+     - sign-off, timing checks only
+     - +24.4
+     - 0
+     - +11.8
+     -
+     -
+     -
+     -
+     - :doc:`terabit-closure`
+   * - so-tb-1
+     - 1cd16c7 (layout of t-2b)
+     - terabit grade sign-off, recorded: SIGNOFF PASS, 28 checks
+     - +24.4
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 5,472.8
+     - 32,805 synth
+     - :doc:`terabit-signoff`

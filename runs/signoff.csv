@@ -118,3 +118,20 @@ crq_fast,setup_slack_ns,0.032908
 crq_fast,synth_cells,31387
 crq_fast,timed_endpoints,28367
 crq_fast,wire_length_um,361739
+crq_terabit,bench_sustained_end_ns,18453
+crq_terabit,bench_sustained_start_ns,627
+crq_terabit,bench_update_mps,985.3
+crq_terabit,bench_write_latency_cycles,5
+crq_terabit,cell_area_um2,5472.82
+crq_terabit,core_area_um2,23867.5
+crq_terabit,die_area_um2,25233.1
+crq_terabit,excepted_endpoints,325
+crq_terabit,exceptions,14
+crq_terabit,hold_slack_ns,0.011819
+crq_terabit,max_delays_ns,10.888
+crq_terabit,period_ns,0.888
+crq_terabit,power_mw,57.5264
+crq_terabit,setup_slack_ns,0.024368
+crq_terabit,synth_cells,32805
+crq_terabit,timed_endpoints,29259
+crq_terabit,wire_length_um,374991
