@@ -102,15 +102,20 @@ $(C0_BUILD)/final/crq.gds: $(C0_PNR_DIR)/6_final.odb scripts/merge_gds.py
 c0-views: $(C0_PNR_DIR)/6_final.odb $(C0_BUILD)/final/crq.gds
 	@$(MAKE) --no-print-directory views PNR_DIR=$(C0_PNR_DIR) VIEWS_DIR=$(C0_BUILD)/views
 
-# C0's routed netlist against C0's patched RTL, and B1's routed netlist, which must differ from it
+# C0's routed netlist against C0's patched RTL
 c0-equiv: $(C0_PNR_DIR)/final.v $(C0_NETLIST)
 	@$(C0_MAKE) equiv
 
-# B1's netlist lacks the counters' registers, so the checker has nothing to pair and cannot decide; the bad case
-# is a copy of C0's netlist with one count bit swapped at the response registers, which must differ
-C0_EQUIV_CASE = tests/cases/equiv_c0/read_bit_swapped.sed
+# The bad case is a copy of C0's netlist whose counter address decode has lost its inverter, so that every
+# register access outside the counters is answered as a counter's, with status 0. The checker finds a difference
+# only on a run that shows it at a port, and its runs make such accesses often but reach a counter address
+# seldom. The other cases in tests/cases/equiv_c0/ show only on a counter address and ended undecided, so they
+# stay listed misses and are not run here. The old check folder is removed first, so that a run that stops
+# before the checker cannot pass on the verdict of an earlier run.
+C0_EQUIV_CASE = tests/cases/equiv_c0/counter_hit_inverted.sed
 
 c0-equiv-case: $(C0_PNR_DIR)/final.v $(C0_NETLIST)
+	@rm -rf $(C0_BUILD)/equiv_case
 	@mkdir -p $(C0_BUILD)/equiv_case
 	@sed -f $(C0_EQUIV_CASE) $(C0_PNR_DIR)/final.v > $(C0_BUILD)/equiv_case/final.v
 	@if cmp -s $(C0_BUILD)/equiv_case/final.v $(C0_PNR_DIR)/final.v; then echo "$(C0_EQUIV_CASE): changed nothing"; exit 1; fi

@@ -243,11 +243,42 @@ Own checks
    * - equivalence (``c0-equiv``)
      - the routed netlist proved equal to C0's RTL with ``scan_en`` at 0 (verdict EQUIVALENT)
 
-The equivalence check has no bad case that ends in a verdict of difference. B1's netlist lacks the counters'
-registers, and a copy of C0's netlist with one count bit swapped at the response registers gave the checker no
-relation between the registers: both runs ended INCONCLUSIVE, which fails the check but is not the verdict of
-difference that ``make c0-equiv-case`` asks for, so that target fails and stays out of ``make signoff``. Sign-off's
-own equivalence and RTL checks proved the netlist in run so-c0-1.
+The equivalence check's first bad cases ended undecided. The checker reports a difference only when one of its
+runs shows it at a port, and a fault that shows only on a counter address needs a ring frame that hits one of six
+addresses in 65,536. Its bad case is now a copy of C0's netlist whose counter address decode has lost its inverter
+(``tests/cases/equiv_c0/counter_hit_inverted.sed``), so that every other register access is answered as a
+counter's. ``make c0-equiv-case`` passes only on a verdict of difference, and it is in ``make signoff`` since
+release 1.6. The cases tried, on copies of C0's routed netlist:
+
+.. list-table:: Bad cases of C0's own equivalence check
+   :header-rows: 1
+
+   * - change
+     - runs
+     - verdict
+   * - a count bit swapped at the response registers (``read_bit_swapped.sed``)
+     - 2 in ``make c0-equiv-case``
+     - INCONCLUSIVE, no relation between the registers found
+   * - B1's routed netlist as it stands
+     - 1 at 8 threads, 2 at 4 threads
+     - INCONCLUSIVE at 8 threads, NOT-EQUIVALENT at 4 (``ring_out_data[11]``)
+   * - the counters' write status taken from the read (``status_write_from_read.sed``)
+     - 2 at 4 threads
+     - INCONCLUSIVE
+   * - LEVEL2_COUNT's select decoding 0x009 (``read_select_swapped.sed``)
+     - 1 at 4 threads
+     - INCONCLUSIVE
+   * - LEVEL0_COUNT bit 0's data input inverted (``count_d_inverted.sed``)
+     - 1 at 4 threads
+     - INCONCLUSIVE
+   * - the counter address decode without its inverter (``counter_hit_inverted.sed``)
+     - 5 at 4 threads, 3 in ``make c0-equiv-case`` at 8
+     - NOT-EQUIVALENT every run, at ``ring_out_data[11]`` (status bit 1 of the response)
+
+The four cases that show only on a counter address stay listed misses of the checker, kept in
+``tests/cases/equiv_c0/`` and run by no target. The checker's search is random, so its trace length changed from
+run to run (58 to 471 frames), and the rate at which the chosen case might end undecided was not measured.
+Sign-off's own equivalence and RTL checks proved the netlist in run so-c0-1.
 
 Left out or estimated
 ---------------------
