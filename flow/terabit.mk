@@ -45,3 +45,4 @@ terabit-own-checks: terabit-rtl
 
 terabit-%: terabit-rtl
 	@$(TERABIT_MAKE) $*
+include flow/terabit_bench.mk

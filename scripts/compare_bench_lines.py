@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Compare the testbench's result lines of two folders of run logs, allowing only added lines."""
+"""Compare the testbench's result lines of two folders of run logs, allowing only added lines, or none with --exact."""
 
 import argparse
 import sys
@@ -25,6 +25,18 @@ def compare(reference, candidate):
     return len(candidate) - len(reference), None
 
 
+def first_added(reference, candidate):
+    """Return the position of the candidate's first line that the reference does not have."""
+    kept = iter(reference)
+    expected = next(kept, None)
+    for position, line in enumerate(candidate):
+        if line == expected:
+            expected = next(kept, None)
+        else:
+            return position
+    return None
+
+
 def run_logs(folder):
     logs = {}
     for path in sorted(folder.rglob("*.log")):
@@ -39,6 +51,8 @@ def main():
     parser.add_argument("reference", type=Path, help="folder of the reference logs")
     parser.add_argument("candidate", type=Path, help="folder of the logs to compare")
     parser.add_argument("--verbose", action="store_true", help="print the added lines")
+    parser.add_argument("--exact", action="store_true",
+                        help="fail on an added line or run log as on a missing one")
     args = parser.parse_args()
 
     reference = run_logs(args.reference)
@@ -61,6 +75,11 @@ def main():
             print(f"FAIL  {name}: reference line {number + 1} of {len(lines)} is missing from result line "
                   f"{position + 1} on:\n      {line}")
             failed += 1
+        elif added and args.exact:
+            position = first_added(lines, candidate[name])
+            print(f"FAIL  {name}: result line {position + 1} of {len(candidate[name])} is added, "
+                  f"{added} in all:\n      {candidate[name][position]}")
+            failed += 1
         elif added:
             print(f"pass  {name}: {len(lines)} lines kept, {added} added")
             extended += 1
@@ -76,9 +95,16 @@ def main():
             print(f"pass  {name}: {len(lines)} lines, the same")
             same += 1
 
-    for name in sorted(set(candidate) - set(reference)):
-        print(f"note  {name}: a run log that the reference does not have")
+    unpaired = sorted(set(candidate) - set(reference))
+    for name in unpaired:
+        if args.exact:
+            print(f"FAIL  {name}: a run log that the reference does not have")
+        else:
+            print(f"note  {name}: a run log that the reference does not have")
 
+    if args.exact:
+        print(f"{len(reference)} logs: {same} the same, {failed} failed, {len(unpaired)} not in the reference")
+        return 1 if failed or unpaired else 0
     print(f"{len(reference)} logs: {same} the same, {extended} with added lines only, {failed} failed")
     return 1 if failed else 0
 
