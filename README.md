@@ -8,8 +8,9 @@ ASAP7 at 900 MHz, with 24 `fakeregfile_128x64` register files and about 43,000 s
 configured over a daisy-chained register ring on its own 125 MHz clock and has full scan.
 
 A0 is the first design and carries spare modules. B0 and B1 are its metal-only revisions, C0 adds six level
-counters to B1 as a base-layer ECO, and the compact derivative, the 1.0 GHz speed grade and the 12K derivative are
-laid out anew. The [release notes](doc/release_notes.rst) describe each design and each release.
+counters to B1 as a base-layer ECO, and the compact derivative, the 1.0 GHz speed grade, the 12K derivative and
+the terabit grade (C0's function at 888 ps in A0's slot) are laid out anew. The
+[release notes](doc/release_notes.rst) describe each design and each release.
 
 <img src="doc/images/crq_routed.png" alt="Routed CRQ block" width="400">
 
@@ -48,6 +49,7 @@ Figures name the run that made them (the run table in `runs/`) and the commit of
 | 1.0 GHz grade | run f-3 at commit 979f4cd | run so-fast-1 |
 | 12K derivative | run k-1 with the layout settings of commit b7e8a76 and the RTL of commit df55130 | run so-12k-1 at commit c2c82f4, and run so-12k-2 at commit 5c666ee with the same figures and 29 of 30 mutants caught |
 | C0 | the ECO of B1's layout in run c0-1 at commit 93b0639 | run so-c0-1 |
+| terabit grade | run t-2b at commit 1cd16c7 | run so-tb-1 |
 
 | target | specification | A0 | B0 | B1 | compact derivative | 1.0 GHz grade | 12K derivative | C0 | terabit grade |
 |---|---|---|---|---|---|---|---|---|---|
@@ -89,11 +91,11 @@ the content of its inputs or the thread count changes. CI runs `.ci/run`, which 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: C0's testbench in sign-off and its bad cases, bench and mutants, the probe runs, the core reset test at the cell port on B1's RTL and its bad case on A0's, A0, the compact derivative, the 1.0 GHz grade and the 12K derivative through placement with the early sign-off and the floorplan check and its bad cases, the grade's pins against A0's with their bad cases, equivalence of A0's placed netlist, the 12K derivative's testbench in sign-off |
+| `make ci` | the test command: C0's testbench in sign-off and its bad cases, bench and mutants, the probe runs, the core reset test at the cell port on B1's RTL and its bad case on A0's, A0, the compact derivative, the 1.0 GHz grade and the 12K derivative through placement with the early sign-off and the floorplan check and its bad cases, the grade's pins against A0's with their bad cases, equivalence of A0's placed netlist, the 12K derivative's testbench in sign-off, and the terabit grade through placement with the early sign-off, the floorplan check and its pins |
 | `make gds`, `make own-checks` | the A0 layout flow to GDS, and the own checks of the routed block, each with its bad case |
-| `make signoff` | rebuilds A0, B0, B1, the compact derivative, the 1.0 GHz grade, the 12K derivative and C0, compares the first six with release 1.4, runs their own checks and the whole sign-off of each; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | rebuilds A0, B0, B1, the compact derivative, the 1.0 GHz grade, the 12K derivative, C0 and the terabit grade, compares the first seven with release 1.5, runs their own checks, the terabit grade's bench against C0's RTL at 888 ps and the whole sign-off of each; `SIGNOFF_FLAGS=--release` applies the release bars |
 
-The other designs have targets of their own with a prefix (`b0-`, `b1-`, `compact-`, `fast-`, `12k-`, `c0-`),
+The other designs have targets of their own with a prefix (`b0-`, `b1-`, `compact-`, `fast-`, `12k-`, `c0-`, `terabit-`),
 such as `make b1-gds` and `make c0-checks`. The release notes list every make target.
 
 ## Layout of the repository
