@@ -62,8 +62,8 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_DESIGNS = crq crq_b0 crq_b1 crq_compact crq_fast crq_12k crq_c0 crq_terabit
 
 signoff: gds own-checks b0-synth b0-gds b0-checks b1-synth b1-gds b1-checks compact-gds compact-own-checks fast-gds fast-own-checks \
-         12k-gds 12k-own-checks c0-synth c0-gds c0-checks c0-sink-latency-case c0-equiv c0-equiv-case terabit-gds \
-         terabit-own-checks terabit-equiv terabit-bench-lines-cases terabit-bench-lines \
+         12k-gds 12k-own-checks c0-synth c0-gds c0-checks c0-sink-latency-case c0-equiv c0-equiv-case c0-counter-probes \
+         c0-counter-probes-cases terabit-gds terabit-own-checks terabit-equiv terabit-bench-lines-cases terabit-bench-lines \
          released-check released-check-cases
 	@failed=""; \
 	for design in $(SIGNOFF_DESIGNS); do \

@@ -689,10 +689,11 @@ configuration, and the logs and timing reports of its first layouts, before its 
      - moderate
      - Done in part: the interface defines a forced entry by the rule as the scanner applies it, says that work is
        the scanner's view (a withdrawn mark counts until the scanner reads its word back) and that a testbench can
-       only bound the count at the ports. No cycle bound on a withdrawn mark's life is given, so the bench checks
-       bounds, not the exact count.
-     - the b0_run run of C0's testbench, with the bounds of the interface; an exact check needs the scanner's
-       internal view and is not made
+       only bound the count at the ports. No cycle bound on a withdrawn mark's life is given, so sign-off's bench
+       checks bounds, and since release 1.6 the probe build counts ``FORCED_COUNT`` and ``OVERDUE_COUNT``
+       exactly from the scanner's select and the sweep's finds.
+     - the b0_run run of C0's testbench, with the bounds of the interface; ``make c0-counter-probes`` on six runs
+       in both simulators, and its four bad cases
    * - K6
      - The section puts about 40 ps on the counters' clock behind gates that drive 32 flops each, directly or through
        one leaf buffer. Run cts-1 measured an ICGx1 at about 175 ps at SS into 25 fF, about the load of 32 scan flop

@@ -132,6 +132,15 @@ C0_BENCH_CASES ?= $(sort $(wildcard tests/cases/bench/c0/*.sed))
 c0-bench-cases: c0-rtl
 	@$(C0_MAKE) bench-c0-cases
 
+.PHONY: c0-counter-probes c0-counter-probes-cases
+
+# C0's FORCED_COUNT and OVERDUE_COUNT counted exactly inside the design, and the cases that only those counts can tell
+c0-counter-probes: c0-rtl
+	@$(C0_MAKE) bench-counter-probes
+
+c0-counter-probes-cases: c0-rtl
+	@$(C0_MAKE) bench-counter-probes-cases
+
 # The bench's files are named in tb/bench.mk, which the Makefile includes after this file, so they are made here
 bench-c0-cases:
 	@$(MAKE) --no-print-directory $(TB_BUILD)/runs.txt $(TB_BUILD)/files.f

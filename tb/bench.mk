@@ -238,6 +238,57 @@ bench-probes: b0-rtl $(TB_BUILD)/files.f $(TB_B0_BUILD)/files.f
 	$(call tb_runs,sim,$(SIM) $(SIM_RTL_OPTIONS) --top-module $(TB_TOP) -f $(TB_B0_BUILD)/files.f,$(TB_PROBE_BUILD)/b0)
 	$(call tb_probe_notes,$(TB_PROBE_BUILD)/b0,'state writes of updates checked' 'level 0 runs: at most')
 
+# Revision C0's FORCED_COUNT and OVERDUE_COUNT, counted exactly by tb/crq_counter_probes.sv beside the probes,
+# in both simulators. It needs C0's RTL and configuration, which make c0-counter-probes gives. The runs are those
+# whose forced entries, overdue finds, counter reads and core resets move the two counts.
+TB_COUNTER_PROBE_BUILD ?= $(TB_BUILD)/counter_probes
+TB_COUNTER_PROBE_FILES ?= $(TB_PROBE_FILES) tb/crq_counter_probes.sv
+TB_COUNTER_PROBE_RUNS  ?= +test=b0_run +seed=21 +revision=C0; +test=b0_overdue +seed=22 +revision=C0; \
+                          +test=core_reset +seed=6 +revision=C0; +test=workload +seed=1 +revision=C0; \
+                          +test=random +seed=10 +revision=C0; +test=ring +seed=4 +revision=C0
+TB_COUNTER_PROBE_CASES ?= $(sort $(wildcard tests/cases/bench/c0_probes/*.sed))
+
+.PHONY: bench-counter-probes bench-counter-probes-cases
+
+$(TB_COUNTER_PROBE_BUILD)/files.f: $(TB_DESIGN) $(TB_CELLS) tb/bench.mk
+	@mkdir -p $(@D)
+	@printf '%s\n' $(TB_DEFINES) $(TB_CELLS) $(TB_MACRO_MODELS) $(TB_RTL) $(TB_FILES) $(TB_COUNTER_PROBE_FILES) > $@.new
+	@grep -q '/crq_level_counters\.sv$$' $@.new \
+	  || { rm -f $@.new; echo "FAIL  $(TB_DESIGN) has no level counters, make c0-counter-probes runs these checks on C0"; exit 1; }
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(TB_COUNTER_PROBE_BUILD)/verilator/V$(TB_TOP): $(TB_COUNTER_PROBE_BUILD)/files.f $(TB_RTL) $(TB_FILES) \
+                                               $(TB_COUNTER_PROBE_FILES) $(TB_MACRO_MODELS)
+	@mkdir -p $(@D)
+	@echo "Building the bench with the counter probes in Verilator, log in $(@D)/build.log"
+	@verilator $(TB_VERILATOR_FLAGS) --top-module $(TB_TOP) -Mdir $(@D) -f $< > $(@D)/build.log 2>&1 \
+	  || { tail -n 30 $(@D)/build.log; exit 1; }
+
+# Every log must carry the probes' closing note, and the runs of each simulator together must have counted
+# forced entries and overdue finds, or the check compared counts that never moved.
+tb_counter_probe_notes = @for log in $(1)/test=*.log; do \
+	  grep -q '^NOTE .*counter probes: ' $$log \
+	    || { echo "FAIL  no counter probes' note in $$log, so the build has no counter probes"; exit 1; }; \
+	done; \
+	grep -h '^NOTE .*counter probes: ' $(1)/test=*.log | awk '{ for (i = 1; i < NF; i++) { \
+	    if ($$(i + 1) == "forced") forced += $$i; if ($$(i + 1) == "overdue") overdue += $$i } } \
+	  END { printf "$(notdir $(1)): %d forced entries and %d overdue finds counted exactly\n", forced, overdue; \
+	        if (forced == 0 || overdue == 0) { print "FAIL  the runs counted no forced entry or no overdue find"; exit 1 } }'
+
+bench-counter-probes: $(TB_COUNTER_PROBE_BUILD)/verilator/V$(TB_TOP) $(TB_COUNTER_PROBE_BUILD)/files.f
+	@rm -f $(TB_COUNTER_PROBE_BUILD)/sim/test=*.log $(TB_COUNTER_PROBE_BUILD)/verilator/test=*.log
+	$(call tb_run_list,$(TB_COUNTER_PROBE_RUNS),$(TB_COUNTER_PROBE_BUILD))
+	$(call tb_runs,sim,$(SIM) $(SIM_RTL_OPTIONS) --top-module $(TB_TOP) -f $(TB_COUNTER_PROBE_BUILD)/files.f,$(TB_COUNTER_PROBE_BUILD))
+	$(call tb_counter_probe_notes,$(TB_COUNTER_PROBE_BUILD)/sim)
+	$(call tb_runs,verilator,$< +verilator+seed+1 +verilator+rand+reset+2,$(TB_COUNTER_PROBE_BUILD))
+	$(call tb_counter_probe_notes,$(TB_COUNTER_PROBE_BUILD)/verilator)
+
+# Each case of tests/cases/bench/c0_probes/ edits one file of a copy of C0's RTL so that only the exact counts
+# can tell, and its run in the four-state simulator must fail with the probes' message
+bench-counter-probes-cases: $(TB_COUNTER_PROBE_BUILD)/files.f
+	@test -n "$(TB_COUNTER_PROBE_CASES)" || { echo "FAIL  no case in tests/cases/bench/c0_probes"; exit 1; }
+	$(call tb_cases,$(TB_COUNTER_PROBE_CASES),$(TB_COUNTER_PROBE_BUILD))
+
 # Bad cases of the 12K derivative, as make 12k-bench-derivative-selftest. Each case in tests/cases/bench/12k/
 # patches one file of the derivative's RTL and names a run at 12,288 queues, with the probes. Then the queue
 # count case sets the parameter to a value the RTL refuses, which must stop the bench's build in Verilator and
