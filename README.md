@@ -19,21 +19,28 @@ The routed A0 block: state banks and bitmap macros in facing pairs along the nor
 
 ## Status
 
-Release 1.5 is commit 2d0bf82. Its rebuild from a clean clone (run rel-8) repeated all seven sign-off records.
+Release 1.6 adds the terabit grade, C0's function at 888 ps in A0's slot, signed off in run so-tb-1. Release 1.5
+is commit 2d0bf82, and its rebuild from a clean clone (run rel-8) repeated all seven sign-off records.
 
 Closed:
 
+- the whole sign-off of the terabit grade (so-tb-1, SIGNOFF PASS, setup +24.4 ps at 888 ps), with its own checks,
+  views and the bench against C0's RTL at 888 ps in both simulators
 - the whole sign-off with the release bars for A0, the compact derivative, the 1.0 GHz grade, the 12K derivative
   and C0 (SIGNOFF PASS)
 - every sign-off check of B0 and B1 except the frozen M1 row
-- the fix of the cell output stage's core reset in B1, the grade, the 12K derivative and C0
+- the fix of the cell output stage's core reset in B1, the grade, the 12K derivative, C0 and the terabit grade
+- exact checks of `FORCED_COUNT` and `OVERDUE_COUNT` in the probe build (`make c0-counter-probes`), and a bad
+  case that C0's own equivalence check decides as different (`make c0-equiv-case`)
 
 Open:
 
 - the frozen M1 rows of B0 and B1, a fault of the sign-off command (`signoff/pending` gives the detail)
+- the four-state simulator's `b0_overdue` run at 888 ps, which fails on C0's RTL and the grade's alike because
+  the locked testbench aims its ring accesses for the core period (a listed miss in `signoff/pending`)
+- nothing in the flow steers the terabit grade's clock insertion to its goal, which sign-off alone judges
 - the cell output fault of A0, B0 and the compact derivative, which are frozen
 - the `queue_range` set-on-clear-edge check, which stays in the probe build
-- the bounds rather than exact checks of `FORCED_COUNT` and `OVERDUE_COUNT`
 - the DRC windows that no draw reached, and the items of the sign-off records' notes
 
 ## Targets and results
