@@ -1,7 +1,7 @@
 CRQ release notes
 =================
 
-CRQ is the ingress credit-request compressor, one flat block, ``crq``, in ASAP7. It has seven designs. A0 is the
+CRQ is the ingress credit-request compressor, one flat block, ``crq``, in ASAP7. It has eight designs. A0 is the
 first, B0 and B1 are its metal-only revisions, C0 is a base-layer ECO of B1, and the compact derivative, the
 1.0 GHz speed grade and the 12K derivative are laid out anew. Each release is a commit, and from release 1.1 on we
 rebuilt every release in a clean clone with ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` to repeat the
@@ -10,6 +10,45 @@ every run named here.
 
 Releases
 --------
+
+Release 1.6
+~~~~~~~~~~~
+
+Release 1.6 is commit 5158f55, and it adds the terabit grade. ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``
+in a clean clone of it, with an empty build folder and ``HOME``, rebuilt all eight designs in 8,130 s (136 minutes) at 8 threads (run rel-9). It found the seven released
+designs' synthesized netlists and routed DEFs equal to release 1.5's by checksum, and the terabit grade's equal to
+the working build's of run t-2b, and repeated all eight records. A0, the compact derivative, the 1.0 GHz grade,
+the 12K derivative, C0 and the terabit grade passed with the release bars, and B0 and B1 failed them on their
+frozen M1 rows alone. ``runs/release-1.6.sha256`` holds all eight designs' sums. Later commits add records only.
+
+CI runs ``.ci/run``, which calls ``make ci``. It took 5.8 minutes (349 s) in a clean clone of commit 0146f40 with
+an empty ``HOME`` at 8 threads, its six lanes side by side (29 steps passed), and 5.2 minutes (313 s) at commit
+5158f55 beside the start of the release rebuild. The terabit grade's lane synthesizes and places it, runs the
+early sign-off on the placed block and the floorplan and pin checks.
+
+Closed in release 1.6:
+
+* The terabit grade: C0's function (A0's RTL with the four patches of ``eco/``) synthesized for 888 ps and laid
+  out anew in A0's slot, with A0's die, pins, keep-out and feed points. Its own settings allow SLVT in repair and
+  give the clock gates behind ``cell_ready`` the LVT flavour, the two cell levers that closed the cell port (run
+  t-2b). No RTL patch was needed. Sign-off passed (run so-tb-1: setup +24.4 ps, hold +11.8 ps, 57.5 mW, IR drop
+  1.24%, 985.3 M updates/s), and the own checks, the equivalence proof of the routed netlist, the views and the
+  bench against C0's RTL at 888 ps in both simulators pass.
+* The grade's plan in the specification and its review in rows L1 to L10 of the design review.
+* From the release 1.5 review: the README is short, with the history and the other pictures here; C0's own
+  equivalence check has a bad case that the checker decides as different, and ``make c0-equiv-case`` is in
+  ``make signoff``; ``FORCED_COUNT`` and ``OVERDUE_COUNT`` are counted exactly in the probe build
+  (``make c0-counter-probes``, with four bad cases).
+
+Still open after release 1.6:
+
+* The four-state simulator's ``b0_overdue`` run fails at 888 ps on C0's RTL and on the grade's alike, because the
+  locked testbench aims its ring accesses for the core period. It stays in as a listed miss.
+* The terabit grade's comparison with C0's RTL compares one RTL with itself while the grade has no patch, and no
+  line shows that C0's aimed cases are still hit at 888 ps (row L8).
+* No flow stage steers the grade's clock insertion to its goal (row L6).
+* B0's and B1's frozen M1 rows, the cell output fault of A0, B0 and the compact derivative, the ``queue_range``
+  set-on-clear-edge check and the DRC windows, as before.
 
 Release 1.5
 ~~~~~~~~~~~

@@ -820,3 +820,14 @@ commit 5d417ab took the last of them.
      - 5,472.8
      - 32,805 synth
      - :doc:`terabit-signoff`
+   * - rel-9
+     - 5158f55 (release 1.6)
+     - clean rebuild of all eight designs, comparison with release 1.5, release sign-off
+     - +47.1 / +33.4 / +33.4 / +35.5 / +32.9 / +22.3 / +24.0 / +24.4
+     - 0
+     - +11.5 / +11.5 / +11.5 / +12.4 / +11.3 / +10.6 / +11.6 / +11.8
+     - 0
+     - 0
+     - as recorded
+     - as recorded
+     - :doc:`signoff`

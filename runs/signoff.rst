@@ -363,3 +363,27 @@ runs, at 16,384 and 12,288 queues, in both simulators, and ``scripts/compare_ben
 of commit c5794b3 found 159 logs: 139 the same, 20 with added lines only (the ``epochs`` run's tick window phase and
 the ``ring`` run's counter addresses), and none with a lost or changed NOTE, ERROR, FIGURE, SUMMARY or BENCH line.
 
+Release 1.6 rebuild
+-------------------
+
+Run rel-9: ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` in a fresh clone of commit 5158f55, release 1.6, with
+an empty build folder and an empty ``HOME``. It took 8,130 s (136 minutes) at 8 threads, its start beside a CI run
+and its last 16 minutes beside a second run of the terabit grade's sign-off with the release bars in a folder of
+its own (938 s, SIGNOFF PASS, record 19 of 19). It rebuilt all eight designs with their own checks and bad cases,
+C0's equivalence case and counter probes, and the terabit grade's bench against C0's RTL at 888 ps, whose only
+failed run was the listed miss. ``make released-check`` found the seven released designs equal to release 1.5's
+sums, and the changed sum of its bad case failed as it must. The terabit grade's netlist and DEF equal the working
+build's of run t-2b, and ``runs/release-1.6.sha256`` holds all eight designs' sums. Every design but B0 and B1
+ended in SIGNOFF PASS with its record check, and B0 and B1 failed only on the open frozen row.
+
+.. code-block:: text
+
+   SIGNOFF PASS crq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL crq_b0 (not signed off): 29 passed; failed: frozen; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF FAIL crq_b1 (not signed off): 29 passed; failed: frozen; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS crq_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS crq_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS crq_12k: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS crq_c0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS crq_terabit: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   sign-off failed: crq_b0 crq_b1

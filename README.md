@@ -19,8 +19,9 @@ The routed A0 block: state banks and bitmap macros in facing pairs along the nor
 
 ## Status
 
-Release 1.6 adds the terabit grade, C0's function at 888 ps in A0's slot, signed off in run so-tb-1. Release 1.5
-is commit 2d0bf82, and its rebuild from a clean clone (run rel-8) repeated all seven sign-off records.
+Release 1.6 is commit 5158f55. It adds the terabit grade, C0's function at 888 ps in A0's slot (run so-tb-1),
+and its rebuild from a clean clone (run rel-9, 136 minutes at 8 threads) repeated all eight sign-off records and
+found the seven earlier designs equal to release 1.5 by checksum.
 
 Closed:
 
