@@ -194,11 +194,13 @@ A cell closes:
 * when the next entry has another level, or a queue number not above the previous one (it opens a new cell),
 * when ``IDLE_CYCLES`` consecutive edges pass with no new entry packed.
 
-The block serves the highest level that holds marks, so level 3 queues are listed ahead of lower levels, and
-within a level it goes through the queue numbers in ascending order from where it last stopped, wrapping round at
-the end. After a core reset each level starts at queue 0. So marks that wait together in one level are listed in
-ascending order, with at most one wrap, and a mark made behind the level's position waits for the wrap. A queue is marked
-in at most one level at a time, the level of its entry.
+The block serves the highest level that holds marks, so level 3 queues are listed ahead of lower levels. Each level
+reads its next marked bitmap word (64 queues) ahead of listing, whatever level is being listed, and can hold one
+word, one prefetched word and one read in flight. Its position is past the last word it read, not past the last
+entry listed, and from there it goes through the queue numbers in ascending order, wrapping round at the end.
+After a core reset each level starts at queue 0. So marks that wait together in one level are listed in ascending
+order from the level's position, and a mark made behind that position waits for the wrap, even if none of the
+waiting marks has been listed yet. A queue is marked in at most one level at a time, the level of its entry.
 
 Reports and marks
 -----------------
@@ -224,8 +226,8 @@ A mark is what makes the block list a queue. The rules that a checker can rely o
   ``A + 12 + IDLE_CYCLES``: five cycles to the writes and seven more to the cell port, plus the idle time that
   closes the cell. A testbench can take the acceptance-to-write latency from this figure.
 * After a core reset each level is scanned from its lowest queue up. So marks of one level that are all written
-  before the scanner takes the first of them up are listed in ascending order, and go into one cell when they fit
-  in one.
+  before the level's first bitmap read after the reset, which takes the first word that holds one of them, are
+  listed in ascending order, and go into one cell when they fit in one.
 * Levels are listed hungriest first. In A0 a level is listed only while no higher level has work. In B0, while
   level 0 has work, the scanner hands the packer at most 15 entries in a row from levels 1 to 3 before it takes
   one from level 0 (the specification's section on ECO 1 gives the cycle rule), and level 0 then takes one to

@@ -187,14 +187,19 @@ Scanner
 
 Level 3 is the hungriest and level 0 the empty level. Level ``L``'s bitmap is macro pair ``L``, half ``q[13]``,
 word ``q[12:6]``, bit ``q[5:0]``. Each level has a pointer, a summary search for the next set word at or after it,
-one prefetched word and one held word. A core reset sets every pointer to word 0, so after a reset each level lists
-its marks from its lowest word up, and marks of one level that are all made before the scanner reaches them come
+one prefetched word and one held word. Each level reads its next marked word as soon as its summary shows one and
+it has room for the word, whatever level is listed, and its pointer moves past that word on the read. So a mark made
+behind the pointer waits for the wrap even while the level's held, prefetched and in-flight words are unlisted. A
+core reset sets every pointer to word 0, so after a reset each level lists its marks from its lowest word up, and
+marks of one level that are all made before the scanner reaches them, that is before the level's first read, come
 out in one ascending run.
 
 The level select picks the highest level whose held word or summary is not empty. It is computed a cycle ahead and
 registered, so the peel loop starts from a flop. Each cycle the peel takes the lowest set bit of the selected held
-word, sends the queue and level to the packer and clears the bit. This loop closes in one cycle. The metal-only
-revision puts a run counter and an override in front of the registered select.
+word, sends the queue and level to the packer and clears the bit. This loop closes in one cycle. A level reads at
+most one bitmap word every second cycle, so marks one to a word are listed at one entry in two cycles, and each
+change of level closes the open cell. The metal-only revision puts a run counter and an override in front of the
+registered select.
 
 A word is loaded by a read, and its captured bits are then cleared in the macro by a masked write. The pipeline's
 writes take the write port first, and the scanner's clear waits in a one-word buffer per level. A mark made on a
