@@ -145,7 +145,8 @@ is both resets asserted together:
    ``STATUS.init_busy`` high, and ``upd_ready`` rises within 140 cycles of the release of ``rst_n``.
 #. Program the thresholds, profiles and other registers over the ring where the defaults do not suit. Register
    accesses are served during the initialisation, and state accesses are answered with status 1 until it ends.
-#. Start the updates and the epoch ticks. Ticks must lie at least a sweep pass apart (CRQ interface, Epoch tick).
+#. Start the updates and the epoch ticks. Ticks must lie at least a sweep pass apart and leave time to list a
+   pass's marks at the expected load (CRQ interface, Epoch tick).
 
 A core reset alone stops the update port, finishes a cell already offered and then runs the same initialisation.
 Afterwards every queue is at level 0, so the chip must program the block again and replay one update per queue

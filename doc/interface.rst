@@ -219,8 +219,10 @@ A mark is what makes the block list a queue. The rules that a checker can rely o
   mark is pending from the write that makes it until the scanner takes it up to list it. A queue whose mark is
   pending keeps its report epoch, so its age counts the epochs since the sweep last found it listed. If the
   bitmap word is written on the edge where the sweep looks at it, the sweep takes the queue as not pending. So
-  every queue is listed at least once in each
-  epoch that lasts longer than a sweep pass.
+  every queue is listed at least once in each epoch that lasts longer than a sweep pass, while the scanner and the
+  cell port keep up with the marks; a pass marks up to one queue a cycle. Under a sustained stream of level
+  changes the sweep's marks can wait longer than an epoch, which ``STATUS.overdue`` reports (section Revision
+  B0), so the epoch must also allow for the listing of a pass's marks at the expected load.
 * In a quiet block (all bitmaps empty, nothing in the scanner, no open cell, ``cell_ready`` high), an update
   accepted on edge ``A`` that changes its queue's level gives a cell whose first beat is valid from edge
   ``A + 12 + IDLE_CYCLES``: five cycles to the writes and seven more to the cell port, plus the idle time that

@@ -4,8 +4,8 @@ CRQ specification
 CRQ, the credit-request compressor, serves one ingress slice of a deep-buffer line card. Every enqueue and dequeue
 of the slice sends it the queue's new depth. The block turns each depth into one of four request levels, remembers
 which queues changed level, and sends the fabric compact request cells that list those queues, the hungriest level
-first. A slow sweep lists every queue again once an epoch, so a request cell lost in the fabric is repaired within
-an epoch.
+first. A slow sweep marks every queue again once an epoch, so a request cell lost in the fabric is repaired within
+an epoch while the block keeps up with the marks (section Sweep and epochs).
 
 The block is one flat level, ``crq``, in ASAP7 at 900 MHz. It holds 24 ``fakeregfile_128x64`` macros (two ports,
 128 words of 64 bits, bit write mask) and standard cells. The first revision A0 carries spare modules. The second,
@@ -145,8 +145,12 @@ Sweep and epochs
 ``epoch_tick`` advances a three-bit epoch. The sweep walks the 2048 state words in its slots, over and over. A lane
 whose age (current epoch less report epoch, modulo 8) is not zero is marked in its level's bitmap and gets the
 current epoch, unless its mark in that level is still pending. So every queue is listed at least once in each epoch
-longer than a pass. The age is fixed at one epoch rather than programmable: a programmable age of three or more
-would make the metal-only overdue flag fire in normal operation, and above five the three-bit age would wrap.
+longer than a pass while the scanner and the cell port keep up with the marks, a pass marking up to one queue a
+cycle. Under a sustained stream of level changes each change of the listed level closes the open cell, so cells
+carry few entries, and the sweep's marks can wait longer than an epoch, which the overdue flag reports, so the epoch
+must also allow for the listing of a pass's marks at the expected load. The age is fixed at one epoch rather than
+programmable: a programmable age of three or more would make the metal-only overdue flag fire in normal operation,
+and above five the three-bit age would wrap.
 
 The report epoch is written only by the sweep, when it marks a queue that has no pending mark. A level change keeps
 the epoch, and so does a sweep visit while the mark waits. The age then counts the epochs since the sweep last

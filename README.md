@@ -3,7 +3,7 @@
 CRQ serves one ingress slice of 16,384 virtual output queues on a line card. It takes every queue's new depth,
 quantizes it to one of four request levels with per-profile hysteresis, marks the queues whose level changed in
 dirty bitmaps, and sends the fabric 512-bit request cells that list them, the hungriest level first, as
-delta-coded queue numbers. A sweep lists every queue again once an epoch. The block is one flat level, `crq`, in
+delta-coded queue numbers. A sweep marks every queue again once an epoch. The block is one flat level, `crq`, in
 ASAP7 at 900 MHz, with 24 `fakeregfile_128x64` register files and about 43,000 standard cells as routed. It is
 configured over a daisy-chained register ring on its own 125 MHz clock and has full scan.
 
