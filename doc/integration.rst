@@ -139,8 +139,9 @@ Each clock domain has its own active-low reset, asserted asynchronously and rele
 its effect ends two to four cycles of its own clock after release. Both clocks must run during a reset. Power-up
 is both resets asserted together:
 
-#. Start ``clk`` and ``ring_clk``, and assert ``rst_n`` and ``ring_rst_n`` together. The cell port clears at once
-   and ``cell_valid`` is low from the second rising ``clk`` edge.
+#. Start ``clk`` and ``ring_clk``, and assert ``rst_n`` and ``ring_rst_n`` together. At power-up both resets must
+   be held low together for at least four ``ring_clk`` cycles. The cell port clears at once and ``cell_valid`` is
+   low from the second rising ``clk`` edge.
 #. Release both resets. The core then clears every state entry and bitmap in 128 cycles, with
    ``STATUS.init_busy`` high, and ``upd_ready`` rises within 140 cycles of the release of ``rst_n``.
 #. Program the thresholds, profiles and other registers over the ring where the defaults do not suit. Register
@@ -163,7 +164,7 @@ node and receives the responses from the last. Each node passes a word on after 
 count of request headers, and takes a request whose hop count is zero. So the master addresses CRQ with the number
 of nodes in front of it as the hop count. The master keeps one access outstanding on the whole ring, because a
 node cannot pass a word and send a response word in the same cycle. CRQ answers within 40 ``ring_clk`` cycles
-of a request's last word while the core runs. The frame formats, commands and status codes are given in the CRQ
+of a request's last word, also while the core is in reset or enters it during the access. The frame formats, commands and status codes are given in the CRQ
 interface, section Configuration ring.
 
 Scan

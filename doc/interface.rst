@@ -159,7 +159,8 @@ Cell stream
 Cells list queues whose level changed or that the sweep found stale, one level per cell. A cell is 512 bits,
 sent as four beats of 128 bits: bits 511:384 first, bits 127:0 last with ``cell_last`` high. Once ``cell_valid``
 has risen for a cell's first beat, the block keeps ``cell_valid`` high and ``cell_data`` and ``cell_last``
-unchanged until the beat is taken, and sends all four beats of that cell. Cells may follow each other with no idle
+unchanged until the beat is taken, and sends all four beats of that cell: ``cell_valid`` stays high from a cell's
+first beat to its fourth, a power-up reset excepted (section Resets). Cells may follow each other with no idle
 cycle. ``cell_ready`` may be held low for any time. The block never drops or repeats a beat.
 
 .. list-table:: Cell format
@@ -211,9 +212,9 @@ A mark is what makes the block list a queue. The rules that a checker can rely o
 * A mark that is not withdrawn is listed exactly once, in a cell of its level. Two marks of one queue in one level
   that are both made before the first is listed may give one entry or two.
 * A withdrawn mark may still be listed once, at its old level, if the scanner had taken it up before the level
-  change was written. It is then listed in a cell whose first beat follows that write by at most the time the
-  packer and the cell port were stalled plus ``90 * IDLE_CYCLES + 20`` cycles, since an open cell stays open while
-  entries keep coming within the idle time.
+  change was written. It is then listed in a cell whose first beat follows that write by at most the number of
+  cycles with ``cell_valid`` high in between, in which the packer and the cell port can stall, plus
+  ``90 * IDLE_CYCLES + 20`` cycles, since an open cell stays open while entries keep coming within the idle time.
 * The sweep marks a queue in its current level when the queue's age, the current epoch less its report epoch
   modulo 8, is not zero and the queue has no pending mark in that level, and gives the queue the current epoch. A
   mark is pending from the write that makes it until the scanner takes it up to list it. A queue whose mark is
@@ -233,27 +234,33 @@ A mark is what makes the block list a queue. The rules that a checker can rely o
 * Levels are listed hungriest first. In A0 a level is listed only while no higher level has work. In B0, while
   level 0 has work, the scanner hands the packer at most 15 entries in a row from levels 1 to 3 before it takes
   one from level 0 (the specification's section on ECO 1 gives the cycle rule), and level 0 then takes one to
-  three entries. The run is counted on the edges where the scanner takes each entry up. Level 0 has work from the
+  three entries. The run is counted on the edges where the scanner takes each entry up. A level has work from the
   edge that writes its first mark into the bitmap until the scanner has taken up its last one, or until level
-  changes withdraw its last mark. Because entries wait in the packer and the cell buffers, an entry taken up just
-  before level 0's first mark is written can reach the packer after it, so a testbench counts the run at the
-  scanner's output, or at the cell port from marks written while ``cell_ready`` is high and the packer is empty.
+  changes withdraw its last mark. The level select is registered, so an entry of a lower level can still be taken
+  up on the edge after that first write, and from the second edge on none is, but for level 0 under the level 0
+  rule. Because entries wait in the packer and the cell buffers, an entry taken up just before level 0's first
+  mark is written can reach the packer after it, so a testbench counts the run at the scanner's output, or at the
+  cell port from marks written while ``cell_ready`` is high and the packer is empty. At most 182 entries that
+  the scanner has taken up wait for a cell whose first beat has been offered: up to 90 in each of two cells and the
+  rest in the scanner's and the packer's registers.
 
 Epoch tick
 ----------
 
-``epoch_tick`` is high for one ``clk`` cycle. The epoch counter (three bits) advances on the next edge. An
-operation uses the epoch held when it is accepted, so a tick sampled on edge T applies to operations accepted
-from edge T + 2 on. A tick while the core is in reset or initialising
-is ignored. Ticks should be at least a sweep pass apart: 2048 sweep slots, normally 16,384 cycles (18.2 us at
-900 MHz), and up to 21,846 cycles (24.3 us) when the scanner takes relief slots under a sustained stream of level
-changes between two levels of one half.
-If fewer than 2048 sweep words were granted in its counting window, a tick sampled on edge T sets
-``STATUS.tick_early`` on edge T + 1, with the epoch. A sweep word is granted on the edge that ends the cycle of
-the sweep's slot, a cycle in which ``upd_ready`` is low (such a cycle can also be a ring access's or a relief
-slot's). The window of the tick on edge T holds the words granted on edges P + 2 to T, both included, where P is
-the edge that sampled the previous tick that the core took. The word granted on edge P + 1, where the epoch
-advances, counts for neither epoch. The first tick after a core reset never sets the flag.
+``epoch_tick`` is high for one ``clk`` cycle. The epoch counter (three bits) advances on the next edge. An operation
+uses the epoch held when it is accepted, so a tick sampled on edge T applies to operations accepted from edge T + 2
+on. A tick while the core is in reset or initialising is ignored: in port terms, a tick sampled before the edge on
+which ``upd_ready`` first rises after the release of ``rst_n`` (within 140 cycles of it) is ignored, and one sampled
+on that edge or later is taken. Ticks should be at least a sweep pass apart: 2048 sweep slots, normally 16,384
+cycles (18.2 us at 900 MHz), and up to 21,846 cycles (24.3 us) when the scanner takes relief slots under a sustained
+stream of level changes between two levels of one half. They should also leave time to list a pass's marks at the
+expected load (section Reports and marks). If fewer than 2048 sweep words were granted in its counting window, a
+tick sampled on edge T sets ``STATUS.tick_early`` on edge T + 1, with the epoch. A sweep word is granted on the edge
+that ends the cycle of the sweep's slot, a cycle in which ``upd_ready`` is low (such a cycle can also be a ring
+access's or a relief slot's), and writes its marks and report epochs on edge G + 5 for a grant on edge G. The window
+of the tick on edge T holds the words granted on edges P + 2 to T, both included, where P is the edge that sampled
+the previous tick that the core took. The word granted on edge P + 1, where the epoch advances, counts for neither
+epoch. The first tick after a core reset never sets the flag.
 
 While the sweep has every eighth slot, ticks sampled 16,385 cycles apart or more never set the flag, and ticks
 exactly 16,384 cycles apart set it in one phase of eight. For example, with sweep words granted on edges 9, 17, 25
@@ -325,9 +332,9 @@ hop count one lower, and passes response frames on unchanged. A frame that the n
    * - 0
      - [15] 1 for a response, [14:12] the command, [11:10] status, [9:0] zero
    * - 1
-     - read data [31:16], zero for a write
+     - read data [31:16], zero for a write and in every response whose status is not 0
    * - 2
-     - read data [15:0], zero for a write
+     - read data [15:0], zero likewise
 
 Status 0 is done, 1 is not ready (the core is in reset, or a state access came during the initialisation) and 2 is
 a bad address or command. A request that is not done changes nothing.
@@ -335,8 +342,8 @@ a bad address or command. A request that is not done changes nothing.
 The master keeps one access outstanding on the whole ring. It sends nothing after a request until that request's
 response has come back. A node cannot hold a passing word and send a response word in the same cycle, so a frame
 that reaches this node while it sends a response is lost, and a second request to this node while it is answering
-one is dropped without a response. The node answers within 40 ``ring_clk`` cycles of taking the request's last word
-when the core runs.
+one is dropped without a response. The node answers within 40 ``ring_clk`` cycles of taking the request's last word,
+also while the core is in reset or enters it during the access.
 
 A state read or profile write takes a pipeline slot, so it is ordered with the updates. A state read returns the
 entry as left by every update accepted before the request's last word reached the node, and perhaps by some
@@ -370,15 +377,16 @@ table reads as zero with status 2, and a write to it changes nothing.
      - ``IDLE_CYCLES``
      - RW
      - 64
-     - [7:0] edges with no new entry that close an open cell; 0 acts as 1
+     - [7:0] edges with no new entry that close an open cell; 0 acts as 1; a new value applies at once, also to
+       a cell already open
    * - 0x002
      - ``STATUS``
      - RO, W1C
      - 0
      - [0] ``init_busy`` (read-only), [1] ``overdue`` in B0 (write 1 to clear), reserved and 0 in A0,
        [2] ``tick_early``, set by a tick whose window held fewer sweep words than a pass (section Epoch tick;
-       write 1 to clear), [3] ``queue_range`` in the 12K derivative (write 1 to clear),
-       reserved and 0 in the others
+       write 1 to clear, and a set on the edge of the clear wins, as for the other two flags), [3] ``queue_range``
+       in the 12K derivative (write 1 to clear), reserved and 0 in the others
    * - 0x003
      - ``EPOCH``
      - RO
@@ -393,7 +401,8 @@ table reads as zero with status 2, and a write to it changes nothing.
      - ``CELL_COUNT``
      - RO
      - 0
-     - cells whose last beat was taken, modulo 2^32
+     - cells whose last beat was taken, modulo 2^32; a cell that a core reset lets finish counts if its last
+       beat is taken after the reset has ended, and not if it is taken during the reset
    * - 0x006
      - ``ENTRY_COUNT``
      - RO
@@ -427,7 +436,9 @@ table reads as zero with status 2, and a write to it changes nothing.
      - 16384
      - 12288
 
-Updates accepted after the first word of a threshold write's response has left the node use the new threshold.
+Updates accepted after the first word of a threshold write's response has left the node use the new threshold,
+and updates accepted before the request's last word reached the node use the old one. The change falls between
+two updates in the order of acceptance.
 
 Resets
 ------
@@ -467,8 +478,11 @@ Ring reset alone (``ring_rst_n`` low, ``rst_n`` high):
 
 Both resets together (power-up):
 
+* At power-up both resets must be held low together for at least four ``ring_clk`` cycles.
+* The two count as together when the later of them falls while the other is still low, or before the second
+  rising ``clk`` edge after the other rises.
 * The cell port is cleared at once, without waiting for a cell to finish, because at power-up its state is
-  unknown. ``cell_valid`` is low from the second rising ``clk`` edge after both resets are low.
+  unknown. ``cell_valid`` is low from the second rising ``clk`` edge after the later of the two falls.
 * Everything else is as for each reset alone.
 
 Scan
